@@ -1,0 +1,435 @@
+.. ==========================================================================
+.. specification.rst  Block design, floorplan and budgets
+.. ==========================================================================
+
+==================================
+Larkspur-REN design specification
+==================================
+
+1 Design
+========
+
+Larkspur-REN is the integer and vector register rename and checkpoint unit of a server
+core. Each core has one, so the server part carries 96. In every cycle of the 800 MHz
+core clock the block renames one bundle of up to six operations from decode and presents
+it to dispatch. The map table of each class is held in flip-flops, new tags come from one
+free list per class, and each bundle leaves one row in the rename history, from which
+retire returns the old tags. A bundle with a branch takes a checkpoint, and a redirect
+restores one. The youngest checkpoints are kept in shadow copies beside the maps, and
+older ones are read back from the checkpoint store.
+
+The block is hardened flat in ASAP7 as one level, ``larkspur_ren``, with about 52,000
+cells and eight SRAM macros. The number of shadow copies per map entry is the parameter
+``SHADOWS``, planned at 4 and accepted from 2 to 6. The ports, bundle formats, rename
+rules and registers are given in the Larkspur-REN interface specification.
+
+2 Pipeline
+==========
+
+A bundle passes through three core cycles, named I, R and O. The work of each cycle is
+given in the next table.
+
+=====  ==============================================================================
+Cycle  Work
+=====  ==============================================================================
+I      decode transfers the bundle, and the ingress register at the north edge takes it
+R      map reads, intra-bundle check, tag pops, map writes, checkpoint snapshot into a
+       shadow copy, history row taken, egress register at the south edge written
+O      bundle presented at dispatch, history row written from the egress register,
+       checkpoint store row written from the new shadow copy
+=====  ==============================================================================
+
+The map loop closes in one cycle. The map writes of a bundle in its cycle R are read by
+the next bundle in its own cycle R. Within a bundle, a source or old destination that
+names the destination of an older slot takes that slot's new tag from the intra-bundle
+check instead of the map. The read and write paths run in parallel, and section 9.3
+budgets each of them. The egress register also keeps the logical destination of each
+slot (30 bits that are not on the port), because the history row is written from it in
+cycle O.
+
+Retire runs in its own three-cycle pipeline after ``ret_valid`` is sampled. The history
+row at the retire pointer is read in the first cycle, the old tags of its valid slots
+are sorted by class into the push staging registers in the second, and they are written
+to the free-list macros in the third.
+
+3 Units
+=======
+
+The design is built from the modules in the next table. Each module is one file, and
+SRAMs and clock gates are instantiated only in their wrappers.
+
+==========================  ===============================================================
+Module                      Function
+==========================  ===============================================================
+``larkspur_ren``            top, port registers, stall and ready logic
+``ren_pkg``                 shared widths, types and parameters
+``ren_map`` (2)             32 x 9 map, ``SHADOWS`` shadow copies, snapshot and restore
+                            selection
+``ren_map_read`` (6)        one slot's eight 32:1 read ports and class select
+``ren_dependency``          intra-bundle source and old-destination override
+``ren_free_list`` (2)       pop window, push staging, pointers, SRAM initialization
+``ren_checkpoint``          allocation, shadow numbers, store write and read
+``ren_history``             history row write, retire read, old-tag return
+``ren_control``             AXI4-Lite slave, configuration, stall counters
+``ren_sram_1r1w_64x64``     free-list macro wrapper
+``ren_sram_1r1w_128x64``    history macro wrapper
+``ren_sram_1rw_64x256``     checkpoint store macro wrapper
+``ren_clock_gate``          clock gate wrapper
+==========================  ===============================================================
+
+Each slot reads three sources and the old destination from both maps in its own
+``ren_map_read`` and then selects by class. The 48 read ports of 9 bits therefore sit in
+the slot columns, and each map broadcasts its 288 bits along the block.
+
+Each free list gives up to six pops and takes up to six pushes per cycle. Its pop window
+holds two macro rows (12 tags) in flip-flops, uses the macro output as a third row, and
+is refilled by one macro read per cycle. A push to a row that the window already holds is
+written into the window as well, and a pushed tag counts as free only once a pop can see
+it. The exact window scheme is fixed with the RTL.
+
+4 Memories
+==========
+
+The eight macros are listed in the next table. The sizes are those of the kit's LEF
+views, and each macro has all its pins on one edge, on M4.
+
+========================  ========================  =====  ============  ============================
+Use                       Macro                     Count  Size (um)     Row
+========================  ========================  =====  ============  ============================
+Free list, one per class  ``fakeregfile_64x64``     2      8.36 x 28.0   six 9-bit tags, 54 of 64 bits
+Rename history            ``fakeregfile_128x64``    3      8.36 x 33.6   one bundle, 150 of 192 bits
+Checkpoint store          ``fakeram7_64x256``       3      33.25 x 46.8  one record, 718 of 768 bits
+========================  ========================  =====  ============  ============================
+
+A history row holds the logical destination, class, old tag and new tag of each slot
+(24 bits) and a valid bit per slot. Every macro is clocked by ``core_clk`` and reads
+synchronously. The outcome of a read and a write of one row in the same cycle is given in
+the Larkspur-REN interface specification, section 9.
+
+The kit has only a typical Liberty view of these macros, so every timing, power and IR
+figure that rests on them is an estimate, and timing applies a 10% derate to them. The
+kit's simulation models have the wrong ports or are empty, so the project keeps
+behavioural models written from the LEF pins.
+
+A checkpoint record holds the fields in the next table. A shadow copy holds the same
+record in flip-flops. The order of the fields in the store row is set by the RTL.
+
+======================================  ====
+Field                                   Bits
+======================================  ====
+Integer map, 32 entries of 9 bits       288
+Vector map, 32 entries of 9 bits        288
+Free-list head of each class            18
+Head tags, up to six per class          108
+Head tag count of each class (0 to 6)   6
+History row and branch slot             10
+Total                                   718
+======================================  ====
+
+5 Checkpoints and restore
+=========================
+
+5.1 Allocation and shadow copies
+--------------------------------
+
+A bundle with a branch takes the next checkpoint number in cycle R. Its snapshot is the
+map after the writes of every slot up to and including the branch, because the branch
+itself survives its own misprediction. The snapshot goes into the next shadow copy in
+rotation. A redirect does not wind the rotation back, which gives the shadow rule of the
+interface specification, section 5.2.
+
+The record keeps up to six tags at each free-list head, so that the first bundle after a
+restore can rename before the free-list macro has been read again. Only tags that were
+free when the checkpoint was taken are kept, and the count says how many. A bundle that
+needs more tags than the count waits for the refill read.
+
+5.2 Checkpoint store
+--------------------
+
+The store holds one record per checkpoint number, in the same row of all three store
+macros, and the row is written in cycle O of the branch's bundle. The store has a single
+port, which a restore read takes. A store write that is still pending then can only
+belong to a checkpoint younger than the one restored, and it is dropped.
+
+5.3 Restore sequence
+--------------------
+
+The restore sequence is given in the next table. Cycle 0 begins at the edge that samples
+``rdr_valid`` (edge *t+1* in the interface specification, section 5.2), so the number of
+the cycle in which the first new-path bundle is renamed is the redirect latency.
+
+=====  ==========================================  =================================================
+Cycle  Shadow hit                                  Store restore
+=====  ==========================================  =================================================
+0      accepted redirect registered,               as for a shadow hit
+       ``dsp_valid`` low, ingress register
+       emptied, no rename
+1      maps, heads, head tags and history          store read at ``rdr_ckpt``, pending store write
+       position loaded from the shadow, free-list  dropped
+       read at the restored head
+2      first bundle renamed if the head tags       maps, heads, head tags and history position
+       cover it                                    loaded from the store output, free-list read
+                                                   addressed from the store output
+3      first bundle renamed at the latest          first bundle renamed if the head tags cover it
+4                                                  first bundle renamed at the latest
+=====  ==========================================  =================================================
+
+A shadow hit thus renames in cycle 2 or 3 and a store restore in cycle 3 or 4, inside the
+limit of 5 cycles. The later case is a bundle that needs more tags than the head tags
+hold, with the head in mid-row, so that two free-list rows must be read. A register may
+be placed between the store output and the maps if that wire needs it, which moves the
+load to cycle 3 and the rename to cycle 4, but only on the map data. The first free-list
+read is always addressed from the store output itself, because a register in that path
+as well puts the worst case at cycle 6.
+
+The tags popped by discarded operations become free again because the heads move back,
+and no push is made for them.
+
+5.4 History trim and retire during a restore
+--------------------------------------------
+
+The branch's history row is trimmed to the slots up to and including the branch by a
+masked write to its valid bits, so that retire returns no old tag of a discarded
+operation. The trim uses the history write port, which is idle during a restore because
+no bundle is presented.
+
+A retire of the branch's own bundle can meet the trim. The trimmed row and slot are
+therefore held in a register, and a retire read of that row is masked with it. While a
+store restore has not yet given the history position, ``ret_valid`` pulses are counted
+and their reads wait. The outcomes at the ports are given in the interface
+specification, section 5.4.
+
+6 Clocks, modes and scan
+========================
+
+The block has the three clocks in the next table. The SDC clock names are fixed, because
+the sign-off limits use them.
+
+============  =====  ===========================  =======  ================================================
+SDC clock     Mode   Port                         Period   Domain
+============  =====  ===========================  =======  ================================================
+``core_clk``  func   ``core_clk``                 1.25 ns  rename, maps, free lists, store, history, counters
+``ctl_clk``   func   ``ctl_clk``                  2.5 ns   AXI4-Lite slave and ``CONTROL``
+``scan_clk``  shift  ``core_clk``, ``ctl_clk``    10 ns    every scan flip-flop
+============  =====  ===========================  =======  ================================================
+
+``ctl_clk`` is divided by two from the core clock in the chip clock unit, with its rising
+edges aligned to those of ``core_clk``. No clock is asynchronous, so paths between the
+two domains are timed as synchronous paths of one core period, and no synchronizer is
+used. Setup is signed off at SS (0.63 V, 100 C) and hold at every corner, with an
+uncertainty of 35 ps for setup and 8 ps for hold on every clock and 5% OCV.
+
+In ``func`` mode ``scan_en`` is low. In ``shift`` mode the chip clock unit drives the
+10 ns scan clock on both clock ports and ``scan_en`` is high. Scan is full, and the
+chains are stitched after placement into the 16 chains of ``scan_in`` and ``scan_out``,
+so a chain holds about 340 of the 5,480 flip-flops and a load takes about 3.4 us. Clock
+gates are ``ICGx2`` or larger, with their test enable driven by ``scan_en``.
+
+7 Resets
+========
+
+Both resets are active high and synchronous. Each is registered at its port, and its
+domain is reset from that register. The port rules are given in the interface
+specification, section 7.2.
+
+``core_rst`` alone resets the whole core domain at one edge. The maps return to their
+reset values, every checkpoint and history row is freed, the ingress, egress and retire
+pipelines are emptied, any restore is abandoned, and the counters and ``ERROR`` are
+cleared. The macro contents are not reset. When the registered reset falls, each free
+list writes its initial rows (tags 32 to 383 fill 59 rows, one row per cycle), and
+``dec_ready`` stays low until the last row is written. No history or store row is read
+before it has been written again, so their old contents do no harm. The control
+registers keep their values, and a pending AXI response is still given.
+
+``ctl_rst`` alone resets ``CONTROL``, idles the AXI4-Lite slave and drops any pending
+response. Rename, retire and restore carry on, and the counters keep counting as
+``COUNT_ENABLE`` returns to one.
+
+The minimum length of ``core_rst`` is two core cycles. One edge clears the core domain,
+but the registered copy must also be high across a rising edge of ``ctl_clk``, so that
+the AXI ready outputs are low at an edge of their own clock. The minimum length of
+``ctl_rst`` is two control cycles. Its registered copy clears the control domain at one
+edge of ``ctl_clk``, so the second cycle is held in hand.
+
+8 Floorplan and clocking
+========================
+
+8.1 Outline and regions
+-----------------------
+
+The core is a 4:1 rectangle with decode on the north edge and dispatch on the south edge.
+Section 9.1 derives its size, and the outline is fixed at RTL freeze from the measured
+area. The floorplan follows the data flow from north to south and keeps the checkpoint
+store under the maps, so that the 1,436 store data bits never cross a slot column. The
+block is divided along its length into the five regions in the next table.
+
+==========  ==========  ==========================================================================
+Region      Width (um)  Contents
+==========  ==========  ==========================================================================
+West        20          AXI4-Lite slave, configuration and counters
+West slots  58          slots 0 to 2, about 19 um each
+Centre      136         store and free-list macros on the south side, and above them the maps,
+                        shadows, checkpoint control and pop windows
+East slots  58          slots 3 to 5
+East        40          history macros, retire, redirect and resolve registers
+==========  ==========  ==========================================================================
+
+8.2 Macro placement
+-------------------
+
+The three store macros stand in a row along the south side of the centre, and the two
+free-list macros are stacked in one column east of them. Each pin edge faces a channel
+that runs north. The first store is mirrored and the second is not, so the two face one
+channel. The third store is mirrored and faces the unmirrored free-list column across a
+second channel. Each channel has room for about five hold buffers on every macro input.
+The three history macros are placed in the east region with their pins facing west.
+
+8.3 Pins, clocks and power
+--------------------------
+
+Decode pins lie over their own slot column on the north edge and dispatch pins over
+their own slot column on the south edge, in slot order from west to east, on M5. Retire,
+redirect and resolve pins are on the east edge, and the AXI4-Lite, scan and ``ctl_rst``
+pins on the west edge, all on M4. The decode and dispatch buses (about 540 bits) run
+straight north to south in the slot columns, where there is no macro, and any signal can
+still cross a macro on M5 to M7.
+
+Both clocks and ``core_rst`` enter at the centre of the north edge, above the maps.
+Paths between the two clock domains see the skew between their trees, so the trees are
+balanced to one insertion delay. Clock trees use no SLVT cell and no drive-1 cell, and
+delay cells are used only for hold repair.
+
+The power grid uses rails on M1 and M2, straps on M5 and M6, and straps on M7, M8 and M9,
+with the supply pins on M9. Signals are routed on M2 to M7 only. The technology set-up
+script writes these layer and cell lists from the kit at build time.
+
+9 Sizes and margins
+===================
+
+The figures in this section are plan estimates, derived from the LEF views and the cell
+counts of section 9.5. The measured figures of the run records replace them.
+
+9.1 Area and outline
+--------------------
+
+The cells take about 6,500 um² (50,500 cells) and the macros 5,980 um² (2 x 234 +
+3 x 281 + 3 x 1,556). At the starting utilization of 52% the core needs 24,000 um², which
+at 4:1 is 310 um by 77.5 um. The height is rounded up to 289 rows of 0.27 um (78.0 um)
+and the width is four times that, so the core is 312 um by 78 um (24,340 um²) at 51.3%
+utilization.
+
+The five regions of section 8.1 add up to the 312 um. In the centre the three stores and
+the free-list column take 108 um of the 136 um, which leaves about 14 um for each
+channel. Above the 46.8 um stores the centre has about 4,200 um² for the map block, which
+needs about 2,900 um² at 70% density.
+
+9.2 Pins and tracks
+-------------------
+
+The pins of each edge are compared with the tracks of its pin layer in the next table.
+M4 and M5 both have a 48 nm pitch. On the north and south edges every pin is counted
+against the 114 um of the six slot columns alone, which is the worst case.
+
+=====  ====  =====  ======  ======  ==============
+Edge   Pins  Layer  Length  Tracks  Tracks per pin
+=====  ====  =====  ======  ======  ==============
+North  197   M5     114 um  2,375   12
+South  350   M5     114 um  2,375   6.8
+East   15    M4     78 um   1,625   108
+West   140   M4     78 um   1,625   11.6
+=====  ====  =====  ======  ======  ==============
+
+The north edge holds the 194 ``dec_`` pins, both clocks and ``core_rst``, and the west
+edge holds 106 AXI4-Lite pins, ``ctl_rst`` and 33 scan pins. Across the slot columns the
+map broadcast (576 bits), the slot write buses and the tags from the pop windows come to
+about 730 horizontal wires, a quarter of the 2,840 tracks of M4 and M6 over the 78 um
+height.
+
+9.3 Map-loop timing
+-------------------
+
+The map loop at SS is budgeted for each path on its own. Clock uncertainty (35 ps), 5%
+OCV (about 50 ps), scan flip-flop clock-to-output (about 110 ps) and setup (about 30 ps)
+take about 230 ps of the 1,250 ps, which leaves 1,020 ps for logic and wire. The estimate
+of each path is given in the next table. Slots 0 and 5 lie about 125 um from the centre
+of the map block.
+
+=============  ==========================================================  ========  =======
+Path           Parts                                                       Estimate  In hand
+=============  ==========================================================  ========  =======
+Read           125 um broadcast, 32:1 multiplexer, class select, override  520 ps    500 ps
+Write          destination decode, slot priority, tag selection, 125 um    570 ps    450 ps
+               to the map, write and restore multiplexers
+Tag to slot 5  pop window selection, 125 um, override, egress register     350 ps    670 ps
+Store restore  macro output (240 ps with 10% derate), 50 um, restore       400 ps    620 ps
+               multiplexer
+=============  ==========================================================  ========  =======
+
+The margin pays for wire detours, the cap of 25% SLVT cells and the 60 ps that routing
+may take from any of the 1,000 worst endpoints against its slack after clock tree
+synthesis. Each stage of the flow keeps its own setup margin, recorded in the flow
+library.
+
+9.4 Port budgets
+----------------
+
+A port budget is the external delay set against the clock's mean arrival at the
+registers. The time left in the block for each group of ports is given in the next
+table, before and after the clock uncertainty, setup (30 ps) or clock-to-output
+(110 ps), and 5% OCV.
+
+===========================================  =======  ========  ========  ==============
+Ports                                        Clock    Budget    In block  Logic and wire
+===========================================  =======  ========  ========  ==============
+``dec_`` inputs, ``dsp_ready``               core     450 ps    800 ps    about 700 ps
+``dec_ready``, ``dsp_`` outputs              core     500 ps    750 ps    about 570 ps
+``ret_``, ``rdr_``, ``brs_``, ``core_rst``   core     625 ps    625 ps    about 530 ps
+``ctl_rst``                                  control  1,250 ps  1,250 ps  about 1,120 ps
+``axi_`` inputs                              control  1,100 ps  1,400 ps  about 1,270 ps
+``axi_`` outputs                             control  1,100 ps  1,400 ps  about 1,190 ps
+Every port in ``shift``                      scan     3,000 ps  7,000 ps  about 6,500 ps
+===========================================  =======  ========  ========  ==============
+
+Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output carries at
+least 3 fF.
+
+9.5 Cell estimate
+-----------------
+
+The cell estimate of the placed block, without fill and tap cells, is given in the next
+table.
+
+==========================================  ==========  ======
+Unit                                        Flip-flops  Cells
+==========================================  ==========  ======
+Maps and four shadow copies                 3,450       11,000
+Read multiplexers (48 ports of 9 bits)      0           11,000
+Intra-bundle check                          0           2,000
+Free lists                                  450         4,000
+Checkpoint control and store path           100         1,500
+History                                     250         1,500
+Port registers                              780         1,000
+AXI4-Lite, configuration, counters          450         2,000
+Hold buffers at about 1,100 macro inputs                5,500
+Repeaters on the map broadcast                          3,000
+Clock tree and other repair                             8,000
+Total                                       5,480       50,500
+==========================================  ==========  ======
+
+Each shadow copy holds a whole record of 718 bits and adds about 1,450 cells, so
+``SHADOWS`` moves the total by about 2,900 cells at either end of its range (47,600 cells
+at 2 and 53,400 at 6). Six copies add about 600 um² over four, which raises the
+utilization of the same outline from 51.3% to about 53.8%. The first synthesis count,
+with the repair cells of the first placement, decides ``SHADOWS`` within its range before
+the outline is fixed, and a remaining gap is recorded as a correction of the planned
+size. The sign-off cell ceiling is 104,000 cells.
+
+9.6 IR drop
+-----------
+
+The static IR drop is limited to 2.5% of the supply on each rail. The block is flat, so
+the whole limit is its own, and at the typical corner (0.7 V) it allows 17.5 mV on VDD
+and on VSS. The macros draw an estimated 8.7 mW (1.5 mW for each store macro, 1.0 mW for
+each history macro and 0.6 mW for each free-list macro), or 12.4 mA. Of this, 5.7 mW lies
+in the centre under the maps, where the M7 to M9 straps carry the most current. The power
+of the logic is taken from the activity of the sustained workload on the routed netlist.
