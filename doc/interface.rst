@@ -255,12 +255,12 @@ The redirect latency is counted from edge *t+1*, which samples
 new-path bundle is renamed. It is at most 5 cycles, so that bundle is
 presented at dispatch in cycle *t+7* at the latest, provided that it was
 offered from cycle *t+1*, ``dsp_ready`` was high, and the restored free
-lists can give it its tags. A checkpoint held in a shadow copy restores
-in fewer cycles than one read from the checkpoint store.
+lists can give it its tags.
 
 A checkpoint is held in a shadow copy when fewer than ``SHADOWS``
 checkpoints have been allocated after it, counting those allocated and
-later freed. Older live checkpoints are read from the store.
+later freed. A checkpoint taken by a bundle that is discarded in the
+cycle of its rename (section 5.2) does not count as allocated. Older live checkpoints are read from the store.
 
 A redirect that names a checkpoint that is not live is ignored, apart
 from setting ``ERROR.RDR_NOT_LIVE``. A redirect sampled while an earlier
@@ -333,9 +333,17 @@ Reset          Minimum length  Effect
 =============  ==============  ===============================================================================
 
 The minimum length of ``core_rst`` makes its registered copy span a
-rising edge of ``ctl_clk``, so the AXI ready outputs are low at an edge
-of their own clock. The rename state is not touched by ``ctl_rst``, and
-the control registers are not touched by ``core_rst``.
+rising edge of ``ctl_clk``, so the core-domain registers read through
+the AXI slave hold their reset values at an edge of the control clock.
+Two cycles of ``ctl_rst`` clear the AXI slave and the ``CONTROL``
+register and leave one control cycle of margin for a reset that rises
+in the middle of a write. The rename state is not touched by
+``ctl_rst``, and the control registers are not touched by ``core_rst``.
+While the registered ``ctl_rst`` is high, the core domain takes
+``CONTROL`` at its reset value.
+
+After power-up both resets must be applied, and the counters are
+defined only once both have ended.
 
 No port accepts a transfer while the logic behind it is in reset:
 
@@ -347,9 +355,16 @@ No port accepts a transfer while the logic behind it is in reset:
 * ``ret_valid``, ``rdr_valid`` and ``brs_valid`` are ignored in the same
   interval.
 * ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low while the
-  registered copy of either reset is high. A write or read response that
-  is pending when ``ctl_rst`` is sampled high is dropped. ``core_rst``
-  alone does not drop a pending response.
+  registered ``ctl_rst`` is high. A write or read response that is
+  pending when ``ctl_rst`` is sampled high is dropped, and
+  ``axi_bvalid`` and ``axi_rvalid`` are low from that edge on. A write
+  that completes at the edge that samples ``ctl_rst`` high is carried
+  out, and the reset then returns ``CONTROL`` to its reset value, so the
+  write leaves no lasting effect. The logic behind
+  the AXI slave is the control domain, so ``core_rst`` alone does not
+  stop the slave. During a core reset the counters, ``ERROR`` and
+  ``STATUS`` read their reset values and a write to ``ERROR`` has no
+  effect.
 
 8 Registers
 ===========
@@ -370,9 +385,14 @@ pending. Unused addresses read as zero and ignore writes. Every response
 is OKAY.
 
 A write and a read of one register that complete at the same edge: the
-read returns the value from before the write. A counter read as it counts
-returns its value at the completing edge, which includes every event of
-the core cycles that ended at or before that edge.
+read returns the value from before the write.
+
+The counters and ``ERROR`` see the ports through a pipeline of a few
+core cycles. A read that completes at edge *E* includes every event
+sampled at the ports at or before core edge *E-6* and none sampled
+after *E*. Whether an event sampled between the two is included is
+free. A counter read as it counts therefore returns a value between
+those two bounds.
 
 8.2 Register map
 ----------------
@@ -413,10 +433,13 @@ The status fields ``FREE_TAGS``, live checkpoints and outstanding bundles
 are exact when no event has happened for 8 core cycles.
 
 The counters are 32 bits wide, count only while ``COUNT_ENABLE`` is high
-and wrap at 2\ :sup:`32`. Writing ``COUNT_CLEAR`` as one holds every
-counter at zero for the two core cycles that follow the write edge.
-``ERROR`` bits are set by their events in the core domain and cleared by
-a write of one; a set and a clear in the same cycle leave the bit set.
+and wrap at 2\ :sup:`32`. Writing ``COUNT_CLEAR`` as one at edge *W*
+clears every counter. Events sampled at the ports at or before *W* are
+not counted, events sampled at or after core edge *W+6* are, and
+whether those in between count is free. A write of one to an ``ERROR``
+bit at edge *W* clears the events sampled at or before *W*. An event
+sampled at or after core edge *W+6* leaves the bit set, and for one in
+between either outcome is allowed.
 
 9 Memories
 ==========

@@ -1,0 +1,19 @@
+// ==========================================================================
+// ren_clock_gate.sv  Integrated clock gate wrapper
+// ==========================================================================
+
+module ren_clock_gate (
+    input  logic clk,
+    input  logic enable,
+    input  logic test_enable,
+    output logic gated_clk
+);
+
+    ICGx2_ASAP7_75t_R gate (
+        .ENA  (enable),
+        .SE   (test_enable),
+        .CLK  (clk),
+        .GCLK (gated_clk)
+    );
+
+endmodule
