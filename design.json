@@ -17,24 +17,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "ctl_clk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "core_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "ctl_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "core_rst", "active": "high", "sync": true},
-  "more_resets": [{"port": "ctl_rst", "active": "high", "sync": true}],
+  "reset": {
+    "port": "core_rst",
+    "active": "high",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "ctl_rst",
+      "active": "high",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "larkspur_ren_tb",
-    "files": ["tb/ren_model_pkg.sv", "tb/larkspur_ren_tb.sv"],
+    "files": [
+      "tb/ren_model_pkg.sv",
+      "tb/larkspur_ren_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=dependency",
+      "+test=branch_redirect",
+      "+test=checkpoints",
+      "+test=dispatch_stall",
+      "+test=free_list",
+      "+test=reset_traffic",
+      "+test=reset_crossing",
+      "+test=registers",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/ren_model_pkg.sv",
-  "macros": ["fakeregfile_64x64", "fakeregfile_128x64", "fakeram7_64x256"],
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeregfile_128x64",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/larkspur_ren.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_renamed_ops_per_cycle", "claimed": 6.0},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/larkspur_ren/setup.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_renamed_ops_per_cycle",
+    "claimed": 6.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -358,13 +358,13 @@ No port accepts a transfer while the logic behind it is in reset:
   registered ``ctl_rst`` is high. A write or read response that is
   pending when ``ctl_rst`` is sampled high is dropped, and
   ``axi_bvalid`` and ``axi_rvalid`` are low from that edge on. A write
-  that completes at the edge that samples ``ctl_rst`` high is carried
-  out, and the reset then returns ``CONTROL`` to its reset value, so the
-  write leaves no lasting effect. The logic behind
+  that completes at the edge that samples ``ctl_rst`` high has no
+  effect on ``CONTROL`` or ``ERROR``. The logic behind
   the AXI slave is the control domain, so ``core_rst`` alone does not
-  stop the slave. During a core reset the counters, ``ERROR`` and
-  ``STATUS`` read their reset values and a write to ``ERROR`` has no
-  effect.
+  stop the slave. A read that completes at an edge at which the
+  registered ``core_rst`` is high returns zero for ``STATUS``,
+  ``FREE_TAGS``, ``ERROR`` and the counters, and a write to ``ERROR``
+  that completes while it is high has no effect.
 
 8 Registers
 ===========
@@ -436,7 +436,10 @@ The counters are 32 bits wide, count only while ``COUNT_ENABLE`` is high
 and wrap at 2\ :sup:`32`. Writing ``COUNT_CLEAR`` as one at edge *W*
 clears every counter. Events sampled at the ports at or before *W* are
 not counted, events sampled at or after core edge *W+6* are, and
-whether those in between count is free. A write of one to an ``ERROR``
+whether those in between count is free. The same window applies to a
+change of ``COUNT_ENABLE`` written at *W*, and to the restart of
+counting at the last edge *W* at which the registered ``core_rst`` is
+high. A write of one to an ``ERROR``
 bit at edge *W* clears the events sampled at or before *W*. An event
 sampled at or after core edge *W+6* leaves the bit set, and for one in
 between either outcome is allowed.

@@ -419,6 +419,12 @@ module ren_control #(
                 end
             end
         endcase
+
+        // Core-domain registers read as zero while the core reset acts,
+        // which covers the first control edge of a two-cycle reset.
+        if (core_reset && axi_araddr[11:2] != WORD_ID && axi_araddr[11:2] != WORD_CONTROL) begin
+            read_value = 32'd0;
+        end
     end
 
 endmodule
