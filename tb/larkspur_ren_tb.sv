@@ -1499,14 +1499,33 @@ module larkspur_ren_tb;
     int             depths [5];
     int             checkpoint [4];
     int             oldest_checkpoint;
+    int             branch_at;
     longint         count;
     logic [31:0]    data;
+    decode_bundle_t bundle;
 
     // branch slot against shadow depth
     depths = '{0, 1, shadow_copies - 1, shadow_copies, shadow_copies + 2};
     for (int slot = 0; slot < SLOTS; slot++)
       for (int depth = 0; depth < 5; depth++)
         redirect_case(slot, depths[depth], (slot + depth) % 2);
+
+    // one register written by every slot, restored from a shadow
+    for (int register_class = 0; register_class < 2; register_class++)
+      for (int round = 0; round < 2; round++)
+        for (int r = 0; r < REGISTERS; r++) begin
+          branch_at = round ? 1 + r % (SLOTS - 1) : SLOTS - 1;
+          for (int s = 0; s < SLOTS; s++)
+            bundle[32*s +: 32] = stimulus.make_slot(register_class, s == branch_at, 1, r, 1, r, 0, 0, 0, 0);
+          push_and_drain(bundle);
+          redirect_to(model.live_by_age(model.live_count() - 1));
+          bundle = '0;
+          bundle[31:0] = stimulus.make_slot(register_class, 0, 1, r, 1, r, 1, r, 0, 0);
+          push_and_drain(bundle);
+          if (model.outstanding() > 100)
+            retire_all();
+        end
+    retire_all();
 
     // back-to-back redirects
     for (int round = 0; round < 4; round++) begin
@@ -1783,6 +1802,31 @@ module larkspur_ren_tb;
     retire_all();
     resolve_all();
 
+    // ring full, retire of a branch whose number was taken again
+    fresh_start();
+    for (int i = 0; i < CHECKPOINTS; i++)
+      stream.push_back(stimulus.counted_bundle(1, 0, 0));
+    drain();
+    for (int i = 0; i < 12; i++)
+      stream.push_back(stimulus.counted_bundle(1, 0, 0));
+    step(4);
+    for (int k = 0; k < 10; k++) begin
+      request_resolve            = 1;
+      request_resolve_checkpoint = k;
+      request_retire             = (k == 0);
+      step();
+      if (k > 0) begin
+        step(k - 1);
+        request_retire = 1;
+        step();
+      end
+      step(10);
+    end
+    resolve_all();
+    drain();
+    retire_all();
+    resolve_all();
+
     // ERROR set and cleared together
     wait_quiet();
     clear_errors();
@@ -1886,29 +1930,38 @@ module larkspur_ren_tb;
   // ========================================================================
   // Test: free list limits and head tags
   // ========================================================================
-  task automatic drain_integer_to(int target);
+  // bundle with destinations of one class only
+  function automatic decode_bundle_t class_bundle(int register_class, int count, int branch_at);
+    return register_class ? stimulus.counted_bundle(0, count, branch_at)
+                          : stimulus.counted_bundle(count, 0, branch_at);
+  endfunction
+
+  task automatic drain_class_to(int register_class, int target);
     int             need;
     drain();
-    need = model.free_count(0) - target;
+    need = model.free_count(register_class) - target;
     while (need >= SLOTS) begin
-      stream.push_back(stimulus.counted_bundle(SLOTS, 0, -1));
+      stream.push_back(class_bundle(register_class, SLOTS, -1));
       need -= SLOTS;
     end
     if (need > 0)
-      stream.push_back(stimulus.counted_bundle(need, 0, -1));
+      stream.push_back(class_bundle(register_class, need, -1));
     drain();
   endtask
 
-  task automatic head_tags_case(int free_at_branch, int younger, bit uses_last);
+  task automatic head_tags_case(int register_class, int free_at_branch, int younger, bit uses_last);
     int             checkpoint;
-    int             branch_integers;
+    int             branch_own;
 
     fresh_start();
-    branch_integers = uses_last ? free_at_branch : 0;
-    drain_integer_to(free_at_branch);
-    push_and_drain(stimulus.counted_bundle(branch_integers, 1, branch_integers > 0 ? branch_integers - 1 : 0));
+    branch_own = uses_last ? free_at_branch : 0;
+    drain_class_to(register_class, free_at_branch);
+    if (register_class == 0)
+      push_and_drain(stimulus.counted_bundle(branch_own, 1, branch_own > 0 ? branch_own - 1 : 0));
+    else
+      push_and_drain(stimulus.counted_bundle(1, branch_own, branch_own));
     for (int i = 0; i < younger; i++)
-      stream.push_back(stimulus.counted_bundle(0, 2, i % 2));
+      stream.push_back(class_bundle(!register_class, 2, i % 2));
     drain();
     checkpoint = model.live_by_age(0);
 
@@ -1917,8 +1970,8 @@ module larkspur_ren_tb;
     step(12);
     decode_clear();
     redirect_to(checkpoint);
-    stream.push_back(stimulus.counted_bundle(SLOTS, 0, -1));
-    stream.push_back(stimulus.counted_bundle(SLOTS, 0, -1));
+    stream.push_back(class_bundle(register_class, SLOTS, -1));
+    stream.push_back(class_bundle(register_class, SLOTS, -1));
     drain();
     retire_all();
     resolve_all();
@@ -1932,7 +1985,7 @@ module larkspur_ren_tb;
     fresh_start();
     for (int i = 0; i < 10; i++)
       stream.push_back(stimulus.counted_bundle(1, 2, -1));
-    drain_integer_to(0);
+    drain_class_to(0, 0);
     wait_quiet();
     read_status_registers();
     count = bundles_presented;
@@ -1958,6 +2011,19 @@ module larkspur_ren_tb;
     end
     drain();
 
+    // pushes landing just ahead of the head, at many fill levels
+    for (int level = 0; level < 18; level++) begin
+      drain_class_to(0, level);
+      retire_auto    = 1;
+      retire_delay   = level % 4;
+      retire_percent = 100;
+      for (int i = 0; i < 24; i++)
+        stream.push_back(class_bundle(0, 1 + (level + i) % SLOTS, -1));
+      drain();
+      retire_auto = 0;
+    end
+    retire_all();
+
     // nearly empty: six needed, fewer free
     stream.push_back(stimulus.counted_bundle(SLOTS, 0, -1));
     step(10);
@@ -1975,14 +2041,15 @@ module larkspur_ren_tb;
     wait_quiet();
     read_status_registers();
 
-    // checkpoints short of head tags
-    head_tags_case(3, 0, 0);
-    head_tags_case(3, shadow_copies, 0);
-    head_tags_case(1, 1, 0);
-
-    // last free tags, head in mid-row
-    head_tags_case(4, (shadow_copies + 1 > 5) ? shadow_copies + 1 : 5, 1);
-    head_tags_case(2, (shadow_copies + 1 > 5) ? shadow_copies + 1 : 5, 1);
+    // checkpoints short of head tags, then last free tags with the head in mid-row
+    for (int register_class = 0; register_class < 2; register_class++) begin
+      head_tags_case(register_class, 3, 0, 0);
+      head_tags_case(register_class, 3, shadow_copies, 0);
+      head_tags_case(register_class, 1, 1, 0);
+      head_tags_case(register_class, 5, 0, 0);
+      head_tags_case(register_class, 4, (shadow_copies + 1 > 5) ? shadow_copies + 1 : 5, 1);
+      head_tags_case(register_class, 2, (shadow_copies + 1 > 5) ? shadow_copies + 1 : 5, 1);
+    end
 
     wait_quiet();
     read_status_registers();
@@ -2075,6 +2142,7 @@ module larkspur_ren_tb;
   task automatic test_reset_traffic();
     logic [31:0]    data;
     longint         count;
+    int             checkpoint;
     logic [11:0]    reset_reads [6] = '{ADDRESS_CYCLES, ADDRESS_ERROR, ADDRESS_STATUS, ADDRESS_OPS,
                                         ADDRESS_RETIRES, ADDRESS_REDIRECTS};
 
@@ -2176,6 +2244,29 @@ module larkspur_ren_tb;
     axi_read(ADDRESS_ERROR, data);
     axi_read(ADDRESS_STATUS, data);
 
+    // core_rst while a redirect is restored from the store
+    for (int offset = 0; offset < 6; offset++) begin
+      push_and_drain(stimulus.counted_bundle(2, 2, 1));
+      checkpoint = model.live_by_age(model.live_count() - 1);
+      for (int i = 0; i <= shadow_copies; i++)
+        stream.push_back(stimulus.counted_bundle(1, 1, i % SLOTS));
+      drain();
+      count = store_restores;
+      redirect_to(checkpoint);
+      step(offset);
+      core_rst = 1;
+      step(2);
+      core_rst = 0;
+      step(100);
+      if (store_restores != count + 1)
+        fail("bench: the redirect was not restored from the store");
+      axi_read(ADDRESS_STORE_RESTORES, data);
+      axi_read(ADDRESS_REDIRECTS, data);
+      read_status_registers();
+      push_and_drain(stimulus.counted_bundle(2, 2, 2));
+      axi_read(ADDRESS_STATUS, data);
+    end
+
     // random start states
     for (int i = 0; i < 4; i++) begin
       random_traffic();
@@ -2245,6 +2336,7 @@ module larkspur_ren_tb;
     logic [31:0]    data;
     logic [31:0]    first;
     logic [11:0]    unused [8]  = '{12'h014, 12'h018, 12'h01C, 12'h050, 12'h100, 12'h7FC, 12'h800, 12'hFFC};
+    logic [11:0]    held [6]    = '{ADDRESS_ID, ADDRESS_STATUS, ADDRESS_ERROR, ADDRESS_CYCLES, 12'h018, 12'h804};
 
     // every register
     for (int a = 0; a <= 'h4C; a += 4)
@@ -2330,6 +2422,13 @@ module larkspur_ren_tb;
     step(6);
     rready_hold = 0;
     axi_wait();
+
+    // write address held for later data, other registers
+    for (int lead = 1; lead <= 3; lead += 2)
+      foreach (held[i]) begin
+        axi_write(held[i], 32'h0, 4'hF, lead);
+        axi_read(ADDRESS_CONTROL, data);
+      end
 
     // ERROR set, cleared and strobed
     stray_percent        = 200;
