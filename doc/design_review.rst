@@ -14,7 +14,8 @@ began, by working concrete cases through it and recomputing its budgets. Every f
 that could be shown is a row of the next table, and later findings are added as rows.
 Rows 12 and 13 come from a second reading of the architecture. The fixes are carried
 in the Larkspur-REN design specification and the Larkspur-REN interface specification,
-cited below by section.
+cited below by section. The last column names the testbench run (its ``+test`` entry)
+and the case inside it, or the flow run, that covers the row.
 
 .. list-table::
    :header-rows: 1
@@ -34,41 +35,43 @@ cited below by section.
      - The record keeps up to six head tags and the count of those that were free. A
        bundle that needs more waits for the refill read (design specification,
        section 5.1).
-     - bench: free list drained below six tags, branch taken, list refilled by retire,
-       redirect to the branch by shadow and by store, no tag live twice
+     - ``+test=free_list``, case "checkpoints short of head tags": free list drained
+       below six tags, branch taken, list refilled by retire, redirect to the branch by
+       shadow and by store, every presented tag compared with the reference model
    * - 2
      - The pop window kept its copy of a row that the tail wrote later. With the list
        empty in mid-row, four pushes reached only the macro, and the next pops took the
        stale window entries.
      - high
      - A push to a row that the window holds is written into the window too, and a
-       pushed tag is free only once a pop can see it (design specification, section 3).
-     - bench: empty free list, pushes into the head row and pops in the following
-       cycles, no duplicate tag
+       pushed tag is free only once a pop can see it (design specification, section 3.2).
+     - ``+test=free_list``, cases "empty list, pushes into head row" and "push and pop
+       each cycle", every presented tag compared with the reference model
    * - 3
      - ``dec_ready`` did not include the registered ``dsp_ready``. With dispatch stalled
        and the ingress register full, decode overwrote the waiting bundle.
      - high
      - ``dec_ready`` is the rename enable term, which includes the registered
        ``dsp_ready`` (interface specification, section 4.2).
-     - bench: ``dsp_ready`` low for one cycle and for many while decode streams, every
-       bundle counted
+     - ``+test=dispatch_stall``, cases "one cycle low", "longer stalls" and "alternate
+       and random stalls", every bundle counted by the reference model
    * - 4
      - The history row was written from the egress register, which held no logical
        destinations.
      - medium
      - The egress register keeps the six logical destinations beside the port bits
-       (design specification, section 2).
-     - bench: history contents checked against the reference model through the old
-       tags returned at retire
+       (design specification, section 2.1).
+     - every run that retires. The history is checked only through its effect, when
+       a returned old tag is popped again and compared with the reference model. No
+       case reads a history row directly.
    * - 5
      - The checkpoint of a mispredicted branch was never freed, so after 64 redirects
        every branch bundle waited for ever.
      - high
      - A redirect frees ``rdr_ckpt`` and every younger checkpoint, and allocation
        restarts at ``rdr_ckpt`` (interface specification, section 5.2).
-     - bench: long run of redirects with no resolves, no checkpoint stall while fewer
-       than 64 are live
+     - ``+test=branch_redirect``, case "long run of redirects": 70 redirects with no
+       resolve, each followed by a branch bundle that must drain
    * - 6
      - The trim of the branch's history row raced with retire. A retire of that row in
        the redirect cycle returned the old tag of a discarded operation, which was then
@@ -77,45 +80,50 @@ cited below by section.
      - The trimmed row and slot are held in a register that masks a retire read of
        that row, and retire reads wait until a store restore has given the history
        position (design specification, section 5.4).
-     - bench: ``rdr_valid`` with ``ret_valid`` for the branch's bundle in the same
-       cycle and one and two cycles later, by shadow and by store
+     - ``+test=checkpoints``, case "retire of the branch bundle": ``ret_valid`` for the
+       branch's bundle in the redirect cycle and one and two cycles later, by shadow
+       and by store
    * - 7
      - A ready output computed from flip-flops was high at the edge at which its reset
        took effect, so a transfer was accepted and lost.
      - medium
      - Each reset is registered at its port, and every ready output of its domain is
        low while that register is high (interface specification, section 7.2).
-     - bench: each reset asserted with ``dec_valid`` and AXI requests held high, alone
-       and together
+     - ``+test=reset_traffic``, cases "core_rst alone, minimum length", "ctl_rst
+       alone" and "both resets together", and ``+test=reset_crossing``, each with
+       decode and AXI requests pending. The testbench fails on a ready output that is
+       high while its registered reset is high.
    * - 8
      - The store data (1,436 bits) and the map broadcast crossed slot columns 0 to 2
        and needed about 107% of the horizontal tracks there.
      - high
      - The store macros sit in the centre under the maps, so the store data crosses no
        slot column (design specification, section 8).
-     - run: global route at the first placement, overflow and congestion map
+     - run r02 (first placement): global route overflow and congestion map
    * - 9
      - Six slot columns of 24 um filled the centre and left no width for the maps and
        shadows, which need about 2,900 um² at 70% density.
      - medium
      - Slot columns of about 19 um, with the map block above the store macros (design
        specification, sections 8.1 and 9.1).
-     - run: placement, utilization and density map of the map block
+     - run r02 (first placement): utilization and density map of the map block
    * - 10
      - The map-loop margin was added up wrongly, giving 400 ps where the architecture's
        own figures gave 200 ps, and the tag wires were left out.
      - medium
      - A budget for each path, with 230 ps of clock and flip-flop overhead and wires of
        125 um (design specification, section 9.3).
-     - run: placed timing at SS with scan, clock gates, OCV and uncertainty, by path
-       group
+     - run r02 (first placement): placed timing at SS with scan, clock gates, OCV and
+       uncertainty, by path group
    * - 11
      - The cell estimate left out about 5,500 hold buffers at the macro inputs, the
        repeaters on the map broadcast and the full width of each shadow copy.
      - medium
-     - A new estimate of about 50,500 placed cells with four shadow copies (design
-       specification, section 9.5).
-     - run: cell counts at the first synthesis and at placement
+     - A new estimate of about 50,500 placed cells with four shadow copies, with
+       ``SHADOWS`` then set from the measured counts (design specification,
+       section 9.5).
+     - run r01 (first synthesis) and run r02 (first placement) for the cell counts,
+       and run r03 (shadows and east registers) for the counts that set ``SHADOWS``
    * - 12
      - No rule said which bundles at the decode and dispatch ports a redirect kills. A
        wrong-path bundle renamed in the redirect cycle was presented at dispatch with
@@ -125,19 +133,22 @@ cited below by section.
      - ``dsp_valid`` is masked with the registered accepted redirect, the ingress
        register is emptied, decode may withdraw a stalled bundle, and the first
        new-path bundle is defined (interface specification, section 5.2).
-     - bench: redirect with a bundle in rename and with a stalled bundle at decode,
-       ``dsp_valid`` low in the cycle after the sampling edge, first new-path bundle
-       checked
+     - ``+test=branch_redirect``, cases "branch slot against shadow depth" (a bundle
+       offered in the redirect cycle), "withdrawn stalled bundle" and "branch
+       discarded in the cycle of its rename". The testbench fails on ``dsp_valid``
+       high in the cycle after the sampling edge, and the reference model checks the
+       first new-path bundle.
    * - 13
      - A store restore to a checkpoint that held no free head tags, with the next
        bundle needing six tags at a mid-row head, took six cycles with the optional
        register on the store output.
      - medium
-     - The first free-list read is addressed from the store output directly, and the
-       optional register is allowed only on the map data (design specification,
-       section 5.3).
-     - bench: store restore to a checkpoint with no free head tags and a mid-row head,
-       next bundle needing six tags, renamed within 5 cycles
+     - The free lists restore from the store output in cycle 1, and their first read
+       is addressed from it directly. The maps load in cycle 2 from a second read of
+       the store (design specification, section 5.3).
+     - ``+test=free_list``, case "last free tags, head in mid-row": store restore to a
+       checkpoint with no free head tags and a mid-row head, next bundle needing six
+       tags. The testbench fails when the redirect latency exceeds 5 cycles.
 
 2 What held
 ===========

@@ -203,8 +203,8 @@ operations are popped again, in the same order, by the new path. The tag
 sequence seen at dispatch is therefore fixed by the sequence of renames,
 retires and redirects, and not by their timing.
 
-A pushed tag can be popped a few cycles after its ``ret_valid``
-(section 6). A bundle waits in the ingress register while the free list
+A pushed tag can be popped from the fourth cycle after the edge that
+samples its ``ret_valid``. A bundle waits in the ingress register while the free list
 of a class cannot give it the tags that it needs. This is the only rule
 that depends on timing, and it can only delay a rename.
 
@@ -225,7 +225,8 @@ at dispatch until it is freed.
 
 A checkpoint is freed by a resolve (``brs_valid``) naming it, by a
 redirect naming it or an older checkpoint, or when the bundle that holds
-its branch retires.
+its branch retires. A retire frees nothing when the number of its branch
+has been freed and allocated again since.
 
 5.2 Redirect
 ------------
@@ -299,7 +300,7 @@ redirect or resolve during core reset           ignored
 
 Each renamed bundle takes one of 128 history rows when it is renamed, and
 is outstanding from the cycle in which it is presented at dispatch until
-it retires. A discarded bundle gives its row back at the redirect.
+it retires. A discarded bundle gives its row back during the restore.
 ``ret_valid`` high for one cycle retires the oldest outstanding bundle. Its valid slots'
 old tags are pushed to the free lists of their classes, in slot order. A
 retire in or after the cycle of a redirect that trims the bundle returns
@@ -427,7 +428,8 @@ Byte 0 of a write is applied only when ``axi_wstrb[0]`` is high; the other
 bytes of the writable registers hold no bits.
 
 A waiting cycle is a core cycle in which the ingress register holds a
-bundle that is not renamed. Each stall counter counts the waiting cycles
+bundle that is not renamed. The cycle in which an accepted redirect
+empties the ingress register is not a waiting cycle. Each stall counter counts the waiting cycles
 in which its condition holds, so a cycle can count in several of them.
 The status fields ``FREE_TAGS``, live checkpoints and outstanding bundles
 are exact when no event has happened for 8 core cycles.

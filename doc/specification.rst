@@ -20,11 +20,15 @@ older ones are read back from the checkpoint store.
 
 The block is hardened flat in ASAP7 as one level, ``larkspur_ren``, with about 52,000
 cells and eight SRAM macros. The number of shadow copies per map entry is the parameter
-``SHADOWS``, planned at 4 and accepted from 2 to 6. The ports, bundle formats, rename
-rules and registers are given in the Larkspur-REN interface specification.
+``SHADOWS``, which is accepted from 2 to 6 and set to 6 (section 9.5). The ports, bundle
+formats, rename rules and registers are given in the Larkspur-REN interface
+specification.
 
 2 Pipeline
 ==========
+
+2.1 Rename
+----------
 
 A bundle passes through three core cycles, named I, R and O. The work of each cycle is
 given in the next table.
@@ -33,11 +37,33 @@ given in the next table.
 Cycle  Work
 =====  ==============================================================================
 I      decode transfers the bundle, and the ingress register at the north edge takes it
+       together with the fields decoded from it
 R      map reads, intra-bundle check, tag pops, map writes, checkpoint snapshot into a
        shadow copy, history row taken, egress register at the south edge written
 O      bundle presented at dispatch, history row written from the egress register,
        checkpoint store row written from the new shadow copy
 =====  ==============================================================================
+
+The decode work that needs only the bundle itself is done in cycle I, ahead of the
+ingress register, to keep it out of cycle R. The ingress register holds the fields
+in the next table beside the six decode slots.
+
+==============================================  =====  ===================================
+Field                                           Bits   Used by
+==============================================  =====  ===================================
+Destination of each slot, one-hot over 32       192    map write decode
+Pop offset of each slot within its class,       36     tag selection from the pop window
+one-hot over 6
+Pops per class, one-hot over 0 to 6             14     free-list availability, head advance
+Pops up to and including the branch, per        14     checkpoint head and head tags
+class, one-hot over 0 to 6
+Slot at or before the branch, per slot          6      map snapshot
+Bundle has a branch, branch slot                4      checkpoint allocation and record
+==============================================  =====  ===================================
+
+The branch bit of every slot other than the effective branch (the lowest valid slot with
+its branch bit set) is cleared before the register, so the dispatch bundle carries the
+effective branch only.
 
 The map loop closes in one cycle. The map writes of a bundle in its cycle R are read by
 the next bundle in its own cycle R. Within a bundle, a source or old destination that
@@ -47,13 +73,52 @@ budgets each of them. The egress register also keeps the logical destination of 
 slot (30 bits that are not on the port), because the history row is written from it in
 cycle O.
 
-Retire runs in its own three-cycle pipeline after ``ret_valid`` is sampled. The history
-row at the retire pointer is read in the first cycle, the old tags of its valid slots
-are sorted by class into the push staging registers in the second, and they are written
-to the free-list macros in the third.
+``dec_ready`` and the rename enable are gated by a register of their own, ``active``,
+which section 7 describes. ``dsp_valid`` is the egress valid bit with the accepted
+redirect masked out (``dsp_valid = egress_valid & ~redirect_accepted``), so a bundle
+renamed in the port cycle of an accepted redirect is never presented.
+
+2.2 East inputs
+---------------
+
+``ret_valid``, ``rdr_ckpt``, ``brs_valid`` and ``brs_ckpt`` are registered at the port,
+and their effects are applied from those registers in the next cycle. Only two results
+are computed from these ports ahead of their registers. The first is the liveness test
+of a redirect. Its result is registered as the accepted redirect, and it also stops the
+shadow write of a branch renamed in the same cycle (section 5.1). The second is the
+three error flags, which go straight into ``ERROR`` because a clear of ``ERROR`` removes
+exactly the events of the core cycle in which its write completes.
+
+The checkpoint state therefore runs one cycle behind the port. In each cycle it applies
+the events registered in the cycle before. The liveness test sees the state of the port
+cycle through a bypass that applies the previous cycle's registered events to the
+registered liveness.
+
+2.3 Retire
+----------
+
+Retire is a pipeline of four cycles. The next table counts cycle 0 from the edge that
+samples ``ret_valid``.
+
+=====  ==========================================================================
+Cycle  Work
+=====  ==========================================================================
+0      registered ``ret_valid`` accepted, retire pointer advanced, history row freed
+1      history row read at the read pointer
+2      old tags of the valid slots sorted by class into the push staging registers
+3      free-list SRAM write of the tail row merged with the staged tags
+4      pushed tags counted as available, so a rename in this cycle can pop them
+=====  ==========================================================================
+
+A history row is freed when its retire is accepted in cycle 0, so a bundle renamed in
+that cycle can take it. The row is read in cycle 1, in the same cycle as that bundle's
+history write, and the history macro returns the data from before the write.
 
 3 Units
 =======
+
+3.1 Modules
+-----------
 
 The design is built from the modules in the next table. Each module is one file, and
 SRAMs and clock gates are instantiated only in their wrappers.
@@ -61,16 +126,17 @@ SRAMs and clock gates are instantiated only in their wrappers.
 ==========================  ===============================================================
 Module                      Function
 ==========================  ===============================================================
-``larkspur_ren``            top, port registers, stall and ready logic
-``ren_pkg``                 shared widths, types and parameters
+``larkspur_ren``            top, port registers, ingress decode, stall and ready logic
+``ren_pkg``                 shared widths, field positions and record layout
 ``ren_map`` (2)             32 x 9 map, ``SHADOWS`` shadow copies, snapshot and restore
                             selection
 ``ren_map_read`` (6)        one slot's eight 32:1 read ports and class select
 ``ren_dependency``          intra-bundle source and old-destination override
 ``ren_free_list`` (2)       pop window, push staging, pointers, SRAM initialization
-``ren_checkpoint``          allocation, shadow numbers, store write and read
-``ren_history``             history row write, retire read, old-tag return
-``ren_control``             AXI4-Lite slave, configuration, stall counters
+``ren_checkpoint``          allocation, liveness, shadow numbers, store port, restore
+                            sequence
+``ren_history``             history row write, trim, retire read, old-tag return
+``ren_control``             AXI4-Lite slave, configuration, status and counters
 ``ren_sram_1r1w_64x64``     free-list macro wrapper
 ``ren_sram_1r1w_128x64``    history macro wrapper
 ``ren_sram_1rw_64x256``     checkpoint store macro wrapper
@@ -81,14 +147,50 @@ Each slot reads three sources and the old destination from both maps in its own
 ``ren_map_read`` and then selects by class. The 48 read ports of 9 bits therefore sit in
 the slot columns, and each map broadcasts its 288 bits along the block.
 
-Each free list gives up to six pops and takes up to six pushes per cycle. Its pop window
-holds two macro rows (12 tags) in flip-flops, uses the macro output as a third row, and
-is refilled by one macro read per cycle. A push to a row that the window already holds is
-written into the window as well, and a pushed tag counts as free only once a pop can see
-it. The exact window scheme is fixed with the RTL.
+3.2 Free lists
+--------------
+
+Each free list is a ring of 384 positions, held as 64 SRAM rows of six tags. Position
+*p* lies in row *p* / 6 and column *p* mod 6. The head is a row and a one-hot column, and
+the tail a row and a column.
+
+The pop window has three rows. Rows W0 (the head row) and W1 (the row after it) are held
+in flip-flops with a valid bit for each column, and the SRAM output is the third row. It
+joins W0 or W1 at the next edge when it holds one of their rows, and it also feeds the
+checkpoint head tags. A rename takes its tags from the view of W0 and W1 aligned to the
+head, each slot at its offset within its class. The free list makes one SRAM read in
+every cycle, of the first row of the next cycle's window (head, head+1 or head+2) that is
+not complete. Columns behind the head count as complete.
+
+Every SRAM write is also merged into the window row that it hits, in the same cycle. A
+read of a row written in the same cycle returns the old data, so the previous cycle's
+write is merged into the read data before that data joins the window.
+
+Each free list receives up to six tags of its class from a retire, and its staging
+register holds them for one cycle. A tail-row buffer holds the tags of the tail row. In
+each cycle with staged tags, the tail row merged with the staged tags is written to the
+SRAM, so there is at most one write per cycle. Tags that overflow into the next row stay
+in the buffer and are written in the next cycle, whether or not more tags arrive. A tag
+counts as free only once it has been written.
+
+The rename test reads six registered flags, at least one to at least six tags
+available. Each flag is set when the head-aligned view of the next cycle holds that many
+valid tags and the free count is at least as large. The bundle's one-hot pop count
+selects the flag.
+
+3.3 Status and counters
+-----------------------
+
+``FREE_TAGS`` counts the tags already written to the SRAM, so a tag in the retire
+pipeline or the tail-row buffer is not yet counted. The cycle in which an accepted
+redirect is registered (cycle 0 of section 5.3) is not a waiting cycle, because the
+ingress register is emptied in it.
 
 4 Memories
 ==========
+
+4.1 Macros
+----------
 
 The eight macros are listed in the next table. The sizes are those of the kit's LEF
 views, and each macro has all its pins on one edge, on M4.
@@ -98,33 +200,59 @@ Use                       Macro                     Count  Size (um)     Row
 ========================  ========================  =====  ============  ============================
 Free list, one per class  ``fakeregfile_64x64``     2      8.36 x 28.0   six 9-bit tags, 54 of 64 bits
 Rename history            ``fakeregfile_128x64``    3      8.36 x 33.6   one bundle, 150 of 192 bits
-Checkpoint store          ``fakeram7_64x256``       3      33.25 x 46.8  one record, 718 of 768 bits
+Checkpoint store          ``fakeram7_64x256``       3      33.25 x 46.8  one record, 719 of 768 bits
 ========================  ========================  =====  ============  ============================
 
-A history row holds the logical destination, class, old tag and new tag of each slot
-(24 bits) and a valid bit per slot. Every macro is clocked by ``core_clk`` and reads
-synchronously. The outcome of a read and a write of one row in the same cycle is given in
-the Larkspur-REN interface specification, section 9.
+Every macro is clocked by ``core_clk`` and reads synchronously. The outcome of a read and
+a write of one row in the same cycle is given in the Larkspur-REN interface
+specification, section 9. Unused bits of a 1R1W row are driven as zero with a write mask
+of zero, so they are never written.
 
 The kit has only a typical Liberty view of these macros, so every timing, power and IR
 figure that rests on them is an estimate, and timing applies a 10% derate to them. The
 kit's simulation models have the wrong ports or are empty, so the project keeps
 behavioural models written from the LEF pins.
 
-A checkpoint record holds the fields in the next table. A shadow copy holds the same
-record in flip-flops. The order of the fields in the store row is set by the RTL.
+4.2 Free-list and history rows
+------------------------------
 
-======================================  ====
-Field                                   Bits
-======================================  ====
-Integer map, 32 entries of 9 bits       288
-Vector map, 32 entries of 9 bits        288
-Free-list head of each class            18
-Head tags, up to six per class          108
-Head tag count of each class (0 to 6)   6
-History row and branch slot             10
-Total                                   718
-======================================  ====
+Column *c* of a free-list row holds its tag in bits 9\ *c*\ +8 to 9\ *c*. A history row
+holds one 25-bit slot entry per slot, two to each macro row. History macro *m* holds
+slot 2\ *m* in bits 24:0 and slot 2\ *m*\ +1 in bits 49:25, and the fields of an entry
+are given in the next table.
+
+=====  ==========================================
+Bits   Field
+=====  ==========================================
+8:0    new tag
+17:9   old tag
+22:18  logical destination
+23     class
+24     valid (the slot writes a destination)
+=====  ==========================================
+
+4.3 Checkpoint record
+---------------------
+
+A checkpoint record holds the fields in the next table. It is padded to 768 bits in the
+store, and store macro *m* holds bits 256\ *m*\ +255 to 256\ *m*.
+
+=======  ===================================================================
+Bits     Field
+=======  ===================================================================
+287:0    integer map, entry *r* in bits 9\ *r*\ +8 to 9\ *r*
+290:288  integer free-list head column (0 to 5)
+296:291  integer free-list head row
+350:297  integer head tags, six of 9 bits, the tag at the head in 305:297
+353:351  integer head tag count (0 to 6)
+707:354  vector map, head, head tags and count, in the integer layout
+715:708  history position of the branch's bundle (7-bit row and a lap bit)
+718:716  branch slot
+767:719  zero
+=======  ===================================================================
+
+A shadow copy holds the whole record in flip-flops. The integer map's copies carry the
+history position and the branch slot beside their own part.
 
 5 Checkpoints and restore
 =========================
@@ -136,51 +264,73 @@ A bundle with a branch takes the next checkpoint number in cycle R. Its snapshot
 map after the writes of every slot up to and including the branch, because the branch
 itself survives its own misprediction. The snapshot goes into the next shadow copy in
 rotation. A redirect does not wind the rotation back, which gives the shadow rule of the
-interface specification, section 5.2.
+interface specification, section 5.2. When a number is allocated again, an older shadow
+copy of it is dropped.
 
-The record keeps up to six tags at each free-list head, so that the first bundle after a
-restore can rename before the free-list macro has been read again. Only tags that were
-free when the checkpoint was taken are kept, and the count says how many. A bundle that
-needs more tags than the count waits for the refill read.
+A branch renamed in the port cycle of a redirect that is accepted takes no checkpoint
+and no shadow copy, because its bundle is discarded. Its number and its shadow slot are
+handed back.
+
+The record keeps up to six tags from the free-list head after the branch, so that the
+first bundle after a restore can rename before the free-list macro has been read again.
+The tags are taken from W0, W1 and the SRAM output. Only tags that are written and free
+when the checkpoint is taken are kept, and the count says how many. A bundle that needs
+more tags than the count waits for the refill read.
+
+A resolve frees its checkpoint. A retire frees the checkpoint of its bundle's branch
+only if that number has not been allocated again since, which the block tells from the
+count of outstanding branch bundles. A redirect frees ``rdr_ckpt`` and every number
+allocated after it. When ``rdr_ckpt`` equals the next number and all 64 are live, the
+redirect frees all 64.
 
 5.2 Checkpoint store
 --------------------
 
 The store holds one record per checkpoint number, in the same row of all three store
-macros, and the row is written in cycle O of the branch's bundle. The store has a single
-port, which a restore read takes. A store write that is still pending then can only
-belong to a checkpoint younger than the one restored, and it is dropped.
+macros. The row is written in cycle O of the branch's bundle, from the new shadow copy.
+The store has a single port. It is read at ``rdr_ckpt`` in cycle 0 of every accepted
+redirect, shadow hits included. A store write that is due in that cycle belongs to a
+branch renamed in the redirect's port cycle, which is discarded, so the write is
+dropped.
 
 5.3 Restore sequence
 --------------------
 
-The restore sequence is given in the next table. Cycle 0 begins at the edge that samples
-``rdr_valid`` (edge *t+1* in the interface specification, section 5.2), so the number of
-the cycle in which the first new-path bundle is renamed is the redirect latency.
+Cycle 0 of a restore begins at the edge that samples ``rdr_valid`` (edge *t+1* in the
+interface specification, section 5.2). In cycle 0 the accepted redirect is registered,
+``dsp_valid`` is low, the ingress register is emptied, the store is read and no bundle
+is renamed. The sequence then differs between a shadow hit and a store restore, as the
+next table shows.
 
-=====  ==========================================  =================================================
+=====  ==========================================  ================================================
 Cycle  Shadow hit                                  Store restore
-=====  ==========================================  =================================================
-0      accepted redirect registered,               as for a shadow hit
-       ``dsp_valid`` low, ingress register
-       emptied, no rename
-1      maps, heads, head tags and history          store read at ``rdr_ckpt``, pending store write
-       position loaded from the shadow, free-list  dropped
-       read at the restored head
-2      first bundle renamed if the head tags       maps, heads, head tags and history position
-       cover it                                    loaded from the store output, free-list read
-                                                   addressed from the store output
-3      first bundle renamed at the latest          first bundle renamed if the head tags cover it
-4                                                  first bundle renamed at the latest
-=====  ==========================================  =================================================
+=====  ==========================================  ================================================
+1      maps, free-list heads, head tags and        free-list heads and head tags loaded from the
+       history position loaded from the shadow     store output, first free-list read addressed
+       copy, first free-list read addressed from   from it, store read again at the same row
+       the restored head
+2      first bundle can be renamed, history row    maps and history position loaded from the
+       trimmed                                     second store read
+3                                                  first bundle can be renamed, history row
+                                                   trimmed
+=====  ==========================================  ================================================
 
-A shadow hit thus renames in cycle 2 or 3 and a store restore in cycle 3 or 4, inside the
-limit of 5 cycles. The later case is a bundle that needs more tags than the head tags
-hold, with the head in mid-row, so that two free-list rows must be read. A register may
-be placed between the store output and the maps if that wire needs it, which moves the
-load to cycle 3 and the rename to cycle 4, but only on the map data. The first free-list
-read is always addressed from the store output itself, because a register in that path
-as well puts the worst case at cycle 6.
+The free lists are restored first, and their first read address is driven from the
+store output itself, so that a bundle that needs two free-list rows still renames in
+cycle 4. A later accepted redirect replaces a restore that is still in progress.
+
+The cycle in which the first new-path bundle is renamed is the redirect latency. The
+latencies measured in simulation are given in the next table. All are within the limit
+of 5 cycles.
+
+=================================================  ==========  =============
+First new-path bundle                              Shadow hit  Store restore
+=================================================  ==========  =============
+Covered by the head tags                           2           3
+One free-list row to read                          3           3
+No head tags, six tags, head in mid-row (two rows  4           4
+to read)
+=================================================  ==========  =============
 
 The tags popped by discarded operations become free again because the heads move back,
 and no push is made for them.
@@ -190,14 +340,17 @@ and no push is made for them.
 
 The branch's history row is trimmed to the slots up to and including the branch by a
 masked write to its valid bits, so that retire returns no old tag of a discarded
-operation. The trim uses the history write port, which is idle during a restore because
-no bundle is presented.
+operation. The trim is written in the cycle after the history position loads, before
+the first new-path bundle is presented, so the history write port is free for it.
 
 A retire of the branch's own bundle can meet the trim. The trimmed row and slot are
-therefore held in a register, and a retire read of that row is masked with it. While a
-store restore has not yet given the history position, ``ret_valid`` pulses are counted
-and their reads wait. The outcomes at the ports are given in the interface
-specification, section 5.4.
+therefore held in a register, and a retire read of that row is masked with it until a
+new bundle writes the row. Until a restore has loaded the history position, the
+branch's bundle is the only one that can still be outstanding, so a retire in that time
+is accepted against a flag that records whether that bundle has retired. In cycle 1 of a
+store restore the retire read waits, so that the held row and slot are in place when its
+data returns. The outcomes at the ports are given in the interface specification,
+section 5.4.
 
 6 Clocks, modes and scan
 ========================
@@ -221,9 +374,10 @@ uncertainty of 35 ps for setup and 8 ps for hold on every clock and 5% OCV.
 
 In ``func`` mode ``scan_en`` is low. In ``shift`` mode the chip clock unit drives the
 10 ns scan clock on both clock ports and ``scan_en`` is high. Scan is full, and the
-chains are stitched after placement into the 16 chains of ``scan_in`` and ``scan_out``,
-so a chain holds about 340 of the 5,480 flip-flops and a load takes about 3.4 us. Clock
-gates are ``ICGx2`` or larger, with their test enable driven by ``scan_en``.
+chains are stitched after placement into the 16 chains of ``scan_in`` and ``scan_out``.
+The placed netlist with four shadow copies holds 5,801 flip-flops, and each further copy
+adds 719, so with six a chain holds about 450 flip-flops and a load takes about 4.5 us.
+Clock gates are ``ICGx2`` or larger, with their test enable driven by ``scan_en``.
 
 7 Resets
 ========
@@ -236,10 +390,20 @@ specification, section 7.2.
 reset values, every checkpoint and history row is freed, the ingress, egress and retire
 pipelines are emptied, any restore is abandoned, and the counters and ``ERROR`` are
 cleared. The macro contents are not reset. When the registered reset falls, each free
-list writes its initial rows (tags 32 to 383 fill 59 rows, one row per cycle), and
-``dec_ready`` stays low until the last row is written. No history or store row is read
-before it has been written again, so their old contents do no harm. The control
-registers keep their values, and a pending AXI response is still given.
+list writes all 64 of its rows, one per cycle, so that positions 0 to 351 hold tags 32
+to 383 and the rest hold zero. The tail starts at position 352, with tags 380 to 383 in
+the tail-row buffer. The free list then fills its window, and ``dec_ready`` rises 66
+cycles after the last edge that samples ``core_rst`` high (measured in simulation). No
+history or store row is read before it has been written again, so their old contents do
+no harm. The control registers keep their values, and a pending AXI response is still
+given.
+
+The register ``active`` is loaded from the ``core_rst`` port itself and from the
+initialization flags of the free lists, so ``dec_ready`` and the rename enable are low
+from the cycle after the edge that samples ``core_rst`` high. The egress valid bit is not
+loaded at that edge either, so a bundle renamed in the cycle that ends with it is never
+presented. Both keep the fanout of the registered reset away from the decode and
+dispatch ports.
 
 ``ctl_rst`` alone resets ``CONTROL``, idles the AXI4-Lite slave and drops any pending
 response. Rename, retire and restore carry on, and the counters keep counting as
@@ -306,8 +470,9 @@ script writes these layer and cell lists from the kit at build time.
 9 Sizes and margins
 ===================
 
-The figures in this section are plan estimates, derived from the LEF views and the cell
-counts of section 9.5. The measured figures of the run records replace them.
+The figures in this section are plan estimates, derived from the LEF views and the
+plan's cell counts in section 9.5. The measured cell counts of section 9.5 and the
+figures of the run records replace them.
 
 9.1 Area and outline
 --------------------
@@ -396,8 +561,8 @@ least 3 fF.
 9.5 Cell estimate
 -----------------
 
-The cell estimate of the placed block, without fill and tap cells, is given in the next
-table.
+The plan's cell estimate of the placed block with four shadow copies, without fill and
+tap cells, is given in the next table.
 
 ==========================================  ==========  ======
 Unit                                        Flip-flops  Cells
@@ -416,13 +581,27 @@ Clock tree and other repair                             8,000
 Total                                       5,480       50,500
 ==========================================  ==========  ======
 
-Each shadow copy holds a whole record of 718 bits and adds about 1,450 cells, so
-``SHADOWS`` moves the total by about 2,900 cells at either end of its range (47,600 cells
-at 2 and 53,400 at 6). Six copies add about 600 um² over four, which raises the
-utilization of the same outline from 51.3% to about 53.8%. The first synthesis count,
-with the repair cells of the first placement, decides ``SHADOWS`` within its range before
-the outline is fixed, and a remaining gap is recorded as a correction of the planned
-size. The sign-off cell ceiling is 104,000 cells.
+Each shadow copy holds a whole record of 719 bits, which the plan put at about 1,450
+cells. The measured counts are given in the next table. The first three rows were
+synthesized from one RTL revision, and the last row is the final RTL, synthesized and
+placed. The synthesis counts include the eight macros, and the placed count leaves out
+the macros, fill and tap cells.
+
+=======  ========  =================  ==============
+Copies   RTL       Synthesis (cells)  Placed (cells)
+=======  ========  =================  ==============
+2        earlier   44,977
+4        earlier   48,810
+6        earlier   50,840
+4        final     48,872             49,392
+=======  ========  =================  ==============
+
+``SHADOWS`` is set to 6, the default of the parameter in the RTL, because six copies
+bring the placed count nearest the planned 52,000 cells. Four copies placed at 49,392
+cells, about 2,600 short, and going from four to six copies added 2,030 cells in
+synthesis. A gap that remains between the
+placed count and 52,000 is recorded as a correction of the planned size. The sign-off
+cell ceiling is 104,000 cells.
 
 9.6 IR drop
 -----------
