@@ -40,3 +40,14 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement"
+
+# ------------------------------------------------------------------------
+# Scan ports in functional mode
+# ------------------------------------------------------------------------
+# The chains carry no functional data, but their ports stay timed in the
+# functional mode at the shift mode's 30% share of the core period.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.375]
+output_ns = [0.0, 0.375]

@@ -1,0 +1,78 @@
+# ==========================================================================
+# setup.tcl  Block settings for larkspur_ren by flow stage
+# ==========================================================================
+
+set design(name)                 larkspur_ren
+set design(sdc)                  {constraints/func.sdc}
+
+# ==========================================================================
+# Floorplan
+# ==========================================================================
+
+# Outline from the netlist's area, width over height
+set design(utilization)          0.52
+set design(aspect_ratio)         4.0
+
+# Width and height of the core in um once the outline is frozen; empty
+# while it still follows the netlist's area.
+set design(core_size)            {}
+
+# Outline, core offset and macro origins snap to this pitch, which holds
+# a whole number of rows (0.27 um), M4 and M5 tracks (0.048 um) and sites.
+set design(grid)                 2.16
+set design(core_margin)          2.16
+
+# Regions along the block, west to east, in um of the planned 312 um core
+set design(regions)              {
+    west         20
+    west_slots   58
+    centre      136
+    east_slots   58
+    east         40
+}
+
+# Macro keep-out, pin channels and the east edge's register strip
+set design(macro_halo)           1.08
+set design(hold_buffers)         5
+set design(channel_density)      0.5
+set design(channel_minimum)      8.64
+set design(east_strip)           6.48
+
+# Pins
+set design(pin_layer_north)      M5
+set design(pin_layer_south)      M5
+set design(pin_layer_east)       M4
+set design(pin_layer_west)       M4
+
+# Taps, each cell within 30 um of one
+set design(tap_distance)         25
+
+# ==========================================================================
+# Power grid
+# ==========================================================================
+
+set design(power_net)            VDD
+set design(ground_net)           VSS
+set design(supply_pin_layer)     M9
+
+# ==========================================================================
+# Placement
+# ==========================================================================
+
+# Global placement density, a share of the way from an even spread to full
+set design(place_density_share)  0.25
+set design(place_options)        {}
+
+# Scan chains
+set design(scan_chains)          16
+set design(scan_enable)          scan_en
+set design(scan_in)              scan_in
+set design(scan_out)             scan_out
+
+# ==========================================================================
+# Routing
+# ==========================================================================
+
+set design(signal_layers)        $tech(min_layer)-$tech(max_layer)
+set design(clock_layers)         M4-$tech(max_layer)
+set design(layer_adjustment)     0.25
