@@ -1,0 +1,26 @@
+.. ==========================================================================
+.. index.rst  Table of flow runs
+.. ==========================================================================
+
+=================
+Larkspur-REN runs
+=================
+
+Each run that decided something is listed in the next table, with a
+record of its own. Slack is setup at the slow corner unless stated, hold
+is at the fast corner, overflow is the global-route overflow of the
+placed block, and area is standard-cell area with the core size.
+
+====  ===========================  ===========  ========  ==========  ========  ========  =====  ===========================
+Run   Change                       Stage        WNS (ps)  TNS (ps)    Hold      Overflow  DRC    Area
+====  ===========================  ===========  ========  ==========  ========  ========  =====  ===========================
+r01   first full RTL, SHADOWS 4    synthesis    n/a       n/a         n/a       n/a       n/a    7,061 um² cells
+r02   first floorplan and place    placement    -393.1    -48,709.6   not run   not run   n/a    7,591 um², 321.84 x 79.92
+r03   east registers, SHADOWS 6    placement    +81.8     0.0         not run   20,952    n/a    7,516 um², 321.84 x 79.92
+====  ===========================  ===========  ========  ==========  ========  ========  =====  ===========================
+
+Records:
+
+* r01 First synthesis, full RTL
+* r02 First floorplan and place
+* r03 SHADOWS setting and the placed timing
