@@ -255,13 +255,15 @@ The redirect latency is counted from edge *t+1*, which samples
 ``rdr_valid``, to the edge that begins the cycle in which the first
 new-path bundle is renamed. It is at most 5 cycles, so that bundle is
 presented at dispatch in cycle *t+7* at the latest, provided that it was
-offered from cycle *t+1*, ``dsp_ready`` was high, and the restored free
-lists can give it its tags.
+offered from cycle *t+1*, ``dsp_ready`` was high, fewer than 128 history
+rows are in use once the restore has given back the discarded rows, and
+the restored free lists can give it its tags.
 
 A checkpoint is held in a shadow copy when fewer than ``SHADOWS``
 checkpoints have been allocated after it, counting those allocated and
 later freed. A checkpoint taken by a bundle that is discarded in the
-cycle of its rename (section 5.2) does not count as allocated. Older live checkpoints are read from the store.
+cycle of its rename (section 5.2) counts as allocated too, also for the
+redirect that discards it, although its number is given out again. Older live checkpoints are read from the store.
 
 A redirect that names a checkpoint that is not live is ignored, apart
 from setting ``ERROR.RDR_NOT_LIVE``. A redirect sampled while an earlier

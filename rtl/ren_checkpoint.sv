@@ -90,14 +90,22 @@ module ren_checkpoint
   // --------------------------------------------------------------------------
   logic               resolve_now;
   logic               allocate_now;
+  logic               allocate_killed;
+  logic [SHADOWS-1:0] killed_slot;
   logic [SHADOWS-1:0] hit;
   logic               any_hit;
 
-  assign resolve_now  = resolve_seen & live[resolve_checkpoint];
-  assign allocate_now = allocated & ~redirect_accepted;
+  assign resolve_now     = resolve_seen & live[resolve_checkpoint];
+  assign allocate_now    = allocated & ~redirect_accepted;
+  assign allocate_killed = allocated & redirect_accepted;
+
+  // A branch renamed in the port cycle of the redirect has already written
+  // the slot in select. That slot no longer holds its old number, so it is
+  // kept out of the hit, and the old number is restored from the store.
+  assign killed_slot = {SHADOWS{allocate_killed}} & select;
 
   for (genvar s = 0; s < SHADOWS; s++) begin : g_hit
-    assign hit[s] = shadow_valid[s] & (shadow_checkpoint[s] == redirect_checkpoint);
+    assign hit[s] = shadow_valid[s] & ~killed_slot[s] & (shadow_checkpoint[s] == redirect_checkpoint);
   end
 
   assign any_hit             = |hit;
@@ -168,10 +176,10 @@ module ren_checkpoint
   assign error_rdr_not_live = active & rdr_valid & ~live_next[rdr_ckpt];
   assign error_brs_not_live = active & brs_valid & ~live_next[brs_ckpt];
 
-  // A branch renamed in the cycle of a redirect that is carried out takes no
-  // shadow copy. Its copy would overwrite the oldest one, which the shadow
-  // rule still counts.
-  assign snapshot_write = (commit & has_branch & ~redirect_take) ? shadow_pointer : '0;
+  // The shadow copy is written on every branch rename, killed or not. The
+  // liveness test arrives too late for the clock-gate enables, so a killed
+  // copy is invalidated in the next cycle instead.
+  assign snapshot_write = (commit & has_branch) ? shadow_pointer : '0;
 
   // --------------------------------------------------------------------------
   // Next number free for the rename of this cycle
@@ -288,12 +296,9 @@ module ren_checkpoint
         branches          <= branches + 8'(allocate_now) - 8'(retire_counted);
       end
 
-      // Shadow slots are taken in turn, and a slot given to a killed branch
-      // is handed back
+      // Shadow slots are taken in turn, a killed branch included
       if (commit && has_branch) begin
         shadow_pointer <= {shadow_pointer[SHADOWS-2:0], shadow_pointer[SHADOWS-1]};
-      end else if (redirect_accepted && allocated) begin
-        shadow_pointer <= {shadow_pointer[0], shadow_pointer[SHADOWS-1:1]};
       end
 
       // An older copy of the number is dropped
@@ -305,6 +310,11 @@ module ren_checkpoint
             shadow_valid[s] <= 1'b0;
           end
         end
+      end
+
+      // Killed copy invalidated
+      if (allocate_killed) begin
+        shadow_valid <= shadow_valid & ~select;
       end
     end
   end

@@ -833,7 +833,7 @@ module larkspur_ren_tb;
       // retire, redirect and resolve
       model.now = edge_number;
       checkpoint = int'(rdr_ckpt);
-      model.events(ret_valid, rdr_valid, int'(rdr_ckpt), brs_valid, int'(brs_ckpt));
+      model.events(ret_valid, rdr_valid, int'(rdr_ckpt), brs_valid, int'(brs_ckpt), renamed);
       if (model.fault != "")
         fail(model.fault);
       error_log[edge_number] = {5'b0, model.ret_empty, model.brs_not_live, model.rdr_not_live};
@@ -859,7 +859,7 @@ module larkspur_ren_tb;
         latency_store       = model.store_restore;
         latency_clean       = model.checkpoint_free(checkpoint, 0) >= SLOTS &&
                               model.checkpoint_free(checkpoint, 1) >= SLOTS;
-        latency_ok          = dsp_ready && model.outstanding() <= ROWS - 8;
+        latency_ok          = dsp_ready && model.outstanding() < ROWS;
         latency_transferred = 0;
       end
       else
@@ -1199,10 +1199,27 @@ module larkspur_ren_tb;
       fail($sformatf("%0d bundles presented after %0d cycles, %0d expected", bundles_presented, limit, count));
   endtask
 
-  // every bundle of the stream presented
+  // ingress bundle that the model holds back until a retire
+  function automatic bit retire_needed();
+    decode_bundle_t bundle;
+    if (!ingress_full || renamed_last || ret_valid || request_retire || model.pending.size() == 0 ||
+        model.outstanding() == 0)
+      return 0;
+    bundle = model.pending[0];
+    if (!retire_auto && (model.outstanding() >= ROWS || destinations(bundle, 0) > model.free_count(0) ||
+                         destinations(bundle, 1) > model.free_count(1)))
+      return 1;
+    return !retire_auto && !resolve_auto && branch_slot(bundle) >= 0 && model.is_live(model.next_checkpoint);
+  endfunction
+
+  // Every bundle of the stream presented. With retire off, a bundle short of history rows,
+  // tags or its checkpoint number is released by retiring the oldest bundle, which is
+  // done only when the model shows that nothing else can release it.
   task automatic drain(int limit = 2000);
     int             waited = 0;
     while ((stream.size() > 0 || offer_active || ingress_full || renamed_last) && waited < limit) begin
+      if (retire_needed())
+        request_retire = 1;
       step();
       waited++;
     end
@@ -1499,6 +1516,7 @@ module larkspur_ren_tb;
     int             depths [5];
     int             checkpoint [4];
     int             oldest_checkpoint;
+    int             younger_branches;
     int             branch_at;
     longint         count;
     logic [31:0]    data;
@@ -1583,13 +1601,14 @@ module larkspur_ren_tb;
     retire_all();
     resolve_all();
 
-    // branch discarded in the cycle of its rename
+    // branch discarded in the cycle of its rename, counted as an allocation
     for (int extra = 0; extra < 2; extra++) begin
       retire_all();
       resolve_all();
       push_and_drain(stimulus.counted_bundle(1, 1, 0));
       oldest_checkpoint = model.live_by_age(0);
-      for (int i = 0; i < shadow_copies - 1 + extra; i++)
+      younger_branches  = (shadow_copies - 2 + extra > 1) ? shadow_copies - 2 + extra : 1;
+      for (int i = 0; i < younger_branches; i++)
         stream.push_back(stimulus.counted_bundle(1, 1, i % 3));
       drain();
       count = rename_discards;
@@ -1607,13 +1626,44 @@ module larkspur_ren_tb;
       redirect_to(oldest_checkpoint);
       stream.push_back(stimulus.counted_bundle(1, 1, -1));
       wait_quiet();
-      if (store_restores != count + extra)
+      if (store_restores != count + (younger_branches + 1 >= shadow_copies))
         fail("bench: shadow rule not applied as the test intends");
       axi_read(ADDRESS_STORE_RESTORES, data);
       axi_read(ADDRESS_REDIRECTS, data);
     end
     retire_all();
     resolve_all();
+
+    // redirect with one history row free, then with none
+    for (int spare = 1; spare >= 0; spare--) begin
+      retire_all();
+      resolve_all();
+      for (int i = 0; i < ROWS - 1 - spare; i++)
+        stream.push_back(stimulus.counted_bundle(1, 1, -1));
+      stream.push_back(stimulus.counted_bundle(1, 1, 2));
+      if (spare)
+        stream.push_back(stimulus.counted_bundle(1, 1, -1));
+      drain();
+      checkpoint[0] = model.live_by_age(0);
+      count         = latency_checked;
+      redirect_to(checkpoint[0]);
+      decode_clear();
+      stream.push_back(stimulus.counted_bundle(3, 3, -1));
+      if (spare) begin
+        drain();
+        if (latency_checked != count + 1)
+          fail("bench: redirect latency with one free history row was not checked");
+      end
+      else begin
+        count = bundles_presented;
+        step(12);
+        if (bundles_presented != count)
+          fail("a bundle was renamed after a redirect that left all 128 history rows in use");
+        retire_count(1);
+        wait_presented(count + 1, 20);
+      end
+      retire_all();
+    end
 
     // long run of redirects
     for (int i = 0; i < 70; i++) begin
@@ -1643,6 +1693,30 @@ module larkspur_ren_tb;
   // ========================================================================
   // Test: checkpoint limits and event races
   // ========================================================================
+  // Cycles count from the redirect cycle. The older bundle, if any, is retired
+  // first, so the branch bundle is the oldest when it retires.
+  task automatic retire_trimmed_case(bit store, bit older, int older_cycle, int branch_cycle, int branch_at);
+    int             checkpoint;
+    retire_all();
+    resolve_all();
+    if (older)
+      stream.push_back(stimulus.counted_bundle(2, 2, -1));
+    stream.push_back(stimulus.counted_bundle(3, 3, branch_at));
+    for (int i = 0; i < (store ? shadow_copies + 1 : 1); i++)
+      stream.push_back(stimulus.counted_bundle(1, 1, i % SLOTS));
+    drain();
+    checkpoint = model.live_by_age(0);
+    for (int c = (older && older_cycle < 0) ? older_cycle : 0; c <= branch_cycle; c++) begin
+      request_redirect            = (c == 0);
+      request_redirect_checkpoint = checkpoint;
+      request_retire              = (c == branch_cycle) || (older && c == older_cycle);
+      step();
+    end
+    stream.push_back(stimulus.counted_bundle(3, 3, -1));
+    drain();
+    retire_all();
+  endtask
+
   task automatic test_checkpoints();
     int             checkpoint;
     int             older;
@@ -1715,29 +1789,12 @@ module larkspur_ren_tb;
       clear_errors();
     end
 
-    // retire of the branch bundle
+    // retire of the branch bundle around its redirect
     for (int store = 0; store < 2; store++)
-      for (int offset = 0; offset < 3; offset++) begin
-        retire_all();
-        resolve_all();
-        stream.push_back(stimulus.counted_bundle(3, 3, 2 + offset));
-        for (int i = 0; i < (store ? shadow_copies + 1 : 1); i++)
-          stream.push_back(stimulus.counted_bundle(1, 1, i % SLOTS));
-        drain();
-        checkpoint = model.live_by_age(0);
-        request_redirect            = 1;
-        request_redirect_checkpoint = checkpoint;
-        if (offset == 0)
-          request_retire = 1;
-        step();
-        if (offset > 0) begin
-          step(offset - 1);
-          request_retire = 1;
-          step();
-        end
-        stream.push_back(stimulus.counted_bundle(3, 3, -1));
-        drain();
-        retire_all();
+      for (int branch_cycle = 0; branch_cycle < 5; branch_cycle++) begin
+        retire_trimmed_case(store, 0, 0, branch_cycle, branch_cycle);
+        for (int older_cycle = -2; older_cycle < branch_cycle; older_cycle++)
+          retire_trimmed_case(store, 1, older_cycle, branch_cycle, (branch_cycle - older_cycle + store) % 5);
       end
 
     // retire frees a live checkpoint
@@ -2265,6 +2322,16 @@ module larkspur_ren_tb;
       read_status_registers();
       push_and_drain(stimulus.counted_bundle(2, 2, 2));
       axi_read(ADDRESS_STATUS, data);
+
+      // first redirect after the reset, from a shadow
+      count = store_restores;
+      redirect_to(model.live_by_age(model.live_count() - 1));
+      stream.push_back(stimulus.counted_bundle(1, 1, -1));
+      drain();
+      step(10);
+      if (store_restores != count)
+        fail("bench: the redirect after the reset was not restored from a shadow");
+      axi_read(ADDRESS_STORE_RESTORES, data);
     end
 
     // random start states

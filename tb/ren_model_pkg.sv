@@ -191,8 +191,6 @@ package ren_model_pkg;
       return live[checkpoint];
     endfunction
 
-    // Only presented bundles are renamed here, so a checkpoint taken by a bundle
-    // discarded in the cycle of its rename is never counted as an allocation.
     function bit is_shadow(int checkpoint);
       return (allocations - saved_serial[checkpoint] - 1) < shadows;
     endfunction
@@ -422,8 +420,9 @@ package ren_model_pkg;
       oldest++;
     endfunction
 
-    // Liveness is judged at the start of the cycle.
-    function void events(bit ret, bit rdr, int rdr_checkpoint, bit brs, int brs_checkpoint);
+    // Liveness is judged at the start of the cycle. The bundle renamed in this cycle,
+    // if any, is the first one pending.
+    function void events(bit ret, bit rdr, int rdr_checkpoint, bit brs, int brs_checkpoint, bit renamed);
       bit rdr_live  = live[rdr_checkpoint];
       bit brs_live  = live[brs_checkpoint];
       bit any       = youngest > oldest;
@@ -436,7 +435,11 @@ package ren_model_pkg;
       ret_empty     = 0;
       fault         = "";
 
+      // A branch renamed in the redirect cycle is never presented, so rename() does not
+      // see it, but its checkpoint still counts as allocated, also for this redirect.
       if (rdr && rdr_live) begin
+        if (renamed && pending.size() > 0 && branch_slot(pending[0]) >= 0)
+          allocations++;
         restore(rdr_checkpoint);
         redirect_done = 1;
       end
