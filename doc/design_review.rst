@@ -12,7 +12,8 @@ Larkspur-REN design review
 The architecture was reviewed against the block's requirements before design work
 began, by working concrete cases through it and recomputing its budgets. Every fault
 that could be shown is a row of the next table, and later findings are added as rows.
-Rows 12 and 13 come from a second reading of the architecture. The fixes are carried
+Rows 12 and 13 come from a second reading of the architecture, and rows 14 to 17 from
+a review of the changes made while the RTL was built. The fixes are carried
 in the Larkspur-REN design specification and the Larkspur-REN interface specification,
 cited below by section. The last column names the testbench run (its ``+test`` entry)
 and the case inside it, or the flow run, that covers the row.
@@ -149,6 +150,50 @@ and the case inside it, or the flow run, that covers the row.
      - ``+test=free_list``, case "last free tags, head in mid-row": store restore to a
        checkpoint with no free head tags and a mid-row head, next bundle needing six
        tags. The testbench fails when the redirect latency exceeds 5 cycles.
+   * - 14
+     - After the east inputs were registered, the redirect liveness test still fed
+       the enables of the shadow copies' clock gates, to drop the shadow write of a
+       branch renamed in the redirect cycle. A gate's clock pin arrives about 170 ps
+       before the registers that the 625 ps input budget counts from, so the path
+       from ``rdr_ckpt`` to a gate enable missed by about 40 ps on the six-copy
+       placement with the clock-tree offset of a trial tree, and by 134 ps on the
+       four-copy trial tree itself.
+     - high
+     - The shadow copy is written on the rename of a branch bundle alone. In the
+       next cycle the registered accepted redirect invalidates the copy that the
+       discarded branch wrote, and such a branch counts as allocated for the shadow
+       rule (interface specification, section 5.2).
+     - ``+test=branch_redirect``, case with a branch renamed in the redirect cycle
+       (``STORE_RESTORES`` checked exactly); input timing after the clock tree.
+   * - 15
+     - With six shadow copies the map block does not fit the 131.5 x 33.1 um strip
+       above the store macros. Its flip-flops alone need 2,576 um² at 70% density of
+       the 4,355 um², so the placer spread the maps into the west slot region and the
+       store data crossed slot columns over the store macros, where M6 is the only
+       horizontal layer. The placed block overflows global routing by 17,500 to
+       21,000, mostly in the macro rows.
+     - high
+     - Partly fixed. The first store and the free-list column now face the logic
+       that they serve, which lowered the overflow from 24,311 to 5,658 (run r05).
+       The rest is open, and ``SHADOWS`` returns to a smaller setting if six copies
+       cannot route.
+     - Runs r03 to r05 (placement), global-route overflow.
+   * - 16
+     - The five-cycle redirect bound named free tags as its only precondition. With
+       all 128 history rows in use, the first new-path bundle waits for a retire.
+     - low
+     - The bound also requires a free history row (interface specification,
+       section 5.2).
+     - Scratch review test only; the bound in ``+test=branch_redirect`` and
+       ``+test=free_list`` is checked where a row is free.
+   * - 17
+     - The cell counts in the specification and in run r03 came from different RTL
+       revisions, and the specification said that only the branch's own bundle can
+       be outstanding during a restore, which is false.
+     - low
+     - One set of counts from one revision, and the restore text corrected
+       (design specification, sections 5.4 and 9.5).
+     - Document review.
 
 2 What held
 ===========

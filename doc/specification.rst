@@ -84,8 +84,9 @@ renamed in the port cycle of an accepted redirect is never presented.
 ``ret_valid``, ``rdr_ckpt``, ``brs_valid`` and ``brs_ckpt`` are registered at the port,
 and their effects are applied from those registers in the next cycle. Only two results
 are computed from these ports ahead of their registers. The first is the liveness test
-of a redirect. Its result is registered as the accepted redirect, and it also stops the
-shadow write of a branch renamed in the same cycle (section 5.1). The second is the
+of a redirect. Its result is registered as the accepted redirect, which masks
+``dsp_valid`` in the next cycle and invalidates the shadow copy of a branch renamed in
+the redirect cycle (section 5.1). The second is the
 three error flags, which go straight into ``ERROR`` because a clear of ``ERROR`` removes
 exactly the events of the core cycle in which its write completes.
 
@@ -267,9 +268,12 @@ rotation. A redirect does not wind the rotation back, which gives the shadow rul
 interface specification, section 5.2. When a number is allocated again, an older shadow
 copy of it is dropped.
 
-A branch renamed in the port cycle of a redirect that is accepted takes no checkpoint
-and no shadow copy, because its bundle is discarded. Its number and its shadow slot are
-handed back.
+A branch renamed in the port cycle of a redirect that is accepted writes its shadow
+copy, because the liveness test of the redirect is too late for the copies' clock-gate
+enables (design review, row 14). In the next cycle the registered accepted redirect
+invalidates that copy, and its number is handed back. The rotation is not wound back,
+and the copy that it overwrote is lost, so such a branch counts as allocated for the shadow rule, and a redirect to the
+older checkpoint restores from the store.
 
 The record keeps up to six tags from the free-list head after the branch, so that the
 first bundle after a restore can rename before the free-list macro has been read again.
@@ -345,9 +349,10 @@ the first new-path bundle is presented, so the history write port is free for it
 
 A retire of the branch's own bundle can meet the trim. The trimmed row and slot are
 therefore held in a register, and a retire read of that row is masked with it until a
-new bundle writes the row. Until a restore has loaded the history position, the
-branch's bundle is the only one that can still be outstanding, so a retire in that time
-is accepted against a flag that records whether that bundle has retired. In cycle 1 of a
+new bundle writes the row. Until a restore has loaded the history position, every
+outstanding bundle is the branch's bundle or older than it, so a bundle is outstanding
+exactly while the branch's bundle has not retired. A retire in that time is accepted
+against a flag that records whether the branch's bundle has retired. In cycle 1 of a
 store restore the retire read waits, so that the held row and slot are in place when its
 data returns. The outcomes at the ports are given in the interface specification,
 section 5.4.
@@ -442,10 +447,16 @@ East        40          history macros, retire, redirect and resolve registers
 -------------------
 
 The three store macros stand in a row along the south side of the centre, and the two
-free-list macros are stacked in one column east of them. Each pin edge faces a channel
-that runs north. The first store is mirrored and the second is not, so the two face one
-channel. The third store is mirrored and faces the unmirrored free-list column across a
-second channel. Each channel has room for about five hold buffers on every macro input.
+free-list macros are stacked in one column east of them. Every pin edge faces the logic
+that the macro serves, with room for about five hold buffers on every macro input. The
+first store faces west, towards the integer map copies that read and write it, and the
+second faces west into the channel between the first two. The third store is mirrored
+and faces east into the channel before the free-list column, which is mirrored too and
+faces the free-list logic in the east slot region. The plan had the first two stores
+face one channel and the free-list column face the third store, but with six shadow
+copies the map block does not fit above the stores, and the global route of run r04
+showed the store and free-list data buses crossing the backs of those macros on M6, the
+only horizontal layer over them (design review, row 15, and run r05).
 The three history macros are placed in the east region with their pins facing west.
 
 8.3 Pins, clocks and power
@@ -582,26 +593,28 @@ Total                                       5,480       50,500
 ==========================================  ==========  ======
 
 Each shadow copy holds a whole record of 719 bits, which the plan put at about 1,450
-cells. The measured counts are given in the next table. The first three rows were
-synthesized from one RTL revision, and the last row is the final RTL, synthesized and
-placed. The synthesis counts include the eight macros, and the placed count leaves out
+cells. The measured counts are given in the next table, each with the RTL it was made
+from. The synthesis counts include the eight macros, and the placed counts leave out
 the macros, fill and tap cells.
 
-=======  ========  =================  ==============
-Copies   RTL       Synthesis (cells)  Placed (cells)
-=======  ========  =================  ==============
-2        earlier   44,977
-4        earlier   48,810
-6        earlier   50,840
-4        final     48,872             49,392
-=======  ========  =================  ==============
+=======  ===============================  =================  ==============
+Copies   RTL                              Synthesis (cells)  Placed (cells)
+=======  ===============================  =================  ==============
+2        revision before the east fix     44,977             not placed
+4        revision before the east fix     48,810             49,392
+6        revision before the east fix     50,840             not placed
+4        with the east fix                48,872             not placed
+6        with the east fix                51,164             52,458 (r03)
+=======  ===============================  =================  ==============
 
-``SHADOWS`` is set to 6, the default of the parameter in the RTL, because six copies
-bring the placed count nearest the planned 52,000 cells. Four copies placed at 49,392
-cells, about 2,600 short, and going from four to six copies added 2,030 cells in
-synthesis. A gap that remains between the
-placed count and 52,000 is recorded as a correction of the planned size. The sign-off
-cell ceiling is 104,000 cells.
+Each pair of copies adds about 1,460 flip-flops (4,333, 5,801 and 7,257 flip-flops at 2,
+4 and 6 copies) and 2,000 to 2,300 cells after synthesis. ``SHADOWS`` is set to 6, the
+default of the parameter in the RTL, because six copies bring the placed count nearest
+the planned 52,000 cells (52,458, 0.9% over). The remaining gap is within the accuracy
+of the estimate. The locked sign-off ceiling is 104,000 cells, twice the requirements'
+size, so the project holds synthesis to 1.5 times 52,000 itself. Whether six copies can
+be routed is still open (design review, row 15), and the setting returns to a smaller
+one if they cannot.
 
 9.6 IR drop
 -----------

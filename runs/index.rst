@@ -17,6 +17,8 @@ Run   Change                       Stage        WNS (ps)  TNS (ps)    Hold      
 r01   first full RTL, SHADOWS 4    synthesis    n/a       n/a         n/a       n/a       n/a    7,061 um² cells
 r02   first floorplan and place    placement    -393.1    -48,709.6   not run   not run   n/a    7,591 um², 321.84 x 79.92
 r03   east registers, SHADOWS 6    placement    +81.8     0.0         not run   20,952    n/a    7,516 um², 321.84 x 79.92
+r04   shadow gate enable fix       placement    +81.4     0.0         not run   24,311    n/a    321.84 x 79.92 core
+r05   macro pin edges to logic     placement    +82.2     0.0         not run   5,658     n/a    321.84 x 79.92 core
 ====  ===========================  ===========  ========  ==========  ========  ========  =====  ===========================
 
 Records:
@@ -24,3 +26,5 @@ Records:
 * r01 First synthesis, full RTL
 * r02 First floorplan and place
 * r03 SHADOWS setting and the placed timing
+* r04 Placement after the shadow fix
+* r05 Macro pin edges turned to logic

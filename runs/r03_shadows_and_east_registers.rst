@@ -31,9 +31,9 @@ SHADOWS  Flops    Synthesis  Placed       Note
 =======  =======  =========  ===========  ==============
 
 Placed counts are without taps and fill, and synthesis counts include the
-8 macros. Each pair of shadow copies adds about 1,000 cells after
-synthesis, so only 6 brings the placed count near the planned 52,000
-(0.9% over it). ``SHADOWS`` is therefore 6, and the remaining gap to the
+8 macros. Each pair of shadow copies adds about 1,460 flip-flops and 2,000
+to 2,300 cells after synthesis, so only 6 brings the placed count near the
+planned 52,000 (0.9% over it). ``SHADOWS`` is therefore 6, and the remaining gap to the
 plan is within the accuracy of the estimate. The plan had counted about
 1,450 cells for each copy, so the measured copies are smaller and the map
 read ports larger than planned (section 9.5 of the specification).
@@ -81,10 +81,12 @@ M7      451,960    7.8%         13
 =====  ========  =======  ========
 
 The overflow (20,952 in total, against 14,833 with four shadow copies)
-lies on the horizontal layers in the strip of the centre region above the
-store macros. The macros block M1 to M4 over 60% of the core height there,
-so the map block, its six shadow copies and the map broadcast to both
-slot regions share about 30 um of height, and only M6 crosses the macros.
+lies on the horizontal layers of the centre region, most of it in the
+rows of the store macros. The macros block M1 to M4 over 60% of the core
+height there, so only M6 crosses them. The map block with six shadow
+copies does not fit the 131.5 x 33.1 um strip above the macros, so the
+placer spread the map flip-flops into the west slot region, and the store
+data and restore wiring cross the macro rows (design review, row 15).
 The picture ``doc/images/place_congestion.png`` shows it. This is the risk
 that the requirements name, and it must be removed before detailed
 routing: the next run moves the map broadcast onto more of the height

@@ -31,13 +31,13 @@ set target(sides) {
     ctl_rst    west   M4
 }
 
-# Macro orientations: store pairs face a channel, the rest face west
+# Macro orientations: every pin edge faces its own logic
 set target(orientations) {
-    *u_store_sram0*     MY
+    *u_store_sram0*     R0
     *u_store_sram1*     R0
     *u_store_sram2*     MY
-    *u_free_sram_int*   R0
-    *u_free_sram_vec*   R0
+    *u_free_sram_int*   MY
+    *u_free_sram_vec*   MY
     *u_history_sram0*   R0
     *u_history_sram1*   R0
     *u_history_sram2*   R0

@@ -129,19 +129,23 @@ for {set slot 0} {$slot < 6} {incr slot} {
 # Macro placement
 # ==========================================================================
 
-# Centre: store0 and store1 face the first channel, store2 and the
-# free-list column face the second, all from the south edge
+# Centre, from the south edge: store0 faces west towards the slots,
+# store1 faces west into the first channel, store2 faces east into the
+# second, and the free-list column faces east. The integer map copies
+# that read and write store0 lie west of it, and the free-list logic
+# east of its column, so every pin faces its logic and no data bus
+# crosses a macro on M6 alone.
 lassign $region(centre) x0 x1
 set x [snap_up [expr {($x0 + $x1 - $group) / 2}]]
 
-set place(store0) [list $x $core_south MY]
+set place(store0) [list $x $core_south R0]
 set x [snap_up [expr {$x + $store_width + $store_channel}]]
 set place(store1) [list $x $core_south R0]
 set x [snap_up [expr {$x + $store_width}]]
 set place(store2) [list $x $core_south MY]
 set x [snap_up [expr {$x + $store_width + $free_channel}]]
-set place(free_int) [list $x $core_south R0]
-set place(free_vec) [list $x [snap_up [expr {$core_south + $free_height}]] R0]
+set place(free_int) [list $x $core_south MY]
+set place(free_vec) [list $x [snap_up [expr {$core_south + $free_height}]] MY]
 set store_gap [list [expr {[lindex $place(store0) 0] + $store_width}] [lindex $place(store1) 0]]
 
 # East: history0 and history1 in a column inside the east strip, their

@@ -13,7 +13,7 @@ macros, and it is the first block through the team's Tcl and make flow.
 
 ![Placed block, 326 x 84 um](doc/images/3_place.png)
 
-The picture shows run r03 after placement: the three checkpoint-store
+The picture shows run r05 after placement: the three checkpoint-store
 macros under the map block in the centre, the two free-list macros beside
 them and the three history macros at the east edge.
 
@@ -31,13 +31,13 @@ rest on the typical-only SRAM models are estimates.
 |---|---|---|---|
 | Renamed operations per cycle, sustained | 6.0 | 6.0 | bench `+test=workload` |
 | Redirect to first rename | at most 5 cycles | 4 cycles worst (2 to 4 by case) | bench, 116 redirects checked |
-| Placed cells, without taps and fill | about 52,000 | 52,458 (`SHADOWS` = 6) | r03 |
-| Starting utilization | 52% | 52.5% at floorplan, 53.5% placed | r03 |
-| Outline | 4:1 | 326.16 x 84.24 um (3.9:1) | r03 |
-| Setup at SS, 0.63 V, 100 C, 1.25 ns, 5% OCV, 35 ps uncertainty | WNS >= 0 | +81.8 ps placed, ideal clocks (estimate: SRAM timing is typical-only) | r03 |
+| Placed cells, without taps and fill | about 52,000 | 51,609 (`SHADOWS` = 6) | r05 |
+| Starting utilization | 52% | 52.7% at floorplan, 53.3% placed | r05 |
+| Outline | 4:1 | 326.16 x 84.24 um (3.9:1) | r05 |
+| Setup at SS, 0.63 V, 100 C, 1.25 ns, 5% OCV, 35 ps uncertainty | WNS >= 0 | +82.2 ps placed, ideal clocks (estimate: SRAM timing is typical-only) | r05 |
 | Hold at SS and FF, 8 ps uncertainty | slack >= 0 | not run | |
-| SLVT share of cells | at most 25% | 0.3% placed | r03 |
-| Global-route overflow before detailed routing | 0 | 20,952 (M2, M4, M6, centre strip) | r03 |
+| SLVT share of cells | at most 25% | 0.2% placed | r05 |
+| Global-route overflow before detailed routing | 0 | 5,658 (M2, M4, M6 over the store macros) | r05 |
 | Static IR drop per rail | at most 2.5% | not run | |
 | Per-layer RC before routing against extraction | within 10% | not run | |
 | Setup loss of the 1,000 worst endpoints after routing | at most 60 ps | not run | |
@@ -56,9 +56,12 @@ at the slow corner; CI through global placement with sign-off's early run.
 
 Open, each with its row in `signoff/pending`:
 
-* Congestion. The placed block overflows global routing by 20,952 on the
-  horizontal layers above the store macros (run r03), so routing has not
-  been started.
+* Congestion. The placed block overflows a five-round global route by
+  5,658 on the horizontal layers over the store macros (run r05, down from
+  24,311 in r04 once the macro pin edges faced their logic), so detailed
+  routing has not been started. Six shadow copies do not fit above the
+  store macros (design review, row 15), and `SHADOWS` may have to return
+  to a smaller setting.
 * Clock trees, hold repair, routing, GDS and every sign-off check that
   needs them (gate-level simulation, equivalence, crossings, structure,
   slack in every mode and corner, power and IR drop, DRC and LVS).
