@@ -178,5 +178,6 @@ xcheck:
 early: $(RESULTS)/3_1_global_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_1_global_place.odb --out $(SIGNOFF_OUT)/early -j $(THREADS)
 
-# The test command of the README
+# The test command of the README; make stops at the first failing step
 ci: function xcheck ci-flow early
+	@echo "ci: 4 passed, 0 failed"
