@@ -115,7 +115,7 @@ $(RESULTS)/final.odb $(RESULTS)/final.v $(RESULTS)/final.def $(RESULTS)/final.gd
 
 .DELETE_ON_ERROR:
 
-.PHONY: tech synth floorplan global-place place ci-flow check-flow check-floorplan clean-flow FORCE
+.PHONY: tech synth floorplan global-place place ci-flow check-flow check-floorplan check-vt check-utilization check-utilization-run clean-flow FORCE
 
 tech:         $(TECH)/tech.tcl
 synth:        $(RESULTS)/1_synth.v
@@ -146,6 +146,15 @@ check-flow: $(CHECK_DB)
 
 check-floorplan: $(CHECK_DB)
 	$(call check,check_floorplan,scripts/check_floorplan.tcl)
+
+check-vt: $(CHECK_DB)
+	$(call check,check_vt,scripts/check_vt.tcl)
+
+check-utilization: $(CHECK_DB)
+	env FLOORPLAN_DB=$(RESULTS)/2_floorplan.odb $(MAKE) --no-print-directory check-utilization-run
+
+check-utilization-run:
+	$(call check,check_utilization,scripts/check_utilization.tcl)
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -23,14 +23,14 @@ not frozen.
 
 ## Targets and results
 
-The figures come from commit `c6b3101` (RTL as of `a10bb59`, testbench as
-of `6a1c0ee`) and the runs named; runs/ holds their records. Figures that
+The figures come from commit `6fbfdc2` (RTL and testbench as of
+`cef1ecd`) and the runs named; runs/ holds their records. Figures that
 rest on the typical-only SRAM models are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Renamed operations per cycle, sustained | 6.0 | 6.0 | bench `+test=workload` |
-| Redirect to first rename | at most 5 cycles | 4 cycles worst (2 to 4 by case) | bench, 116 redirects checked |
+| Redirect to first rename | at most 5 cycles | 4 cycles worst (2 to 4 by case) | bench, all runs and random seeds 1 to 400 |
 | Placed cells, without taps and fill | about 52,000 | 51,609 (`SHADOWS` = 6) | r05 |
 | Starting utilization | 52% | 52.7% at floorplan, 53.3% placed | r05 |
 | Outline | 4:1 | 326.16 x 84.24 um (3.9:1) | r05 |
@@ -41,7 +41,7 @@ rest on the typical-only SRAM models are estimates.
 | Static IR drop per rail | at most 2.5% | not run | |
 | Per-layer RC before routing against extraction | within 10% | not run | |
 | Setup loss of the 1,000 worst endpoints after routing | at most 60 ps | not run | |
-| RTL line and branch coverage | 90% | 100% (547 lines, 212 branches) | `make function` |
+| RTL line and branch coverage | 90% | 100% (547 lines, 213 branches) | `make function` |
 | Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | `make function` |
 | Outputs known after reset (four-state) | no X | no X on any output, seeds 1 to 6 | `make xcheck` |
 
@@ -82,7 +82,7 @@ The test command, which `.ci/run` calls:
 It runs sign-off's RTL checks (lock, design, bench, coverage, mutants), the
 four-state check, the flow through global placement with its constraint,
 macro, supply, floorplan and scan checks, and sign-off's early run on the
-placed database. It takes about 20 minutes on 8 threads. Other targets are
+placed database. It took 9 minutes on 8 threads in a clean clone. Other targets are
 `make synth`, `make floorplan`, `make place`, `make function`, `make xcheck`
 and `make early`; `THREADS` sets the thread count (default 4). Stages rerun
 when the content of their inputs changes. Build results go to `build/`.
