@@ -115,7 +115,7 @@ $(RESULTS)/final.odb $(RESULTS)/final.v $(RESULTS)/final.def $(RESULTS)/final.gd
 
 .DELETE_ON_ERROR:
 
-.PHONY: tech synth floorplan global-place place ci-flow check-flow check-floorplan check-vt check-utilization check-utilization-run clean-flow FORCE
+.PHONY: tech synth floorplan global-place place ci-flow check-flow check-floorplan check-vt check-utilization check-utilization-run check-clock-cells check-clock-cells-run scan-shift clean-flow FORCE
 
 tech:         $(TECH)/tech.tcl
 synth:        $(RESULTS)/1_synth.v
@@ -155,6 +155,17 @@ check-utilization: $(CHECK_DB)
 
 check-utilization-run:
 	$(call check,check_utilization,scripts/check_utilization.tcl)
+
+# Clock-network cell rules on a database with its tree, against the placed one
+check-clock-cells: $(CHECK_DB)
+	env PLACED_DB=$(RESULTS)/3_place.odb $(MAKE) --no-print-directory check-clock-cells-run
+
+check-clock-cells-run:
+	$(call check,check_clock_cells,scripts/check_clock_cells.tcl)
+
+# Scan shift simulation through every chain of the placed netlist
+scan-shift: $(CHECK_DB)
+	scripts/scan_shift.sh $(CHECK_DB) $(RESULTS)/scan_shift
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -19,6 +19,7 @@ r02   first floorplan and place    placement    -393.1    -48,709.6   not run   
 r03   east registers, SHADOWS 6    placement    +81.8     0.0         not run   20,952    n/a    7,516 um², 321.84 x 79.92
 r04   shadow gate enable fix       placement    +81.4     0.0         not run   24,311    n/a    321.84 x 79.92 core
 r05   macro pin edges to logic     placement    +82.2     0.0         not run   5,658     n/a    321.84 x 79.92 core
+r06   trial tree, four copies      clock tree   -133.6    -7,960.6    +2.7      not run   n/a    57,254 cells
 ====  ===========================  ===========  ========  ==========  ========  ========  =====  ===========================
 
 Records:
@@ -28,3 +29,4 @@ Records:
 * r03 SHADOWS setting and the placed timing
 * r04 Placement after the shadow fix
 * r05 Macro pin edges turned to logic
+* r06 Trial clock tree, four-copy place
