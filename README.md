@@ -65,9 +65,13 @@ Open, each with its row in `signoff/pending`:
 * Clock trees, hold repair, routing, GDS and every sign-off check that
   needs them (gate-level simulation, equivalence, crossings, structure,
   slack in every mode and corner, power and IR drop, DRC and LVS).
-* The project's own scripts for the scan shift simulation, clock-network
-  cell rules, RC correlation and the margin loss are written but have no
-  routed run to judge.
+* The project's own scripts: the SLVT share, utilization, scan shift
+  simulation and clock-network cell checks run as make targets and pass on
+  the placed block (the clock cells on the trial tree of run r06). The RC
+  correlation and margin-loss scripts are written but have no routed run
+  to judge.
+* Clock tree: the first trial (run r06, on an older placement) had 341 ps
+  of skew and needed 6,248 hold cells.
 * The locked planned size is 104,000 cells, twice the requirements'
   52,000. The project holds itself to 52,000 (row `planned_cells`).
 * Mutant 96 survives: it removes the reset of one restore select, which a
