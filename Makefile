@@ -201,3 +201,31 @@ early: $(RESULTS)/3_1_global_place.odb
 # The test command of the README; make stops at the first failing step
 ci: function xcheck ci-flow early
 	@echo "ci: 4 passed, 0 failed"
+
+# ==========================================================================
+# Routed checks
+# ==========================================================================
+
+# Run with CHECK_DB set to the routed or final database
+CTS_DB ?= $(RESULTS)/4_cts.odb
+
+.PHONY: check-rc check-margin
+
+# Wire capacitance by layer against extraction of the routed block
+check-rc: $(CHECK_DB)
+	$(call check,check_rc,scripts/check_rc.tcl)
+
+# Setup slack lost by routing. Every endpoint's slack after the clock tree
+# is recorded first, and the 1,000 worst routed endpoints are held to it.
+check-margin: $(CTS_DB) $(CHECK_DB)
+	@mkdir -p $(LOGS) $(REPORTS)
+	@echo "check_margin: checking $(CHECK_DB) against $(CTS_DB)"
+	@rm -f $(REPORTS)/4_cts_slacks.txt $(REPORTS)/check_margin.txt
+	@env CHECK_DB=$(CTS_DB) SLACK_RECORD=$(REPORTS)/4_cts_slacks.txt \
+	    $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/check_margin.tcl > $(LOGS)/check_margin_cts.log 2>&1 \
+	    || { tail -20 $(LOGS)/check_margin_cts.log; exit 1; }
+	@env CHECK_DB=$(CHECK_DB) CLOCK_TREE_SLACKS=$(REPORTS)/4_cts_slacks.txt \
+	    $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/check_margin.tcl > $(LOGS)/check_margin.log 2>&1; \
+	    status=$$?; \
+	    grep -A10 "^check_margin:" $(LOGS)/check_margin.log || tail -20 $(LOGS)/check_margin.log; \
+	    exit $$status

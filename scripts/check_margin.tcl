@@ -38,16 +38,23 @@ set ::clock_tree_built 1
 load_stage $database slow
 set block [ord::get_db_block]
 
+# A net with no wire would be timed with no wire load at all
 set wires 0
+set open  {}
 foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        continue
+    }
+    if {[$net getWire] eq "NULL"} {
+        lappend open [$net getName]
+    } else {
         incr wires
     }
 }
 switch $parasitics {
     extracted {
-        if {$wires == 0} {
-            puts "check_margin: FAIL $database is not routed"
+        if {$wires == 0 || [llength $open] > 0} {
+            puts "check_margin: FAIL $database has [llength $open] unrouted nets ([lrange $open 0 4])"
             exit 1
         }
         extract_parasitics -ext_model_file $tech(rcx_rules)
