@@ -20,7 +20,7 @@ older ones are read back from the checkpoint store.
 
 The block is hardened flat in ASAP7 as one level, ``larkspur_ren``, with about 52,000
 cells and eight SRAM macros. The number of shadow copies per map entry is the parameter
-``SHADOWS``, which is accepted from 2 to 6 and set to 6 (section 9.5). The ports, bundle
+``SHADOWS``, which is accepted from 2 to 6 and set to 4 (section 9.5). The ports, bundle
 formats, rename rules and registers are given in the Larkspur-REN interface
 specification.
 
@@ -380,8 +380,8 @@ uncertainty of 35 ps for setup and 8 ps for hold on every clock and 5% OCV.
 In ``func`` mode ``scan_en`` is low. In ``shift`` mode the chip clock unit drives the
 10 ns scan clock on both clock ports and ``scan_en`` is high. Scan is full, and the
 chains are stitched after placement into the 16 chains of ``scan_in`` and ``scan_out``.
-The placed netlist with four shadow copies holds 5,801 flip-flops, and each further copy
-adds 719, so with six a chain holds about 450 flip-flops and a load takes about 4.5 us.
+The netlist with four shadow copies holds 5,801 flip-flops, so a chain holds 362 or 363
+flip-flops and a load takes about 3.6 us.
 Clock gates are ``ICGx2`` or larger, with their test enable driven by ``scan_en``.
 
 7 Resets
@@ -442,6 +442,13 @@ Centre      136         store and free-list macros on the south side, and above 
 East slots  58          slots 3 to 5
 East        40          history macros, retire, redirect and resolve registers
 ==========  ==========  ==========================================================================
+
+Each slot's map read ports and bypass logic are fenced in a full-height strip in the
+middle of the slot's own column. The fence holds the cells that only that slot's output
+registers fan in from, found by tracing back from those registers, and it is sized for
+the cells at 60% density (about 2,000 to 2,400 cells and 8.6 um for each slot). Left
+free, the placer packed all 48 read ports beside the maps in the strip above the store
+macros, and that strip overflowed global routing by 19,225 (design review, row 15).
 
 8.2 Macro placement
 -------------------

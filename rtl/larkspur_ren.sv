@@ -5,7 +5,7 @@
 module larkspur_ren
   import ren_pkg::*;
 #(
-  parameter int SHADOWS = 6
+  parameter int SHADOWS = 4
 ) (
   input  logic                            core_clk,
   input  logic                            core_rst,
