@@ -275,6 +275,104 @@ foreach port [$block getBTerms] {
 }
 
 # ==========================================================================
+# Slot fences
+# ==========================================================================
+
+# Left free, the placer packs the 48 map read ports next to the maps in
+# the strip above the store macros, which then overflows. The read and
+# bypass logic of each slot, found as the cells that only that slot's
+# output registers fan in from, is fenced in a full-height strip in the
+# middle of the slot's own column, sized for the fence density. Clock and
+# repair buffers join no fence.
+proc fan_in_cells {start_pins} {
+    set found [dict create]
+    set front {}
+    foreach iterm $start_pins {
+        lappend front [$iterm getNet]
+    }
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            if {$net eq "NULL"} {
+                continue
+            }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    continue
+                }
+                set inst   [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$master isBlock] || [$master isSequential] || [regexp {^(ICG|TIE)} [$master getName]]} {
+                    continue
+                }
+                if {[dict exists $found $inst]} {
+                    continue
+                }
+                dict set found $inst 1
+                foreach input [$inst getITerms] {
+                    if {[$input isInputSignal]} {
+                        lappend next [$input getNet]
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    return [dict keys $found]
+}
+
+set owner [dict create]
+for {set slot 0} {$slot < 6} {incr slot} {
+    set pattern [format {^g_egress\\?\[%d\\?\]\.} $slot]
+    set pins {}
+    foreach inst [$block getInsts] {
+        set data [$inst findITerm D]
+        if {[regexp $pattern [$inst getName]] && $data ne "NULL"} {
+            lappend pins $data
+        }
+    }
+    if {[llength $pins] == 0} {
+        error "floorplan: no output registers of slot $slot"
+    }
+    foreach inst [fan_in_cells $pins] {
+        dict lappend owner $inst $slot
+    }
+}
+
+set fence_density $design(slot_fence_density)
+set fence_south   [expr {$core_south + $halo}]
+set fence_north   [expr {$core_north - $halo}]
+for {set slot 0} {$slot < 6} {incr slot} {
+    set fence_cells($slot) {}
+    set fence_area($slot) 0.0
+}
+dict for {inst slots} $owner {
+    if {[llength $slots] != 1} {
+        continue
+    }
+    set master [$inst getMaster]
+    lappend fence_cells($slots) $inst
+    set fence_area($slots) [expr {$fence_area($slots) + [$master getWidth] * [$master getHeight] / $units / $units}]
+}
+for {set slot 0} {$slot < 6} {incr slot} {
+    lassign $column($slot) x0 x1
+    set width [expr {$fence_area($slot) / (($fence_north - $fence_south) * $fence_density)}]
+    set west  [snap_down [expr {($x0 + $x1 - $width) / 2}]]
+    set east  [snap_up   [expr {($x0 + $x1 + $width) / 2}]]
+
+    set fence [odb::dbRegion_create $block slot$slot]
+    $fence setRegionType EXCLUSIVE
+    odb::dbBox_create $fence [expr {round($west * $units)}] [expr {round($fence_south * $units)}] \
+        [expr {round($east * $units)}] [expr {round($fence_north * $units)}]
+    set group [odb::dbGroup_create $block slot$slot]
+    $fence addGroup $group
+    foreach inst $fence_cells($slot) {
+        $group addInst $inst
+    }
+    set fence_report($slot) [list $west $east [llength $fence_cells($slot)] $fence_area($slot)]
+}
+
+# ==========================================================================
 # Report
 # ==========================================================================
 
@@ -288,5 +386,11 @@ puts $channel ""
 puts $channel [format "%-18s %10s" channel "width (um)"]
 foreach {name width} [list store $store_channel free $free_channel history $history_channel] {
     puts $channel [format "%-18s %10.2f" $name $width]
+}
+puts $channel ""
+puts $channel [format "%-12s %10s %10s %10s %10s" fence "west (um)" "east (um)" cells "area (um2)"]
+for {set slot 0} {$slot < 6} {incr slot} {
+    lassign $fence_report($slot) west east cells area
+    puts $channel [format "%-12s %10.2f %10.2f %10d %10.1f" slot$slot $west $east $cells $area]
 }
 close $channel

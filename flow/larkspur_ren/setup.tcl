@@ -38,6 +38,9 @@ set design(channel_density)      0.5
 set design(channel_minimum)      8.64
 set design(east_strip)           6.48
 
+# Read and bypass logic of each slot, fenced in its own column
+set design(slot_fence_density)   0.6
+
 # Pins
 set design(pin_layer_north)      M5
 set design(pin_layer_south)      M5
@@ -61,7 +64,11 @@ set design(supply_pin_layer)     M9
 
 # Global placement density, a share of the way from an even spread to full
 set design(place_density_share)  0.25
-set design(place_options)        {}
+set design(place_options)        {-routability_driven}
+
+# Legalisation reach in um, x and y. Repair can drop a large buffer
+# inside a store macro, 15 um or more from the nearest free row.
+set design(max_displacement)     {60 30}
 
 # Scan chains
 set design(scan_chains)          16

@@ -15,13 +15,13 @@ set_global_routing_layer_adjustment $design(signal_layers) $design(layer_adjustm
 # Detailed placement
 # ==========================================================================
 
-detailed_placement
+detailed_placement -max_displacement $design(max_displacement)
 estimate_parasitics -placement
 
 # Setup repair against this stage's margin, then the new cells legalized
 source $env(BLOCK_DIR)/margins.tcl
 repair_timing -setup -setup_margin $margin(placement)
-detailed_placement
+detailed_placement -max_displacement $design(max_displacement)
 optimize_mirroring
 check_placement -verbose
 global_connect

@@ -169,10 +169,25 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
 dict set kit_rc M8 [list 8.4e-3 {}]
 dict set kit_rc M9 [list 8.9e-3 {}]
 
+# Wire capacitance by layer in fF per um read from extraction of a routed
+# larkspur_ren (runs/ names the run). The kit's figures for M2 to M7 lie
+# 10 to 25% below what extraction gives for routed wires of this block.
+# Only a raise is taken, so the table never gets more optimistic than the
+# kit's.
+set extracted_c {M2 0.204 M3 0.189 M4 0.222 M5 0.201 M6 0.234 M7 0.193}
+
+# Unrouted signals take the mean of the extracted figures where it is higher
+set mean_c [expr {[tcl::mathop::+ {*}[dict values $extracted_c]] / double([dict size $extracted_c])}]
+set signal_c [format %.6g [expr {max($signal_c, $mean_c)}]]
+
 # Table in ohm and fF per um
 set tech(layer_rc) [dict create]
 dict for {layer values} $kit_rc {
     lassign $values resistance capacitance
+    if {[dict exists $extracted_c $layer] && $capacitance ne ""} {
+        set capacitance [expr {max($capacitance, [dict get $extracted_c $layer])}]
+        dict set kit_rc $layer [list $resistance $capacitance]
+    }
     dict set tech(layer_rc) $layer resistance [format %.6g [expr {$resistance * 1000.0}]]
     if {$capacitance ne ""} {
         set capacitance [format %.6g $capacitance]
@@ -305,7 +320,7 @@ dict for {layer values} $tech(layer_rc) {
     puts $channel [format "%-6s %14s %14s  %s" $layer [dict get $values resistance] $capacitance $use]
 }
 puts $channel ""
-puts $channel [format "%-6s %14.6g %14.6g  %s" signal [expr {$signal_r * 1000.0}] $signal_c "kit's average for unrouted signals"]
+puts $channel [format "%-6s %14.6g %14.6g  %s" signal [expr {$signal_r * 1000.0}] $signal_c "unrouted signals: the kit's average or the extracted mean, the higher"]
 close $channel
 
 # RC script, in the session units of kOhm and fF
