@@ -117,7 +117,7 @@ proc clone_gate {gate} {
         foreach pin {CLK ENA SE} {
             [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
         }
-        set net [odb::dbNet_create $block [$output getName]_clone_$part]
+        set net [odb::dbNet_create $block [$output getName]_clone_net_$part]
         $net setSigType CLOCK
         [$clone findITerm GCLK] connect $net
         set sx 0
@@ -143,7 +143,7 @@ foreach inst [$block getInsts] {
         incr clones [clone_gate $inst]
     }
 }
-detailed_placement
+detailed_placement -max_displacement $design(max_displacement)
 puts "clock: $clones clock gate clones"
 
 # ==========================================================================
@@ -347,7 +347,7 @@ dict for {macro iterms} $macro_pins {
     }
     set buffer [insert_buffer -buffer_cell [[$best getMaster] getName] -net [get_nets [$feed getName]] \
         -load_pins $pins -location [list [expr {$x / $units}] [expr {$y / $units}]] \
-        -buffer_name clock_macro -net_name clock_macro]
+        -buffer_name clock_macro_buf -net_name clock_macro_net]
     puts [format "clock: %-24s fed beside %-28s %6.1f um away" \
         [$macro getName] [$best getName] [expr {$distance / $units}]]
 }
@@ -403,7 +403,7 @@ proc extend_reach {roots} {
             insert_buffer -buffer_cell [lindex $clock(buffers) [expr {$count > 12}]] \
                 -net [get_nets [$net getName]] -load_pins $pins \
                 -location [list [expr {$sx / $count / $units}] [expr {$sy / $count / $units}]] \
-                -buffer_name clock_leaf -net_name clock_leaf
+                -buffer_name clock_leaf_buf -net_name clock_leaf_net
             incr added
         }
     }
@@ -462,7 +462,7 @@ proc pad {side count} {
     }
     set buffer [insert_buffer -buffer_cell $clock(pad_buffer) -net [get_nets [$net getName]] \
         -load_pins $loads -location [list $x $y] \
-        -buffer_name clock_pad_${name}_$count -net_name clock_pad_${name}_$count]
+        -buffer_name clock_pad_${name}_buf$count -net_name clock_pad_${name}_net$count]
     puts "clock: [get_full_name $buffer] ahead of $name"
     return [list $net [get_pins -of_objects [get_cells $buffer] -filter "direction == input"] $name $pins]
 }

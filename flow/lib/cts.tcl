@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] report.tcl]
+source [file join [file dirname [info script]] hold.tcl]
 source $env(BLOCK_DIR)/margins.tcl
 
 load_stage $results/3_place.odb {slow fast}
@@ -21,7 +22,7 @@ set census(placed) [cell_census $block]
 # ==========================================================================
 
 source $env(BLOCK_DIR)/clock.tcl
-detailed_placement
+detailed_placement -max_displacement $design(max_displacement)
 estimate_parasitics -placement
 set census(tree) [cell_census $block]
 
@@ -35,14 +36,6 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-# Hold repair must see the shift paths too. The functional constraints
-# hold scan_en at 0, which hides every scan input from the timer, so the
-# flow frees it. The shift constraints serve no better here, because the
-# timer passes no clock through a gate whose SE is held at 1 and leaves
-# the gated registers untimed. Hold is a same-edge check, so the shift
-# paths are timed here as in the shift mode.
-unset_case_analysis [get_ports $design(scan_enable)]
-
 # ==========================================================================
 # Timing repair
 # ==========================================================================
@@ -50,13 +43,10 @@ unset_case_analysis [get_ports $design(scan_enable)]
 repair_timing -setup -setup_margin $margin(clock_tree)
 set census(setup) [cell_census $block]
 
-# Delay cells are free for this step only
-unset_dont_use $tech(hold_cells)
-repair_timing -hold -hold_margin $margin(hold)
-set_dont_use $tech(hold_cells)
+repair_hold
 set census(hold) [cell_census $block]
 
-detailed_placement
+detailed_placement -max_displacement $design(max_displacement)
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
@@ -70,7 +60,7 @@ write_db $results/4_cts.odb
 set groups [define_groups]
 
 set channel [open $reports/4_cts_timing.txt w]
-puts $channel "Timing after the tree, placement parasitics, scan_en free"
+puts $channel "Timing after the tree, placement parasitics, functional mode"
 puts $channel ""
 timing_table $channel $groups
 close $channel
