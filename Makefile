@@ -3,9 +3,9 @@
 # ==========================================================================
 
 DESIGN    := larkspur_ren
-THREADS   ?= 4
+THREADS   ?= 8
 
-BUILD     := build/flow
+BUILD     ?= build/flow
 TECH      := $(BUILD)/tech
 RESULTS   := $(BUILD)/$(DESIGN)
 REPORTS   := $(RESULTS)/reports
@@ -91,13 +91,15 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.sha | $(RESULTS)/3_1_global_place.odb
 	$(call run,3_place,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/lib/place.tcl)
 
 # Clock tree, routing and finishing, each after the stage before it
-CTS_INPUTS          := $(PNR_INPUTS) flow/lib/cts.tcl flow/lib/report.tcl $(BLOCK)/clock.tcl $(BLOCK)/margins.tcl
-ROUTE_INPUTS        := $(PNR_INPUTS) flow/lib/route.tcl flow/lib/report.tcl
+CTS_INPUTS          := $(PNR_INPUTS) flow/lib/cts.tcl flow/lib/report.tcl flow/lib/hold.tcl $(BLOCK)/clock.tcl $(BLOCK)/margins.tcl
+ROUTE_INPUTS        := $(PNR_INPUTS) flow/lib/route.tcl flow/lib/report.tcl flow/lib/hold.tcl $(BLOCK)/margins.tcl
+ECO_INPUTS          := $(PNR_INPUTS) flow/lib/eco.tcl flow/lib/report.tcl flow/lib/hold.tcl $(BLOCK)/margins.tcl
 FINISH_INPUTS       := $(PNR_INPUTS) flow/lib/finish.tcl flow/lib/report.tcl constraints/shift.sdc
 
 $(eval $(call stamp,cts,$(CTS_INPUTS) $(TECH)/tech.tcl $(RESULTS)/3_place.odb))
 $(eval $(call stamp,route,$(ROUTE_INPUTS) $(TECH)/tech.tcl $(RESULTS)/4_cts.odb))
-$(eval $(call stamp,finish,$(FINISH_INPUTS) $(TECH)/tech.tcl $(RESULTS)/5_route.odb))
+$(eval $(call stamp,eco,$(ECO_INPUTS) $(TECH)/tech.tcl $(RESULTS)/5_route.odb))
+$(eval $(call stamp,finish,$(FINISH_INPUTS) $(TECH)/tech.tcl $(RESULTS)/5_eco.odb))
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha | $(RESULTS)/3_place.odb
 	$(call run,4_cts,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/lib/cts.tcl)
@@ -105,9 +107,35 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha | $(RESULTS)/3_place.odb
 $(RESULTS)/5_route.odb: $(STAMPS)/route.sha | $(RESULTS)/4_cts.odb
 	$(call run,5_route,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/lib/route.tcl)
 
+$(RESULTS)/5_eco.odb: $(STAMPS)/eco.sha | $(RESULTS)/5_route.odb
+	$(call run,5_eco,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/lib/eco.tcl)
+
 # One session writes the database, netlist, DEF and GDS together
-$(RESULTS)/final.odb $(RESULTS)/final.v $(RESULTS)/final.def $(RESULTS)/final.gds &: $(STAMPS)/finish.sha | $(RESULTS)/5_route.odb
+$(RESULTS)/final.odb $(RESULTS)/final.v $(RESULTS)/final.def $(RESULTS)/final.gds &: $(STAMPS)/finish.sha | $(RESULTS)/5_eco.odb
 	$(call run,6_finish,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/lib/finish.tcl)
+
+# ==========================================================================
+# Hand-off views
+# ==========================================================================
+
+VIEWS        := $(RESULTS)/views
+VIEWS_INPUTS := $(PNR_INPUTS) flow/lib/views.tcl
+VIEWS_COMMON := $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN).lef \
+                $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).gds
+
+$(eval $(call stamp,views,$(VIEWS_INPUTS) $(TECH)/tech.tcl $(RESULTS)/final.odb $(RESULTS)/final.v $(RESULTS)/final.gds))
+
+# The slow session extracts the SPEF and writes the views common to every
+# corner. The typical and fast sessions read that SPEF.
+$(VIEWS)/$(DESIGN)_slow.lib $(VIEWS_COMMON) &: $(STAMPS)/views.sha | $(RESULTS)/final.odb
+	$(call run,7_views_slow,env VIEW_CORNER=slow $(OPENROAD) -exit -no_init -threads $(THREADS) flow/lib/views.tcl)
+
+$(VIEWS)/$(DESIGN)_typical.lib $(VIEWS)/$(DESIGN)_fast.lib: $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).spef
+	$(call run,7_views_$*,env VIEW_CORNER=$* VIEW_SPEF=$(VIEWS)/$(DESIGN).spef $(OPENROAD) -exit -no_init -threads $(THREADS) flow/lib/views.tcl)
+
+.PHONY: views
+
+views: $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_typical.lib $(VIEWS)/$(DESIGN)_fast.lib $(VIEWS_COMMON)
 
 # ==========================================================================
 # Targets
@@ -170,10 +198,11 @@ scan-shift: $(CHECK_DB)
 clean-flow:
 	rm -rf $(BUILD)
 
-.PHONY: cts route finish
+.PHONY: cts route eco finish
 
 cts:          $(RESULTS)/4_cts.odb
 route:        $(RESULTS)/5_route.odb
+eco:          $(RESULTS)/5_eco.odb
 finish:       $(RESULTS)/final.odb $(RESULTS)/final.v $(RESULTS)/final.def $(RESULTS)/final.gds
 
 # ==========================================================================
@@ -201,6 +230,35 @@ early: $(RESULTS)/3_1_global_place.odb
 # The test command of the README; make stops at the first failing step
 ci: function xcheck ci-flow early
 	@echo "ci: 4 passed, 0 failed"
+
+# Full sign-off of the final block, then the project's own checks on it.
+# Every step runs whatever the one before gave, and make fails unless
+# sign-off says SIGNOFF PASS and every own check passes. RECORD=1 writes
+# the run's figures to runs/signoff.csv.
+FINAL_DB   := $(RESULTS)/final.odb
+OWN_CHECKS := scan-shift xcheck check-vt check-utilization check-clock-cells check-rc check-margin
+
+.PHONY: signoff signoff-run
+
+signoff: finish views
+	$(MAKE) --no-print-directory signoff-run
+
+signoff-run:
+	@mkdir -p $(SIGNOFF_OUT)
+	@rm -f $(SIGNOFF_OUT)/summary.txt
+	@$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(DESIGN) -j $(THREADS) $(if $(RECORD),--record) \
+	    2>&1 | tee $(SIGNOFF_OUT)/$(DESIGN).txt; \
+	    verdict=$$(tail -1 $(SIGNOFF_OUT)/$(DESIGN).txt); \
+	    echo "signoff: $$verdict" >> $(SIGNOFF_OUT)/summary.txt
+	@for check in $(OWN_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check CHECK_DB=$(FINAL_DB); then \
+	        echo "$$check: PASS" >> $(SIGNOFF_OUT)/summary.txt; \
+	    else \
+	        echo "$$check: FAIL" >> $(SIGNOFF_OUT)/summary.txt; \
+	    fi; \
+	done
+	@echo; cat $(SIGNOFF_OUT)/summary.txt
+	@! grep -q -v -e "^signoff: SIGNOFF PASS$$" -e ": PASS$$" $(SIGNOFF_OUT)/summary.txt
 
 # ==========================================================================
 # Routed checks

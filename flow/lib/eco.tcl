@@ -1,0 +1,138 @@
+# ==========================================================================
+# eco.tcl  Timing repair on the routed block
+# ==========================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] report.tcl]
+source [file join [file dirname [info script]] hold.tcl]
+source $env(BLOCK_DIR)/margins.tcl
+
+set ::clock_tree_built 1
+load_stage $results/5_route.odb {slow fast}
+set block [ord::get_db_block]
+set_dont_use [concat $tech(dont_use) $tech(hold_cells)]
+set_routing_layers -signal $design(signal_layers) -clock $design(clock_layers)
+set_global_routing_layer_adjustment $design(signal_layers) $design(layer_adjustment)
+
+# ==========================================================================
+# Routed parasitics
+# ==========================================================================
+
+proc extract {name} {
+    global tech results
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $tech(rcx_rules)
+    write_spef $results/$name.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $results/$name.spef
+    }
+}
+
+extract 5_eco_start
+set start_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set start_hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set census(start) [cell_census $block]
+
+# ==========================================================================
+# Net signatures
+# ==========================================================================
+
+# A net's pins with their cells' places. A net whose signature changes
+# loses its wires and is routed again.
+proc signatures {block} {
+    set result [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] \
+                [[$inst getMaster] getName] [$inst getOrient]]
+        }
+        dict set result [$net getName] [lsort $pins]
+    }
+    return $result
+}
+
+set before [signatures $block]
+
+# ==========================================================================
+# Repair
+# ==========================================================================
+
+global_route -start_incremental
+
+repair_design
+repair_timing -setup -setup_margin 0
+repair_hold
+detailed_placement -max_displacement $design(max_displacement)
+check_placement -verbose
+global_connect
+
+set after [signatures $block]
+set changed {}
+dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+        lappend changed $name
+    }
+}
+foreach name $changed {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "eco: [llength $changed] nets changed"
+set census(repair) [cell_census $block]
+
+global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
+
+# ==========================================================================
+# Detailed route of the changed nets
+# ==========================================================================
+
+if {[llength $changed] > 0} {
+    detailed_route \
+        -output_drc            $reports/5_eco_drc.rpt \
+        -bottom_routing_layer  $tech(min_layer) \
+        -top_routing_layer     $tech(max_layer) \
+        -verbose               1
+}
+
+set markers 0
+if {[file exists $reports/5_eco_drc.rpt]} {
+    set channel [open $reports/5_eco_drc.rpt r]
+    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+}
+set antennas [check_antennas -report_file $reports/5_eco_antenna.txt]
+write_db $results/5_eco.odb
+
+# ==========================================================================
+# Reports
+# ==========================================================================
+
+extract 5_eco
+set groups [define_groups]
+
+set channel [open $reports/5_eco_timing.txt w]
+puts $channel "Timing after the ECO, extracted parasitics, functional mode"
+puts $channel ""
+timing_table $channel $groups
+puts $channel ""
+puts $channel [format "%-32s %8.1f ps" "setup WNS before" $start_setup]
+puts $channel [format "%-32s %8.1f ps" "hold WNS before" $start_hold]
+puts $channel [format "%-32s %8d" "nets changed" [llength $changed]]
+puts $channel [format "%-32s %8d" "router markers" $markers]
+puts $channel [format "%-32s %8d" "antenna nets" $antennas]
+close $channel
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/5_eco_timing.txt
+
+set channel [open $reports/5_eco_cells.txt w]
+census_table $channel [list routed $census(start) repaired $census(repair)]
+close $channel
+
+puts [exec head -30 $reports/5_eco_timing.txt]
+report_run eco
