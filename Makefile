@@ -38,7 +38,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 TECH_INPUTS         := flow/tech/asap7_setup.tcl
 SYNTH_INPUTS        := design.json $(RTL) flow/lib/synth.tcl $(BLOCK)/margins.tcl
 PNR_INPUTS          := flow/lib/common.tcl $(BLOCK)/setup.tcl constraints/func.sdc
-FLOORPLAN_INPUTS    := $(PNR_INPUTS) flow/lib/floorplan.tcl flow/lib/scan.tcl $(BLOCK)/floorplan.tcl $(BLOCK)/pdn.tcl
+FLOORPLAN_INPUTS    := $(PNR_INPUTS) flow/lib/floorplan.tcl flow/lib/scan.tcl $(BLOCK)/outline.tcl $(BLOCK)/floorplan.tcl $(BLOCK)/pdn.tcl
 GLOBAL_PLACE_INPUTS := $(PNR_INPUTS) flow/lib/global_place.tcl flow/lib/scan.tcl
 PLACE_INPUTS        := $(PNR_INPUTS) flow/lib/place.tcl $(BLOCK)/margins.tcl
 

@@ -4,6 +4,9 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] scan.tcl]
+if {[file exists $env(BLOCK_DIR)/outline.tcl]} {
+    source $env(BLOCK_DIR)/outline.tcl
+}
 
 load_netlist $results/1_synth.v slow
 set block [ord::get_db_block]
