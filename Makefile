@@ -92,7 +92,7 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.sha | $(RESULTS)/3_1_global_place.odb
 
 # Clock tree, routing and finishing, each after the stage before it
 CTS_INPUTS          := $(PNR_INPUTS) flow/lib/cts.tcl flow/lib/report.tcl flow/lib/hold.tcl $(BLOCK)/clock.tcl $(BLOCK)/margins.tcl
-ROUTE_INPUTS        := $(PNR_INPUTS) flow/lib/route.tcl flow/lib/report.tcl flow/lib/hold.tcl $(BLOCK)/margins.tcl
+ROUTE_INPUTS        := $(PNR_INPUTS) flow/lib/route.tcl flow/lib/report.tcl flow/lib/hold.tcl $(BLOCK)/routing.tcl $(BLOCK)/margins.tcl
 ECO_INPUTS          := $(PNR_INPUTS) flow/lib/eco.tcl flow/lib/report.tcl flow/lib/hold.tcl $(BLOCK)/margins.tcl
 FINISH_INPUTS       := $(PNR_INPUTS) flow/lib/finish.tcl flow/lib/report.tcl constraints/shift.sdc
 

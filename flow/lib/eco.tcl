@@ -87,7 +87,7 @@ foreach name $changed {
 puts "eco: [llength $changed] nets changed"
 set census(repair) [cell_census $block]
 
-global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_eco_congestion.rpt
 
 # ==========================================================================
 # Detailed route of the changed nets

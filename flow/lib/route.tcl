@@ -18,6 +18,7 @@ set_dont_use [concat $tech(dont_use) $tech(hold_cells)]
 
 set_routing_layers -signal $design(signal_layers) -clock $design(clock_layers)
 set_global_routing_layer_adjustment $design(signal_layers) $design(layer_adjustment)
+source $env(BLOCK_DIR)/routing.tcl
 
 # Clock nets at twice the width and spacing. Off while the placed block
 # does not route clean: on the first placement the global router gave the
@@ -32,11 +33,17 @@ if {$clock_ndr} {
 # Global route
 # ==========================================================================
 
-# Without -allow_congestion an overflow stops the stage here, so detailed
-# routing never starts on a congested route
-tee -file $reports/5_route_global.txt {
-    global_route -congestion_report_file $reports/5_route_congestion.rpt -verbose
-}
+# The overflow left after the block's rounds is written down, and
+# detailed routing goes on from it
+tee -file $reports/5_route_global.txt [list global_route -allow_congestion -verbose \
+    -congestion_iterations $design(route_iterations) \
+    -congestion_report_file $reports/5_route_congestion.rpt]
+set channel [open $reports/5_route_global.txt r]
+set global_text [read $channel]
+close $channel
+set overflow 0
+regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+ / +\d+ / +(\d+)} $global_text -> overflow
+puts "route: global-route overflow $overflow"
 estimate_parasitics -global_routing
 set global_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set global_hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -51,13 +58,13 @@ source $env(BLOCK_DIR)/margins.tcl
 repair_design
 global_route -start_incremental
 detailed_placement -max_displacement $design(max_displacement)
-global_route -end_incremental -congestion_report_file $reports/5_route_congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_route_congestion_repair.rpt
 
 repair_timing -setup -setup_margin $margin(routing)
 repair_hold
 global_route -start_incremental
 detailed_placement -max_displacement $design(max_displacement)
-global_route -end_incremental -congestion_report_file $reports/5_route_congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_route_congestion_repair.rpt
 estimate_parasitics -global_routing
 set repaired_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set repaired_hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -154,6 +161,7 @@ close $channel
 
 tee -quiet -variable lengths {report_wire_length -summary -detailed_route}
 set channel [open $reports/5_route.txt w]
+puts $channel [format "%-28s %10d" "global-route overflow" $overflow]
 puts $channel [format "%-28s %10d" "router markers" $markers]
 puts $channel [format "%-28s %10d" "antenna nets" $antennas(detailed)]
 puts $channel [format "%-28s %10d" "antenna repair rounds" $rounds]
