@@ -173,11 +173,11 @@ and the case inside it, or the flow run, that covers the row.
        horizontal layer. The placed block overflows global routing by 17,500 to
        21,000, mostly in the macro rows.
      - high
-     - Partly fixed. The first store and the free-list column now face the logic
-       that they serve, which lowered the overflow from 24,311 to 5,658 (run r05).
-       The rest is open, and ``SHADOWS`` returns to a smaller setting if six copies
-       cannot route.
-     - Runs r03 to r05 (placement), global-route overflow.
+     - Fixed. The first store and the free-list column face the logic that they
+       serve (run r05), ``SHADOWS`` is back at the planned 4, and each slot's read
+       and bypass logic is fenced in its own column, which lowered the five-round
+       overflow from 19,225 to 1,292 (run r07).
+     - Runs r03 to r07 (placement), global-route overflow.
    * - 16
      - The five-cycle redirect bound named free tags as its only precondition. With
        all 128 history rows in use, the first new-path bundle waits for a retire.

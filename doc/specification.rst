@@ -612,16 +612,17 @@ Copies   RTL                              Synthesis (cells)  Placed (cells)
 6        revision before the east fix     50,840             not placed
 4        with the east fix                48,872             not placed
 6        with the east fix                51,164             52,458 (r03)
+4        with the east fix, slot fences   48,820             52,150 (r07)
 =======  ===============================  =================  ==============
 
 Each pair of copies adds about 1,460 flip-flops (4,333, 5,801 and 7,257 flip-flops at 2,
-4 and 6 copies) and 2,000 to 2,300 cells after synthesis. ``SHADOWS`` is set to 6, the
-default of the parameter in the RTL, because six copies bring the placed count nearest
-the planned 52,000 cells (52,458, 0.9% over). The remaining gap is within the accuracy
-of the estimate. The locked sign-off ceiling is 104,000 cells, twice the requirements'
-size, so the project holds synthesis to 1.5 times 52,000 itself. Whether six copies can
-be routed is still open (design review, row 15), and the setting returns to a smaller
-one if they cannot.
+4 and 6 copies) and 2,000 to 2,300 cells after synthesis. ``SHADOWS`` was first set to 6,
+which brought the placed count nearest the planned 52,000 cells before the clock tree.
+Six copies did not fit above the store macros (design review, row 15), and the tree and
+its hold cells add several thousand cells more, so ``SHADOWS`` is set to the planned 4.
+With four copies and the east fix, synthesis gives 48,820 cells and placement 52,150
+(run r07). The locked sign-off ceiling is 104,000 cells, twice the requirements' size, so
+the project holds synthesis to 1.5 times 52,000 itself.
 
 9.6 IR drop
 -----------

@@ -20,6 +20,9 @@ r03   east registers, SHADOWS 6    placement    +81.8     0.0         not run   
 r04   shadow gate enable fix       placement    +81.4     0.0         not run   24,311    n/a    321.84 x 79.92 core
 r05   macro pin edges to logic     placement    +82.2     0.0         not run   5,658     n/a    321.84 x 79.92 core
 r06   trial tree, four copies      clock tree   -133.6    -7,960.6    +2.7      not run   n/a    57,254 cells
+r07   four copies, slot fences     placement    +71.3     0.0         not run   1,292     n/a    52,150 cells, 313.20 x 77.76
+r08   tree, scan hold margin       clock tree   -10.0     -17.5       +4.4      n/a       n/a    57,301 cells
+r09   route at 85% of tracks       global rte   -84.3     n/a         n/a       40        n/a    before detailed routing
 ====  ===========================  ===========  ========  ==========  ========  ========  =====  ===========================
 
 Records:
@@ -30,3 +33,6 @@ Records:
 * r04 Placement after the shadow fix
 * r05 Macro pin edges turned to logic
 * r06 Trial clock tree, four-copy place
+* r07 Four shadow copies and slot fences
+* r08 Clock tree on the fenced placement
+* r09 Global route and repair of the tree

@@ -1,0 +1,55 @@
+.. ==========================================================================
+.. r09_routing.rst  Global route and repair of the clock-tree database
+.. ==========================================================================
+
+=========================================
+r09 Global route and repair of the tree
+=========================================
+
+1 Global route
+==============
+
+The first global route of the r08 database ran at the placement stage's
+adjustment, 75% of each layer's tracks. It had not converged after 50
+rounds (about an hour), and the stage then stopped on its report path,
+which was not substituted. A second copy at 85% of the tracks did not
+converge in 50 rounds either. The route stage now sets 85% in the block's
+routing file, stops after 30 rounds (17 minutes) and goes on to detailed
+routing with the overflow written down. The next table gives the final
+global route.
+
+======  ==========  =========  =========  ========
+Layer   Resource    Demand     Usage      Overflow
+======  ==========  =========  =========  ========
+M2         603,649    332,939     55.2%         11
+M3         755,525    415,967     55.1%          0
+M4         596,207    310,501     52.1%         20
+M5         650,370    251,129     38.6%          1
+M6         517,514    256,690     49.6%          7
+M7         491,917     65,274     13.3%          1
+Total    3,615,182  1,632,500     45.2%         40
+======  ==========  =========  =========  ========
+
+The wire is 1,093,193 um over 58,002 nets.
+
+2 Repair on global-route parasitics
+===================================
+
+Electrical repair inserted 282 buffers on 150 nets with slew misses.
+Setup at the slow corner was -218.6 ps on 1,124 endpoints, led by the
+enables of the map entries' clock gates, which sit on the early gate
+level of the tree. Repair at a 10 ps margin (20 buffers removed, 445
+cells resized, 367 of them to another threshold, 37 buffers inserted)
+left one endpoint, ``u_control.error_seen[0]_reg``, at -84.3 ps.
+Functional hold repair then added 40 delay cells, and the scan hops
+showed 454 hold misses, the worst -102.1 ps at
+``u_history.trim_write_reg/SI``, against none on placement parasitics
+after the tree.
+
+3 Still open
+============
+
+Detailed routing, the ECO, GDS and the full sign-off run had not finished
+when this record was written. The cause of the scan hold misses on
+global-route parasitics (skew of the tree with routed clock wires) is not
+yet read from the paths.

@@ -6,76 +6,93 @@ bundle of up to six operations: it reads two 32-entry map tables held in
 flip-flops, resolves dependencies inside the bundle, takes new tags from two
 384-tag free lists, records a rename history row and takes a checkpoint for
 a branch. A redirect restores the maps, the free-list heads and the history
-position from one of 64 checkpoints, from a shadow copy for the six youngest
-and from the checkpoint store for older ones. The block is hardened flat in
-ASAP7 as one level, `larkspur_ren`, with about 52,000 cells and eight SRAM
-macros, and it is the first block through the team's Tcl and make flow.
+position from one of 64 checkpoints, from a shadow copy for the four
+youngest and from the checkpoint store for older ones. The block is
+hardened flat in ASAP7 as one level, `larkspur_ren`, with about 52,000
+cells and eight SRAM macros, and it is the first block through the team's
+Tcl and make flow.
 
-![Placed block, 326 x 84 um](doc/images/3_place.png)
+![Placed block, 318 x 82 um](doc/images/3_place.png)
 
-The picture shows run r05 after placement: the three checkpoint-store
-macros under the map block in the centre, the two free-list macros beside
-them and the three history macros at the east edge.
+The picture shows run r07 after placement: the three checkpoint-store
+macros in the centre under the maps, the free-list column east of them,
+the three history macros at the east edge, and the six fenced strips of
+slot read logic, three on each side.
 
-**Status: not signed off.** The flow runs through placement. Clock tree,
-routing, GDS and the full sign-off run are the next work, and the RTL is
-not frozen.
+**Status: not signed off.** The RTL is frozen and the outline fixed. The
+flow runs through the clock tree with timing nearly met; routing, the
+ECO, GDS and the first full `make signoff` run have not finished (see
+Closed and open).
 
 ## Targets and results
 
-The figures come from commit `6fbfdc2` (RTL and testbench as of
-`cef1ecd`) and the runs named; runs/ holds their records. Figures that
-rest on the typical-only SRAM models are estimates.
+The figures come from commits `3700205` to `cdd4432` and the runs named; runs/ holds
+their records. Figures that rest on the typical-only SRAM models are
+estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Renamed operations per cycle, sustained | 6.0 | 6.0 | bench `+test=workload` |
-| Redirect to first rename | at most 5 cycles | 4 cycles worst (2 to 4 by case) | bench, all runs and random seeds 1 to 400 |
-| Placed cells, without taps and fill | about 52,000 | 51,609 (`SHADOWS` = 6) | r05 |
-| Starting utilization | 52% | 52.7% at floorplan, 53.3% placed | r05 |
-| Outline | 4:1 | 326.16 x 84.24 um (3.9:1) | r05 |
-| Setup at SS, 0.63 V, 100 C, 1.25 ns, 5% OCV, 35 ps uncertainty | WNS >= 0 | +82.2 ps placed, ideal clocks (estimate: SRAM timing is typical-only) | r05 |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | not run | |
-| SLVT share of cells | at most 25% | 0.2% placed | r05 |
-| Global-route overflow before detailed routing | 0 | 5,658 (M2, M4, M6 over the store macros) | r05 |
+| Redirect to first rename | at most 5 cycles | 3 cycles worst | bench, all runs (`SHADOWS` = 4) |
+| Placed cells, without taps and fill | about 52,000 | 52,150 placed, 57,301 after the tree and hold repair | r07, r08 |
+| Starting utilization | 52% | 52.7% at floorplan, 53.8% placed | r07 |
+| Outline | 4:1 | 317.52 x 82.08 um (3.87:1) | r07 |
+| Setup at SS, 0.63 V, 100 C, 1.25 ns, 5% OCV, 35 ps uncertainty | WNS >= 0 | +71.3 ps placed (ideal clocks); -10.0 ps after the tree (3 memory-write endpoints, placement parasitics); -84.3 ps on one endpoint on global-route parasitics after repair, from -218.6 ps on 1,124 (estimates: SRAM timing is typical-only) | r07, r08, r09 |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +4.4 ps at FF after the tree (placement parasitics) | r08 |
+| Clock-pin slew at the typical corner | at most 60 ps | not met: 185 ps worst at SS after the tree, 86 pins over 60 ps | r08 |
+| Skew of core_clk | port registers near the mean | 262.6 ps at SS after the tree | r08 |
+| SLVT share of cells | at most 25% | 0.4% placed | r07 |
+| Global-route overflow before detailed routing | 0 | 1,292 in the placed five-round estimate; 40 of 3.6 million after 30 rounds at 85% of the tracks | r07, r09 |
 | Static IR drop per rail | at most 2.5% | not run | |
-| Per-layer RC before routing against extraction | within 10% | not run | |
+| Per-layer RC before routing against extraction | within 10% | not run on this block's routing | |
 | Setup loss of the 1,000 worst endpoints after routing | at most 60 ps | not run | |
-| RTL line and branch coverage | 90% | 100% (547 lines, 213 branches) | `make function` |
+| RTL line and branch coverage | 90% | 100% and 100% | `make function` |
 | Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | `make function` |
-| Outputs known after reset (four-state) | no X | no X on any output, seeds 1 to 6 | `make xcheck` |
+| Outputs known after reset (four-state) | no X | no X on any output | `make xcheck` |
 
 ## Closed and open
 
-Closed: the specification, interface specification and review table; the
-full RTL with `SHADOWS` set to 6; the reference model and the twelve-run
-self-checking testbench, passing with full line and branch coverage; the
-technology set-up, synthesis, constraints by mode (`func`, `shift`),
-floorplan, power grid, placement with 16 scan chains, and placed timing met
-at the slow corner; CI through global placement with sign-off's early run.
+Closed: the specification, interface specification, integration notes and
+review table; the full RTL with `SHADOWS` at the planned 4; the reference
+model and the twelve-run self-checking testbench, passing with full line
+and branch coverage, which CI checks on every landing; the technology
+set-up, synthesis, constraints by mode (`func`, `shift`), floorplan with
+fenced slot logic, power grid, placement with 16 scan chains, the clock
+tree and hold repair; CI through global placement with sign-off's early
+run.
+
+**RTL freeze.** The RTL is frozen at commit `8150f3a`. From here on an RTL
+change needs a reason from a report, a review or a failing test, named in
+its commit. The outline is fixed from the measured area at 52%
+utilization: die 317.52 x 82.08 um (26,062 um²), core 313.20 x 77.76 um
+(24,354 um²), in `flow/larkspur_ren/outline.tcl`.
 
 Open, each with its row in `signoff/pending`:
 
-* Congestion. The placed block overflows a five-round global route by
-  5,658 on the horizontal layers over the store macros (run r05, down from
-  24,311 in r04 once the macro pin edges faced their logic), so detailed
-  routing has not been started. Six shadow copies do not fit above the
-  store macros (design review, row 15), and `SHADOWS` may have to return
-  to a smaller setting.
-* Clock trees, hold repair, routing, GDS and every sign-off check that
-  needs them (gate-level simulation, equivalence, crossings, structure,
-  slack in every mode and corner, power and IR drop, DRC and LVS).
-* The project's own scripts: the SLVT share, utilization, scan shift
-  simulation and clock-network cell checks run as make targets and pass on
-  the placed block (the clock cells on the trial tree of run r06). The RC
-  correlation and margin-loss scripts are written but have no routed run
-  to judge.
-* Clock tree: the first trial (run r06, on an older placement) had 341 ps
-  of skew and needed 6,248 hold cells.
+* The first full `make signoff`. Routing of the clock-tree database
+  (run r09) was still in its repair on global-route parasitics, so no
+  routed database, ECO, GDS or full sign-off run exists yet, and every
+  sign-off check that needs them has no figure.
+* Setup on global-route parasitics: before repair -218.6 ps on 1,124
+  endpoints, led by clock-gate enables, which sit on the early macro level
+  of the tree and lose its insertion delay; after repair one endpoint
+  (`u_control.error_seen[0]_reg`) still missed by 84.3 ps (r09).
+* Clock tree: 262.6 ps of core_clk skew and 185 ps of clock-pin slew at SS
+  (r08). The builder gives the 531 free registers only two or three
+  levels, and its upper buffers drive leaf buffers up to 110 um away.
+  Three tried changes did not help (run r08).
+* Global route needs 85% of the tracks; at 75% it did not converge in 50
+  rounds. Detailed routing starts from an overflow of 40.
 * The locked planned size is 104,000 cells, twice the requirements'
   52,000. The project holds itself to 52,000 (row `planned_cells`).
 * Mutant 96 survives: it removes the reset of one restore select, which a
   core reset of the specified minimum length (2 cycles) cannot expose.
+* The project's own checks run as make targets. The SLVT share,
+  utilization, floorplan and scan checks pass on the placed block, and the
+  scan shift simulation (16 chains, every flop compared) and the
+  clock-cell rules pass on the clock-tree database (r08); the
+  RC-correlation and margin-loss checks have no routed block of this RTL
+  to judge.
 
 ## Use
 
@@ -86,25 +103,40 @@ The test command, which `.ci/run` calls:
 It runs sign-off's RTL checks (lock, design, bench, coverage, mutants), the
 four-state check, the flow through global placement with its constraint,
 macro, supply, floorplan and scan checks, and sign-off's early run on the
-placed database. It took 9 minutes on 8 threads in a clean clone. Other targets are
-`make synth`, `make floorplan`, `make place`, `make function`, `make xcheck`
-and `make early`; `THREADS` sets the thread count (default 4). Stages rerun
-when the content of their inputs changes. Build results go to `build/`.
+placed database. It took 10.5 minutes on 8 threads in a clean clone with
+an empty HOME (commit `71ce90a`).
+
+    make signoff
+
+builds the block from synthesis to GDS, ECO included, writes the hand-off
+views, runs the full sign-off (`signoff run signoff/larkspur_ren.toml`,
+both modes, every corner) and the project's own checks, and fails unless
+sign-off says SIGNOFF PASS and every own check passes. `RECORD=1` writes the
+run's figures to `runs/signoff.csv`. It has not yet run to its end.
+
+Other targets are `make synth`, `floorplan`, `place`, `cts`, `route`,
+`eco`, `finish`, `views`, `function`, `xcheck`, `early` and the own checks
+(`scan-shift`, `check-vt`, `check-utilization`, `check-clock-cells`,
+`check-rc`, `check-margin`, with `CHECK_DB` naming the database). `THREADS`
+sets the thread count (default 8, the count of every recorded run). Keep
+it fixed: it is part of every stage's content stamp, so another count
+rebuilds from synthesis. Stages rerun when the content of their inputs
+changes. Build results go to `build/`.
 
 ## Tools
 
 The project needs the `signoff` command of this machine, which is its
 sign-off: only SIGNOFF PASS is signed off. It also needs Yosys (with
-`read_slang`), OpenROAD, Verilator, Icarus Verilog, Tcl and the ASAP7 kit
-with OpenROAD-flow-scripts' ASAP7 platform in `$FLOW_HOME`, all as
-installed on the machine image. `scripts/doc_images.sh`, which makes the
+`read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout, Tcl and the
+ASAP7 kit with OpenROAD-flow-scripts' ASAP7 platform in `$FLOW_HOME`, all
+as installed on the machine image. `scripts/doc_images.sh`, which makes the
 pictures under `doc/images/`, needs ImageMagick from Debian.
 
 ## Contents
 
 | Path | Contents |
 |---|---|
-| `doc/` | specification, interface specification, design review |
+| `doc/` | specification, interface specification, integration notes, design review |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `macros/` | behavioural models of the three SRAM macros |
 | `tb/` | reference model and top-level testbench |
