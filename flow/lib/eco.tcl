@@ -96,8 +96,6 @@ global_route -end_incremental -allow_congestion -congestion_report_file $reports
 if {[llength $changed] > 0} {
     detailed_route \
         -output_drc            $reports/5_eco_drc.rpt \
-        -bottom_routing_layer  $tech(min_layer) \
-        -top_routing_layer     $tech(max_layer) \
         -verbose               1
 }
 

@@ -68,6 +68,7 @@ global_route -end_incremental -allow_congestion -congestion_report_file $reports
 estimate_parasitics -global_routing
 set repaired_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set repaired_hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+write_db $results/5_1_global_route.odb
 
 # ==========================================================================
 # Antennas
@@ -86,8 +87,6 @@ if {$antennas(global) > 0} {
 set route_start [clock seconds]
 detailed_route \
     -output_drc            $reports/5_route_drc.rpt \
-    -bottom_routing_layer  $tech(min_layer) \
-    -top_routing_layer     $tech(max_layer) \
     -verbose               1
 
 set antennas(detailed) [check_antennas -report_file $reports/5_route_antenna.txt]
@@ -96,8 +95,6 @@ while {$antennas(detailed) > 0 && $rounds < 3} {
     repair_antennas
     detailed_route \
         -output_drc            $reports/5_route_drc.rpt \
-        -bottom_routing_layer  $tech(min_layer) \
-        -top_routing_layer     $tech(max_layer) \
         -verbose               1
     set antennas(detailed) [check_antennas -report_file $reports/5_route_antenna.txt]
     incr rounds
