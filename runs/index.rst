@@ -23,6 +23,7 @@ r06   trial tree, four copies      clock tree   -133.6    -7,960.6    +2.7      
 r07   four copies, slot fences     placement    +71.3     0.0         not run   1,292     n/a    52,150 cells, 313.20 x 77.76
 r08   tree, scan hold margin       clock tree   -10.0     -17.5       +4.4      n/a       n/a    57,301 cells
 r09   route at 85% of tracks       global rte   -84.3     n/a         n/a       40        n/a    before detailed routing
+r10   clock branch buffers         clock tree   -1.7      -1.7        +4.4      n/a       n/a    56,862 cells
 ====  ===========================  ===========  ========  ==========  ========  ========  =====  ===========================
 
 Records:
@@ -36,3 +37,4 @@ Records:
 * r07 Four shadow copies and slot fences
 * r08 Clock tree on the fenced placement
 * r09 Global route and repair of the tree
+* r10 Branch buffers in the free register tree

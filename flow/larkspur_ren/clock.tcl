@@ -25,8 +25,10 @@ set clock(gate_cluster_size)      8
 set clock(gate_cluster_diameter)  20
 
 # Registers further than this from their leaf driver, in um, get a leaf
-# buffer of their own
+# buffer of their own, and tree loads further than the branch length get
+# a buffer half way
 set clock(reach)                  30
+set clock(branch)                 40
 
 # Mean register arrivals held together at the slow corner, in ps: the
 # free core_clk registers against the gated ones, and ctl_clk against
@@ -411,6 +413,68 @@ proc extend_reach {roots} {
 }
 
 extend_reach [list $root(core_clk) $root(ctl_clk)]
+
+# The builder's upper levels drive leaf buffers up to 110 um away with
+# 180 ps of slew. Loads of a tree net beyond the branch length are
+# grouped in squares of that size, and each group is fed by a buffer
+# half way from the driver, until no load lies that far.
+proc shorten_branches {roots} {
+    global clock units clock_cell_pattern
+    set limit [expr {$clock(branch) * $units}]
+    set work {}
+    foreach root $roots {
+        foreach net [lindex [free_tree $root] 0] {
+            if {$net ne $root} {
+                lappend work $net
+            }
+        }
+    }
+    set added 0
+    for {set round 0} {$round < 6 && [llength $work]} {incr round} {
+        set next {}
+        foreach net [lsort -unique $work] {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![regexp $clock_cell_pattern [[[$driver getInst] getMaster] getName]]} {
+                continue
+            }
+            lassign [[$driver getInst] getLocation] dx dy
+            set groups [dict create]
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} {
+                    continue
+                }
+                lassign [$inst getLocation] x y
+                if {abs($x - $dx) + abs($y - $dy) > $limit} {
+                    dict lappend groups [list [expr {int($x / $limit)}] [expr {int($y / $limit)}]] $iterm
+                }
+            }
+            dict for {square iterms} $groups {
+                set sx 0.0
+                set sy 0.0
+                set pins {}
+                foreach iterm $iterms {
+                    lassign [[$iterm getInst] getLocation] x y
+                    set sx [expr {$sx + $x}]
+                    set sy [expr {$sy + $y}]
+                    lappend pins [timer_pin $iterm]
+                }
+                set count [llength $iterms]
+                set x [expr {($dx + $sx / $count) / 2.0 / $units}]
+                set y [expr {($dy + $sy / $count) / 2.0 / $units}]
+                set buffer [insert_buffer -buffer_cell $clock(root_buffer) -net [get_nets [$net getName]] \
+                    -load_pins $pins -location [list $x $y] \
+                    -buffer_name clock_branch_buf -net_name clock_branch_net]
+                lappend next [[[ord::get_db_block] findInst [get_full_name $buffer]] getFirstOutput]
+                incr added
+            }
+        }
+        set work [lmap iterm $next {$iterm getNet}]
+    }
+    puts "clock: $added branch buffers for loads beyond $clock(branch) um"
+}
+
+shorten_branches [list $root(core_clk) $root(ctl_clk)]
 
 # ==========================================================================
 # Root padding

@@ -39,8 +39,8 @@ estimates.
 | Outline | 4:1 | 317.52 x 82.08 um (3.87:1) | r07 |
 | Setup at SS, 0.63 V, 100 C, 1.25 ns, 5% OCV, 35 ps uncertainty | WNS >= 0 | +71.3 ps placed (ideal clocks); -10.0 ps after the tree (3 memory-write endpoints, placement parasitics); -84.3 ps on one endpoint on global-route parasitics after repair, from -218.6 ps on 1,124 (estimates: SRAM timing is typical-only) | r07, r08, r09 |
 | Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +4.4 ps at FF after the tree (placement parasitics) | r08 |
-| Clock-pin slew at the typical corner | at most 60 ps | not met: 185 ps worst at SS after the tree, 86 pins over 60 ps | r08 |
-| Skew of core_clk | port registers near the mean | 262.6 ps at SS after the tree | r08 |
+| Clock-pin slew at the typical corner | at most 60 ps | not met: 98.7 ps worst at SS and 87.7 ps at FF after the tree, 26 pins over 60 ps at SS (typical not yet read) | r10 |
+| Skew of core_clk | port registers near the mean | 264.1 ps at SS after the tree | r10 |
 | SLVT share of cells | at most 25% | 0.4% placed | r07 |
 | Global-route overflow before detailed routing | 0 | 1,292 in the placed five-round estimate; 40 of 3.6 million after 30 rounds at 85% of the tracks | r07, r09 |
 | Static IR drop per rail | at most 2.5% | not run | |
@@ -77,10 +77,10 @@ Open, each with its row in `signoff/pending`:
   endpoints, led by clock-gate enables, which sit on the early macro level
   of the tree and lose its insertion delay; after repair one endpoint
   (`u_control.error_seen[0]_reg`) still missed by 84.3 ps (r09).
-* Clock tree: 262.6 ps of core_clk skew and 185 ps of clock-pin slew at SS
-  (r08). The builder gives the 531 free registers only two or three
-  levels, and its upper buffers drive leaf buffers up to 110 um away.
-  Three tried changes did not help (run r08).
+* Clock tree: 264 ps of core_clk skew and 98.7 ps of clock-pin slew at SS
+  (r10). Buffers half way along the long branches halved the slew of the
+  r08 tree (185 ps) and took 428 delay cells off. The routing of r09
+  started on the r08 tree, before this change.
 * Global route needs 85% of the tracks; at 75% it did not converge in 50
   rounds. Detailed routing starts from an overflow of 40.
 * The locked planned size is 104,000 cells, twice the requirements'
