@@ -26,7 +26,7 @@ Closed and open).
 
 ## Targets and results
 
-The figures come from commits `3700205` to `cdd4432` and the runs named; runs/ holds
+The figures come from commits `3700205` to `257bf2c` and the runs named; runs/ holds
 their records. Figures that rest on the typical-only SRAM models are
 estimates.
 
