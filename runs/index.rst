@@ -22,7 +22,7 @@ r05   macro pin edges to logic     placement    +82.2     0.0         not run   
 r06   trial tree, four copies      clock tree   -133.6    -7,960.6    +2.7      not run   n/a    57,254 cells
 r07   four copies, slot fences     placement    +71.3     0.0         not run   1,292     n/a    52,150 cells, 313.20 x 77.76
 r08   tree, scan hold margin       clock tree   -10.0     -17.5       +4.4      n/a       n/a    57,301 cells
-r09   route at 85% of tracks       global rte   -84.3     n/a         n/a       40        n/a    before detailed routing
+r09   route at 85% of tracks       routed       -586.9    -43,225.0   -51.2     40        0      r08 tree, 0 router markers
 r10   clock branch buffers         clock tree   -1.7      -1.7        +4.4      n/a       n/a    56,862 cells
 ====  ===========================  ===========  ========  ==========  ========  ========  =====  ===========================
 

@@ -46,10 +46,37 @@ showed 454 hold misses, the worst -102.1 ps at
 ``u_history.trim_write_reg/SI``, against none on placement parasitics
 after the tree.
 
-3 Still open
+3 Detailed route
+================
+
+The second route of the r08 database (commit ``437cbe7``, before the
+branch buffers of r10) ran the global route and repair again with the
+same figures, then detailed routing in 7,171 s. It ended with no router
+marker and no antenna net. The whole stage took 12,550 s and 18.1 GB on
+8 threads. Timing on the extraction of the routed block is given in the
+next table (slow corner for setup, fast for hold).
+
+=============  =========  ===========  =======  ===========  =======
+Group          Setup WNS  Setup TNS    Failing  Hold WNS     Failing
+               (ps)       (ps)                  fast (ps)
+=============  =========  ===========  =======  ===========  =======
+core_clk          -181.0    -39,443.8      911        -51.2       41
+ctl_clk           +432.2          0.0        0        +12.0        0
+inputs             -59.3        -59.3        1        +19.6        0
+outputs            +77.2          0.0        0         +5.1        0
+memory_read        -16.1        -24.1        2       +179.0        0
+memory_write      -586.9     -3,697.7      103        -10.6       10
+=============  =========  ===========  =======  ===========  =======
+
+The routed core_clk tree has 325.0 ps of skew and 264.7 ps of clock-pin
+slew at the slow corner (155 pins over 60 ps), against 262.6 ps and
+185.4 ps on placement parasitics. The routed clock wires are slower than
+the M5 estimate, and the memory-write misses follow the late macro
+clocks.
+
+4 Still open
 ============
 
-Detailed routing, the ECO, GDS and the full sign-off run had not finished
-when this record was written. The cause of the scan hold misses on
-global-route parasitics (skew of the tree with routed clock wires) is not
-yet read from the paths.
+The ECO, GDS and the full sign-off run have not run on this database,
+and it was built on the r08 tree, which r10 has since replaced. The
+paths behind the routed misses are not yet read.

@@ -20,9 +20,9 @@ the three history macros at the east edge, and the six fenced strips of
 slot read logic, three on each side.
 
 **Status: not signed off.** The RTL is frozen and the outline fixed. The
-flow runs through the clock tree with timing nearly met; routing, the
-ECO, GDS and the first full `make signoff` run have not finished (see
-Closed and open).
+flow has routed the block once (run r09: no router marker, no antenna
+net) with setup and hold still missed; the ECO, GDS and the first full
+`make signoff` run have not run (see Closed and open).
 
 ## Targets and results
 
@@ -37,12 +37,13 @@ estimates.
 | Placed cells, without taps and fill | about 52,000 | 52,150 placed, 57,301 after the tree and hold repair | r07, r08 |
 | Starting utilization | 52% | 52.7% at floorplan, 53.8% placed | r07 |
 | Outline | 4:1 | 317.52 x 82.08 um (3.87:1) | r07 |
-| Setup at SS, 0.63 V, 100 C, 1.25 ns, 5% OCV, 35 ps uncertainty | WNS >= 0 | +71.3 ps placed (ideal clocks); -10.0 ps after the tree (3 memory-write endpoints, placement parasitics); -84.3 ps on one endpoint on global-route parasitics after repair, from -218.6 ps on 1,124 (estimates: SRAM timing is typical-only) | r07, r08, r09 |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +4.4 ps at FF after the tree (placement parasitics) | r08 |
+| Setup at SS, 0.63 V, 100 C, 1.25 ns, 5% OCV, 35 ps uncertainty | WNS >= 0 | +71.3 ps placed (ideal clocks); -10.0 ps after the tree (3 memory-write endpoints, placement parasitics); -586.9 ps routed and extracted, 1,017 failing endpoints (estimates: SRAM timing is typical-only) | r07, r08, r09 |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | -51.2 ps at FF routed, 51 failing endpoints | r09 |
 | Clock-pin slew at the typical corner | at most 60 ps | not met: 98.7 ps worst at SS and 87.7 ps at FF after the tree, 26 pins over 60 ps at SS (typical not yet read) | r10 |
 | Skew of core_clk | port registers near the mean | 264.1 ps at SS after the tree | r10 |
 | SLVT share of cells | at most 25% | 0.4% placed | r07 |
-| Global-route overflow before detailed routing | 0 | 1,292 in the placed five-round estimate; 40 of 3.6 million after 30 rounds at 85% of the tracks | r07, r09 |
+| Global-route overflow before detailed routing | 0 | 40 of 3.6 million after 30 rounds at 85% of the tracks | r09 |
+| Detailed-route markers | 0 | 0, no antenna net | r09 |
 | Static IR drop per rail | at most 2.5% | not run | |
 | Per-layer RC before routing against extraction | within 10% | not run on this block's routing | |
 | Setup loss of the 1,000 worst endpoints after routing | at most 60 ps | not run | |
@@ -69,10 +70,12 @@ utilization: die 317.52 x 82.08 um (26,062 um²), core 313.20 x 77.76 um
 
 Open, each with its row in `signoff/pending`:
 
-* The first full `make signoff`. Routing of the clock-tree database
-  (run r09) was still in its repair on global-route parasitics, so no
-  routed database, ECO, GDS or full sign-off run exists yet, and every
-  sign-off check that needs them has no figure.
+* The first full `make signoff`. The block is routed once (r09, on the
+  r08 tree), but the ECO, GDS and the full sign-off run have not run, so
+  every sign-off check that needs them has no figure.
+* Routed timing (r09): setup -586.9 ps (memory writes, behind the late
+  macro clocks) and -181.0 ps on core_clk, hold -51.2 ps at FF; the
+  routed tree has 325 ps of skew.
 * Setup on global-route parasitics: before repair -218.6 ps on 1,124
   endpoints, led by clock-gate enables, which sit on the early macro level
   of the tree and lose its insertion delay; after repair one endpoint
