@@ -74,6 +74,12 @@ slew at the slow corner (155 pins over 60 ps), against 262.6 ps and
 the M5 estimate, and the memory-write misses follow the late macro
 clocks.
 
+The project's RC correlation passes on this block (M2 -2.0%, M3 -2.3%,
+M4 -4.2%, M5 -6.6%, M6 +1.4%, M7 -2.1%, limit 10%), so the raised RC
+table holds. The margin check fails: 25 of the 1,000 worst endpoints lose
+more than 60 ps against the r08 tree, the most 180.0 ps at
+``u_map_int.g_shadow[1].copy_q[337]_reg/D``.
+
 4 Still open
 ============
 

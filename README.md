@@ -45,8 +45,8 @@ estimates.
 | Global-route overflow before detailed routing | 0 | 40 of 3.6 million after 30 rounds at 85% of the tracks | r09 |
 | Detailed-route markers | 0 | 0, no antenna net | r09 |
 | Static IR drop per rail | at most 2.5% | not run | |
-| Per-layer RC before routing against extraction | within 10% | not run on this block's routing | |
-| Setup loss of the 1,000 worst endpoints after routing | at most 60 ps | not run | |
+| Per-layer RC before routing against extraction | within 10% | -6.6% to +1.4% (M2 to M7), pass | r09 |
+| Setup loss of the 1,000 worst endpoints after routing | at most 60 ps | fail: 25 over, 180.0 ps worst (shadow-copy registers) | r09 |
 | RTL line and branch coverage | 90% | 100% and 100% | `make function` |
 | Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | `make function` |
 | Outputs known after reset (four-state) | no X | no X on any output | `make xcheck` |
@@ -93,9 +93,9 @@ Open, each with its row in `signoff/pending`:
 * The project's own checks run as make targets. The SLVT share,
   utilization, floorplan and scan checks pass on the placed block, and the
   scan shift simulation (16 chains, every flop compared) and the
-  clock-cell rules pass on the clock-tree database (r08); the
-  RC-correlation and margin-loss checks have no routed block of this RTL
-  to judge.
+  clock-cell rules pass on the clock-tree database (r08). On the routed
+  block of r09 the RC correlation passes and the margin loss fails (25
+  endpoints over 60 ps).
 
 ## Use
 
