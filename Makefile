@@ -92,19 +92,24 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.sha | $(RESULTS)/3_1_global_place.odb
 
 # Clock tree, routing and finishing, each after the stage before it
 CTS_INPUTS          := $(PNR_INPUTS) flow/lib/cts.tcl flow/lib/report.tcl flow/lib/hold.tcl $(BLOCK)/clock.tcl $(BLOCK)/margins.tcl
-ROUTE_INPUTS        := $(PNR_INPUTS) flow/lib/route.tcl flow/lib/report.tcl flow/lib/hold.tcl $(BLOCK)/routing.tcl $(BLOCK)/margins.tcl
-ECO_INPUTS          := $(PNR_INPUTS) flow/lib/eco.tcl flow/lib/report.tcl flow/lib/hold.tcl $(BLOCK)/margins.tcl
+GROUTE_INPUTS       := $(PNR_INPUTS) flow/lib/global_route.tcl flow/lib/report.tcl flow/lib/hold.tcl $(BLOCK)/routing.tcl $(BLOCK)/margins.tcl
+ROUTE_INPUTS        := $(PNR_INPUTS) flow/lib/route.tcl flow/lib/report.tcl $(BLOCK)/routing.tcl
+ECO_INPUTS          := $(PNR_INPUTS) flow/lib/eco.tcl flow/lib/report.tcl flow/lib/hold.tcl $(BLOCK)/routing.tcl $(BLOCK)/margins.tcl
 FINISH_INPUTS       := $(PNR_INPUTS) flow/lib/finish.tcl flow/lib/report.tcl constraints/shift.sdc
 
 $(eval $(call stamp,cts,$(CTS_INPUTS) $(TECH)/tech.tcl $(RESULTS)/3_place.odb))
-$(eval $(call stamp,route,$(ROUTE_INPUTS) $(TECH)/tech.tcl $(RESULTS)/4_cts.odb))
+$(eval $(call stamp,global_route,$(GROUTE_INPUTS) $(TECH)/tech.tcl $(RESULTS)/4_cts.odb))
+$(eval $(call stamp,route,$(ROUTE_INPUTS) $(TECH)/tech.tcl $(RESULTS)/5_1_global_route.odb))
 $(eval $(call stamp,eco,$(ECO_INPUTS) $(TECH)/tech.tcl $(RESULTS)/5_route.odb))
 $(eval $(call stamp,finish,$(FINISH_INPUTS) $(TECH)/tech.tcl $(RESULTS)/5_eco.odb))
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha | $(RESULTS)/3_place.odb
 	$(call run,4_cts,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/lib/cts.tcl)
 
-$(RESULTS)/5_route.odb: $(STAMPS)/route.sha | $(RESULTS)/4_cts.odb
+$(RESULTS)/5_1_global_route.odb: $(STAMPS)/global_route.sha | $(RESULTS)/4_cts.odb
+	$(call run,5_1_global_route,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/lib/global_route.tcl)
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.sha | $(RESULTS)/5_1_global_route.odb
 	$(call run,5_route,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/lib/route.tcl)
 
 $(RESULTS)/5_eco.odb: $(STAMPS)/eco.sha | $(RESULTS)/5_route.odb
@@ -198,9 +203,10 @@ scan-shift: $(CHECK_DB)
 clean-flow:
 	rm -rf $(BUILD)
 
-.PHONY: cts route eco finish
+.PHONY: cts global-route route eco finish
 
 cts:          $(RESULTS)/4_cts.odb
+global-route: $(RESULTS)/5_1_global_route.odb
 route:        $(RESULTS)/5_route.odb
 eco:          $(RESULTS)/5_eco.odb
 finish:       $(RESULTS)/final.odb $(RESULTS)/final.v $(RESULTS)/final.def $(RESULTS)/final.gds

@@ -13,6 +13,7 @@ set block [ord::get_db_block]
 set_dont_use [concat $tech(dont_use) $tech(hold_cells)]
 set_routing_layers -signal $design(signal_layers) -clock $design(clock_layers)
 set_global_routing_layer_adjustment $design(signal_layers) $design(layer_adjustment)
+source $env(BLOCK_DIR)/routing.tcl
 
 # ==========================================================================
 # Routed parasitics
@@ -96,6 +97,7 @@ global_route -end_incremental -allow_congestion -congestion_report_file $reports
 if {[llength $changed] > 0} {
     detailed_route \
         -output_drc            $reports/5_eco_drc.rpt \
+        -droute_end_iter       $design(route_end_iteration) \
         -verbose               1
 }
 
