@@ -217,7 +217,7 @@ finish:       $(RESULTS)/final.odb $(RESULTS)/final.v $(RESULTS)/final.def $(RES
 
 SIGNOFF        ?= signoff
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
-SIGNOFF_OUT    := build/signoff
+SIGNOFF_OUT    ?= build/signoff
 
 .PHONY: function xcheck early ci
 
@@ -231,7 +231,7 @@ xcheck:
 
 # Constraints and taps on the globally placed database
 early: $(RESULTS)/3_1_global_place.odb
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_1_global_place.odb --out $(SIGNOFF_OUT)/early -j $(THREADS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD) --early $(RESULTS)/3_1_global_place.odb --out $(SIGNOFF_OUT)/early -j $(THREADS)
 
 # The test command of the README; make stops at the first failing step
 ci: function xcheck ci-flow early
@@ -252,7 +252,7 @@ signoff: finish views
 signoff-run:
 	@mkdir -p $(SIGNOFF_OUT)
 	@rm -f $(SIGNOFF_OUT)/summary.txt
-	@$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(DESIGN) -j $(THREADS) $(if $(RECORD),--record) \
+	@$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT)/$(DESIGN) -j $(THREADS) $(if $(RECORD),--record) \
 	    2>&1 | tee $(SIGNOFF_OUT)/$(DESIGN).txt; \
 	    verdict=$$(tail -1 $(SIGNOFF_OUT)/$(DESIGN).txt); \
 	    echo "signoff: $$verdict" >> $(SIGNOFF_OUT)/summary.txt

@@ -69,9 +69,10 @@ Port                   Dir    Width   Clock     Function
 ``scan_out``           out    16      scan      scan chain outputs
 =====================  =====  ======  ========  ================================================
 
-In functional operation ``scan_en`` is low. ``scan_out`` is driven low in
-the RTL, and the chains are stitched to ``scan_in`` and ``scan_out`` after
-placement.
+In functional operation ``scan_en`` is low and every ``scan_out`` is low.
+The RTL drives ``scan_out`` low. The chains are stitched to ``scan_in`` and
+``scan_out`` after placement, and each chain's last flop reaches its
+``scan_out`` through an AND gate with ``scan_en``.
 
 3 Bundle formats
 ================

@@ -391,7 +391,7 @@ Both resets are active high and synchronous. Each is registered at its port, and
 domain is reset from that register. The port rules are given in the interface
 specification, section 7.2.
 
-``core_rst`` alone resets the whole core domain at one edge. The maps return to their
+``core_rst`` resets the core domain over two edges. The maps return to their
 reset values, every checkpoint and history row is freed, the ingress, egress and retire
 pipelines are emptied, any restore is abandoned, and the counters and ``ERROR`` are
 cleared. The macro contents are not reset. When the registered reset falls, each free
@@ -414,9 +414,13 @@ dispatch ports.
 response. Rename, retire and restore carry on, and the counters keep counting as
 ``COUNT_ENABLE`` returns to one.
 
-The minimum length of ``core_rst`` is two core cycles. One edge clears the core domain,
-but the registered copy must also be high across a rising edge of ``ctl_clk``, so that
-the AXI ready outputs are low at an edge of their own clock. The minimum length of
+The minimum length of ``core_rst`` is two core cycles, for two reasons. The restore
+select of the free lists (``restore_free``) has no reset, and a restore that is under
+way at the first reset edge can still load the free lists' window rows at that edge.
+The second edge clears the state that they feed, and with a one-cycle reset in the
+middle of a shadow restore the testbench sees wrong destination tags. The registered
+copy must also be high across a rising edge of ``ctl_clk``, so that the AXI ready
+outputs are low at an edge of their own clock. The minimum length of
 ``ctl_rst`` is two control cycles. Its registered copy clears the control domain at one
 edge of ``ctl_clk``, so the second cycle is held in hand.
 

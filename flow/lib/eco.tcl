@@ -60,6 +60,38 @@ proc signatures {block} {
 set before [signatures $block]
 
 # ==========================================================================
+# Scan output gates
+# ==========================================================================
+
+# The interface holds scan_out low in functional operation, as the RTL's
+# tie does. After stitching, each port carries its chain's last flop, so
+# an AND gate with the scan enable goes in front of every scan_out port.
+set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set enable_net [[$block findBTerm $design(scan_enable)] getNet]
+for {set k 0} {$k < $design(scan_chains)} {incr k} {
+    set port [$block findBTerm "$design(scan_out)\[$k\]"]
+    set chain_net [$port getNet]
+    if {[$block findInst scan_out_gate_$k] ne "NULL"} {
+        continue
+    }
+    set gate [odb::dbInst_create $block $and_master scan_out_gate_$k]
+    $chain_net rename scan_out_chain_$k
+    set port_net [odb::dbNet_create $block [$port getName]]
+    $port disconnect
+    $port connect $port_net
+    [$gate findITerm A] connect $chain_net
+    [$gate findITerm B] connect $enable_net
+    [$gate findITerm Y] connect $port_net
+    set box  [$port getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [[$gate getMaster] getWidth])}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [[$gate getMaster] getHeight])}]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+}
+global_connect
+
+# ==========================================================================
 # Repair
 # ==========================================================================
 
