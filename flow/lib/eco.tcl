@@ -111,19 +111,25 @@ dict for {name pins} $after {
         lappend changed $name
     }
 }
-foreach name $changed {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+puts "eco: [llength $changed] nets changed"
+
+# Every signal and clock wire goes, and the detailed router starts again
+# from the global routes. With only the changed nets' wires destroyed,
+# the router laid tracks for every net over the old wires, reached 5.7
+# million markers in its first round and crashed (run r11).
+if {[llength $changed] > 0} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
     }
 }
-puts "eco: [llength $changed] nets changed"
 set census(repair) [cell_census $block]
 
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_eco_congestion.rpt
 
 # ==========================================================================
-# Detailed route of the changed nets
+# Detailed route
 # ==========================================================================
 
 if {[llength $changed] > 0} {
