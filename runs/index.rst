@@ -24,6 +24,9 @@ r07   four copies, slot fences     placement    +71.3     0.0         not run   
 r08   tree, scan hold margin       clock tree   -10.0     -17.5       +4.4      n/a       n/a    57,301 cells
 r09   route at 85% of tracks       routed       -586.9    -43,225.0   -51.2     40        0      r08 tree, 0 router markers
 r10   clock branch buffers         clock tree   -1.7      -1.7        +4.4      n/a       n/a    56,862 cells
+r11   sign-off of r09, no ECO      sign-off     -586.9    -43,140     -51.2     40        0      r08 tree, 59,214 cells
+r12   route of the r10 tree        routed       -162.3    -64,616.5   -30.4     34        2      r10 tree, 33 router rounds
+r13   sign-off of r12, no ECO      sign-off     -162.3    -65,120     -35.7     34        2      58,352 cells, 69.2% final
 ====  ===========================  ===========  ========  ==========  ========  ========  =====  ===========================
 
 Records:
@@ -38,3 +41,6 @@ Records:
 * r08 Clock tree on the fenced placement
 * r09 Global route and repair of the tree
 * r10 Branch buffers in the free register tree
+* r11 Full sign-off on the r09 routed block
+* r12 Route of the r10 tree
+* r13 Sign-off of the r12 routed block

@@ -12,41 +12,48 @@ hardened flat in ASAP7 as one level, `larkspur_ren`, with about 52,000
 cells and eight SRAM macros, and it is the first block through the team's
 Tcl and make flow.
 
-![Placed block, 318 x 82 um](doc/images/3_place.png)
+![Routed and filled block, 318 x 82 um](doc/images/final.png)
 
-The picture shows run r07 after placement: the three checkpoint-store
-macros in the centre under the maps, the free-list column east of them,
-the three history macros at the east edge, and the six fenced strips of
-slot read logic, three on each side.
+The picture shows run r13, the routed block of r12 after fill: the three
+checkpoint-store macros in the centre, the free-list macros east of them,
+the three history macros at the east edge, and the slot logic in fenced
+strips at both ends. The placed block of r07 is in
+`doc/images/3_place.png`.
 
 **Status: not signed off.** The RTL is frozen and the outline fixed. The
-flow has routed the block once (run r09: no router marker, no antenna
-net) with setup and hold still missed; the ECO, GDS and the first full
-`make signoff` run have not run (see Closed and open).
+block has been routed on the current clock tree (r12) and taken through
+the full sign-off once without its ECO stage (r13): 22 of the 34 checks
+pass, 8 fail and 4 do not apply. Setup, hold, clock skew and slew,
+electrical limits and two router markers are still missed, and gate
+simulation, power and IR drop wait for the ECO stage's scan-output gates
+(see Closed and open).
 
 ## Targets and results
 
-The figures come from commits `3700205` to `257bf2c` and the runs named; runs/ holds
-their records. Figures that rest on the typical-only SRAM models are
-estimates.
+The figures come from commits `3700205` to `b71a2d0` and the runs named;
+runs/ holds their records. Figures that rest on the typical-only SRAM
+models are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Renamed operations per cycle, sustained | 6.0 | 6.0 | bench `+test=workload` |
 | Redirect to first rename | at most 5 cycles | 3 cycles worst | bench, all runs (`SHADOWS` = 4) |
-| Placed cells, without taps and fill | about 52,000 | 52,150 placed, 57,301 after the tree and hold repair | r07, r08 |
+| Placed cells, without taps and fill | about 52,000 | 52,150 placed, 56,862 after the tree, 58,352 routed | r07, r10, r13 |
 | Starting utilization | 52% | 52.7% at floorplan, 53.8% placed | r07 |
 | Outline | 4:1 | 317.52 x 82.08 um (3.87:1) | r07 |
-| Setup at SS, 0.63 V, 100 C, 1.25 ns, 5% OCV, 35 ps uncertainty | WNS >= 0 | +71.3 ps placed (ideal clocks); -10.0 ps after the tree (3 memory-write endpoints, placement parasitics); -586.9 ps routed and extracted, 1,017 failing endpoints (estimates: SRAM timing is typical-only) | r07, r08, r09 |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | -51.2 ps at FF routed, 51 failing endpoints | r09 |
-| Clock-pin slew at the typical corner | at most 60 ps | not met: 98.7 ps worst at SS and 87.7 ps at FF after the tree, 26 pins over 60 ps at SS (typical not yet read) | r10 |
-| Skew of core_clk | port registers near the mean | 264.1 ps at SS after the tree | r10 |
-| SLVT share of cells | at most 25% | 0.4% placed | r07 |
-| Global-route overflow before detailed routing | 0 | 40 of 3.6 million after 30 rounds at 85% of the tracks | r09 |
-| Detailed-route markers | 0 | 0, no antenna net | r09 |
-| Static IR drop per rail | at most 2.5% | not run | |
-| Per-layer RC before routing against extraction | within 10% | -6.6% to +1.4% (M2 to M7), pass | r09 |
-| Setup loss of the 1,000 worst endpoints after routing | at most 60 ps | fail: 25 over, 180.0 ps worst (shadow-copy registers) | r09 |
+| Setup at SS, 0.63 V, 100 C, 1.25 ns, 5% OCV, 35 ps uncertainty | WNS >= 0 | +71.3 ps placed (ideal clocks); -1.7 ps after the tree; -162.3 ps routed, 1,195 failing endpoints, output setup -31.8 ps (estimates: SRAM timing is typical-only) | r07, r10, r13 |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | -35.7 ps at FF routed, 128 failing endpoints | r13 |
+| Clock-pin slew at the typical corner | at most 60 ps | not met: 112.1 ps, 23 pins over | r13 |
+| core_clk skew at port registers | at most 62.5 ps from the mean | not met: 104.1 ps at SS, 62 of 857 port registers over | r13 |
+| Data slew and load | 320 ps, Liberty load | not met: 447 pins over 320 ps at SS (worst 693 ps, SE pins on a constant scan_en branch), 2 hold cells over 23.04 fF | r13 |
+| SLVT share of cells | at most 25% | 1.3% routed | r13 |
+| Global-route overflow before detailed routing | 0 | 34 of 3.6 million after 30 rounds at 85% of the tracks | r12 |
+| Detailed-route markers | 0 | 2 (M3 spacing against VSS) after 33 rounds, no antenna net | r12 |
+| DRC and LVS | no class of error beyond a stock block's | pass (DRC on 58 of 288 windows; LVS traces metal to cell pins) | r13 |
+| Static IR drop per rail | at most 2.5% | not run: the workload on the final netlist fails the scan_out rule | r13 |
+| Per-layer RC before routing against extraction | within 10% | -6.4% to +1.5% (M2 to M7), pass | r13 |
+| Setup loss of the 1,000 worst endpoints after routing | at most 60 ps | fail: 43 over, 354.6 ps worst (free-list macro write data) | r13 |
+| Scan shift through every chain | no mismatch | 16 chains, 0 mismatches, pass | r13 |
 | RTL line and branch coverage | 90% | 100% and 100% | `make function` |
 | Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | `make function` |
 | Outputs known after reset (four-state) | no X | no X on any output | `make xcheck` |
@@ -59,8 +66,11 @@ model and the twelve-run self-checking testbench, passing with full line
 and branch coverage, which CI checks on every landing; the technology
 set-up, synthesis, constraints by mode (`func`, `shift`), floorplan with
 fenced slot logic, power grid, placement with 16 scan chains, the clock
-tree and hold repair; CI through global placement with sign-off's early
-run.
+tree and hold repair, global and detailed routing, fill and GDS; CI
+through global placement with sign-off's early run. In the sign-off run
+of r13 these checks pass: lock, size, design, bench, coverage, mutants,
+equiv, rtl, structure, crossings, placement, macros, grid, antenna, drc,
+lvs, corners, parasitics, exceptions, constrained, sdc and goals.
 
 **RTL freeze.** The RTL is frozen at commit `8150f3a`. From here on an RTL
 change needs a reason from a report, a review or a failing test, named in
@@ -70,32 +80,44 @@ utilization: die 317.52 x 82.08 um (26,062 um²), core 313.20 x 77.76 um
 
 Open, each with its row in `signoff/pending`:
 
-* The first full `make signoff`. The block is routed once (r09, on the
-  r08 tree), but the ECO, GDS and the full sign-off run have not run, so
-  every sign-off check that needs them has no figure.
-* Routed timing (r09): setup -586.9 ps (memory writes, behind the late
-  macro clocks) and -181.0 ps on core_clk, hold -51.2 ps at FF; the
-  routed tree has 325 ps of skew.
-* Setup on global-route parasitics: before repair -218.6 ps on 1,124
-  endpoints, led by clock-gate enables, which sit on the early macro level
-  of the tree and lose its insertion delay; after repair one endpoint
-  (`u_control.error_seen[0]_reg`) still missed by 84.3 ps (r09).
-* Clock tree: 264 ps of core_clk skew and 98.7 ps of clock-pin slew at SS
-  (r10). Buffers half way along the long branches halved the slew of the
-  r08 tree (185 ps) and took 428 delay cells off. The routing of r09
-  started on the r08 tree, before this change.
+* No `make signoff` has yet run from end to end. r13 finished the routed
+  block without the ECO stage, outside the main build, and ran sign-off
+  and the own checks on it. The ECO stage (scan-output gates, electrical,
+  setup and hold repair, then a new detailed route of the whole block) had
+  not finished when these figures were taken. `runs/signoff.csv` has no
+  row yet (row `record`).
+* Gate simulation fails on the final netlist of r13 on the bench's rule
+  that `scan_out` is low in functional operation, and so power and IR
+  drop have no activity. The ECO stage adds the AND gates with `scan_en`
+  that the interface specification now describes.
+* Routed timing (r13): setup -162.3 ps at SS on 1,195 endpoints, led by
+  paths from the free-list heads to the shadow copies (a hold cell at the
+  head register's output and a long wire to the copies); output setup
+  -31.8 ps; hold -35.7 ps at FF at the decode port. The ECO stage's repair
+  read +0.2 ps for setup and +5.0 ps for hold in the flow.
+* Clock tree: port skew 104.1 ps at SS against 62.5 ps, clock-pin slew
+  112.1 ps at TT against 60 ps (r13); the routed tree has 296.8 ps of
+  skew at SS (r12).
+* Electrical: 447 pins over the 320 ps slew limit, most on `scan_en`
+  branches that repair did not see while the constraints held the enable
+  constant. The ECO stage now frees it for its electrical repair.
+* Two M3 spacing markers against VSS at x = 207.7 um, left by the
+  detailed router after its 33 rounds (r12).
+* Margin loss fails: 43 of the 1,000 worst endpoints lose more than
+  60 ps between the tree and the routed block, the most 354.6 ps at the
+  free-list macros' write data (r13).
+* The route report prints its global-route figures without a line break
+  before the slew table.
 * Global route needs 85% of the tracks; at 75% it did not converge in 50
-  rounds. Detailed routing starts from an overflow of 40.
+  rounds.
 * The locked planned size is 104,000 cells, twice the requirements'
   52,000. The project holds itself to 52,000 (row `planned_cells`).
-* Mutant 96 survives: it removes the reset of one restore select, which a
-  core reset of the specified minimum length (2 cycles) cannot expose.
-* The project's own checks run as make targets. The SLVT share,
-  utilization, floorplan and scan checks pass on the placed block, and the
-  scan shift simulation (16 chains, every flop compared) and the
-  clock-cell rules pass on the clock-tree database (r08). On the routed
-  block of r09 the RC correlation passes and the margin loss fails (25
-  endpoints over 60 ps).
+* Mutant 96 survives. It removes the reset of `restore_from_store` in the
+  checkpoint unit. The register is loaded from cleared state at the second
+  reset edge and read only while a restore runs, so with the specified
+  two-cycle core reset no output differs; with a one-cycle reset it does.
+  No test within the specification exposes it.
+* The drc check judged 58 of the die's 288 windows in each run.
 
 ## Use
 
@@ -115,9 +137,9 @@ builds the block from synthesis to GDS, ECO included, writes the hand-off
 views, runs the full sign-off (`signoff run signoff/larkspur_ren.toml`,
 both modes, every corner) and the project's own checks, and fails unless
 sign-off says SIGNOFF PASS and every own check passes. `RECORD=1` writes the
-run's figures to `runs/signoff.csv`. It has not yet run to its end.
+run's figures to `runs/signoff.csv`. It has not yet run from end to end.
 
-Other targets are `make synth`, `floorplan`, `place`, `cts`, `route`,
+Other targets are `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`,
 `eco`, `finish`, `views`, `function`, `xcheck`, `early` and the own checks
 (`scan-shift`, `check-vt`, `check-utilization`, `check-clock-cells`,
 `check-rc`, `check-margin`, with `CHECK_DB` naming the database). `THREADS`
