@@ -97,7 +97,13 @@ global_connect
 
 global_route -start_incremental
 
+# The scan enable is held constant in both modes, and the routed block
+# still had 705 ps of slew on its clock-gate and shadow-copy SE pins
+# (r12). It is freed for electrical repair, since sign-off judges every
+# pin's slew.
+free_scan_enable
 repair_design
+hold_scan_enable
 repair_timing -setup -setup_margin 0
 repair_hold
 detailed_placement -max_displacement $design(max_displacement)
