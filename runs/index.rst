@@ -27,6 +27,7 @@ r10   clock branch buffers         clock tree   -1.7      -1.7        +4.4      
 r11   sign-off of r09, no ECO      sign-off     -586.9    -43,140     -51.2     40        0      r08 tree, 59,214 cells
 r12   route of the r10 tree        routed       -162.3    -64,616.5   -30.4     34        2      r10 tree, 33 router rounds
 r13   sign-off of r12, no ECO      sign-off     -162.3    -65,120     -35.7     34        2      58,352 cells, 69.2% final
+r14   ECO and make signoff         sign-off     -415.4    -48,510     -92.4     n/a       1      58,839 cells, 14 open nets
 ====  ===========================  ===========  ========  ==========  ========  ========  =====  ===========================
 
 Records:
@@ -44,3 +45,4 @@ Records:
 * r11 Full sign-off on the r09 routed block
 * r12 Route of the r10 tree
 * r13 Sign-off of the r12 routed block
+* r14 ECO stage and make signoff on the r12 block

@@ -63,9 +63,14 @@ set before [signatures $block]
 # Scan output gates
 # ==========================================================================
 
+global_route -start_incremental
+
 # The interface holds scan_out low in functional operation, as the RTL's
 # tie does. After stitching, each port carries its chain's last flop, so
 # an AND gate with the scan enable goes in front of every scan_out port.
+# The gates go in after the incremental global route has started, since
+# the router routes only the nets that change after that point: placed
+# before it, 14 of the 16 port nets stayed open (run r14).
 set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
 set enable_net [[$block findBTerm $design(scan_enable)] getNet]
 for {set k 0} {$k < $design(scan_chains)} {incr k} {
@@ -94,8 +99,6 @@ global_connect
 # ==========================================================================
 # Repair
 # ==========================================================================
-
-global_route -start_incremental
 
 # The scan enable is held constant in both modes, and the routed block
 # still had 705 ps of slew on its clock-gate and shadow-copy SE pins
