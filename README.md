@@ -22,15 +22,16 @@ strips at both ends. The placed block of r07 is in
 
 **Status: not signed off.** The RTL is frozen and the outline fixed. The
 block has been routed on the current clock tree (r12) and taken through
-the full sign-off once without its ECO stage (r13): 22 of the 34 checks
-pass, 8 fail and 4 do not apply. Setup, hold, clock skew and slew,
-electrical limits and two router markers are still missed, and gate
-simulation, power and IR drop wait for the ECO stage's scan-output gates
-(see Closed and open).
+the full sign-off twice: without its ECO stage (r13, the best database:
+22 of 34 checks pass) and with it by `make signoff` (r14: 24 pass,
+including gate simulation and power). The ECO stage's new route undid its
+repair, and left 14 scan-output nets open. Setup, hold, clock skew and
+slew, electrical limits and IR drop are still missed (see Closed and
+open).
 
 ## Targets and results
 
-The figures come from commits `3700205` to `b71a2d0` and the runs named;
+The figures come from commits `3700205` to `1d691eb` and the runs named;
 runs/ holds their records. Figures that rest on the typical-only SRAM
 models are estimates.
 
@@ -38,7 +39,7 @@ models are estimates.
 |---|---|---|---|
 | Renamed operations per cycle, sustained | 6.0 | 6.0 | bench `+test=workload` |
 | Redirect to first rename | at most 5 cycles | 3 cycles worst | bench, all runs (`SHADOWS` = 4) |
-| Placed cells, without taps and fill | about 52,000 | 52,150 placed, 56,862 after the tree, 58,352 routed | r07, r10, r13 |
+| Placed cells, without taps and fill | about 52,000 | 52,150 placed, 56,862 after the tree, 58,352 routed, 58,839 after the ECO | r07, r10, r13, r14 |
 | Starting utilization | 52% | 52.7% at floorplan, 53.8% placed | r07 |
 | Outline | 4:1 | 317.52 x 82.08 um (3.87:1) | r07 |
 | Setup at SS, 0.63 V, 100 C, 1.25 ns, 5% OCV, 35 ps uncertainty | WNS >= 0 | +71.3 ps placed (ideal clocks); -1.7 ps after the tree; -162.3 ps routed, 1,195 failing endpoints, output setup -31.8 ps (estimates: SRAM timing is typical-only) | r07, r10, r13 |
@@ -50,10 +51,11 @@ models are estimates.
 | Global-route overflow before detailed routing | 0 | 34 of 3.6 million after 30 rounds at 85% of the tracks | r12 |
 | Detailed-route markers | 0 | 2 (M3 spacing against VSS) after 33 rounds, no antenna net | r12 |
 | DRC and LVS | no class of error beyond a stock block's | pass (DRC on 58 of 288 windows; LVS traces metal to cell pins) | r13 |
-| Static IR drop per rail | at most 2.5% | not run: the workload on the final netlist fails the scan_out rule | r13 |
+| Static IR drop per rail | at most 2.5% | fail: 2.64% on VDD at a history macro (estimate) | r14 |
+| Power, workload at TT | reported | 56.5 mW (estimate: SRAM power from Liberty only) | r14 |
 | Per-layer RC before routing against extraction | within 10% | -6.4% to +1.5% (M2 to M7), pass | r13 |
 | Setup loss of the 1,000 worst endpoints after routing | at most 60 ps | fail: 43 over, 354.6 ps worst (free-list macro write data) | r13 |
-| Scan shift through every chain | no mismatch | 16 chains, 0 mismatches, pass | r13 |
+| Scan shift through every chain | no mismatch | 16 chains, 0 mismatches, pass (r13); the tracer stops at the scan-output gates of r14 | r13, r14 |
 | RTL line and branch coverage | 90% | 100% and 100% | `make function` |
 | Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | `make function` |
 | Outputs known after reset (four-state) | no X | no X on any output | `make xcheck` |
@@ -80,17 +82,22 @@ utilization: die 317.52 x 82.08 um (26,062 um²), core 313.20 x 77.76 um
 
 Open, each with its row in `signoff/pending`:
 
-* No `make signoff` has yet run from end to end. r13 finished the routed
-  block without the ECO stage, outside the main build, and ran sign-off
-  and the own checks on it. The ECO stage (scan-output gates, electrical,
-  setup and hold repair, then a new detailed route of the whole block) had
-  not finished when these figures were taken. `runs/signoff.csv` has no
-  row yet (row `record`).
-* Gate simulation fails on the final netlist of r13 on the bench's rule
-  that `scan_out` is low in functional operation, and so power and IR
-  drop have no activity. The ECO stage adds the AND gates with `scan_en`
-  that the interface specification now describes.
-* Routed timing (r13): setup -162.3 ps at SS on 1,195 endpoints, led by
+* The ECO stage makes the block worse. In r14 it repaired setup and hold
+  on the r12 extraction, then destroyed every wire and routed the block
+  again from a new global route, after which setup read -415.4 ps, hold
+  -92.4 ps at FF and the worst slew 1,153 ps. Its scan-output gates were
+  created before the incremental global route started, so 14 of 16
+  `scan_out` nets are open (rows `lvs`, `parasitics`, `routing`). The gate
+  order is fixed in the stage's script but not yet run. r13, the routed
+  block without the ECO, is the best database; without the gates its
+  final netlist fails gate simulation on the `scan_out` rule.
+* `make signoff` ran in r14 up to the own checks, which were then run by
+  hand on a copy of the final database. `runs/signoff.csv` holds the
+  figures of r14.
+* Static IR drop 2.64% on VDD against 2.5% (r14, an estimate).
+* The scan shift's chain tracer stops at the scan-output AND gates (r14);
+  it passed on r13.
+* Routed timing before the ECO (r13): setup -162.3 ps at SS on 1,195 endpoints, led by
   paths from the free-list heads to the shadow copies (a hold cell at the
   head register's output and a long wire to the copies); output setup
   -31.8 ps; hold -35.7 ps at FF at the decode port. The ECO stage's repair
@@ -105,7 +112,8 @@ Open, each with its row in `signoff/pending`:
   detailed router after its 33 rounds (r12).
 * Margin loss fails: 43 of the 1,000 worst endpoints lose more than
   60 ps between the tree and the routed block, the most 354.6 ps at the
-  free-list macros' write data (r13).
+  free-list macros' write data (r13). The check refuses r14 for its
+  open nets.
 * The route report prints its global-route figures without a line break
   before the slew table.
 * Global route needs 85% of the tracks; at 75% it did not converge in 50
