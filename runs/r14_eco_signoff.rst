@@ -57,8 +57,10 @@ record         fail    no row when the run started; the run wrote it
 Every other check passed or did not apply (drc again on 58 of the 288
 windows). Of the own checks, four-state, SLVT (1.5%), utilization, clock
 cells and RC correlation passed. The margin check refused the database
-for its 14 unrouted nets, and the scan shift's tracer stopped at the new
-AND gates.
+for its 14 unrouted nets. The scan shift's tracer stopped at the new AND
+gates ("chain 15 has 0 scan loads after 363 flops"). It now passes through
+an AND2 whose other input is ``scan_en``, and on the same database all 16
+chains then shifted with 0 mismatches.
 
 3 Fix and open
 ==============

@@ -84,6 +84,17 @@ if {$renamed > 0} {
 }
 write_verilog -remove_cells $physical $work/netlist.v
 
+# A scan output's AND gate with the scan enable passes the chain in shift
+proc gated_by_enable {inst iterm} {
+    set enable [[[ord::get_db_block] findBTerm scan_en] getNet]
+    foreach other [$inst getITerms] {
+        if {$other ne $iterm && [$other isInputSignal] && [$other getNet] eq $enable} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Scan loads reached from a net, each with the inverters passed on the way
 proc scan_loads {net} {
     set loads {}
@@ -113,6 +124,8 @@ proc scan_loads {net} {
                 continue
             }
             if {[regexp {^(BUF|HB)} $master]} {
+                set step 0
+            } elseif {[regexp {^AND2} $master] && [gated_by_enable $inst $iterm]} {
                 set step 0
             } elseif {[regexp {^(INV|CKINV)} $master]} {
                 set step 1
