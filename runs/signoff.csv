@@ -7,10 +7,10 @@ larkspur_ren,core_area_um2,24354.4
 larkspur_ren,die_area_um2,26062
 larkspur_ren,excepted_endpoints,0
 larkspur_ren,exceptions,2
-larkspur_ren,hold_slack_ns,-0.092413
+larkspur_ren,hold_slack_ns,-0.091751
 larkspur_ren,period_ns,1.25
-larkspur_ren,power_mw,56.5408
-larkspur_ren,setup_slack_ns,-0.415438
+larkspur_ren,power_mw,56.5355
+larkspur_ren,setup_slack_ns,-0.419029
 larkspur_ren,synth_cells,48812
 larkspur_ren,timed_endpoints,27024
-larkspur_ren,wire_length_um,984956
+larkspur_ren,wire_length_um,984770

@@ -22,16 +22,16 @@ strips at both ends. The placed block of r07 is in
 
 **Status: not signed off.** The RTL is frozen and the outline fixed. The
 block has been routed on the current clock tree (r12) and taken through
-the full sign-off twice: without its ECO stage (r13, the best database:
-22 of 34 checks pass) and with it by `make signoff` (r14: 24 pass,
-including gate simulation and power). The ECO stage's new route undid its
-repair, and left 14 scan-output nets open. Setup, hold, clock skew and
-slew, electrical limits and IR drop are still missed (see Closed and
+the full sign-off: without its ECO stage (r13, the best timing: 22 of 34
+checks pass) and by `make signoff` from end to end (r15: 23 pass, among
+them gate simulation, power, DRC and LVS; 5 fail). The ECO stage's new
+route undoes its repair. Setup, hold, clock skew and slew, electrical
+limits, IR drop and one router marker are still missed (see Closed and
 open).
 
 ## Targets and results
 
-The figures come from commits `3700205` to `1d691eb` and the runs named;
+The figures come from commits `3700205` to `087c433` and the runs named;
 runs/ holds their records. Figures that rest on the typical-only SRAM
 models are estimates.
 
@@ -50,12 +50,13 @@ models are estimates.
 | SLVT share of cells | at most 25% | 1.3% routed | r13 |
 | Global-route overflow before detailed routing | 0 | 34 of 3.6 million after 30 rounds at 85% of the tracks | r12 |
 | Detailed-route markers | 0 | 2 (M3 spacing against VSS) after 33 rounds, no antenna net | r12 |
-| DRC and LVS | no class of error beyond a stock block's | pass (DRC on 58 of 288 windows; LVS traces metal to cell pins) | r13 |
-| Static IR drop per rail | at most 2.5% | fail: 2.64% on VDD at a history macro (estimate) | r14 |
-| Power, workload at TT | reported | 56.5 mW (estimate: SRAM power from Liberty only) | r14 |
+| DRC and LVS | no class of error beyond a stock block's | pass (DRC on 58 of 288 windows; LVS traces metal to cell pins) | r13, r15 |
+| Static IR drop per rail | at most 2.5% | fail: 2.64% on VDD at a history macro (estimate) | r15 |
+| Power, workload at TT | reported | 56.5 mW (estimate: SRAM power from Liberty only) | r15 |
+| Setup and hold after the ECO stage | as above | setup -419.0 ps (900 endpoints), hold -91.8 ps at FF (16), 489 slew pins | r15 |
 | Per-layer RC before routing against extraction | within 10% | -6.4% to +1.5% (M2 to M7), pass | r13 |
 | Setup loss of the 1,000 worst endpoints after routing | at most 60 ps | fail: 43 over, 354.6 ps worst (free-list macro write data) | r13 |
-| Scan shift through every chain | no mismatch | 16 chains, 0 mismatches, pass | r13, r14 |
+| Scan shift through every chain | no mismatch | 16 chains, 0 mismatches, pass | r13, r15 |
 | RTL line and branch coverage | 90% | 100% and 100% | `make function` |
 | Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | `make function` |
 | Outputs known after reset (four-state) | no X | no X on any output | `make xcheck` |
@@ -82,19 +83,17 @@ utilization: die 317.52 x 82.08 um (26,062 um²), core 313.20 x 77.76 um
 
 Open, each with its row in `signoff/pending`:
 
-* The ECO stage makes the block worse. In r14 it repaired setup and hold
-  on the r12 extraction, then destroyed every wire and routed the block
-  again from a new global route, after which setup read -415.4 ps, hold
-  -92.4 ps at FF and the worst slew 1,153 ps. Its scan-output gates were
-  created before the incremental global route started, so 14 of 16
-  `scan_out` nets are open (rows `lvs`, `parasitics`, `routing`). The gate
-  order is fixed in the stage's script but not yet run. r13, the routed
-  block without the ECO, is the best database; without the gates its
-  final netlist fails gate simulation on the `scan_out` rule.
-* `make signoff` ran in r14 up to the own checks, which were then run by
-  hand on a copy of the final database. `runs/signoff.csv` holds the
-  figures of r14.
-* Static IR drop 2.64% on VDD against 2.5% (r14, an estimate).
+* The ECO stage makes the block worse. It repairs setup and hold on the
+  r12 extraction, then destroys every wire and routes the block again
+  from a new global route, after which setup reads -419.0 ps, hold
+  -91.8 ps at FF and the worst slew 1,164 ps (r15; r14 the same before
+  the scan-output gates were routed). r13, the routed block without the
+  ECO, has the better timing, but without the gates its final netlist
+  fails gate simulation on the `scan_out` rule. `runs/signoff.csv` holds
+  the figures of r15.
+* Static IR drop 2.64% on VDD against 2.5% (r15, an estimate).
+* One M2 spacing marker at a store macro after the ECO stage's route
+  (r15).
 * Routed timing before the ECO (r13): setup -162.3 ps at SS on 1,195 endpoints, led by
   paths from the free-list heads to the shadow copies (a hold cell at the
   head register's output and a long wire to the copies); output setup
@@ -105,13 +104,13 @@ Open, each with its row in `signoff/pending`:
   skew at SS (r12).
 * Electrical: 447 pins over the 320 ps slew limit, most on `scan_en`
   branches that repair did not see while the constraints held the enable
-  constant. The ECO stage now frees it for its electrical repair.
+  constant (r13). The ECO stage frees it for its electrical repair, and
+  after its new route 489 pins are over, the worst 1,164 ps (r15).
 * Two M3 spacing markers against VSS at x = 207.7 um, left by the
-  detailed router after its 33 rounds (r12).
+  detailed router after its 33 rounds on the block before its ECO (r12).
 * Margin loss fails: 43 of the 1,000 worst endpoints lose more than
   60 ps between the tree and the routed block, the most 354.6 ps at the
-  free-list macros' write data (r13). The check refuses r14 for its
-  open nets.
+  free-list macros' write data (r13); 53 over and 361.8 ps on r15.
 * The route report prints its global-route figures without a line break
   before the slew table.
 * Global route needs 85% of the tracks; at 75% it did not converge in 50
@@ -143,7 +142,8 @@ builds the block from synthesis to GDS, ECO included, writes the hand-off
 views, runs the full sign-off (`signoff run signoff/larkspur_ren.toml`,
 both modes, every corner) and the project's own checks, and fails unless
 sign-off says SIGNOFF PASS and every own check passes. `RECORD=1` writes the
-run's figures to `runs/signoff.csv`. It has not yet run from end to end.
+run's figures to `runs/signoff.csv`. It ran from end to end once (r15),
+from the routed database on.
 
 Other targets are `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`,
 `eco`, `finish`, `views`, `function`, `xcheck`, `early` and the own checks
