@@ -133,8 +133,8 @@ The test command, which `.ci/run` calls:
 It runs sign-off's RTL checks (lock, design, bench, coverage, mutants), the
 four-state check, the flow through global placement with its constraint,
 macro, supply, floorplan and scan checks, and sign-off's early run on the
-placed database. It took 12.4 minutes on 8 threads in a clean clone with
-an empty HOME (commit `1d691eb`), with a routing run beside it.
+placed database. It took 11.3 minutes on 8 threads in a clean clone with
+an empty HOME (commit `3257e2a`).
 
     make signoff
 
