@@ -430,7 +430,7 @@ edge of ``ctl_clk``, so the second cycle is held in hand.
 8.1 Outline and regions
 -----------------------
 
-The core is a 4:1 rectangle with decode on the north edge and dispatch on the south edge.
+The die is a 4:1 rectangle with decode on the north edge and dispatch on the south edge.
 Section 9.1 derives its size, and the outline is fixed at RTL freeze from the measured
 area. The floorplan follows the data flow from north to south and keeps the checkpoint
 store under the maps, so that the 1,436 store data bits never cross a slot column. The
@@ -450,9 +450,12 @@ East        40          history macros, retire, redirect and resolve registers
 Each slot's map read ports and bypass logic are fenced in a full-height strip in the
 middle of the slot's own column. The fence holds the cells that only that slot's output
 registers fan in from, found by tracing back from those registers, and it is sized for
-the cells at 60% density (about 2,000 to 2,400 cells and 8.6 um for each slot). Left
-free, the placer packed all 48 read ports beside the maps in the strip above the store
-macros, and that strip overflowed global routing by 19,225 (design review, row 15).
+the cells at 45% density (about 2,000 to 2,400 cells and 8.6 to 10.8 um for each slot).
+Left free, the placer packed all 48 read ports beside the maps in the strip above the
+store macros, and that strip overflowed global routing by 19,225 (design review, row 15).
+At 60% density the fences of slots 4 and 5 were the busiest cut lines of the block on M2
+(run r16). The maps and their shadow copies are not fenced. Held in the strip above the
+store macros, they need 86% of it, and placement diverged with 25% more wire (run r16).
 
 8.2 Macro placement
 -------------------
@@ -489,6 +492,12 @@ The power grid uses rails on M1 and M2, straps on M5 and M6, and straps on M7, M
 with the supply pins on M9. Signals are routed on M2 to M7 only. The technology set-up
 script writes these layer and cell lists from the kit at build time.
 
+Global route holds back 30% of the tracks of M2 and M3, 10% of M4 to M6 and 5% of M7.
+The reserve on M2 and M3 leaves the detailed router room for access to the M1 cell pins
+and for its vias to the rails. M4 to M7 hold no cell pin, and the global router already
+counts their straps. With 15% held back on every layer the block overflowed, and with 30%
+on M2 and M3 alone the demand moved up and overflowed M4 and M6 (run r16).
+
 9 Sizes and margins
 ===================
 
@@ -499,11 +508,22 @@ figures of the run records replace them.
 9.1 Area and outline
 --------------------
 
-The cells take about 6,500 um² (50,500 cells) and the macros 5,980 um² (2 x 234 +
-3 x 281 + 3 x 1,556). At the starting utilization of 52% the core needs 24,000 um², which
-at 4:1 is 310 um by 77.5 um. The height is rounded up to 289 rows of 0.27 um (78.0 um)
-and the width is four times that, so the core is 312 um by 78 um (24,340 um²) at 51.3%
-utilization.
+The frozen netlist has 6,855 um² of cells, scan flops included, and 5,979 um² of macros
+(2 x 234 + 3 x 281 + 3 x 1,556), 12,835 um² in all. At the starting utilization of 52% the
+core needs 24,680 um². The die, not the core, is the 4:1 rectangle, and the core margin of
+2.16 um on each side makes the two differ. The die height h then follows from
+(4h - 4.32)(h - 4.32) = 24,680 um², which gives 81.3 um. The core height is rounded down
+to 285 rows of 0.27 um and the core width to whole sites, so the outline is as in the next
+table (run r16).
+
+=====  ================  ==========  ======
+Box    Size (um)         Area (um²)  Ratio
+=====  ================  ==========  ======
+Die    325.08 x 81.27    26,419      4.000
+Core   320.76 x 76.95    24,682      4.168
+=====  ================  ==========  ======
+
+Cells and macros fill 52.0% of the core.
 
 The five regions of section 8.1 add up to the 312 um. In the centre the three stores and
 the free-list column take 108 um of the 136 um, which leaves about 14 um for each
@@ -625,8 +645,7 @@ which brought the placed count nearest the planned 52,000 cells before the clock
 Six copies did not fit above the store macros (design review, row 15), and the tree and
 its hold cells add several thousand cells more, so ``SHADOWS`` is set to the planned 4.
 With four copies and the east fix, synthesis gives 48,820 cells and placement 52,150
-(run r07). The locked sign-off ceiling is 104,000 cells, twice the requirements' size, so
-the project holds synthesis to 1.5 times 52,000 itself.
+(run r07). The sign-off size check holds synthesis to 1.5 times the planned 52,000 cells.
 
 9.6 IR drop
 -----------

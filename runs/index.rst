@@ -29,6 +29,7 @@ r12   route of the r10 tree        routed       -162.3    -64,616.5   -30.4     
 r13   sign-off of r12, no ECO      sign-off     -162.3    -65,120     -35.7     34        2      58,352 cells, 69.2% final
 r14   ECO and make signoff         sign-off     -415.4    -48,510     -92.4     n/a       1      58,839 cells, 14 open nets
 r15   ECO gate order, make signoff sign-off     -419.0    -44,170     -91.8     n/a       1      58,839 cells, 0 open nets
+r16   4:1 outline, layer reserves  placement    +82.2     0.0         not run   0         n/a    320.76 x 76.95 core
 ====  ===========================  ===========  ========  ==========  ========  ========  =====  ===========================
 
 Records:
@@ -48,3 +49,4 @@ Records:
 * r13 Sign-off of the r12 routed block
 * r14 ECO stage and make signoff on the r12 block
 * r15 First make signoff to its end
+* r16 Outline, map fences and global-route demand

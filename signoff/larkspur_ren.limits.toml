@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 104000
+cells = 52000
 related_clocks = [["core_clk", "ctl_clk"]]
 
 [limits]
@@ -80,3 +80,14 @@ load_ff = 3.0
 [[goal]]
 figure = "bench_renamed_ops_per_cycle"
 min = 6.0
+
+# Outline, fixed at RTL freeze: a 4:1 rectangle at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 26450.0
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 3.96
+max = 4.04

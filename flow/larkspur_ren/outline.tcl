@@ -2,6 +2,8 @@
 # outline.tcl  Core size of larkspur_ren, fixed at RTL freeze
 # ==========================================================================
 
-# The core that the 52% starting utilization gave for the frozen RTL
-# (run r07). The die adds the core margin on each side: 317.52 x 82.08 um.
-set design(core_size)            {313.20 77.76}
+# The die is a 4:1 rectangle at the 52% starting utilization of the frozen
+# netlist (run r07 measured 12,835 um2 of cells and macros). The core is
+# the die less the core margin on each side, 285 rows high, so the die is
+# 325.08 x 81.27 um.
+set design(core_size)            {320.76 76.95}

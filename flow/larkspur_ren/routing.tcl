@@ -2,9 +2,18 @@
 # routing.tcl  Routing settings of larkspur_ren
 # ==========================================================================
 
-# Global route sees 85% of each layer's tracks. At the placement stage's
-# 75% the routed block had not converged after 50 rounds (about an hour).
-set_global_routing_layer_adjustment $design(signal_layers) 0.15
+# Global route keeps 30% of M2 and M3 for the detailed router's access to
+# the M1 cell pins and its vias to the M1 and M2 rails, where r12's and
+# r15's markers stood. M4 to M7 carry no cell pin, and global route already
+# counts their straps, so only a tenth (M7 a twentieth) is held back. On the
+# r16 placement this gave 0 overflow in 7 minutes, against 7 after 30
+# rounds (16 minutes) with 15% on every layer.
+set_global_routing_layer_adjustment M2 0.30
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4 0.10
+set_global_routing_layer_adjustment M5 0.10
+set_global_routing_layer_adjustment M6 0.10
+set_global_routing_layer_adjustment M7 0.05
 set design(route_iterations)     30
 
 # The detailed router stops after this many rounds. On the r10 tree it

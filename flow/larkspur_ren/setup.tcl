@@ -38,8 +38,9 @@ set design(channel_density)      0.5
 set design(channel_minimum)      8.64
 set design(east_strip)           6.48
 
-# Read and bypass logic of each slot, fenced in its own column
-set design(slot_fence_density)   0.6
+# Read and bypass logic of each slot, fenced in its own column. At 0.6
+# the fences of slots 4 and 5 were the block's busiest cut lines on M2.
+set design(slot_fence_density)   0.45
 
 # Pins
 set design(pin_layer_north)      M5

@@ -25,11 +25,22 @@ set grid $design(grid)
 if {[llength $design(core_size)] == 2} {
     lassign $design(core_size) core_width core_height
 } else {
+    # The die, not the core, has the aspect ratio: (a h - 2 m)(h - 2 m) = core area
     set core_target [expr {($cell_area + $macro_area) / $design(utilization)}]
-    set core_height [expr {sqrt($core_target / $design(aspect_ratio))}]
-    set core_width  [expr {$core_height * $design(aspect_ratio)}]
-    set core_width  [expr {round($core_width / $grid) * $grid}]
-    set core_height [expr {round($core_height / $grid) * $grid}]
+    set ratio  $design(aspect_ratio)
+    set margin $design(core_margin)
+    set sum    [expr {2.0 * $margin * ($ratio + 1)}]
+    set height [expr {($sum + sqrt($sum * $sum - 4.0 * $ratio * (4.0 * $margin * $margin - $core_target))) / (2.0 * $ratio)}]
+    foreach library [[ord::get_db] getLibs] {
+        set found [$library findSite $tech(site)]
+        if {$found ne "NULL"} {
+            set site_master $found
+        }
+    }
+    set row    [$site_master getHeight]
+    set site   [$site_master getWidth]
+    set core_height [expr {floor(($height - 2 * $margin) * $units / $row) * $row / $units}]
+    set core_width  [expr {floor(($ratio * $height - 2 * $margin) * $units / $site) * $site / $units}]
 }
 set margin $design(core_margin)
 set die_width  [expr {$core_width + 2 * $margin}]

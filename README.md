@@ -41,7 +41,7 @@ models are estimates.
 | Redirect to first rename | at most 5 cycles | 3 cycles worst | bench, all runs (`SHADOWS` = 4) |
 | Placed cells, without taps and fill | about 52,000 | 52,150 placed, 56,862 after the tree, 58,352 routed, 58,839 after the ECO | r07, r10, r13, r14 |
 | Starting utilization | 52% | 52.7% at floorplan, 53.8% placed | r07 |
-| Outline | 4:1 | 317.52 x 82.08 um (3.87:1) | r07 |
+| Outline | 4:1 die, at most 26,450 um² | 325.08 x 81.27 um (4.000:1, 26,419 um²) | r16 |
 | Setup at SS, 0.63 V, 100 C, 1.25 ns, 5% OCV, 35 ps uncertainty | WNS >= 0 | +71.3 ps placed (ideal clocks); -1.7 ps after the tree; -162.3 ps routed, 1,195 failing endpoints, output setup -31.8 ps (estimates: SRAM timing is typical-only) | r07, r10, r13 |
 | Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | -35.7 ps at FF routed, 128 failing endpoints | r13 |
 | Clock-pin slew at the typical corner | at most 60 ps | not met: 112.1 ps, 23 pins over | r13 |
@@ -78,8 +78,8 @@ lvs, corners, parasitics, exceptions, constrained, sdc and goals.
 **RTL freeze.** The RTL is frozen at commit `8150f3a`. From here on an RTL
 change needs a reason from a report, a review or a failing test, named in
 its commit. The outline is fixed from the measured area at 52%
-utilization: die 317.52 x 82.08 um (26,062 um²), core 313.20 x 77.76 um
-(24,354 um²), in `flow/larkspur_ren/outline.tcl`.
+utilization, with the die at 4:1: die 325.08 x 81.27 um (26,419 um²),
+core 320.76 x 76.95 um (24,682 um²), in `flow/larkspur_ren/outline.tcl`.
 
 Open, each with its row in `signoff/pending`:
 
@@ -113,10 +113,9 @@ Open, each with its row in `signoff/pending`:
   free-list macros' write data (r13); 53 over and 361.8 ps on r15.
 * The route report prints its global-route figures without a line break
   before the slew table.
-* Global route needs 85% of the tracks; at 75% it did not converge in 50
-  rounds.
-* The locked planned size is 104,000 cells, twice the requirements'
-  52,000. The project holds itself to 52,000 (row `planned_cells`).
+* Global route holds back 30% of M2 and M3 and 5% to 10% above, and
+  converged to 0 overflow on the r16 placement; no block routed with these
+  reserves has been routed in detail yet.
 * Mutant 96 survives. It removes the reset of `restore_from_store` in the
   checkpoint unit. The register is loaded from cleared state at the second
   reset edge and read only while a restore runs, so with the specified
