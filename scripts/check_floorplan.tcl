@@ -263,8 +263,38 @@ record "macro orientation" $found
 # Scan chains
 # ==========================================================================
 
-# Scan inputs and scan outputs reached from a net, through buffers and
-# inverters
+# Nets of the scan enable tree, from the port through buffers
+set enable_nets [dict create]
+set nets [list [[$block findBTerm scan_en] getNet]]
+while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL" || [dict exists $enable_nets [$net getName]]} {
+        continue
+    }
+    dict set enable_nets [$net getName] 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+            lappend nets [[[$iterm getInst] findITerm Y] getNet]
+        }
+    }
+}
+
+# An AND gate whose other input is the scan enable passes the chain to
+# its scan output
+proc gated_by_enable {iterm} {
+    global enable_nets
+    foreach other [[$iterm getInst] getITerms] {
+        if {$other ne $iterm && [$other isInputSignal] && [$other getNet] ne "NULL"
+            && [dict exists $enable_nets [[$other getNet] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Scan inputs and scan outputs reached from a net, through buffers,
+# inverters and scan output gates
 proc scan_sinks {net} {
     set sinks {}
     set nets [list $net]
@@ -289,7 +319,7 @@ proc scan_sinks {net} {
             set master [[$inst getMaster] getName]
             if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
                 lappend sinks [list flop $inst]
-            } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+            } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master] || ([regexp {^AND2} $master] && [gated_by_enable $iterm])} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal]} {
                         lappend nets [$output getNet]

@@ -41,13 +41,21 @@ done
 bench=$root/tests/cases/scan_shift_tb.sv
 [ -f "$bench" ] || fail "bench not found: $bench"
 
-# The work directory is emptied first, so it must lie under build/
+# The work directory is emptied first, so it must lie under build/, be
+# new or empty, or carry the mark of an earlier run of this script
 case "$work" in
     "$(realpath -m "$root/build")"/*) ;;
-    *) fail "work directory $work is not under build/" ;;
+    *)
+        if [ -e "$work" ]; then
+            [ -d "$work" ] || fail "work directory $work is not a directory"
+            [ -z "$(ls -A "$work")" ] || [ -f "$work/.scan_shift" ] \
+                || fail "work directory $work holds files that no scan shift wrote"
+        fi
+        ;;
 esac
 rm -rf "$work"
 mkdir -p "$work"
+touch "$work/.scan_shift"
 
 # ==========================================================================
 # Netlist and chains
@@ -84,11 +92,30 @@ if {$renamed > 0} {
 }
 write_verilog -remove_cells $physical $work/netlist.v
 
+# Nets of the scan enable tree, from the port through buffers only
+set enable_nets [dict create]
+set queue [list [[$block findBTerm scan_en] getNet]]
+while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $enable_nets [$net getName]]} {
+        continue
+    }
+    dict set enable_nets [$net getName] 1
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            lappend queue [[$inst findITerm Y] getNet]
+        }
+    }
+}
+
 # A scan output's AND gate with the scan enable passes the chain in shift
 proc gated_by_enable {inst iterm} {
-    set enable [[[ord::get_db_block] findBTerm scan_en] getNet]
+    global enable_nets
     foreach other [$inst getITerms] {
-        if {$other ne $iterm && [$other isInputSignal] && [$other getNet] eq $enable} {
+        if {$other ne $iterm && [$other isInputSignal] && [$other getNet] ne "NULL"
+            && [dict exists $enable_nets [[$other getNet] getName]]} {
             return 1
         }
     }

@@ -1,5 +1,5 @@
 # ==========================================================================
-# place.tcl  Detailed placement and placed timing at the slow corner
+# place.tcl  Detailed placement, scan enable tree, placed timing
 # ==========================================================================
 
 source [file join [file dirname [info script]] common.tcl]
@@ -16,6 +16,152 @@ set_global_routing_layer_adjustment $design(signal_layers) $design(layer_adjustm
 # ==========================================================================
 
 detailed_placement -max_displacement $design(max_displacement)
+
+# ==========================================================================
+# Scan enable tree
+# ==========================================================================
+
+# Both modes hold scan_en constant, so timing repair never sees its 5,900
+# loads. The tree that global placement's electrical repair left has long
+# leaves with no room for routed wires, so it is replaced by one built by
+# location: the loads are cut into clusters by count and reach, each
+# cluster gets a buffer at its centre, and a trunk of repeaters from the
+# port feeds the upper level.
+set scan_enable(levels) {
+    leaf    24   30  BUFx4_ASAP7_75t_R
+    branch   8  100  BUFx8_ASAP7_75t_R
+}
+set scan_enable(trunk_step)  40
+set scan_enable(trunk_cell)  BUFx12f_ASAP7_75t_R
+
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
+# Items {iterm x y} cut at the median of their longer side until each
+# part holds at most count items within a half-perimeter of reach
+proc cut_clusters {items count reach} {
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $items] == 1 || ([llength $items] <= $count && $width + $height <= $reach)} {
+        return [list $items]
+    }
+    set items [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+    set half  [expr {[llength $items] / 2}]
+    return [concat [cut_clusters [lrange $items 0 [expr {$half - 1}]] $count $reach] \
+        [cut_clusters [lrange $items $half end] $count $reach]]
+}
+
+# A buffer of the tree on the row nearest to x y, its input left open
+proc tree_buffer {name master x y} {
+    global block row_height site_width
+    set core [$block getCoreArea]
+    set x [expr {min(max($x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y - $row_height / 2, [$core yMin]), [$core yMax] - $row_height)}]
+    set x [expr {[$core xMin] + ($x - [$core xMin]) / $site_width * $site_width}]
+    set y [expr {[$core yMin] + ($y - [$core yMin] + $row_height / 2) / $row_height * $row_height}]
+    set buffer [odb::dbInst_create $block $master scan_enable_buffer_$name]
+    set net    [odb::dbNet_create $block scan_enable_$name]
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+# Item {iterm x y} at the centre of its cell
+proc load_item {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Loads behind the port, and the buffers of an earlier tree
+set enable_port [$block findBTerm $design(scan_enable)]
+set root   [$enable_port getNet]
+set loads  {}
+set old_buffers {}
+set nets   [list $root]
+while {[llength $nets] > 0} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set name [[$inst getMaster] getName]
+        if {[regexp {^(BUF|HB)} $name]} {
+            lappend old_buffers $inst
+            lappend nets [[$inst findITerm Y] getNet]
+        } elseif {[regexp {^(INV|CKINV)} $name]} {
+            error "place: inverter [$inst getName] on the scan enable tree"
+        } else {
+            lappend loads [load_item $iterm]
+        }
+    }
+}
+foreach item $loads {
+    [lindex $item 0] disconnect
+}
+foreach inst $old_buffers {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+}
+puts "place: [llength $old_buffers] buffers of the old scan enable tree removed, [llength $loads] loads"
+
+# Levels from the loads up
+set tree_cells 0
+foreach {level fanout reach cell} $scan_enable(levels) {
+    set master [[ord::get_db] findMaster $cell]
+    set inputs {}
+    set index 0
+    foreach cluster [cut_clusters $loads $fanout [expr {round($reach * $units)}]] {
+        set sx 0
+        set sy 0
+        foreach item $cluster {
+            incr sx [lindex $item 1]
+            incr sy [lindex $item 2]
+        }
+        set size   [llength $cluster]
+        set buffer [tree_buffer ${level}_$index $master [expr {$sx / $size}] [expr {$sy / $size}]]
+        set net    [[$buffer findITerm Y] getNet]
+        foreach item $cluster {
+            [lindex $item 0] connect $net
+        }
+        lappend inputs [load_item [$buffer findITerm A]]
+        incr index
+    }
+    puts "place: scan enable $level level, $index buffers"
+    incr tree_cells $index
+    set loads $inputs
+}
+
+# Trunk from the port along the block, one repeater a step, each feeding
+# the next repeater and the upper level within its own step
+set core  [$block getCoreArea]
+set box   [$enable_port getBBox]
+set start [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+set far   [expr {$start - [$core xMin] > [$core xMax] - $start ? [$core xMin] : [$core xMax]}]
+set step  [expr {round($scan_enable(trunk_step) * $units) * ($far > $start ? 1 : -1)}]
+set steps [expr {max(1, int(ceil(double($far - $start) / $step)))}]
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set master [[ord::get_db] findMaster $scan_enable(trunk_cell)]
+set feed   $root
+for {set k 0} {$k < $steps} {incr k} {
+    set y [expr {$k == 0 ? ([$box yMin] + [$box yMax]) / 2 : $middle}]
+    set repeater [tree_buffer trunk_$k $master [expr {$start + $k * $step}] $y]
+    [$repeater findITerm A] connect $feed
+    set feed [[$repeater findITerm Y] getNet]
+    foreach item $loads {
+        if {min($steps - 1, abs([lindex $item 1] - $start) / abs($step)) == $k} {
+            [lindex $item 0] connect $feed
+        }
+    }
+}
+incr tree_cells $steps
+puts "place: scan enable trunk, $steps repeaters, $tree_cells buffers in all"
+
 estimate_parasitics -placement
 
 # Setup repair against this stage's margin, then the new cells legalized
@@ -71,6 +217,47 @@ foreach group $groups {
         -fields {slew cap fanout} -digits 1 >> $reports/3_place_timing.txt
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/3_place_timing.txt
+
+# ==========================================================================
+# Scan enable slews
+# ==========================================================================
+
+set kinds {
+    flops        {^SDF}
+    clock_gates  {^ICG}
+    output_gates {^AND2}
+    tree         {^BUF}
+}
+foreach {kind pattern} $kinds {
+    set load_count($kind) 0
+    set load_slew($kind)  0.0
+}
+set pins [concat [get_pins scan_enable_buffer_trunk_0/A] [get_pins -of_objects [get_nets scan_enable_*]]]
+foreach pin $pins {
+    if {[get_property $pin direction] ne "input"} {
+        continue
+    }
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    foreach {kind pattern} $kinds {
+        if {[regexp $pattern $cell]} {
+            incr load_count($kind)
+            set load_slew($kind) [expr {max($load_slew($kind), [get_property $pin slew_max])}]
+            break
+        }
+    }
+}
+set channel [open $reports/3_place_scan_enable.txt w]
+puts $channel "Scan enable tree, placement parasitics, slow corner"
+puts $channel ""
+puts $channel [format "%-14s %8s %12s" loads count "slew (ps)"]
+foreach {kind pattern} $kinds {
+    puts $channel [format "%-14s %8d %12.1f" $kind $load_count($kind) $load_slew($kind)]
+}
+puts $channel ""
+puts $channel [format "%-14s %8d" buffers $tree_cells]
+puts $channel [format "%-14s %8.1f ps" "slew limit" [sta::max_slew_check_limit]]
+close $channel
+puts [exec cat $reports/3_place_scan_enable.txt]
 
 # ==========================================================================
 # Cells

@@ -104,6 +104,37 @@ proc remove_dead_driver {net} {
     }
 }
 
+# The interface holds scan_out low in functional operation, so the chain
+# reaches its port through an AND gate with the scan enable. The gate goes
+# on the row at the chain's last flop, since a chain can end 50 um from
+# its port, and that wire belongs to the gate, not to the flop's
+# functional net. Legalization moves it the rest.
+proc gate_scan_output {port flop chain enable name} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+    if {$master eq "NULL"} {
+        error "scan: no AND2x2_ASAP7_75t_R for the scan output gates"
+    }
+    set net [odb::dbNet_create $block [$port getName]]
+    if {$net eq "NULL"} {
+        error "scan: net [$port getName] is still in use"
+    }
+    $port connect $net
+    set gate [odb::dbInst_create $block $master $name]
+    [$gate findITerm A] connect $chain
+    [$gate findITerm B] connect $enable
+    [$gate findITerm Y] connect $net
+
+    set core [$block getCoreArea]
+    set row  [[[lindex [$block getRows] 0] getSite] getHeight]
+    lassign [$flop getLocation] x y
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    set y [expr {[$core yMin] + ($y - [$core yMin]) / $row * $row}]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+}
+
 # The flops are cut into one band per chain by height, each with the same
 # count. A chain runs east along the upper half of its band and back west
 # along the lower half, so both its ends lie near the west edge.
@@ -111,6 +142,7 @@ proc stitch_scan_chains {report} {
     global design
     set block  [ord::get_db_block]
     set chains $design(scan_chains)
+    set enable [port_net $block $design(scan_enable)]
 
     set flops {}
     foreach inst [$block getInsts] {
@@ -155,8 +187,10 @@ proc stitch_scan_chains {report} {
         set output [$previous findITerm QN]
         set net [$output getNet]
         if {$net eq "NULL"} {
-            set net [odb::dbNet_create $block "scan_chain${k}_[$previous getName]"]
+            set net [odb::dbNet_create $block scan_out_chain_$k]
             $output connect $net
+        } else {
+            $net rename scan_out_chain_$k
         }
         set port [$block findBTerm "$design(scan_out)\[$k\]"]
         if {$port eq "NULL"} {
@@ -164,8 +198,8 @@ proc stitch_scan_chains {report} {
         }
         set old [$port getNet]
         $port disconnect
-        $port connect $net
         remove_dead_driver $old
+        gate_scan_output $port $previous $net $enable scan_out_gate_$k
 
         set heights [lmap entry $band {lindex $entry 2}]
         set units [expr {double([$block getDbUnitsPerMicron])}]
@@ -173,5 +207,6 @@ proc stitch_scan_chains {report} {
             [expr {[lindex $heights 0] / $units}] [expr {[lindex $heights end] / $units}]]
     }
     close $channel
-    puts "scan: $total flops stitched into $chains chains"
+    global_connect
+    puts "scan: $total flops stitched into $chains chains, each through its output gate"
 }
