@@ -123,24 +123,44 @@ $(RESULTS)/final.odb $(RESULTS)/final.v $(RESULTS)/final.def $(RESULTS)/final.gd
 # Hand-off views
 # ==========================================================================
 
+# The netlist of record is $(DESIGN).v. Sign-off reads final.odb and writes
+# its netlist from it without the cells that have no signal pin, which
+# gives this file and final.v exactly. $(DESIGN)_physical.v adds the taps,
+# fill and decaps, with every cell's supply pins.
 VIEWS        := $(RESULTS)/views
-VIEWS_INPUTS := $(PNR_INPUTS) flow/lib/views.tcl
-VIEWS_COMMON := $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN).lef \
-                $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).gds
+VIEWS_INPUTS := $(PNR_INPUTS) flow/lib/views.tcl constraints/shift.sdc
+VIEWS_COMMON := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_physical.v \
+                $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc
+VIEWS_CORNER := $(foreach corner,slow typical fast,$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef)
 
 $(eval $(call stamp,views,$(VIEWS_INPUTS) $(TECH)/tech.tcl $(RESULTS)/final.odb $(RESULTS)/final.v $(RESULTS)/final.gds))
 
-# The slow session extracts the SPEF and writes the views common to every
-# corner. The typical and fast sessions read that SPEF.
-$(VIEWS)/$(DESIGN)_slow.lib $(VIEWS_COMMON) &: $(STAMPS)/views.sha | $(RESULTS)/final.odb
+# One session a corner. The slow session extracts the SPEF and writes the
+# views common to every corner. ASAP7 has one set of extraction rules, so
+# the typical and fast sessions copy that SPEF under their own names.
+$(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS_COMMON) &: $(STAMPS)/views.sha | $(RESULTS)/final.odb
 	$(call run,7_views_slow,env VIEW_CORNER=slow $(OPENROAD) -exit -no_init -threads $(THREADS) flow/lib/views.tcl)
 
-$(VIEWS)/$(DESIGN)_typical.lib $(VIEWS)/$(DESIGN)_fast.lib: $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).spef
-	$(call run,7_views_$*,env VIEW_CORNER=$* VIEW_SPEF=$(VIEWS)/$(DESIGN).spef $(OPENROAD) -exit -no_init -threads $(THREADS) flow/lib/views.tcl)
+$(VIEWS)/$(DESIGN)_typical.lib $(VIEWS)/$(DESIGN)_typical.spef &: $(VIEWS)/$(DESIGN)_slow.spef
+	$(call run,7_views_typical,env VIEW_CORNER=typical VIEW_SPEF=$< $(OPENROAD) -exit -no_init -threads $(THREADS) flow/lib/views.tcl)
+
+$(VIEWS)/$(DESIGN)_fast.lib $(VIEWS)/$(DESIGN)_fast.spef &: $(VIEWS)/$(DESIGN)_slow.spef
+	$(call run,7_views_fast,env VIEW_CORNER=fast VIEW_SPEF=$< $(OPENROAD) -exit -no_init -threads $(THREADS) flow/lib/views.tcl)
+
+# Every view read back against the final database
+$(REPORTS)/check_views.txt: $(VIEWS_CORNER) $(VIEWS_COMMON) scripts/check_views.tcl
+	@mkdir -p $(LOGS) $(REPORTS)
+	@echo "check_views: checking $(VIEWS)"
+	@rm -f $@
+	@env CHECK_DB=$(RESULTS)/final.odb $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/check_views.tcl \
+	    > $(LOGS)/check_views.log 2>&1; \
+	    status=$$?; \
+	    cat $@ 2> /dev/null || tail -20 $(LOGS)/check_views.log; \
+	    exit $$status
 
 .PHONY: views
 
-views: $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_typical.lib $(VIEWS)/$(DESIGN)_fast.lib $(VIEWS_COMMON)
+views: $(VIEWS_CORNER) $(VIEWS_COMMON) $(REPORTS)/check_views.txt
 
 # ==========================================================================
 # Targets
@@ -273,7 +293,7 @@ signoff-run:
 # Run with CHECK_DB set to the routed or final database
 CTS_DB ?= $(RESULTS)/4_cts.odb
 
-.PHONY: check-rc check-margin
+.PHONY: check-rc check-margin correlation
 
 # Wire capacitance by layer against extraction of the routed block
 check-rc: $(CHECK_DB)
@@ -293,3 +313,28 @@ check-margin: $(CTS_DB) $(CHECK_DB)
 	    status=$$?; \
 	    grep -A10 "^check_margin:" $(LOGS)/check_margin.log || tail -20 $(LOGS)/check_margin.log; \
 	    exit $$status
+
+# Every endpoint's setup slack at each stage, one session a database, and
+# the loss of the 1,000 worst routed endpoints against the clock tree in
+# correlation.txt. It reads the databases of the build folder as they
+# are, and the routed stages read the SPEF that they wrote.
+CORRELATION_STAGES := synthesis:1_synth.v placement:3_place.odb clock_tree:4_cts.odb \
+                      global_route:5_1_global_route.odb route:5_route.odb eco:5_eco.odb
+
+correlation:
+	@mkdir -p $(LOGS) $(REPORTS)
+	@rm -f $(REPORTS)/correlation.txt $(REPORTS)/correlation_*.txt
+	@for entry in $(CORRELATION_STAGES); do \
+	    stage=$${entry%%:*}; \
+	    database=$(RESULTS)/$${entry#*:}; \
+	    spef=; \
+	    case $$stage in route|eco) spef=$${database%.odb}.spef;; esac; \
+	    echo "correlation: recording $$stage from $$database"; \
+	    env CORRELATION_STAGE=$$stage CORRELATION_DB=$$database CORRELATION_SPEF=$$spef \
+	        $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/correlation.tcl > $(LOGS)/correlation_$$stage.log 2>&1 \
+	        || { tail -5 $(LOGS)/correlation_$$stage.log; exit 1; }; \
+	done
+	@env CORRELATION_COMPARE="$(foreach entry,$(CORRELATION_STAGES),$(firstword $(subst :, ,$(entry))))" \
+	    $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/correlation.tcl > $(LOGS)/correlation.log 2>&1 \
+	    || { tail -5 $(LOGS)/correlation.log; exit 1; }
+	@head -32 $(REPORTS)/correlation.txt

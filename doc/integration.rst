@@ -11,28 +11,43 @@ Larkspur-REN integration notes
 
 The block is handed to chip integration as the files in the next table.
 ``make views`` writes them from the finished database into
-``build/flow/larkspur_ren/views/``. The three timing models and the SPEF
-rest on one extraction of the finished layout.
+``build/flow/larkspur_ren/views/`` and then reads every file back against
+that database. The timing models and the SPEF files rest on one
+extraction of the finished layout.
 
-============================  =======  ==============================================================
-File                          Corner   Content
-============================  =======  ==============================================================
-``larkspur_ren.gds``          any      layout of the finished block
-``larkspur_ren.v``            any      netlist of the finished block, without tap, fill and decap cells
-``larkspur_ren.lef``          any      abstract with outline, pins and obstructions
-``larkspur_ren.spef``         any      parasitics extracted from the finished layout
-``larkspur_ren_func.sdc``     any      functional constraints as timed after the clock tree
-``larkspur_ren_slow.lib``     slow     timing model at SS, 0.63 V, 100 C
-``larkspur_ren_typical.lib``  typical  timing model at TT, 0.70 V, 25 C
-``larkspur_ren_fast.lib``     fast     timing model at FF, 0.77 V, 0 C
-============================  =======  ==============================================================
+================================  =======  ==============================================================
+File                              Corner   Content
+================================  =======  ==============================================================
+``larkspur_ren.gds``              any      layout of the finished block, with fill
+``larkspur_ren.v``                any      netlist of record, without tap, fill and decap cells
+``larkspur_ren_physical.v``       any      netlist with every tap, fill and decap cell and supply pins
+``larkspur_ren.lef``              any      abstract with outline, pins and obstructions
+``larkspur_ren_func.sdc``         any      functional constraints, as signed off
+``larkspur_ren_shift.sdc``        any      scan shift constraints, as signed off
+``larkspur_ren_slow.spef``        slow     parasitics extracted from the finished layout
+``larkspur_ren_typical.spef``     typical  the same parasitics
+``larkspur_ren_fast.spef``        fast     the same parasitics
+``larkspur_ren_slow.lib``         slow     timing model at SS, 0.63 V, 100 C
+``larkspur_ren_typical.lib``      typical  timing model at TT, 0.70 V, 25 C
+``larkspur_ren_fast.lib``         fast     timing model at FF, 0.77 V, 0 C
+================================  =======  ==============================================================
+
+The netlist of record is written by the rule with which sign-off writes
+its own netlist from the finished database, and in run r15 the two were
+equal byte for byte. The SDC files are the
+signed-off constraints themselves. They source the sign-off tool's
+helper that finds the register nearest the mean clock arrival, so they
+are read where that tool is installed.
 
 The abstract places the signal pins on M4 at the east and west edges and
 on M5 at the north and south edges, and the supply pins ``VDD`` and
-``VSS`` as straps on M9. Every layer from M1 to M9 is blocked over the
-whole outline, so the top level connects to the block only at its pins
-and routes no wire across it. The block's signals use M2 to M7 and its
-grid uses M8 and M9, so no track over it would be free in any case.
+``VSS`` as straps on M9. Each layer from M1 to M7 is blocked over the
+whole outline except for a gap around each pin on that layer, three
+minimum spacings wide, so the top level connects to the block only at its
+pins and routes no signal across it. The block's own M8 straps are
+obstructions of their exact shape. M9 holds nothing but the supply pins
+and carries no obstruction, so the top level's M9 straps can land on
+them.
 
 2 Timing models
 ===============
@@ -74,8 +89,8 @@ The following approximations apply to the views.
   on a macro is therefore an estimate at the slow and fast corners.
   Inside the block these macros are timed with a 10% derate, which the
   models do not carry.
-* The kit has one set of extraction rules, so one SPEF serves every
-  corner. The corners differ only in their cell libraries.
+* The kit has one set of extraction rules, so the three SPEF files hold
+  the same net data. The corners differ only in their cell libraries.
 * The kit has no layout of the SRAM macros, so they remain empty cells in
   the GDS.
 * The models carry no power data. The block's power figures come from its

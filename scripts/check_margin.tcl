@@ -58,6 +58,12 @@ switch $parasitics {
             exit 1
         }
         extract_parasitics -ext_model_file $tech(rcx_rules)
+
+        # The timer sees the extraction only once it is read back as SPEF
+        set spef $reports/check_margin.spef
+        write_spef $spef
+        read_spef $spef
+        file delete $spef
     }
     placement {
         estimate_parasitics -placement

@@ -9,17 +9,16 @@ if {$corner ni {slow typical fast}} {
     error "views: VIEW_CORNER must be slow, typical or fast, not '$corner'"
 }
 set database $results/final.odb
-if {[info exists env(VIEW_DB)] && $env(VIEW_DB) ne ""} {
-    set database $env(VIEW_DB)
-}
-set views $results/views
-set scratch $results/views_scratch
+set views    $results/views
+set scratch  $results/views_scratch
 file mkdir $views $scratch
 
 # One corner a session. With several loaded, every view gets the slow
 # corner's clock-to-output.
 read_corners [list $corner]
 read_db $database
+set block [ord::get_db_block]
+set units [expr {double([$block getDbUnitsPerMicron])}]
 
 # ==========================================================================
 # Constraints
@@ -27,9 +26,8 @@ read_db $database
 
 # The model is timed from a copy of the functional SDC without its
 # driving cells, because write_timing_model adds the delay of the clock
-# port's driver to every arc. The timer cannot remove a driving cell once
-# set, so those commands are held back and applied after the model.
-set drivers {}
+# port's driver to every arc.
+set drivers 0
 set channel [open $scratch/model_$corner.sdc w]
 foreach file $design(sdc) {
     set input [open $file r]
@@ -38,7 +36,7 @@ foreach file $design(sdc) {
         append command $line \n
         if {[string index $line end] eq "\\" || ![info complete $command]} continue
         if {[regexp {^\s*set_driving_cell\M} $command]} {
-            lappend drivers $command
+            incr drivers
         } else {
             puts -nonewline $channel $command
         }
@@ -64,30 +62,23 @@ if {[regexp -line {^set_driving_cell.*$} $constraints found]} {
 # Parasitics
 # ==========================================================================
 
-# ASAP7 has one extraction rule set, so one SPEF serves every corner. The
-# slow session extracts it into the views, and the other corners read it
-# from VIEW_SPEF or extract a scratch copy of their own.
-set given_spef [expr {[info exists env(VIEW_SPEF)] ? $env(VIEW_SPEF) : ""}]
-set parasitics [expr {[info exists env(VIEW_PARASITICS)] ? $env(VIEW_PARASITICS) : "extracted"}]
-
-if {$parasitics eq "placement"} {
-    # Unrouted trial databases only
-    source $tech(rc_script)
-    estimate_parasitics -placement
-} elseif {$parasitics ne "extracted"} {
-    error "views: VIEW_PARASITICS must be extracted or placement, not '$parasitics'"
-} elseif {$given_spef ne ""} {
-    read_spef $given_spef
-} else {
-    set spef $scratch/$design(name)_$corner.spef
-    if {$corner eq "slow"} {
-        set spef $views/$design(name).spef
-    }
+# ASAP7 has one set of extraction rules, so the SPEF of every corner holds
+# the same net data. The slow session extracts it, and the typical and
+# fast sessions copy that file (VIEW_SPEF) under their own corner's name.
+set spef  $views/$design(name)_$corner.spef
+set given ""
+if {$corner eq "slow"} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $tech(rcx_rules)
     write_spef $spef
-    read_spef $spef
+} else {
+    set given [expr {[info exists env(VIEW_SPEF)] ? $env(VIEW_SPEF) : ""}]
+    if {$given eq "" || ![file exists $given]} {
+        error "views: VIEW_SPEF must name the slow session's SPEF, not '$given'"
+    }
+    exec cp $given $spef
 }
+read_spef $spef
 
 # ==========================================================================
 # Timing model
@@ -98,37 +89,200 @@ write_timing_model \
     -cell_name    $design(name) \
     $views/$design(name)_$corner.lib
 
-foreach command $drivers {
-    uplevel #0 $command
-}
+set written [list $design(name)_$corner.lib $design(name)_$corner.spef]
 
 # ==========================================================================
 # Views common to every corner
 # ==========================================================================
 
-set written [list $design(name)_$corner.lib]
 if {$corner eq "slow"} {
-    write_sdc -no_timestamp $views/$design(name)_func.sdc
 
-    # Every layer that the block uses is blocked whole. Signals fill M2 to
-    # M7 and the grid fills M8 and M9, so the top has no usable track over
-    # the block, and exact shapes would only make the LEF large.
-    write_abstract_lef -bloat_occupied_layers $views/$design(name).lef
+    # Constraints exactly as signed off
+    foreach mode {func shift} {
+        exec cp constraints/$mode.sdc $views/$design(name)_$mode.sdc
+        lappend written $design(name)_$mode.sdc
+    }
+
+    # The netlist of record leaves out every cell without a signal pin
+    # (taps, fill and decaps), by the rule with which sign-off writes its
+    # own from the database
+    set physical {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            set signals 0
+            foreach pin [$master getMTerms] {
+                incr signals [expr {[$pin getSigType] ni {POWER GROUND}}]
+            }
+            if {$signals == 0} {
+                lappend physical [$master getName]
+            }
+        }
+    }
+    write_verilog -remove_cells $physical $views/$design(name).v
+    write_verilog -include_pwr_gnd $views/$design(name)_physical.v
+    lappend written $design(name).v $design(name)_physical.v
 
     # Copied by cp, because file copy keeps the source's date and make
     # would then find the views older than their stamp on every run
-    foreach extension {v gds} {
-        set file [file rootname $database].$extension
-        if {![file exists $file] || [file size $file] == 0} {
-            error "views: $file is missing or empty"
+    if {![file exists $results/final.gds] || [file size $results/final.gds] == 0} {
+        error "views: $results/final.gds is missing or empty"
+    }
+    exec cp $results/final.gds $views/$design(name).gds
+    lappend written $design(name).gds
+
+    # ======================================================================
+    # Abstract
+    # ======================================================================
+
+    # write_abstract_lef gives the outline and every pin, but blocks each
+    # occupied layer whole, over the pins too, and adds the implant layers.
+    # Its obstructions are replaced below.
+    write_abstract_lef -bloat_occupied_layers $scratch/abstract.lef
+    set channel [open $scratch/abstract.lef r]
+    set abstract [read $channel]
+    close $channel
+
+    # Rectangles that cover a box less its holes, cut in strips along
+    # whichever axis gives the fewer rectangles
+    proc cover {box holes} {
+        set across [strips $box $holes]
+        set along  [lmap shape [strips [flip $box] [lmap hole $holes {flip $hole}]] {flip $shape}]
+        if {[llength $along] < [llength $across]} {
+            return $along
         }
-        exec cp $file $views/$design(name).$extension
+        return $across
     }
 
-    lappend written $design(name)_func.sdc $design(name).lef $design(name).v $design(name).gds
-    if {[info exists spef]} {
-        lappend written $design(name).spef
+    proc flip {shape} {
+        lassign $shape x0 y0 x1 y1
+        return [list $y0 $x0 $y1 $x1]
     }
+
+    # Each slab between two hole edges in x is free outside its holes in
+    # y, and a free interval that the slab before had too grows its strip
+    proc strips {box holes} {
+        lassign $box left bottom right top
+        set edges [list $left $right]
+        set inside {}
+        foreach hole $holes {
+            lassign $hole x0 y0 x1 y1
+            set x0 [expr {max($x0, $left)}]
+            set x1 [expr {min($x1, $right)}]
+            set y0 [expr {max($y0, $bottom)}]
+            set y1 [expr {min($y1, $top)}]
+            if {$x0 < $x1 && $y0 < $y1} {
+                lappend inside [list $x0 $y0 $x1 $y1]
+                lappend edges $x0 $x1
+            }
+        }
+        set edges [lsort -integer -unique $edges]
+
+        set shapes  {}
+        set running [dict create]
+        foreach x0 [lrange $edges 0 end-1] x1 [lrange $edges 1 end] {
+            set blocked {}
+            foreach hole $inside {
+                if {[lindex $hole 0] < $x1 && [lindex $hole 2] > $x0} {
+                    lappend blocked [list [lindex $hole 1] [lindex $hole 3]]
+                }
+            }
+            set free {}
+            set y $bottom
+            foreach interval [lsort -integer -index 0 $blocked] {
+                lassign $interval y0 y1
+                if {$y0 > $y} {
+                    lappend free [list $y $y0]
+                }
+                set y [expr {max($y, $y1)}]
+            }
+            if {$y < $top} {
+                lappend free [list $y $top]
+            }
+
+            set next [dict create]
+            foreach interval $free {
+                dict set next $interval [expr {[dict exists $running $interval] ? [dict get $running $interval] : $x0}]
+            }
+            dict for {interval start} $running {
+                if {![dict exists $next $interval]} {
+                    lappend shapes [list $start [lindex $interval 0] $x0 [lindex $interval 1]]
+                }
+            }
+            set running $next
+        }
+        dict for {interval start} $running {
+            lappend shapes [list $start [lindex $interval 0] $right [lindex $interval 1]]
+        }
+        return $shapes
+    }
+
+    # Pin shapes by layer, in database units
+    set pins [dict create]
+    foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                dict lappend pins [[$box getTechLayer] getName] \
+                    [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+
+    # The supply pins are the block's only shapes on their layer, which is
+    # left open for the top level's straps that land on them
+    set top_layer $design(supply_pin_layer)
+
+    # Signal layers are blocked whole but for a gap around each pin. A
+    # router treats the obstruction as wide metal, which needs three
+    # times the minimum spacing (72 nm on M4 and M5).
+    set die [$block getDieArea]
+    set outline [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+    set tech_db [[ord::get_db] getTech]
+    set obstructions [dict create]
+    for {set level 1} {$level <= [[$tech_db findLayer $tech(max_layer)] getRoutingLevel]} {incr level} {
+        set layer [$tech_db findRoutingLayer $level]
+        set name  [$layer getName]
+        set gap   [expr {3 * [$layer getSpacing]}]
+        set holes {}
+        if {[dict exists $pins $name]} {
+            foreach shape [dict get $pins $name] {
+                lassign $shape x0 y0 x1 y1
+                lappend holes [list [expr {$x0 - $gap}] [expr {$y0 - $gap}] [expr {$x1 + $gap}] [expr {$y1 + $gap}]]
+            }
+        }
+        dict set obstructions $name [cover $outline $holes]
+    }
+
+    # The power layers below the supply pins keep their own straps
+    foreach name $tech(power_layers) {
+        if {$name eq $top_layer} continue
+        set shapes {}
+        foreach net [$block getNets] {
+            foreach swire [$net getSWires] {
+                foreach box [$swire getWires] {
+                    if {![$box isVia] && [[$box getTechLayer] getName] eq $name} {
+                        lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                    }
+                }
+            }
+        }
+        dict set obstructions $name $shapes
+    }
+
+    set text "  OBS\n"
+    dict for {name shapes} $obstructions {
+        append text "    LAYER $name ;\n"
+        foreach shape $shapes {
+            append text "      RECT [join [lmap value $shape {format %.3f [expr {$value / $units}]}]] ;\n"
+        }
+    }
+    append text "  END\n"
+    if {![regsub {\n  OBS\n.*?\n  END\n} $abstract "\n$text" abstract]} {
+        error "views: no OBS section in $scratch/abstract.lef"
+    }
+    set channel [open $views/$design(name).lef w]
+    puts -nonewline $channel $abstract
+    close $channel
+    lappend written $design(name).lef
 }
 
 # ==========================================================================
@@ -138,14 +292,8 @@ if {$corner eq "slow"} {
 set channel [open $reports/7_views_$corner.txt w]
 puts $channel [format "%-14s %s" corner $corner]
 puts $channel [format "%-14s %s" database $database]
-if {$parasitics eq "placement"} {
-    puts $channel [format "%-14s %s" parasitics "placement estimate, no SPEF"]
-} elseif {$given_spef ne ""} {
-    puts $channel [format "%-14s %s" parasitics $given_spef]
-} else {
-    puts $channel [format "%-14s %s" parasitics "extracted to $spef"]
-}
-puts $channel [format "%-14s %d held back from the model" "drivers" [llength $drivers]]
+puts $channel [format "%-14s %s" parasitics [expr {$corner eq "slow" ? "extracted" : "copied from $given"}]]
+puts $channel [format "%-14s %d held back from the model" drivers $drivers]
 puts $channel ""
 foreach name $written {
     puts $channel [format "%-28s %12d bytes" $name [file size $views/$name]]

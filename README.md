@@ -108,9 +108,10 @@ Open, each with its row in `signoff/pending`:
   after its new route 489 pins are over, the worst 1,164 ps (r15).
 * Two M3 spacing markers against VSS at x = 207.7 um, left by the
   detailed router after its 33 rounds on the block before its ECO (r12).
-* Margin loss fails: 43 of the 1,000 worst endpoints lose more than
-  60 ps between the tree and the routed block, the most 354.6 ps at the
-  free-list macros' write data (r13); 53 over and 361.8 ps on r15.
+* Margin loss fails. Until commit 2a78b80 the check timed the routed
+  block without its extraction. Read with the extraction, 840 of the 1,000
+  worst endpoints of r13 lose more than 60 ps against the tree, and 941
+  of r15, the most 758.0 ps at `u_map_int.g_shadow[1].copy_q[352]_reg`.
 * The route report prints its global-route figures without a line break
   before the slew table.
 * Global route holds back 30% of M2 and M3 and 5% to 10% above, and
