@@ -6,551 +6,566 @@
 # Settings
 # ==========================================================================
 
-# LVT buffers of drive 4 and up, from the technology's clock cell list
-set clock(buffers)                {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock(root_buffer)            BUFx12_ASAP7_75t_L
-set clock(pad_buffer)             BUFx4_ASAP7_75t_L
+# Trunk columns of about this width in um, each cut into tiles. A trunk
+# segment longer than the last figure gets a repeater at its middle.
+set clock(column_width)     40
+set clock(rows)             2
+set clock(segment)          50
 
-# Both clock ports lie within this share of the die width from the
-# middle of the north edge
-set clock(root_window)            0.05
+# Leaf clusters: registers per leaf driver, and width plus height in um
+set clock(leaf_registers)   24
+set clock(leaf_span)        50
 
-# Clock gates with more registers than this are cloned before the tree
-set clock(gate_fanout)            48
+# Branch groups: leaf drivers per branch driver, width plus height in um
+set clock(branch_loads)     8
+set clock(branch_span)      50
 
-# The builder treats clock gates as macros, one level above their own
-# trees. Its default clusters of gates span 90 um and spread their
-# arrivals by 100 ps.
-set clock(gate_cluster_size)      8
-set clock(gate_cluster_diameter)  20
+# Cells in LVT, from the technology's clock cell list and clock gates of
+# drive 2 and up, each list from weak to strong. The buffers are those
+# whose delays agree at equal output slew; BUFx4, x8 and x12 are some
+# 10 ps slower than their neighbours and are left out.
+set clock(trunk_buffer)     BUFx24_ASAP7_75t_L
+set clock(enable_buffer)    BUFx4f_ASAP7_75t_L
+set clock(buffers)          {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+                             BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock(gates)            {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
+                             ICGx5p33DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
 
-# Registers further than this from their leaf driver, in um, get a leaf
-# buffer of their own, and tree loads further than the branch length get
-# a buffer half way
-set clock(reach)                  30
-set clock(branch)                 40
+# Every tile, branch and leaf driver first gets the weakest cell whose
+# slew at its loads stays within the target at SS, in ps. The leaf
+# drivers are then trimmed: each takes the cell that brings the mean
+# arrival at its registers nearest the median of all leaf drivers, as
+# long as its slew stays within the limit. The limit at SS is about
+# 40 ps at the typical corner.
+set clock(slew_target)      45
+set clock(slew_limit)       60
 
-# Mean register arrivals held together at the slow corner, in ps: the
-# free core_clk registers against the gated ones, and ctl_clk against
-# core_clk
-set clock(tolerance)              12
-set clock(pad_limit)              40
+# Trunk rule on the upper signal layers
+set clock(trunk_layers)     M6:M7
 
-foreach name [concat $clock(buffers) $clock(root_buffer) $clock(pad_buffer)] {
+foreach name [concat $clock(trunk_buffer) $clock(buffers)] {
     if {$name ni $tech(clock_cells)} {
         error "clock: $name is not in the technology's clock cell list"
     }
 }
+foreach name $clock(gates) {
+    if {![regexp {^ICGx([0-9]+)[A-Za-z0-9]*_ASAP7_75t_[LR]$} $name -> drive] || $drive < 2} {
+        error "clock: $name is not a clock gate of drive 2 or more"
+    }
+}
 
 # ==========================================================================
-# Roots
+# Geometry
 # ==========================================================================
 
-set die    [$block getDieArea]
-set middle [expr {([$die xMin] + [$die xMax]) / 2.0}]
-set window [expr {$clock(root_window) * [$die dx]}]
+set database [ord::get_db]
+set core     [$block getCoreArea]
+set halo     [expr {round(($design(macro_halo) + 0.27) * $units)}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+}
+
+# The nearest point inside the core and outside every macro and its halo
+proc free_point {x y} {
+    global macro_boxes core
+    set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
+    foreach box $macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} {
+            continue
+        }
+        set moves {}
+        if {$x0 > [$core xMin]} { lappend moves [list [expr {$x - $x0}] $x0 $y] }
+        if {$x1 < [$core xMax]} { lappend moves [list [expr {$x1 - $x}] $x1 $y] }
+        if {$y0 > [$core yMin]} { lappend moves [list [expr {$y - $y0}] $x $y0] }
+        if {$y1 < [$core yMax]} { lappend moves [list [expr {$y1 - $y}] $x $y1] }
+        lassign [lindex [lsort -real -index 0 $moves] 0] - x y
+    }
+    return [list $x $y]
+}
+
+# Mean of points {x y ...}
+proc centre {points} {
+    set sx 0.0
+    set sy 0.0
+    foreach point $points {
+        set sx [expr {$sx + [lindex $point 0]}]
+        set sy [expr {$sy + [lindex $point 1]}]
+    }
+    return [list [expr {round($sx / [llength $points])}] [expr {round($sy / [llength $points])}]]
+}
+
+# Points {x y item} cut in two at the median of the longer side, again
+# and again, until each group holds at most limit points and spans at
+# most span um in width plus height. A group of less than half the limit
+# may span half as much again, so that a few outlying registers join their
+# neighbours rather than get a driver of their own.
+proc partition {points limit span} {
+    global units
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set width  [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / $units}]
+    set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $units}]
+    set count  [llength $points]
+    set reach  [expr {2 * $count < $limit ? 1.5 * $span : $span}]
+    if {$count == 1 || ($count <= $limit && $width + $height <= $reach)} {
+        return [list $points]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
+    set half   [expr {$count / 2}]
+    return [concat [partition [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+                   [partition [lrange $sorted $half end] $limit $span]]
+}
+
+# Columns across the core, a power of two for the binary trunk, and tiles
+set columns      [expr {int(pow(2, round(log([$core dx] / $units / $clock(column_width)) / log(2))))}]
+set levels       [expr {int(round(log($columns) / log(2)))}]
+set column_width [expr {[$core dx] / double($columns)}]
+set row_height   [expr {[$core dy] / double($clock(rows))}]
+
+proc tile_of {point} {
+    global core columns column_width row_height clock
+    lassign $point x y
+    set column [expr {min($columns - 1, max(0, int(($x - [$core xMin]) / $column_width)))}]
+    set row    [expr {min($clock(rows) - 1, max(0, int(($y - [$core yMin]) / $row_height)))}]
+    return [list $column $row]
+}
+
+# ==========================================================================
+# Cells and nets
+# ==========================================================================
+
+proc place {inst x y} {
+    lassign [free_point $x $y] x y
+    set master [$inst getMaster]
+    $inst setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y - [$master getHeight] / 2.0)}]
+    $inst setPlacementStatus PLACED
+}
+
+proc add_cell {master name x y} {
+    global block database
+    set inst [odb::dbInst_create $block [$database findMaster $master] $name]
+    place $inst $x $y
+    return $inst
+}
+
+proc clock_input {inst} {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        return [$inst findITerm CLK]
+    }
+    return [$inst findITerm A]
+}
+
+proc clock_output {inst} {
+    return [$inst getFirstOutput]
+}
+
+proc location {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    return [list $x $y $iterm]
+}
+
+# A new clock net from the driver to its loads, each {x y iterm}
+proc connect {inst loads} {
+    global block
+    set net [odb::dbNet_create $block [$inst getName]_net]
+    $net setSigType CLOCK
+    foreach iterm [concat [list [clock_output $inst]] [lmap load $loads {lindex $load 2}]] {
+        if {[$iterm getNet] ne "NULL"} {
+            $iterm disconnect
+        }
+        $iterm connect $net
+    }
+    return $net
+}
+
+# A buffer at the centre of its loads, recorded with its stage
+set stage(tile)   {}
+set stage(branch) {}
+set stage(leaf)   {}
+proc add_driver {level name loads} {
+    global clock stage
+    set inst [add_cell $clock(trunk_buffer) $name {*}[centre $loads]]
+    connect $inst $loads
+    lappend stage($level) $inst
+    return $inst
+}
+
+# ==========================================================================
+# Roots and sinks
+# ==========================================================================
+
+# Both clock ports lie at the middle of the north edge
+set die [$block getDieArea]
 foreach port {core_clk ctl_clk} {
     set box [[$block findBTerm $port] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-    if {abs($x - $middle) > $window || [$box yMax] < [$die yMax]} {
+    if {abs($x - ([$die xMin] + [$die xMax]) / 2.0) > 0.05 * [$die dx] || [$box yMax] < [$die yMax]} {
         error "clock: $port is not at the middle of the north edge"
     }
     set root($port) [[$block findBTerm $port] getNet]
 }
 
-# ==========================================================================
-# Macro clock pins
-# ==========================================================================
-
-# The tree builder gives macros a tree of their own, which clocks them
-# well ahead of the registers around them and costs hold buffers at every
-# macro input. Their clock pins are taken off the root before the tree is
-# built and hung on the nearest free register leaf afterwards.
-set macro_masters {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        lappend macro_masters [[$inst getMaster] getName]
-    }
-}
-set macro_clocks {}
-foreach master [lsort -unique $macro_masters] {
-    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $master" *]] {
-        if {![get_property $pin is_clock]} {
-            continue
+# Every sink is taken off its root: clock gates, registers and macros
+set gates {}
+set registers(core_clk) {}
+set registers(ctl_clk)  {}
+set macro_pins [dict create]
+foreach port {core_clk ctl_clk} {
+    foreach iterm [$root($port) getITerms] {
+        set inst   [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] && $port eq "core_clk"} {
+            dict lappend macro_pins $inst [location $iterm]
+        } elseif {[string match ICG* [$master getName]] && $port eq "core_clk"} {
+            lappend gates $inst
+        } elseif {[regexp {^(SDF|DFF)} [$master getName]]} {
+            lappend registers($port) [location $iterm]
+        } else {
+            error "clock: [$inst getName]/[[$iterm getMTerm] getName] is an unexpected sink of $port"
         }
-        set iterm [sta::sta_to_db_pin $pin]
-        if {[$iterm getNet] ne $root(core_clk)} {
-            error "clock: [get_full_name $pin] is not on the core_clk root"
-        }
-        lappend macro_clocks $iterm
         $iterm disconnect
     }
 }
-puts "clock: [llength $macro_clocks] macro clock pins taken off the root"
 
 # ==========================================================================
-# Clock gate clones
+# Leaf drivers
 # ==========================================================================
 
-# A gate of 366 shadow registers sits three buffer levels above them, so
-# its clock arrives 230 ps before theirs and its enable path loses that
-# much. Each large gate is cloned, one clone for each strip of nearby
-# registers, and every clone shares the gate's enable and test enable.
-proc clone_gate {gate} {
-    global clock block
-    set output [[$gate findITerm GCLK] getNet]
-    set sinks {}
-    foreach iterm [$output getITerms] {
-        if {[$iterm isInputSignal]} {
-            lassign [[$iterm getInst] getLocation] x y
-            lappend sinks [list $x $iterm]
-        }
-    }
-    set count [llength $sinks]
-    set parts [expr {($count + $clock(gate_fanout) - 1) / $clock(gate_fanout)}]
-    if {$parts < 2} {
-        return 0
-    }
-    set sinks [lsort -integer -index 0 $sinks]
-    set size  [expr {($count + $parts - 1) / $parts}]
-    for {set part 1} {$part < $parts} {incr part} {
-        set name  [$gate getName]_clone_$part
-        set clone [odb::dbInst_create $block [$gate getMaster] $name]
-        foreach pin {CLK ENA SE} {
-            [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
-        }
-        set net [odb::dbNet_create $block [$output getName]_clone_net_$part]
-        $net setSigType CLOCK
-        [$clone findITerm GCLK] connect $net
-        set sx 0
-        set sy 0
-        set chunk [lrange $sinks [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
-        foreach entry $chunk {
-            set iterm [lindex $entry 1]
-            lassign [[$iterm getInst] getLocation] x y
-            incr sx $x
-            incr sy $y
-            $iterm disconnect
-            $iterm connect $net
-        }
-        $clone setLocation [expr {$sx / [llength $chunk]}] [expr {$sy / [llength $chunk]}]
-        $clone setPlacementStatus PLACED
-    }
-    return [expr {$parts - 1}]
+# Leaf drivers by tile, fed by a branch buffer, and branch drivers by
+# tile, fed by the tile buffer. A leaf cluster belongs to the tile that
+# holds its centre.
+set tile_leaves   [dict create]
+set tile_branches [dict create]
+set leaf_count    0
+
+foreach cluster [partition $registers(core_clk) $clock(leaf_registers) $clock(leaf_span)] {
+    set inst [add_driver leaf clock_leaf_[incr leaf_count] $cluster]
+    dict lappend tile_leaves [tile_of [centre $cluster]] [location [clock_input $inst]]
 }
 
+# Each macro gets a leaf buffer of its own at its clock pins, so that it
+# is clocked with the registers
+dict for {macro pins} $macro_pins {
+    set inst [add_driver leaf clock_leaf_[incr leaf_count] $pins]
+    dict lappend tile_leaves [tile_of [centre $pins]] [location [clock_input $inst]]
+}
+
+# ==========================================================================
+# Clock gates
+# ==========================================================================
+
+# A gate's registers are cut into leaf clusters, and each cluster is
+# driven by a copy of the gate at its centre, as a leaf driver. Copies
+# share the gate's enable and test enable.
 set clones 0
-foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        incr clones [clone_gate $inst]
+proc gate_copy {gate} {
+    global block clones
+    if {![info exists ::gate_copies($gate)]} {
+        set ::gate_copies($gate) 1
+        return $gate
     }
-}
-detailed_placement -max_displacement $design(max_displacement)
-puts "clock: $clones clock gate clones"
-
-# ==========================================================================
-# Trees
-# ==========================================================================
-
-# The builder takes dummy loads and long-wire repeaters from the whole
-# library, SLVT included. Every buffer and inverter outside the clock
-# list is barred while it runs.
-set barred {}
-foreach cell [get_lib_cells {*/BUF* */INV* */CKINV*}] {
-    set name [get_name $cell]
-    if {$name ni $tech(clock_cells)} {
-        lappend barred $name
+    set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_clone[incr ::gate_copies($gate)]]
+    foreach pin {ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
+    incr clones
+    return $copy
 }
-set barred [lsort -unique $barred]
-set_dont_use $barred
 
-clock_tree_synthesis \
-    -root_buf                      $clock(root_buffer) \
-    -buf_list                      $clock(buffers) \
-    -sink_clustering_enable \
-    -macro_clustering_size         $clock(gate_cluster_size) \
-    -macro_clustering_max_diameter $clock(gate_cluster_diameter) \
-    -repair_clock_nets \
-    -apply_ndr                     none
-
-unset_dont_use [lmap name $barred {
-    if {$name in $tech(dont_use) || $name in $tech(hold_cells)} continue
-    set name
-}]
-
-# ==========================================================================
-# Tree walk
-# ==========================================================================
-
-# Nets of one tree from its root down to its clock gates, and the gates
-set clock_cell_pattern {^(BUF|INV|CKINV)}
-
-proc free_tree {root} {
-    global clock_cell_pattern
-    set nets  {}
-    set gates {}
-    set front [list $root]
-    while {[llength $front]} {
-        set next {}
-        foreach net $front {
-            lappend nets $net
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} {
-                    continue
-                }
-                set inst   [$iterm getInst]
-                set master [[$inst getMaster] getName]
-                set output [$inst getFirstOutput]
-                if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-                    continue
-                }
-                if {[regexp $clock_cell_pattern $master]} {
-                    lappend next [$output getNet]
-                } elseif {[string match ICG* $master]} {
-                    lappend gates $inst
-                }
+# The copies of a gate spread its enable and test enable over the whole
+# register group, and each copy adds a pin to both nets. Every group of
+# copies is therefore fed through a buffer of its own.
+proc buffer_enables {copies} {
+    global clock block
+    foreach pin {ENA SE} {
+        set net [[[lindex $copies 0] findITerm $pin] getNet]
+        set points [lmap copy $copies {location [$copy findITerm $pin]}]
+        foreach group [partition $points $clock(branch_loads) $clock(branch_span)] {
+            set buffer [add_cell $clock(enable_buffer) clock_enable_[incr ::enable_count] {*}[centre $group]]
+            set output [odb::dbNet_create $block [$buffer getName]_net]
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $output
+            foreach point $group {
+                [lindex $point 2] disconnect
+                [lindex $point 2] connect $output
             }
         }
-        set front $next
     }
-    return [list $nets $gates]
 }
+set enable_count 0
 
-# Register clock pins of a clock whose net is or is not among nets
-proc register_pins {clock nets inside} {
-    set members [dict create]
-    foreach net $nets {
-        dict set members $net 1
-    }
-    set found {}
-    foreach pin [all_registers -clock_pins -clock $clock] {
-        set iterm [sta::sta_to_db_pin $pin]
-        if {[$iterm getInst] eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
-            continue
-        }
-        if {[dict exists $members [$iterm getNet]] == $inside} {
-            lappend found $pin
-        }
-    }
-    return $found
-}
-
-# The timer's pin of a database pin. Database names keep the escapes
-# of the netlist, which the timer's patterns read as literals.
-proc timer_pin {iterm} {
-    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-}
-
-proc mean_arrival {pins} {
-    set total 0.0
-    foreach pin $pins {
-        set total [expr {$total + [get_property $pin arrival_max_rise]}]
-    }
-    return [expr {$total / max(1, [llength $pins])}]
-}
-
-# ==========================================================================
-# Free register tree
-# ==========================================================================
-
-# The builder matches the free registers to the gated ones with a chain
-# of delay buffers at the root, which here lands them about 100 ps late.
-# The chain is taken out, and the root is padded by measure further down.
-proc remove_buffer {inst} {
-    set input  [[lindex [lmap iterm [$inst getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set iterm
-    }] 0] getNet]
-    set output [[$inst getFirstOutput] getNet]
+foreach gate $gates {
+    $gate swapMaster [$database findMaster [lindex $clock(gates) 0]]
+    set output [[$gate findITerm GCLK] getNet]
+    set points {}
     foreach iterm [$output getITerms] {
-        if {[$iterm getInst] ne $inst} {
-            $iterm disconnect
-            $iterm connect $input
-        }
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-}
-
-set free_root {}
-foreach iterm [$root(core_clk) getITerms] {
-    set inst [$iterm getInst]
-    lassign [free_tree [[$inst getFirstOutput] getNet]] - gates
-    if {[llength $gates] == 0} {
-        lappend free_root $inst
-    }
-}
-if {[llength $free_root] != 1} {
-    error "clock: [llength $free_root] free register trees on core_clk, one expected"
-}
-set inst [lindex $free_root 0]
-set removed 0
-while {[string match delaybuf* [$inst getName]]} {
-    set loads [lmap iterm [[[$inst getFirstOutput] getNet] getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set iterm
-    }]
-    remove_buffer $inst
-    incr removed
-    if {[llength $loads] != 1} {
-        break
-    }
-    set inst [[lindex $loads 0] getInst]
-}
-puts "clock: $removed delay buffers taken off the free register root"
-
-# ==========================================================================
-# Macros on the free register tree
-# ==========================================================================
-
-# Each macro gets a buffer of its own at its clock pins, fed by the net
-# that feeds the nearest free register leaf. Its clock then arrives one
-# stage down, with the registers around it.
-lassign [free_tree $root(core_clk)] core_nets core_gates
-set leaves {}
-foreach net $core_nets {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-        continue
-    }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [regexp {^SDF} [[[$iterm getInst] getMaster] getName]]} {
-            lappend leaves [$driver getInst]
-            break
-        }
-    }
-}
-
-set macro_pins [dict create]
-foreach iterm $macro_clocks {
-    dict lappend macro_pins [$iterm getInst] $iterm
-}
-dict for {macro iterms} $macro_pins {
-    lassign [[lindex $iterms 0] getAvgXY] found x y
-    set best {}
-    set distance 1e30
-    foreach leaf $leaves {
-        lassign [$leaf getLocation] bx by
-        set length [expr {abs($bx - $x) + abs($by - $y)}]
-        if {$length < $distance} {
-            set distance $length
-            set best $leaf
-        }
-    }
-    set feed [[lindex [lmap iterm [$best getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set iterm
-    }] 0] getNet]
-    set pins {}
-    foreach iterm $iterms {
-        $iterm connect $feed
-        lappend pins [timer_pin $iterm]
-    }
-    set buffer [insert_buffer -buffer_cell [[$best getMaster] getName] -net [get_nets [$feed getName]] \
-        -load_pins $pins -location [list [expr {$x / $units}] [expr {$y / $units}]] \
-        -buffer_name clock_macro_buf -net_name clock_macro_net]
-    puts [format "clock: %-24s fed beside %-28s %6.1f um away" \
-        [$macro getName] [$best getName] [expr {$distance / $units}]]
-}
-
-# ==========================================================================
-# Reach
-# ==========================================================================
-
-# The registers of one gate can lie 150 um apart, which leaves some leaf
-# nets with wires of over 100 um and clock-pin slews near 170 ps.
-# Registers beyond the reach of their leaf driver are grouped in squares
-# of that size, and each group gets a buffer at its centre, fed by the
-# same net.
-proc extend_reach {roots} {
-    global clock units clock_cell_pattern
-    set reach [expr {$clock(reach) * $units}]
-    set added 0
-    set nets {}
-    foreach root $roots {
-        lappend nets {*}[lindex [free_tree $root] 0]
-        foreach gate [lindex [free_tree $root] 1] {
-            lappend nets {*}[lindex [free_tree [[$gate getFirstOutput] getNet]] 0]
-        }
-    }
-    foreach net [lsort -unique $nets] {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![regexp $clock_cell_pattern [[[$driver getInst] getMaster] getName]]} {
+        if {[$iterm isOutputSignal]} {
             continue
         }
-        lassign [[$driver getInst] getLocation] dx dy
-        set groups [dict create]
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {![$iterm isInputSignal] || ![regexp {^SDF} [[$inst getMaster] getName]]} {
-                continue
-            }
-            lassign [$inst getLocation] x y
-            if {abs($x - $dx) + abs($y - $dy) > $reach} {
-                dict lappend groups [list [expr {int($x / $reach)}] [expr {int($y / $reach)}]] $iterm
-            }
+        if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+            error "clock: [[$iterm getInst] getName] behind [$gate getName] is not a register"
         }
-        dict for {square iterms} $groups {
-            set sx 0.0
-            set sy 0.0
-            set pins {}
-            foreach iterm $iterms {
-                lassign [[$iterm getInst] getLocation] x y
-                set sx [expr {$sx + $x}]
-                set sy [expr {$sy + $y}]
-                lappend pins [timer_pin $iterm]
-            }
-            set count [llength $iterms]
-            insert_buffer -buffer_cell [lindex $clock(buffers) [expr {$count > 12}]] \
-                -net [get_nets [$net getName]] -load_pins $pins \
-                -location [list [expr {$sx / $count / $units}] [expr {$sy / $count / $units}]] \
-                -buffer_name clock_leaf_buf -net_name clock_leaf_net
-            incr added
-        }
+        lappend points [location $iterm]
+        $iterm disconnect
     }
-    puts "clock: $added leaf buffers for registers beyond $clock(reach) um"
+    [$gate findITerm GCLK] disconnect
+    odb::dbNet_destroy $output
+
+    set copies {}
+    foreach cluster [partition $points $clock(leaf_registers) $clock(leaf_span)] {
+        set copy [gate_copy $gate]
+        place $copy {*}[centre $cluster]
+        connect $copy $cluster
+        lappend stage(leaf) $copy
+        lappend copies $copy
+        dict lappend tile_leaves [tile_of [centre $cluster]] [location [clock_input $copy]]
+    }
+    if {[llength $copies] > 1} {
+        buffer_enables $copies
+    }
 }
-
-extend_reach [list $root(core_clk) $root(ctl_clk)]
-
-# The builder's upper levels drive leaf buffers up to 110 um away with
-# 180 ps of slew. Loads of a tree net beyond the branch length are
-# grouped in squares of that size, and each group is fed by a buffer
-# half way from the driver, until no load lies that far.
-proc shorten_branches {roots} {
-    global clock units clock_cell_pattern
-    set limit [expr {$clock(branch) * $units}]
-    set work {}
-    foreach root $roots {
-        foreach net [lindex [free_tree $root] 0] {
-            if {$net ne $root} {
-                lappend work $net
-            }
-        }
-    }
-    set added 0
-    for {set round 0} {$round < 6 && [llength $work]} {incr round} {
-        set next {}
-        foreach net [lsort -unique $work] {
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL" || ![regexp $clock_cell_pattern [[[$driver getInst] getMaster] getName]]} {
-                continue
-            }
-            lassign [[$driver getInst] getLocation] dx dy
-            set groups [dict create]
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} {
-                    continue
-                }
-                lassign [$inst getLocation] x y
-                if {abs($x - $dx) + abs($y - $dy) > $limit} {
-                    dict lappend groups [list [expr {int($x / $limit)}] [expr {int($y / $limit)}]] $iterm
-                }
-            }
-            dict for {square iterms} $groups {
-                set sx 0.0
-                set sy 0.0
-                set pins {}
-                foreach iterm $iterms {
-                    lassign [[$iterm getInst] getLocation] x y
-                    set sx [expr {$sx + $x}]
-                    set sy [expr {$sy + $y}]
-                    lappend pins [timer_pin $iterm]
-                }
-                set count [llength $iterms]
-                set x [expr {($dx + $sx / $count) / 2.0 / $units}]
-                set y [expr {($dy + $sy / $count) / 2.0 / $units}]
-                set buffer [insert_buffer -buffer_cell $clock(root_buffer) -net [get_nets [$net getName]] \
-                    -load_pins $pins -location [list $x $y] \
-                    -buffer_name clock_branch_buf -net_name clock_branch_net]
-                lappend next [[[ord::get_db_block] findInst [get_full_name $buffer]] getFirstOutput]
-                incr added
-            }
-        }
-        set work [lmap iterm $next {$iterm getNet}]
-    }
-    puts "clock: $added branch buffers for loads beyond $clock(branch) um"
-}
-
-shorten_branches [list $root(core_clk) $root(ctl_clk)]
+puts "clock: [llength $gates] clock gates and $clones clones"
 
 # ==========================================================================
-# Root padding
+# Branches and tiles
 # ==========================================================================
 
+set branch_count 0
+dict for {tile loads} $tile_leaves {
+    foreach group [partition $loads $clock(branch_loads) $clock(branch_span)] {
+        set inst [add_driver branch clock_branch_[incr branch_count] $group]
+        dict lappend tile_branches $tile [location [clock_input $inst]]
+    }
+}
+
+set column_loads [dict create]
+dict for {tile loads} $tile_branches {
+    lassign $tile column row
+    set inst [add_driver tile clock_tile_${column}_$row $loads]
+    set tile_cell($column,$row) $inst
+    dict lappend column_loads $column [location [clock_input $inst]]
+}
+
+# ==========================================================================
+# Trunk
+# ==========================================================================
+
+# A binary trunk along the middle of the core: level 0 at the centre,
+# level l at the middle of each of 2^l equal spans, so that the last
+# level stands at the middle of each column and feeds its tile buffers.
+# Every node of a level lies the same distance from its parent, and a
+# repeater at the middle of a long segment serves the whole level.
+proc trunk_point {level index} {
+    global core
+    set x [expr {[$core xMin] + (2 * $index + 1) * [$core dx] / pow(2, $level + 1)}]
+    return [list [expr {round($x)}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+}
+
+proc segment_length {level} {
+    global units
+    lassign [trunk_point $level 0] x
+    lassign [trunk_point [expr {$level - 1}] 0] parent
+    return [expr {abs($x - $parent) / $units}]
+}
+
+set trunk_nets {}
+set loads $column_loads
+for {set level $levels} {$level >= 0} {incr level -1} {
+    set parents [dict create]
+    dict for {index group} $loads {
+        set inst [add_cell $clock(trunk_buffer) clock_trunk_${level}_$index {*}[trunk_point $level $index]]
+        lappend trunk_nets [connect $inst $group]
+        set trunk_cell($level,$index) $inst
+        set input [location [clock_input $inst]]
+        if {$level > 0 && [segment_length $level] > $clock(segment)} {
+            lassign [trunk_point $level $index] x y
+            lassign [trunk_point [expr {$level - 1}] [expr {$index / 2}]] parent
+            set repeater [add_cell $clock(trunk_buffer) clock_repeater_${level}_$index \
+                [expr {($x + $parent) / 2}] $y]
+            lappend trunk_nets [connect $repeater [list $input]]
+            set repeater_cell($level,$index) $repeater
+            set input [location [clock_input $repeater]]
+        }
+        dict lappend parents [expr {$index / 2}] $input
+    }
+    set loads $parents
+}
+[lindex [dict get $loads 0] 0 2] connect $root(core_clk)
+lappend trunk_nets $root(core_clk)
+
+# ==========================================================================
+# Control clock
+# ==========================================================================
+
+# ctl_clk takes the core_clk path to the tile of its registers: the same
+# levels, each cell beside its core_clk twin, and its own branch and
+# leaf drivers
+set loads {}
+set control_leaves {}
+foreach cluster [partition $registers(ctl_clk) $clock(leaf_registers) $clock(leaf_span)] {
+    set inst [add_driver leaf clock_control_leaf_[incr leaf_count] $cluster]
+    lappend control_leaves $inst
+    lappend loads [location [clock_input $inst]]
+}
+set group {}
+set count 0
+foreach part [partition $loads $clock(branch_loads) $clock(branch_span)] {
+    set inst [add_driver branch clock_control_branch_[incr count] $part]
+    lappend group [location [clock_input $inst]]
+}
+lassign [tile_of [centre $group]] column row
+if {![info exists tile_cell($column,$row)]} {
+    error "clock: the ctl_clk registers lie in tile $column,$row, which holds no core_clk register"
+}
+set control_tile [add_cell $clock(trunk_buffer) clock_control_tile {*}[$tile_cell($column,$row) getLocation]]
+connect $control_tile $group
+set load [location [clock_input $control_tile]]
+for {set level $levels} {$level >= 0} {incr level -1} {
+    set index [expr {$column >> ($levels - $level)}]
+    set twin  $trunk_cell($level,$index)
+    set inst  [add_cell $clock(trunk_buffer) clock_control_trunk_$level {*}[$twin getLocation]]
+    lappend trunk_nets [connect $inst [list $load]]
+    set load [location [clock_input $inst]]
+    if {[info exists repeater_cell($level,$index)]} {
+        set twin $repeater_cell($level,$index)
+        set inst [add_cell $clock(trunk_buffer) clock_control_repeater_$level {*}[$twin getLocation]]
+        lappend trunk_nets [connect $inst [list $load]]
+            set load [location [clock_input $inst]]
+    }
+}
+[lindex $load 2] connect $root(ctl_clk)
+lappend trunk_nets $root(ctl_clk)
+
+# ==========================================================================
+# Trunk rule
+# ==========================================================================
+
+create_ndr -name clock_trunk -width [list $clock(trunk_layers) *2] -spacing [list $clock(trunk_layers) *2]
+foreach net $trunk_nets {
+    $net setNonDefaultRule [$block findNonDefaultRule clock_trunk]
+}
+
+# ==========================================================================
+# Sizing
+# ==========================================================================
+
+detailed_placement -max_displacement $design(max_displacement)
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Each side is {net loads name pins}: the root net, the loads behind which
-# the side is padded, a name for the pads and the side's register clock
-# pins. Buffers go in series ahead of the earlier side's loads, at the
-# root, until the two mean arrivals are within tolerance or the last pad
-# took the earlier side past the other.
-proc balance {first second} {
-    global clock units
+# Worst slew at the loads of a driver, in ps
+proc load_slew {inst} {
+    set worst 0.0
+    foreach iterm [[[clock_output $inst] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+    }
+    return $worst
+}
+
+# A swap drops the estimated parasitics of the cell's nets, so they are
+# estimated again before each reading
+proc swap {inst master} {
+    global database
+    $inst swapMaster [$database findMaster $master]
+    foreach iterm [list [clock_input $inst] [clock_output $inst]] {
+        est::estimate_parasitic_net [get_nets [[$iterm getNet] getName]]
+    }
+}
+
+proc family {inst} {
+    global clock
+    return [expr {[string match ICG* [[$inst getMaster] getName]] ? $clock(gates) : $clock(buffers)}]
+}
+
+# The weakest cell that meets the slew target
+proc size_to_target {inst} {
+    global clock
+    foreach master [family $inst] {
+        swap $inst $master
+        if {[load_slew $inst] <= $clock(slew_target)} {
+            return
+        }
+    }
+}
+
+# Mean arrival at the loads of a driver, in ps, halfway between the late
+# arrival at SS and the early one at FF
+proc load_arrival {inst} {
+    set total 0.0
     set count 0
-    set last 0.0
-    while {$count < $clock(pad_limit)} {
-        set offset [expr {[mean_arrival [lindex $second 3]] - [mean_arrival [lindex $first 3]]}]
-        puts [format "clock: %s %.1f ps ahead of %s" [lindex $first 2] $offset [lindex $second 2]]
-        if {abs($offset) <= $clock(tolerance) || $offset * $last < 0} {
-            return $offset
+    foreach iterm [[[clock_output $inst] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set total [expr {$total + [get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]}]
+            incr count 2
         }
-        set last $offset
-        if {$offset > 0} {
-            set first [pad $first $count]
-        } else {
-            set second [pad $second $count]
+    }
+    return [expr {$total / $count}]
+}
+
+# The cell that brings the mean arrival at its loads nearest the target,
+# within the slew limit
+proc size_to_arrival {inst target} {
+    global clock
+    set best {}
+    foreach master [family $inst] {
+        swap $inst $master
+        if {[load_slew $inst] > $clock(slew_limit)} {
+            continue
         }
-        incr count
-        estimate_parasitics -placement
+        set miss [expr {abs([load_arrival $inst] - $target)}]
+        if {$best eq "" || $miss < [lindex $best 0]} {
+            set best [list $miss $master]
+        }
     }
-    error "clock: [lindex $first 2] and [lindex $second 2] still apart after $count pads"
-}
-
-proc pad {side count} {
-    global clock units
-    lassign $side net loads name pins
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-        set box [[lindex [$net getBTerms] 0] getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
-        set y [expr {[$box yMin] / $units - 1.0}]
-    } else {
-        lassign [[$driver getInst] getLocation] x y
-        set x [expr {$x / $units}]
-        set y [expr {$y / $units}]
-    }
-    set buffer [insert_buffer -buffer_cell $clock(pad_buffer) -net [get_nets [$net getName]] \
-        -load_pins $loads -location [list $x $y] \
-        -buffer_name clock_pad_${name}_buf$count -net_name clock_pad_${name}_net$count]
-    puts "clock: [get_full_name $buffer] ahead of $name"
-    return [list $net [get_pins -of_objects [get_cells $buffer] -filter "direction == input"] $name $pins]
-}
-
-# Free core_clk registers against the gated ones, each padded at its own
-# root load
-lassign [free_tree $root(core_clk)] core_nets core_gates
-set gated [register_pins core_clk $core_nets 0]
-set free  [register_pins core_clk $core_nets 1]
-set free_loads {}
-set gate_loads {}
-foreach iterm [$root(core_clk) getITerms] {
-    set pin [timer_pin $iterm]
-    lassign [free_tree [[[$iterm getInst] getFirstOutput] getNet]] - gates
-    if {[llength $gates] == 0} {
-        lappend free_loads $pin
-    } else {
-        lappend gate_loads $pin
+    if {$best ne ""} {
+        swap $inst [lindex $best 1]
     }
 }
-balance [list $root(core_clk) $free_loads core_free $free] [list $root(core_clk) $gate_loads core_gated $gated]
 
-# ctl_clk against core_clk as a whole
-set ctl_loads  [lmap iterm [$root(ctl_clk) getITerms] {timer_pin $iterm}]
-set core_loads [lmap iterm [$root(core_clk) getITerms] {timer_pin $iterm}]
-balance [list $root(ctl_clk) $ctl_loads ctl [register_pins ctl_clk {} 0]] \
-    [list $root(core_clk) $core_loads core [concat $gated $free]]
+# Top down, twice, so that each driver meets its final input slew and
+# loads. The ctl_clk tile buffer then follows its twin, and the ctl_clk
+# leaf drivers bring their registers to the mean of the core_clk ones.
+foreach pass {1 2} {
+    foreach level {tile branch leaf} {
+        foreach inst $stage($level) {
+            size_to_target $inst
+        }
+    }
+}
+size_to_arrival $control_tile [load_arrival $tile_cell($column,$row)]
+set total 0.0
+set count 0
+foreach pin [all_registers -clock_pins -clock core_clk] {
+    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+        set total [expr {$total + [get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]}]
+        incr count 2
+    }
+}
+foreach inst $control_leaves {
+    size_to_arrival $inst [expr {$total / $count}]
+}
+
+set sized [dict create]
+foreach level {tile branch leaf} {
+    foreach inst $stage($level) {
+        dict incr sized [regsub {_ASAP7_75t_.*} [[$inst getMaster] getName] {}]
+    }
+}
+puts "clock: drivers by cell $sized"
+detailed_placement -max_displacement $design(max_displacement)
+estimate_parasitics -placement

@@ -28,20 +28,172 @@ proc hold_scan_enable {} {
     set_case_analysis 0 [get_ports $design(scan_enable)]
 }
 
+# ==========================================================================
+# Delay cells at the capturing pin
+# ==========================================================================
+
+# Setup margin that hold repair leaves, the same as the calling stage's
+# own setup repair. Without one, repair_timing lets a delay cell take a
+# path down to 0 ps, and the clock-tree stage ended at -1.7 ps (r15).
+proc hold_setup_margin {} {
+    global margin
+    switch -- [file tail [info script]] {
+        cts.tcl          { return $margin(clock_tree) }
+        global_route.tcl { return $margin(routing) }
+        eco.tcl          { return 0 }
+    }
+    error "hold: no setup margin for [info script]"
+}
+
+# Manhattan distance in um between the centres of two pins
+proc pin_distance {first second} {
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [$first getAvgXY] - x1 y1
+    lassign [$second getAvgXY] - x2 y2
+    return [expr {(abs($x1 - $x2) + abs($y1 - $y2)) / double($units)}]
+}
+
+proc is_hold_cell {inst} {
+    global tech
+    return [expr {[lsearch -exact $tech(hold_cells) [[$inst getMaster] getName]] >= 0}]
+}
+
+# The one load of a net, or an empty string
+proc single_load {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] != 1 || [llength [$net getBTerms]] > 0} {
+        return ""
+    }
+    return [lindex $loads 0]
+}
+
+# Hold cell reach and isolating cell
+set hold_reach     5.0                     ;# um from a delay cell to its pin
+set hold_isolation HB1xp67_ASAP7_75t_L     ;# least delay of the hold cells
+
+# Each failing pin gets a net of its own, driven by a delay cell placed
+# at the pin, and every other signal net is dont_touch while
+# repair_timing runs, so its cells delay that pin alone. Left free, the
+# repair puts them at the first driver of the path, often a register
+# output that also feeds setup-critical logic, and at the driver's end
+# of a long wire (run r12).
+proc repair_hold_at_pins {hold_margin setup_margin} {
+    global hold_reach hold_isolation
+    set block [ord::get_db_block]
+    set units [expr {double([$block getDbUnitsPerMicron])}]
+
+    # Failing pins
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -slack_max $hold_margin \
+                      -group_path_count 1000000 -endpoint_path_count 1] {
+        lappend pins [$path pin]
+    }
+
+    # Isolating cells
+    set isolated {}
+    set free [dict create]
+    foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {![string match *dbITerm $iterm]} {
+            set port [$block findBTerm [get_full_name $pin]]
+            if {$port ne "NULL" && [$port getNet] ne "NULL"} {
+                dict set free [[$port getNet] getId] 1
+            }
+            continue
+        }
+        set net [$iterm getNet]
+        set driver [$net getFirstOutput]
+        if {[single_load $net] ne "" && $driver ne "NULL" && [pin_distance $driver $iterm] <= $hold_reach} {
+            dict set free [$net getId] 1
+            continue
+        }
+        lassign [$iterm getAvgXY] - x y
+        lappend isolated [insert_buffer -buffer_cell $hold_isolation -load_pins $pin \
+            -location [list [expr {$x / $units}] [expr {$y / $units}]] \
+            -buffer_name hold_pin -net_name hold_pin_net]
+    }
+
+    # An isolating cell that breaks the setup margin goes again
+    set removed {}
+    foreach inst $isolated {
+        set output [get_pins -of_objects $inst -filter "direction==output"]
+        set slack [get_property $output slack_max]
+        if {$slack ne "INF" && $slack < $setup_margin} {
+            lappend removed $inst
+            continue
+        }
+        set net [[[sta::sta_to_db_inst $inst] findITerm Y] getNet]
+        dict set free [$net getId] 1
+    }
+    if {[llength $removed] > 0} {
+        remove_buffers $removed
+    }
+
+    # Repair on the pins' own nets only
+    set held {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch] ||
+            [dict exists $free [$net getId]]} {
+            continue
+        }
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getId] 1
+    }
+    try {
+        repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+    } finally {
+        foreach net $held {
+            $net setDoNotTouch 0
+        }
+    }
+
+    # Every new delay cell next to the pin at the end of its chain
+    set added 0
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[dict exists $before [$inst getId]] || ![is_hold_cell $inst]} {
+            continue
+        }
+        incr added
+        set load [single_load [[$inst findITerm Y] getNet]]
+        while {$load ne "" && [is_hold_cell [$load getInst]]} {
+            set load [single_load [[[$load getInst] findITerm Y] getNet]]
+        }
+        if {$load eq "" || [pin_distance [$inst findITerm Y] $load] <= $hold_reach} {
+            continue
+        }
+        lassign [$load getAvgXY] - x y
+        $inst setLocation $x $y
+        incr moved
+    }
+    puts [format "hold: %d pins under %.0f ps, %d isolated, %d refused for setup, %d cells added, %d moved" \
+        [llength $pins] $hold_margin [llength $isolated] [llength $removed] $added $moved]
+}
+
 # Functional paths first at the full margin, then the scan hops at the
 # scan margin. The scan inputs keep their hold checks with scan_en at 0,
 # so the first pass leaves them out. Delay cells are free for this step
 # only.
 proc repair_hold {} {
     global tech margin scan_inputs
+    set setup_margin [hold_setup_margin]
     unset_dont_use $tech(hold_cells)
     free_scan_enable
     hold_scan_enable
     set_false_path -hold -to $scan_inputs
-    repair_timing -hold -hold_margin $margin(hold)
+    repair_hold_at_pins $margin(hold) $setup_margin
     unset_path_exceptions -hold -to $scan_inputs
     free_scan_enable
-    repair_timing -hold -hold_margin $margin(scan_hold)
+    repair_hold_at_pins $margin(scan_hold) $setup_margin
     hold_scan_enable
     set_dont_use $tech(hold_cells)
 }

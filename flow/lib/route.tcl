@@ -73,7 +73,7 @@ puts $channel "Routed timing, extracted parasitics, functional mode"
 puts $channel ""
 timing_table $channel $groups
 puts $channel ""
-puts -nonewline $channel [exec cat $reports/5_1_global_route.txt]
+puts $channel [exec cat $reports/5_1_global_route.txt]
 close $channel
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/5_route_timing.txt
 foreach group $groups {
