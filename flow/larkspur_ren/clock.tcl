@@ -6,8 +6,9 @@
 # Settings
 # ==========================================================================
 
-# Trunk columns of about this width in um, each cut into tiles. A trunk
-# segment longer than the last figure gets a repeater at its middle.
+# Trunk columns of about this width in um, each cut into tiles of equal
+# height. A trunk segment longer than the last figure, in um, gets a
+# repeater at its middle.
 set clock(column_width)     40
 set clock(rows)             2
 set clock(segment)          50
@@ -31,12 +32,11 @@ set clock(buffers)          {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75
 set clock(gates)            {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
                              ICGx5p33DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
 
-# Every tile, branch and leaf driver first gets the weakest cell whose
-# slew at its loads stays within the target at SS, in ps. The leaf
-# drivers are then trimmed: each takes the cell that brings the mean
-# arrival at its registers nearest the median of all leaf drivers, as
-# long as its slew stays within the limit. The limit at SS is about
-# 40 ps at the typical corner.
+# Every tile, branch and leaf driver gets the weakest cell whose slew at
+# its loads stays within the target at SS, in ps, so that each level has
+# about one stage delay. The ctl_clk drivers that are sized for arrival
+# keep within the limit. At the typical corner the two are about 30 and
+# 40 ps, against the sign-off's 60 ps.
 set clock(slew_target)      45
 set clock(slew_limit)       60
 
@@ -104,8 +104,8 @@ proc centre {points} {
 # Points {x y item} cut in two at the median of the longer side, again
 # and again, until each group holds at most limit points and spans at
 # most span um in width plus height. A group of less than half the limit
-# may span half as much again, so that a few outlying registers join their
-# neighbours rather than get a driver of their own.
+# may span a fifth more, so that a register just outside joins its
+# neighbours rather than get a driver of its own.
 proc partition {points limit span} {
     global units
     set xs [lmap point $points {lindex $point 0}]
@@ -113,7 +113,7 @@ proc partition {points limit span} {
     set width  [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / $units}]
     set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $units}]
     set count  [llength $points]
-    set reach  [expr {2 * $count < $limit ? 1.5 * $span : $span}]
+    set reach  [expr {2 * $count < $limit ? 1.2 * $span : $span}]
     if {$count == 1 || ($count <= $limit && $width + $height <= $reach)} {
         return [list $points]
     }
@@ -418,9 +418,11 @@ foreach cluster [partition $registers(ctl_clk) $clock(leaf_registers) $clock(lea
     lappend loads [location [clock_input $inst]]
 }
 set group {}
+set control_branches {}
 set count 0
 foreach part [partition $loads $clock(branch_loads) $clock(branch_span)] {
     set inst [add_driver branch clock_control_branch_[incr count] $part]
+    lappend control_branches $inst
     lappend group [location [clock_input $inst]]
 }
 lassign [tile_of [centre $group]] column row
@@ -440,7 +442,7 @@ for {set level $levels} {$level >= 0} {incr level -1} {
         set twin $repeater_cell($level,$index)
         set inst [add_cell $clock(trunk_buffer) clock_control_repeater_$level {*}[$twin getLocation]]
         lappend trunk_nets [connect $inst [list $load]]
-            set load [location [clock_input $inst]]
+        set load [location [clock_input $inst]]
     }
 }
 [lindex $load 2] connect $root(ctl_clk)
@@ -502,24 +504,27 @@ proc size_to_target {inst} {
     }
 }
 
-# Mean arrival at the loads of a driver, in ps, halfway between the late
-# arrival at SS and the early one at FF
-proc load_arrival {inst} {
+# Mean arrival at some pins, in ps, halfway between the late arrival at
+# SS and the early one at FF
+proc mean_arrival {iterms} {
     set total 0.0
-    set count 0
-    foreach iterm [[[clock_output $inst] getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-            set total [expr {$total + [get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]}]
-            incr count 2
-        }
+    foreach iterm $iterms {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set total [expr {$total + [get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]}]
     }
-    return [expr {$total / $count}]
+    return [expr {$total / (2 * [llength $iterms])}]
 }
 
-# The cell that brings the mean arrival at its loads nearest the target,
-# within the slew limit
-proc size_to_arrival {inst target} {
+proc loads {inst} {
+    return [lmap iterm [[[clock_output $inst] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set iterm
+    }]
+}
+
+# The cell that brings the mean arrival at the given pins nearest the
+# target, within the slew limit
+proc size_to_arrival {inst target pins} {
     global clock
     set best {}
     foreach master [family $inst] {
@@ -527,7 +532,7 @@ proc size_to_arrival {inst target} {
         if {[load_slew $inst] > $clock(slew_limit)} {
             continue
         }
-        set miss [expr {abs([load_arrival $inst] - $target)}]
+        set miss [expr {abs([mean_arrival $pins] - $target)}]
         if {$best eq "" || $miss < [lindex $best 0]} {
             set best [list $miss $master]
         }
@@ -539,7 +544,8 @@ proc size_to_arrival {inst target} {
 
 # Top down, twice, so that each driver meets its final input slew and
 # loads. The ctl_clk tile buffer then follows its twin, and the ctl_clk
-# leaf drivers bring their registers to the mean of the core_clk ones.
+# branch and leaf drivers bring their registers to the mean of the
+# core_clk ones.
 foreach pass {1 2} {
     foreach level {tile branch leaf} {
         foreach inst $stage($level) {
@@ -547,17 +553,18 @@ foreach pass {1 2} {
         }
     }
 }
-size_to_arrival $control_tile [load_arrival $tile_cell($column,$row)]
-set total 0.0
-set count 0
+size_to_arrival $control_tile [mean_arrival [loads $tile_cell($column,$row)]] [loads $control_tile]
+set core_pins {}
 foreach pin [all_registers -clock_pins -clock core_clk] {
-    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
-        set total [expr {$total + [get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]}]
-        incr count 2
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+        lappend core_pins $iterm
     }
 }
-foreach inst $control_leaves {
-    size_to_arrival $inst [expr {$total / $count}]
+set target [mean_arrival $core_pins]
+set control_pins [concat {*}[lmap inst $control_leaves {loads $inst}]]
+foreach inst [concat $control_branches $control_leaves] {
+    size_to_arrival $inst $target $control_pins
 }
 
 set sized [dict create]

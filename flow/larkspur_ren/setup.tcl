@@ -81,6 +81,8 @@ set design(scan_out)             scan_out
 # Routing
 # ==========================================================================
 
+# Clock nets route on M6 and M7, where the trunk's wide rule is set. With
+# M4 to M7 open, global route put 77% of the trunk wire on M4 and M5.
 set design(signal_layers)        $tech(min_layer)-$tech(max_layer)
-set design(clock_layers)         M4-$tech(max_layer)
+set design(clock_layers)         M6-$tech(max_layer)
 set design(layer_adjustment)     0.25

@@ -24,6 +24,15 @@ set census(placed) [cell_census $block]
 source $env(BLOCK_DIR)/clock.tcl
 detailed_placement -max_displacement $design(max_displacement)
 estimate_parasitics -placement
+
+# Clock gate copies stretch the enable and test enable nets over their
+# register groups. Electrical repair runs with scan_en free, so that it
+# buffers the test enables too.
+unset_case_analysis [get_ports $design(scan_enable)]
+repair_design
+set_case_analysis 0 [get_ports $design(scan_enable)]
+detailed_placement -max_displacement $design(max_displacement)
+estimate_parasitics -placement
 set census(tree) [cell_census $block]
 
 # ==========================================================================
