@@ -49,6 +49,16 @@ obstructions of their exact shape. M9 holds nothing but the supply pins
 and carries no obstruction, so the top level's M9 straps can land on
 them.
 
+The supply pins are 1.6 um wide M9 straps that run the height of the die
+at a pitch of 10.8 um, 30 for each net, with ``VSS`` at x = 4.16 um +
+10.8 k um and ``VDD`` at x = 7.76 um + 10.8 k um. Sign-off's static drop
+assumes that every strap is fed along its whole length, so the top
+level's M9 must overlay these straps at the same pitch and offsets. Fed
+only at the north and south ends of each strap, the grid of commit
+``a00ceba`` read 2.45% on ``VDD`` and 1.89% on ``VSS`` on the r15 block,
+against 1.34% and 1.06% fed along the straps (estimates, since the SRAM
+power is what their Liberty states).
+
 2 Timing models
 ===============
 

@@ -494,9 +494,98 @@ script writes these layer and cell lists from the kit at build time.
 
 Global route holds back 30% of the tracks of M2 and M3, 10% of M4 to M6 and 5% of M7.
 The reserve on M2 and M3 leaves the detailed router room for access to the M1 cell pins
-and for its vias to the rails. M4 to M7 hold no cell pin, and the global router already
-counts their straps. With 15% held back on every layer the block overflowed, and with 30%
+and for its vias to the rails. M5 to M7 hold no pin, and the global router already counts
+their straps. M4 holds only the macro pins, at their edges. With 15% held back on every layer the block overflowed, and with 30%
 on M2 and M3 alone the demand moved up and overflowed M4 and M6 (run r16).
+
+8.4 Clock trees
+---------------
+
+Both clock trees are built by the block's own script from the floorplan, with every
+object found by query. Each register clock pin lies the same number of cells below its
+clock port, and each cell of a level is sized for one slew, so that the levels have
+about equal delays. The core_clk tree has the levels in the next table. The counts and
+cells are those of the clock-tree stage on the r15 placement (317.52 x 82.08 um).
+
+=====  =============  =================================================  ======  ================
+Level  Name           Position                                           Count   Cells
+=====  =============  =================================================  ======  ================
+0      port net       north centre down to the middle of the core        1       port driver
+1      trunk root     centre of the core                                 1       BUFx24
+2      repeater       halfway along each segment longer than 50 um       2       BUFx24
+3      trunk          middle of each half of the core                    2       BUFx24
+4      trunk          middle of each quarter                             4       BUFx24
+5      column         middle of each eighth, at half height              8       BUFx24
+6      tile           centre of the tile's branch drivers                15      BUFx2 to BUFx16f
+7      branch         centre of up to 8 leaf drivers                     78      BUFx3 to BUFx24
+8      leaf           centre of up to 24 registers                       443     see below
+=====  =============  =================================================  ======  ================
+
+The trunk is binary along the long axis at half the core's height, so every node of a
+level lies the same distance from its parent. The number of columns is the power of two
+nearest to the core width over 40 um, and each column is cut into an upper and a lower
+tile. Trunk nets (levels 0 to 5) carry the rule ``clock_trunk``, twice the width and
+twice the spacing on M6 and M7, and every clock net above the leaf level is routed on
+M6 and M7.
+
+A leaf driver is one of three kinds. A clock gate drives its own registers, one copy of
+the gate for each cluster of at most 24 of them, placed at the cluster's centre. Each
+copy shares the enable and test enable of the gate, and each group of up to eight
+copies takes them through a buffer of its own (270 buffers on the r15 placement). The
+registers of the free core_clk root are driven by leaf buffers, and each SRAM macro has
+a leaf buffer at its clock pins, so that the macros are clocked at the registers'
+level. The leaf drivers of the r15
+placement are shown in the next table.
+
+=================================  ======  =============================
+Leaf driver                        Count   Cells
+=================================  ======  =============================
+clock gate or copy of a gate       397     ICGx2 to ICGx8DC (106 gates)
+buffer of free registers           38      BUFx2 to BUFx12f
+buffer at a macro's clock pins     8       BUFx6f, BUFx16f
+=================================  ======  =============================
+
+Every tile, branch and leaf driver takes the weakest cell whose slew at its loads stays
+within 45 ps at SS, which is about 30 ps at the typical corner, against the sign-off
+limit of 60 ps. Buffers are taken only from BUFx2, x3, x4f, x6f, x12f, x16f and x24,
+whose delays agree at equal output slew. All clock cells are LVT and come from the
+technology's clock cell list or are clock gates of drive 2 and up.
+
+ctl_clk follows the core_clk path to the tile of its 48 registers, with one BUFx24
+beside each core_clk trunk cell of that path, and has its own tile, branch and two leaf
+drivers. Its tile buffer is sized to the arrival of its core_clk twin, and its branch
+and leaf drivers so that its registers' mean arrival equals that of the core_clk
+registers, taken halfway between SS and FF.
+
+The insertion delays are given in the next table, as the mean register arrival with
+placement parasitics on the r15 placement. They are estimates until the tree is routed.
+
+========  =========  =========  =========
+Clock     SS (ps)    TT (ps)    FF (ps)
+========  =========  =========  =========
+core_clk  303.9      228.7      186.5
+ctl_clk   298.8      221.8      178.6
+========  =========  =========  =========
+
+The skew budget at SS is given in the next table. Each figure is the spread of that
+part across the core_clk registers, from the 2nd to the 98th percentile, and the totals
+are the full spread and the worst port register against the mean.
+
+===================================  ==========  ==========================
+Part                                 Budget      Placed, r15 placement (ps)
+===================================  ==========  ==========================
+Trunk, to the tile inputs            10          8
+Tile stage                           10          9
+Branch stage                         15          16
+Leaf stage                           15          13
+All core_clk registers               50          43.8 (31.3 TT, 27.0 FF)
+Port registers from the mean         62.5        23.1 (16.3 TT, 12.7 FF)
+ctl_clk mean from core_clk mean      10          -5.1 (-6.8 TT, -7.9 FF)
+===================================  ==========  ==========================
+
+The difference between the port-register budget and the placed figure is held for
+routing. Routed nets of the leaf and branch levels run partly on M2 and M3, whose
+resistance is twice the M5 figure used before routing.
 
 9 Sizes and margins
 ===================
@@ -525,31 +614,33 @@ Core   320.76 x 76.95    24,682      4.168
 
 Cells and macros fill 52.0% of the core.
 
-The five regions of section 8.1 add up to the 312 um. In the centre the three stores and
-the free-list column take 108 um of the 136 um, which leaves about 14 um for each
-channel. Above the 46.8 um stores the centre has about 4,200 um² for the map block, which
-needs about 2,900 um² at 70% density.
+The five regions of section 8.1 are scaled to the 320.76 um core (west 19.5 um, slot
+regions 56.6 um each, centre 149.2 um, east 39.0 um). The store channel is 10.8 um wide
+and the free-list channel 8.64 um. Above the 46.8 um stores the centre has about
+3,960 um² for the map block. The maps and their shadow copies take 2,762 um² of cells,
+which needs 3,946 um² at 70% density, so part of the integer copies lies in the west slot
+region (run r16).
 
 9.2 Pins and tracks
 -------------------
 
 The pins of each edge are compared with the tracks of its pin layer in the next table.
 M4 and M5 both have a 48 nm pitch. On the north and south edges every pin is counted
-against the 114 um of the six slot columns alone, which is the worst case.
+against the 119 um of the six slot columns alone, which is the worst case.
 
 =====  ====  =====  ======  ======  ==============
 Edge   Pins  Layer  Length  Tracks  Tracks per pin
 =====  ====  =====  ======  ======  ==============
-North  197   M5     114 um  2,375   12
-South  350   M5     114 um  2,375   6.8
-East   15    M4     78 um   1,625   108
-West   140   M4     78 um   1,625   11.6
+North  197   M5     119 um  2,479   12.6
+South  350   M5     119 um  2,479   7.1
+East   15    M4     77 um   1,603   107
+West   140   M4     77 um   1,603   11.5
 =====  ====  =====  ======  ======  ==============
 
 The north edge holds the 194 ``dec_`` pins, both clocks and ``core_rst``, and the west
 edge holds 106 AXI4-Lite pins, ``ctl_rst`` and 33 scan pins. Across the slot columns the
 map broadcast (576 bits), the slot write buses and the tags from the pop windows come to
-about 730 horizontal wires, a quarter of the 2,840 tracks of M4 and M6 over the 78 um
+about 730 horizontal wires, a quarter of the 2,805 tracks of M4 and M6 over the 77 um
 height.
 
 9.3 Map-loop timing
