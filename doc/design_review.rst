@@ -13,7 +13,8 @@ The architecture was reviewed against the block's requirements before design wor
 began, by working concrete cases through it and recomputing its budgets. Every fault
 that could be shown is a row of the next table, and later findings are added as rows.
 Rows 12 and 13 come from a second reading of the architecture, and rows 14 to 17 from
-a review of the changes made while the RTL was built. The fixes are carried
+a review of the changes made while the RTL was built. Rows 18 to 29 come from reading
+runs r07 to r15, and rows 30 to 35 from a review of the changed floorplan and grid. The fixes are carried
 in the Larkspur-REN design specification and the Larkspur-REN interface specification,
 cited below by section. The last column names the testbench run (its ``+test`` entry)
 and the case inside it, or the flow run, that covers the row.
@@ -193,6 +194,140 @@ and the case inside it, or the flow run, that covers the row.
      - low
      - One set of counts from one revision, and the restore text corrected
        (design specification, sections 5.4 and 9.5).
+     - Document review.
+   * - 18
+     - Congestion. On the r12 placement the centre and the east slots were congested over
+       the whole height, and the global route needed 85% of the tracks with 34
+       overflow left; detailed routing took 9,214 s. The slot fences at density
+       0.6 were the busiest cut lines (85% of the horizontal tracks at slot 4's
+       fence).
+     - high
+     - 4:1 outline, slot fences at 0.45, and global-route reserves of 30% on M2 and M3
+       and 5% to 10% above. Fencing the maps above the store macros was tried and
+       dropped (placement diverged, 25% more wire).
+     - Runs r16 (demand across cut lines before and after) and r17: 0 overflow, detailed
+       route 4,486 s with 0 markers.
+   * - 19
+     - Clock tree. The builder's tree reworked by script had 264 ps of skew at SS, port
+       registers up to 107 ps from the mean against 62.5 ps, 112 ps of clock-pin
+       slew at TT and 3,058 hold cells.
+     - high
+     - A tree of the block's own, built from the floorplan: a balanced BUFx24 trunk along
+       the block, tile, branch and leaf drivers sized for 45 ps of slew at SS,
+       each gate copied to the centre of its register clusters, macros on the
+       register tree and ctl_clk sized to core_clk (design specification, section
+       8.4).
+     - Run r17 clock-tree stage; routed clock figures in r17, section 4.
+   * - 20
+     - ECO stage. It destroyed every wire and routed the block again, which took 5,509 s
+       and 24.7 GB and took setup from -162.3 ps to -419.0 ps.
+     - high
+     - Open. An incremental ECO that keeps the wires of unchanged nets is being written
+       and has not yet run in the flow.
+     - Not covered yet.
+   * - 21
+     - Scan-output gates were created in the ECO stage on the routed block, and before
+       the incremental route had started 14 port nets stayed open (r14).
+     - medium
+     - The gates are created where the chains are stitched, next to each chain's last
+       flop.
+     - Scan shift and check_floorplan on the r17 placement; both fail with a gate's
+       enable moved to the chain net.
+   * - 22
+     - Scan enable had no planned distribution; its SE pins reached 705 ps routed (r12).
+     - medium
+     - The placement stage builds a tree by location (BUFx4 leaves of 24 loads, BUFx8
+       branches, BUFx12f trunk). Worst SE slew 137 ps at SS placed.
+     - Run r17, reports/3_place_scan_enable.txt; sign-off electrical check.
+   * - 23
+     - Hold cells sat on setup-critical nets (hold33455 at the free-list head register's
+       output) and drove long wires, two over 23.04 fF.
+     - medium
+     - Each failing pin gets a net of its own with its delay cell at the pin, and hold
+       repair keeps the stage's setup margin.
+     - Run r17: 1,649 hold cells after the tree; sign-off electrical and slack checks.
+   * - 24
+     - Detailed routing started from a global route with 34 overflow (r12).
+     - medium
+     - The global route now reaches 0 overflow. The setup target of about 20 ps at global
+       route is still missed (-171.8 ps in the stage's report, +43.0 ps with
+       placement parasitics).
+     - Run r17, sections 2 and 3.
+   * - 25
+     - SLVT was used on 1.3% of the cells while setup missed by 162 ps.
+     - low
+     - Open. Repair may swap to SLVT, and the share is measured by check_vt; no path has
+       yet been repaired by a deliberate Vt swap.
+     - check_vt in make signoff.
+   * - 26
+     - The margin table gave 40 ps to the clock tree and 10 ps to routing, while the
+       worst path lost about 160 ps between them. The margin check itself read the
+       routed block without its extraction, so it reported 53 endpoints over 60 ps
+       where 941 were.
+     - high
+     - The margin check now reads its extraction back as SPEF. The table is to be set
+       from the measured losses of the next signed-off run
+       (scripts/correlation.tcl).
+     - check_margin, seen to fail on r15 with 941 endpoints over 60 ps.
+   * - 27
+     - IR drop of 2.64% on VDD at u_history_sram0 against the project's 2.5%.
+     - medium
+     - M8 and M9 at 10.8 um, M6 under M8, and M5 and M7 straps of their own over each
+       register-file macro: 1.34% on VDD and 1.06% on VSS on the r15 block.
+     - Sign-off power and ir on the rebuilt grid; run r17, section 4.
+   * - 28
+     - Router markers: M3 spacing against VSS at x = 207.7 um (r12) and M2 at
+       u_store_sram0 (r15).
+     - low
+     - With the M2 and M3 reserve, detailed routing of the new floorplan ended with 0
+       markers.
+     - Run r17.
+   * - 29
+     - The route report printed the global-route figures without a line break.
+     - low
+     - Fixed in route.tcl.
+     - Run r17, reports/5_route_timing.txt.
+   * - 30
+     - Supply feed. Sign-off feeds every M9 strap along its length. Fed only at the strap
+       ends, the new grid reads 2.45% on VDD on the r15 block, which leaves the
+       chip almost nothing.
+     - medium
+     - The integration notes give the straps' pitch and offsets and require the top
+       level's M9 to overlay them.
+     - Integration notes, section 1.
+   * - 31
+     - With the maps left free, 866 of the 1,460 integer shadow flops lie in the west
+       slot region, up to 62 um from store0's pins, so the rule that store data
+       never crosses a slot column does not hold.
+     - medium
+     - Open. A soft region for the integer map is the next step; the specification now
+       states the measured area.
+     - Run r17 placement.
+   * - 32
+     - Fence density 0.45 read 68 ps worse at global route before repair than 0.6 at the
+       same reserves (-183.3 against -115.5 ps, ideal clocks).
+     - low
+     - Kept, since the routed block of r17 reads -65.1 ps; the worst paths of both
+       variants were not compared.
+     - Run r16.
+   * - 33
+     - Placement and the clock-tree stage judge congestion at 25% on every layer, global
+       route at its own reserves.
+     - low
+     - Open.
+     - Not covered.
+   * - 34
+     - The hold-buffer room at macro inputs is sized with HB1xp67, while repair uses
+       HB4xp67, and the space is not reserved.
+     - low
+     - Open.
+     - Not covered.
+   * - 35
+     - The specification's macro power (8.7 mW) is not what sign-off charges (37.8 mW,
+       Liberty plus the stated figures), and several outline figures were stale.
+     - low
+     - Outline, region, channel and track figures updated; the power figure is to be
+       restated from the next signed-off run.
      - Document review.
 
 2 What held

@@ -524,8 +524,8 @@ Level  Name           Position                                           Count  
 The trunk is binary along the long axis at half the core's height, so every node of a
 level lies the same distance from its parent. The number of columns is the power of two
 nearest to the core width over 40 um, and each column is cut into an upper and a lower
-tile. Trunk nets (levels 0 to 5) carry the rule ``clock_trunk``, twice the width and
-twice the spacing on M6 and M7, and every clock net above the leaf level is routed on
+tile. Trunk nets (levels 0 to 5) carry the rule ``clock_trunk``, twice the minimum spacing at the minimum width on
+M6 and M7 (their width table allows no width between 0.032 and 0.16 um), and every clock net above the leaf level is routed on
 M6 and M7.
 
 A leaf driver is one of three kinds. A clock gate drives its own registers, one copy of

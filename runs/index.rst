@@ -28,8 +28,9 @@ r11   sign-off of r09, no ECO      sign-off     -586.9    -43,140     -51.2     
 r12   route of the r10 tree        routed       -162.3    -64,616.5   -30.4     34        2      r10 tree, 33 router rounds
 r13   sign-off of r12, no ECO      sign-off     -162.3    -65,120     -35.7     34        2      58,352 cells, 69.2% final
 r14   ECO and make signoff         sign-off     -415.4    -48,510     -92.4     n/a       1      58,839 cells, 14 open nets
-r15   ECO gate order, make signoff sign-off     -419.0    -44,170     -91.8     n/a       1      58,839 cells, 0 open nets
+r15   ECO gate order, signoff      sign-off     -419.0    -44,170     -91.8     n/a       1      58,839 cells, 0 open nets
 r16   4:1 outline, layer reserves  placement    +82.2     0.0         not run   0         n/a    320.76 x 76.95 core
+r17   route of the 4:1 floorplan   sign-off     -65.1     -115.7      -8.5      0         8      54,667 cells, 0 router markers
 ====  ===========================  ===========  ========  ==========  ========  ========  =====  ===========================
 
 Records:
@@ -50,3 +51,4 @@ Records:
 * r14 ECO stage and make signoff on the r12 block
 * r15 First make signoff to its end
 * r16 Outline, map fences and global-route demand
+* r17 Placement to detailed route, 4:1 outline

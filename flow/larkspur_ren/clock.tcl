@@ -452,7 +452,10 @@ lappend trunk_nets $root(ctl_clk)
 # Trunk rule
 # ==========================================================================
 
-create_ndr -name clock_trunk -width [list $clock(trunk_layers) *2] -spacing [list $clock(trunk_layers) *2]
+# Twice the spacing at the minimum width. The width table of M6 and M7
+# allows 0.032 um or 0.16 um and up, and the doubled width of 0.064 um
+# broke M6.W.3 and M7.W.3 at sign-off (run r17).
+create_ndr -name clock_trunk -spacing [list $clock(trunk_layers) *2]
 foreach net $trunk_nets {
     $net setNonDefaultRule [$block findNonDefaultRule clock_trunk]
 }
