@@ -112,3 +112,7 @@ Power is 54.4 mW at TT, of which 37.8 mW is the macros' (an estimate).
 The failing routed setup paths run from ``core_reset_reg`` and the
 free-list window to the control unit's stall and error counters, whose
 repair at global route was undone by the last incremental global route.
+
+A second sign-off run of the same database with the restated pending
+rows and ``--record`` wrote runs/signoff.csv: 24 checks pass, and drc,
+slack, clocks and electrical stay open under their rows.

@@ -113,7 +113,8 @@ Open, each with its row in `signoff/pending`:
   undid its repair in r15 (setup -419.0 ps). An ECO that keeps the wires
   of unchanged nets is being written and has not run in the flow, so
   r17 was signed off without its ECO stage and `make signoff` has not
-  run end to end on the new floorplan.
+  run end to end on the new floorplan. `runs/signoff.csv` holds r17's
+  figures (24 checks pass, drc, slack, clocks and electrical open).
 * The integer map's shadow copies spread into the west slot region,
   up to 62 um from the store's pins (r17 placement).
 * Mutant 96 survives. It removes the reset of `restore_from_store` in the
@@ -132,8 +133,8 @@ The test command, which `.ci/run` calls:
 It runs sign-off's RTL checks (lock, design, bench, coverage, mutants), the
 four-state check, the flow through global placement with its constraint,
 macro, supply, floorplan and scan checks, and sign-off's early run on the
-placed database. It took 12.0 minutes on 8 threads in a clean clone with
-an empty HOME (commit `54d7665`).
+placed database. It took 12.1 minutes on 8 threads in a clean clone with
+an empty HOME (commit `e8c5dd6`).
 
     make signoff
 
