@@ -72,6 +72,17 @@ proc single_load {net} {
     return [lindex $loads 0]
 }
 
+# Net at the far end of a chain of delay cells
+proc chain_end {inst} {
+    set net [[$inst findITerm Y] getNet]
+    set load [single_load $net]
+    while {$load ne "" && [is_hold_cell [$load getInst]]} {
+        set net [[[$load getInst] findITerm Y] getNet]
+        set load [single_load $net]
+    }
+    return $net
+}
+
 # Hold cell reach and isolating cell
 set hold_reach     5.0                     ;# um from a delay cell to its pin
 set hold_isolation HB1xp67_ASAP7_75t_L     ;# least delay of the hold cells
@@ -118,7 +129,8 @@ proc repair_hold_at_pins {hold_margin setup_margin} {
             -buffer_name hold_pin -net_name hold_pin_net]
     }
 
-    # An isolating cell that breaks the setup margin goes again
+    # An isolating cell that breaks the setup margin goes again. Note that
+    # remove_buffers without names removes every buffer in the block.
     set removed {}
     foreach inst $isolated {
         set output [get_pins -of_objects $inst -filter "direction==output"]
@@ -131,7 +143,7 @@ proc repair_hold_at_pins {hold_margin setup_margin} {
         dict set free [$net getId] 1
     }
     if {[llength $removed] > 0} {
-        remove_buffers $removed
+        remove_buffers {*}[lmap inst $removed {get_full_name $inst}]
     }
 
     # Repair on the pins' own nets only
@@ -148,12 +160,42 @@ proc repair_hold_at_pins {hold_margin setup_margin} {
     foreach inst [$block getInsts] {
         dict set before [$inst getId] 1
     }
+    # The repair stops after a round in which its worst pin did not move,
+    # and that pin may be one that the setup margin holds back, so it is
+    # called again while it still adds cells
     try {
-        repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+        for {set call 0} {$call < 3} {incr call} {
+            set count [llength [$block getInsts]]
+            repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+            if {[llength [$block getInsts]] == $count} {
+                break
+            }
+        }
     } finally {
         foreach net $held {
             $net setDoNotTouch 0
         }
+    }
+
+    # A new delay cell that breaks the setup margin goes again, one per
+    # pin and round. The repair's own check let 140 ps cells onto output
+    # paths with 30 ps to spare on global-route parasitics.
+    for {set round 0} {$round < 8} {incr round} {
+        set late [dict create]
+        foreach inst [$block getInsts] {
+            if {[dict exists $before [$inst getId]] || ![is_hold_cell $inst]} {
+                continue
+            }
+            set slack [get_property [get_pins [$inst getName]/Y] slack_max]
+            if {$slack ne "INF" && $slack < $setup_margin} {
+                dict set late [[chain_end $inst] getId] [$inst getName]
+            }
+        }
+        if {[dict size $late] == 0} {
+            break
+        }
+        remove_buffers {*}[dict values $late]
+        lappend removed {*}[dict values $late]
     }
 
     # Every new delay cell next to the pin at the end of its chain
@@ -164,10 +206,7 @@ proc repair_hold_at_pins {hold_margin setup_margin} {
             continue
         }
         incr added
-        set load [single_load [[$inst findITerm Y] getNet]]
-        while {$load ne "" && [is_hold_cell [$load getInst]]} {
-            set load [single_load [[[$load getInst] findITerm Y] getNet]]
-        }
+        set load [single_load [chain_end $inst]]
         if {$load eq "" || [pin_distance [$inst findITerm Y] $load] <= $hold_reach} {
             continue
         }
