@@ -100,7 +100,7 @@ FINISH_INPUTS       := $(PNR_INPUTS) flow/lib/finish.tcl flow/lib/report.tcl con
 $(eval $(call stamp,cts,$(CTS_INPUTS) $(TECH)/tech.tcl $(RESULTS)/3_place.odb))
 $(eval $(call stamp,global_route,$(GROUTE_INPUTS) $(TECH)/tech.tcl $(RESULTS)/4_cts.odb))
 $(eval $(call stamp,route,$(ROUTE_INPUTS) $(TECH)/tech.tcl $(RESULTS)/5_1_global_route.odb))
-$(eval $(call stamp,eco,$(ECO_INPUTS) $(TECH)/tech.tcl $(RESULTS)/5_route.odb))
+$(eval $(call stamp,eco,$(ECO_INPUTS) $(TECH)/tech.tcl $(RESULTS)/5_route.odb $(RESULTS)/5_route.spef))
 $(eval $(call stamp,finish,$(FINISH_INPUTS) $(TECH)/tech.tcl $(RESULTS)/5_eco.odb))
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha | $(RESULTS)/3_place.odb

@@ -14,32 +14,58 @@ set_dont_use [concat $tech(dont_use) $tech(hold_cells)]
 set_routing_layers -signal $design(signal_layers) -clock $design(clock_layers)
 set_global_routing_layer_adjustment $design(signal_layers) $design(layer_adjustment)
 source $env(BLOCK_DIR)/routing.tcl
+set groups [define_groups]
 
 # ==========================================================================
-# Routed parasitics
+# Figures
 # ==========================================================================
 
-proc extract {name} {
-    global tech results
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $tech(rcx_rules)
-    write_spef $results/$name.spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $results/$name.spef
-    }
+# Pins over one electrical limit, from the timer's own list
+proc violators {check} {
+    tee -quiet -variable text [list report_check_types $check -violators]
+    return [regexp -all -line {\(VIOLATED\)\s*$} $text]
 }
 
-extract 5_eco_start
-set start_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set start_hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
-set census(start) [cell_census $block]
+# Markers that the detailed router left in the database
+proc router_markers {block} {
+    set category [$block findMarkerCategory DRC]
+    if {$category eq "NULL"} {
+        return 0
+    }
+    return [$category getMarkerCount]
+}
+
+proc figures {block name} {
+    global reports
+    lassign [group_slack all max slow] - setup setup_total
+    lassign [group_slack all min fast] - hold hold_total
+    return [dict create \
+        "setup WNS, slow (ps)"  [figure $setup] \
+        "setup TNS, slow (ps)"  [format %.1f $setup_total] \
+        "hold WNS, fast (ps)"   [figure $hold] \
+        "hold TNS, fast (ps)"   [format %.1f $hold_total] \
+        "max slew pins"         [violators -max_slew] \
+        "max capacitance pins"  [violators -max_capacitance] \
+        "max fanout pins"       [violators -max_fanout] \
+        "router markers"        [router_markers $block] \
+        "antenna nets"          [check_antennas -report_file $reports/${name}_antenna.txt]]
+}
 
 # ==========================================================================
-# Net signatures
+# Records of the repair
 # ==========================================================================
 
-# A net's pins with their cells' places. A net whose signature changes
-# loses its wires and is routed again.
+# Master, place and orientation of every cell
+proc placements {block} {
+    set result [dict create]
+    foreach inst [$block getInsts] {
+        dict set result [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return $result
+}
+
+# A net's pins with their shapes in the block. A net whose signature
+# changes loses its wires and is routed again.
 proc signatures {block} {
     set result [dict create]
     foreach net [$block getNets] {
@@ -48,92 +74,215 @@ proc signatures {block} {
         }
         set pins {}
         foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] \
-                [[$inst getMaster] getName] [$inst getOrient]]
+            set box [$iterm getBBox]
+            lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+                [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
         dict set result [$net getName] [lsort $pins]
     }
     return $result
 }
 
-set before [signatures $block]
-
-# ==========================================================================
-# Scan output gates
-# ==========================================================================
-
-global_route -start_incremental
-
-# The interface holds scan_out low in functional operation, as the RTL's
-# tie does. After stitching, each port carries its chain's last flop, so
-# an AND gate with the scan enable goes in front of every scan_out port.
-# The gates go in after the incremental global route has started, since
-# the router routes only the nets that change after that point: placed
-# before it, 14 of the 16 port nets stayed open (run r14).
-set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
-set enable_net [[$block findBTerm $design(scan_enable)] getNet]
-for {set k 0} {$k < $design(scan_chains)} {incr k} {
-    set port [$block findBTerm "$design(scan_out)\[$k\]"]
-    set chain_net [$port getNet]
-    if {[$block findInst scan_out_gate_$k] ne "NULL"} {
-        continue
+# Size of each net's wire encoding, to count the wires the router rewrote
+proc wire_sizes {block} {
+    set result [dict create]
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {[$net getSigType] ni {POWER GROUND} && $wire ne "NULL"} {
+            dict set result [$net getName] [list [$wire length] [$wire count]]
+        }
     }
-    set gate [odb::dbInst_create $block $and_master scan_out_gate_$k]
-    $chain_net rename scan_out_chain_$k
-    set port_net [odb::dbNet_create $block [$port getName]]
-    $port disconnect
-    $port connect $port_net
-    [$gate findITerm A] connect $chain_net
-    [$gate findITerm B] connect $enable_net
-    [$gate findITerm Y] connect $port_net
-    set box  [$port getBBox]
-    set core [$block getCoreArea]
-    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [[$gate getMaster] getWidth])}]
-    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [[$gate getMaster] getHeight])}]
-    $gate setLocation $x $y
-    $gate setPlacementStatus PLACED
+    return $result
 }
-global_connect
+
+# Cells added or given a new master since an earlier snapshot, one line
+# each in the changes report
+proc changes {block earlier step channel} {
+    set added 0
+    set swapped 0
+    foreach inst [$block getInsts] {
+        set name   [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {![dict exists $earlier $name]} {
+            set output [$inst getFirstOutput]
+            set net [expr {$output eq "NULL" ? "-" : [[$output getNet] getName]}]
+            puts $channel [format "%-8s %-40s %-28s drives %s" $step $name $master $net]
+            incr added
+        } elseif {[lindex [dict get $earlier $name] 0] ne $master} {
+            puts $channel [format "%-8s %-40s %-28s was %s" $step $name $master [lindex [dict get $earlier $name] 0]]
+            incr swapped
+        }
+    }
+    return [list $added $swapped]
+}
+
+# ==========================================================================
+# Threshold-voltage swaps
+# ==========================================================================
+
+# A swap keeps the cell's footprint, pins and wires, and the timer keeps
+# the extraction of its nets. The resizer's swap move also takes a larger
+# drive (NAND2x1 to NAND2x2) and a BUFx4 for an HB4xp67 hold cell. Both
+# move pins, and they put an estimate in place of the nets' extraction,
+# which took the setup WNS from -137 to -213 ps on the r12 block. Hold
+# cells are therefore held, and every other drive change goes back to
+# the old drive in the new flavour.
+proc swap_threshold_voltage {} {
+    global tech
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set masters [dict create]
+    set held {}
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+        if {[lsearch -exact $tech(hold_cells) [[$inst getMaster] getName]] >= 0 && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend held $inst
+        }
+    }
+    repair_timing -setup -setup_margin 0 -sequence vt_swap \
+        -skip_buffering -skip_gate_cloning -skip_buffer_removal
+    foreach inst $held {
+        $inst setDoNotTouch 0
+    }
+
+    # On a routed block repair_timing turns to global-route estimates,
+    # which the guides in the database cannot give for every net
+    # (RSZ-0074 in repair_design), so the Steiner estimate is set again.
+    est::set_parasitics_src placement
+
+    set restored 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set old  [dict get $masters $name]
+        if {$old eq [[$inst getMaster] getName]} {
+            continue
+        }
+        regexp {^(.*)_([^_]+)$} $old -> old_cell -
+        regexp {^(.*)_([^_]+)$} [[$inst getMaster] getName] -> new_cell flavour
+        if {$old_cell eq $new_cell} {
+            continue
+        }
+        set master [$db findMaster ${old_cell}_$flavour]
+        if {$master eq "NULL" || [lsearch -exact $tech(dont_use) [$master getName]] >= 0} {
+            set master [$db findMaster $old]
+        }
+        $inst swapMaster $master
+        incr restored
+    }
+    puts "eco: $restored drive changes of the swap move taken back"
+    return $restored
+}
+
+# ==========================================================================
+# Routed parasitics
+# ==========================================================================
+
+# The route stage's own extraction times every routed net. Extraction
+# in this session would rewrite every wire and drop the router's patches,
+# and the detailed router then met 5.7 million markers (run r11).
+if {![file exists $results/5_route.spef]} {
+    error "eco: $results/5_route.spef is missing"
+}
+
+# A net that the repair creates or changes is estimated from its Steiner
+# tree, so the placement estimate goes first and the extraction
+# overwrites it. New wires run through a routed block, and on the r12
+# block the 579 nets that an ECO added came out at 1.7 times the
+# capacitance of their estimates, so the estimate is stretched by that
+# much.
+set detour 1.7
+set scene  [lindex [sta::scenes] 0]
+set micron [sta::distance_ui_sta 1.0]
+set_wire_rc -signal \
+    -resistance  [expr {$detour * [sta::resistance_sta_ui [expr {[est::wire_signal_resistance $scene] * $micron}]]}] \
+    -capacitance [expr {$detour * [sta::capacitance_sta_ui [expr {[est::wire_signal_capacitance $scene] * $micron}]]}]
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    read_spef -corner $corner $results/5_route.spef
+}
+set start [figures $block 5_eco_start]
+set census(routed) [cell_census $block]
 
 # ==========================================================================
 # Repair
 # ==========================================================================
 
+set repair_start [clock seconds]
+set before [signatures $block]
+set wires  [wire_sizes $block]
+set cells  [placements $block]
+set log    [open $reports/5_eco_changes.txt w]
+global_route -start_incremental
+
+# Setup on the routed wires alone. No net has changed yet, so the
+# extraction is read again for the nets whose estimates the swap move
+# left behind.
+set step [placements $block]
+set restored [swap_threshold_voltage]
+foreach corner {slow fast} {
+    read_spef -corner $corner $results/5_route.spef
+}
+set repaired(swap) [changes $block $step swap $log]
+set census(swap) [cell_census $block]
+
 # The scan enable is held constant in both modes, and the routed block
 # still had 705 ps of slew on its clock-gate and shadow-copy SE pins
 # (r12). It is freed for electrical repair, since sign-off judges every
 # pin's slew.
+set step [placements $block]
 free_scan_enable
 repair_design
 hold_scan_enable
-repair_timing -setup -setup_margin 0
+set repaired(design) [changes $block $step design $log]
+set census(design) [cell_census $block]
+
+# Paths through the new buffers
+set step [placements $block]
+incr restored [swap_threshold_voltage]
+set repaired(reswap) [changes $block $step reswap $log]
+set census(reswap) [cell_census $block]
+
+set step [placements $block]
 repair_hold
+set repaired(hold) [changes $block $step hold $log]
+set census(hold) [cell_census $block]
+close $log
+
+# Only new and resized cells are legalized. The others are locked, so
+# that their wires stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells $name]} {
+        continue
+    }
+    lassign [dict get $cells $name] master location
+    if {[[[ord::get_db] findMaster $master] getWidth] == [[$inst getMaster] getWidth] &&
+        $location eq [$inst getLocation]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement -max_displacement $design(max_displacement)
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 global_connect
 
-set after [signatures $block]
-set changed {}
-dict for {name pins} $after {
+set changed [dict create]
+dict for {name pins} [signatures $block] {
     if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-        lappend changed $name
-    }
-}
-puts "eco: [llength $changed] nets changed"
-
-# Every signal and clock wire goes, and the detailed router starts again
-# from the global routes. With only the changed nets' wires destroyed,
-# the router laid tracks for every net over the old wires, reached 5.7
-# million markers in its first round and crashed (run r11).
-if {[llength $changed] > 0} {
-    foreach net [$block getNets] {
-        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+        dict set changed $name 1
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
         }
     }
 }
-set census(repair) [cell_census $block]
+puts "eco: [dict size $changed] nets changed, [llength $locked] cells locked"
+set repair_seconds [expr {[clock seconds] - $repair_start}]
 
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_eco_congestion.rpt
 
@@ -141,45 +290,93 @@ global_route -end_incremental -allow_congestion -congestion_report_file $reports
 # Detailed route
 # ==========================================================================
 
-if {[llength $changed] > 0} {
+# The router keeps every clean wire that it reads, routes the nets that
+# have none, and then repairs around its markers.
+set route_start [clock seconds]
+if {[dict size $changed] > 0} {
     detailed_route \
         -output_drc            $reports/5_eco_drc.rpt \
         -droute_end_iter       $design(route_end_iteration) \
         -verbose               1
+    set rounds 0
+    while {[check_antennas] > 0 && $rounds < 3} {
+        repair_antennas
+        detailed_route \
+            -output_drc            $reports/5_eco_drc.rpt \
+            -droute_end_iter       $design(route_end_iteration) \
+            -verbose               1
+        incr rounds
+    }
 }
+set route_seconds [expr {[clock seconds] - $route_start}]
 
-set markers 0
-if {[file exists $reports/5_eco_drc.rpt]} {
-    set channel [open $reports/5_eco_drc.rpt r]
-    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-    close $channel
+set rewritten 0
+dict for {name size} [wire_sizes $block] {
+    if {[dict exists $wires $name] && ![dict exists $changed $name] && [dict get $wires $name] ne $size} {
+        incr rewritten
+    }
 }
-set antennas [check_antennas -report_file $reports/5_eco_antenna.txt]
+set unrouted {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" &&
+        [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend unrouted [$net getName]
+    }
+}
 write_db $results/5_eco.odb
 
 # ==========================================================================
 # Reports
 # ==========================================================================
 
-extract 5_eco
-set groups [define_groups]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $tech(rcx_rules)
+write_spef $results/5_eco.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $results/5_eco.spef
+}
+set finish [figures $block 5_eco]
 
 set channel [open $reports/5_eco_timing.txt w]
 puts $channel "Timing after the ECO, extracted parasitics, functional mode"
 puts $channel ""
 timing_table $channel $groups
 puts $channel ""
-puts $channel [format "%-32s %8.1f ps" "setup WNS before" $start_setup]
-puts $channel [format "%-32s %8.1f ps" "hold WNS before" $start_hold]
-puts $channel [format "%-32s %8d" "nets changed" [llength $changed]]
-puts $channel [format "%-32s %8d" "router markers" $markers]
-puts $channel [format "%-32s %8d" "antenna nets" $antennas]
+puts $channel [format "%-32s %10s %10s" figure routed ECO]
+dict for {name value} $start {
+    puts $channel [format "%-32s %10s %10s" $name $value [dict get $finish $name]]
+}
+puts $channel ""
+foreach {step label} {
+    swap   "swaps on the routed block"
+    design "repair_design"
+    reswap "swaps after repair_design"
+    hold   "repair_hold"
+} {
+    lassign $repaired($step) added swapped
+    puts $channel [format "%-32s %6d added %6d new masters" $label $added $swapped]
+}
+puts $channel [format "%-32s %10d" "drive changes taken back" $restored]
+puts $channel [format "%-32s %10d" "nets rerouted" [dict size $changed]]
+puts $channel [format "%-32s %10d" "other nets rewired" $rewritten]
+puts $channel [format "%-32s %10d" "nets unrouted" [llength $unrouted]]
+puts $channel [format "%-32s %10d s" "repair and placement" $repair_seconds]
+puts $channel [format "%-32s %10d s" "detailed route" $route_seconds]
 close $channel
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/5_eco_timing.txt
+foreach group $groups {
+    report_checks -path_group $group -path_delay max -scenes slow -group_path_count 2 \
+        -fields {slew cap fanout} -digits 1 >> $reports/5_eco_timing.txt
+}
 
 set channel [open $reports/5_eco_cells.txt w]
-census_table $channel [list routed $census(start) repaired $census(repair)]
+census_table $channel [list routed $census(routed) swap $census(swap) design $census(design) \
+    reswap $census(reswap) hold $census(hold)]
 close $channel
 
-puts [exec head -30 $reports/5_eco_timing.txt]
+puts [exec head -40 $reports/5_eco_timing.txt]
 report_run eco
+
+if {[llength $unrouted] > 0} {
+    error "eco: [llength $unrouted] nets without wires, first [lindex $unrouted 0]"
+}
