@@ -71,6 +71,13 @@ set design(place_options)        {-routability_driven}
 # inside a store macro, 15 um or more from the nearest free row.
 set design(max_displacement)     {60 30}
 
+# Unrouted signal wires are stretched by this factor over their Steiner
+# length. Routed nets of run r17 carried 1.3 to 2.2 times the estimate's
+# wire capacitance on its worst paths, with the per-um RC within 4% of
+# extraction. At 1.3 one of r17's 1,000 worst endpoints lost more than
+# 60 ps from the clock tree to the route, against 632 with no stretch.
+set design(wire_detour)          1.3
+
 # Scan chains
 set design(scan_chains)          16
 set design(scan_enable)          scan_en

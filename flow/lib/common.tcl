@@ -45,6 +45,16 @@ proc read_constraints {} {
         read_sdc $file
     }
     source $tech(rc_script)
+    stretch_signal_wires $design(wire_detour)
+}
+
+# Scales the unrouted signal wire RC of every scene
+proc stretch_signal_wires {factor} {
+    set scene  [lindex [sta::scenes] 0]
+    set micron [sta::distance_ui_sta 1.0]
+    set_wire_rc -signal \
+        -resistance  [expr {$factor * [sta::resistance_sta_ui [expr {[est::wire_signal_resistance $scene] * $micron}]]}] \
+        -capacitance [expr {$factor * [sta::capacitance_sta_ui [expr {[est::wire_signal_capacitance $scene] * $micron}]]}]
 }
 
 proc load_netlist {netlist corners} {

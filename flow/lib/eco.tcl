@@ -189,14 +189,9 @@ if {![file exists $results/5_route.spef]} {
 # tree, so the placement estimate goes first and the extraction
 # overwrites it. New wires run through a routed block, and on the r12
 # block the 579 nets that an ECO added came out at 1.7 times the
-# capacitance of their estimates, so the estimate is stretched by that
-# much.
-set detour 1.7
-set scene  [lindex [sta::scenes] 0]
-set micron [sta::distance_ui_sta 1.0]
-set_wire_rc -signal \
-    -resistance  [expr {$detour * [sta::resistance_sta_ui [expr {[est::wire_signal_resistance $scene] * $micron}]]}] \
-    -capacitance [expr {$detour * [sta::capacitance_sta_ui [expr {[est::wire_signal_capacitance $scene] * $micron}]]}]
+# capacitance of their unstretched estimates, so the block's own stretch
+# is raised to that.
+stretch_signal_wires [expr {1.7 / $design(wire_detour)}]
 estimate_parasitics -placement
 foreach corner {slow fast} {
     read_spef -corner $corner $results/5_route.spef
