@@ -6,102 +6,366 @@
 Larkspur-REN integration notes
 =====================================
 
-1 Hand-off views
+1 Outline and pins
+==================
+
+Larkspur-REN is one flat hard block that sits between decode on its north edge and
+dispatch on its south edge, with retire, redirect and resolve on the east edge and the
+AXI4-Lite slave and scan on the west edge. It is handed over from run r17, the best
+routed block so far, which is not signed off (section 9). Every figure in this
+document is that of run r17 unless its table names another run, and every position is
+read from the routed database. The outline of run r17 is given in the next table,
+with the origin at the die's lower left corner.
+
+====  ==============  ==========  =====
+Box   Size (um)       Area (um²)  Ratio
+====  ==============  ==========  =====
+Die   325.08 x 81.27  26,419      4.000
+Core  320.76 x 76.95  24,682      4.168
+====  ==============  ==========  =====
+
+The block routes its signals on M2 to M7 and its grid on M1, M2 and M5 to M9, and
+its supply pins are on M9 (section 6). The signal pins of run r17 are given in the
+next table by edge. North and south pins lie on M5 with their centres at
+y = 81.174 um and y = 0.096 um, and east and west pins on M4 at x = 324.984 um and
+x = 0.096 um. Every pin shape is 0.192 um deep and 0.024 um wide, and the bits of a
+bus ascend from west to east or from south to north.
+
+=====  =============================================  ====  =====  ============================
+Edge   Ports                                          Pins  Layer  Position along the edge (um)
+=====  =============================================  ====  =====  ============================
+north  ``dec_bundle[95:0]`` (slots 0 to 2)            96    M5     x = 24.01 to 81.08
+north  ``dec_valid``, ``dec_ready``, ``core_rst``,    5     M5     x = 157.55, 159.56, 161.53,
+       ``core_clk``, ``ctl_clk``                                   163.55, 165.56
+north  ``dec_bundle[191:96]`` (slots 3 to 5)          96    M5     x = 223.45 to 280.52
+south  ``dsp_bundle[170:0]`` (slots 0 to 2)           171   M5     x = 23.87 to 81.18
+south  ``dsp_valid``, ``dsp_ready``                   2     M5     x = 119.10, 120.40
+south  ``dsp_bundle[347:342]`` (checkpoint)           6     M5     x = 121.64 to 127.98
+south  ``dsp_bundle[341:171]`` (slots 3 to 5)         171   M5     x = 223.31 to 280.67
+east   ``brs_valid``, ``brs_ckpt``, ``rdr_valid``,    15    M4     y = 33.18 to 48.11,
+       ``rdr_ckpt``, ``ret_valid``                                 in that order from the south
+west   ``scan_in``, ``scan_out``, alternating         32    M4     y = 3.52 to 24.25
+west   ``scan_en``                                    1     M4     y = 24.92
+west   ``axi_`` ports by channel, R, AR, B, W and AW  106   M4     y = 26.51 to 77.39
+       from the south
+west   ``ctl_rst``                                    1     M4     y = 77.87
+=====  =============================================  ====  =====  ============================
+
+Each decode and dispatch slot lies over its own slot column. The slot positions of
+run r17 are given in the next table.
+
+====  ===================  ================  ===================  ================
+Slot  ``dec_bundle`` bits  x (um)            ``dsp_bundle`` bits  x (um)
+====  ===================  ================  ===================  ================
+0     31:0                 24.01 to 41.34    56:0                 23.87 to 41.44
+1     63:32                43.88 to 61.21    113:57               43.74 to 61.31
+2     95:64                63.76 to 81.08    170:114              63.61 to 81.18
+3     127:96               223.45 to 240.78  227:171              223.31 to 240.88
+4     159:128              243.32 to 260.65  284:228              243.18 to 260.75
+5     191:160              263.20 to 280.52  341:285              263.05 to 280.67
+====  ===================  ================  ===================  ================
+
+2 Clocks
+========
+
+The block has two functional clocks and one scan clock, all on the two clock ports at
+the centre of the north edge. They are given in the next table.
+
+============  =====  ============================  =======  ==================================================
+Clock         Mode   Ports                         Period   Domain
+============  =====  ============================  =======  ==================================================
+``core_clk``  func   ``core_clk``                  1.25 ns  rename, maps, free lists, store, history, counters
+``ctl_clk``   func   ``ctl_clk``                   2.5 ns   AXI4-Lite slave and ``CONTROL``
+``scan_clk``  shift  ``core_clk`` and ``ctl_clk``  10 ns    every scan flip-flop
+============  =====  ============================  =======  ==================================================
+
+The chip clock unit must make ``ctl_clk`` by dividing the core clock by two and drive
+it on the ``ctl_clk`` port, with each of its rising edges at the same time as every
+other rising edge of ``core_clk`` at the block's ports. The block times every path
+between the two domains as a synchronous path of one core period, with both clocks
+defined at the ports and no offset between them, and it has no synchronizer. In the
+shift mode the clock unit must drive the one scan clock on both ports, again with no
+offset between them.
+
+The insertion delay of each tree of run r17 is given in the next table, from the
+routed block with its extraction and one corner in each timing session. The mean is
+taken over the flip-flop clock pins, each midway between its early and late arrival
+(5% OCV), and the earliest and latest are the early and late extremes. The macro
+column is the same mean over the eight SRAM clock pins.
+
+============  ======  ==========  =========  =============  ===========  ===========
+Clock         Corner  Flip-flops  Mean (ps)  Earliest (ps)  Latest (ps)  Macros (ps)
+============  ======  ==========  =========  =============  ===========  ===========
+``core_clk``  SS      5,753       312.7      269.4          390.2        323.9
+``core_clk``  TT      5,753       236.1      202.2          297.9        243.7
+``core_clk``  FF      5,753       193.1      164.3          246.5        198.5
+``ctl_clk``   SS      48          279.2      256.9          303.4        none
+``ctl_clk``   TT      48          208.8      192.8          226.1        none
+``ctl_clk``   FF      48          168.7      156.4          182.1        none
+============  ======  ==========  =========  =============  ===========  ===========
+
+The means equal sign-off's figures for run r17, which gives ``scan_clk`` in the shift
+mode 312.4 ps at SS, 235.9 ps at TT and 192.9 ps at FF. Inside the block the
+``ctl_clk`` registers are clocked 33.5 ps (SS), 27.3 ps (TT) and 24.3 ps (FF) before
+the ``core_clk`` mean, and the crossing paths are timed with that offset.
+
+An offset between the two clocks at the ports adds to one side of the crossing paths
+and takes from the other. The worst crossing slacks of run r17 are given in the next
+table, in ps, with the hold slack of functional paths apart from that of the scan
+inputs, which the functional mode also times.
+
+============  ============  =========  ======  ===========  ===========
+From          To            Endpoints  Setup   Hold at FF,  Hold at FF,
+                                       at SS   functional   scan inputs
+============  ============  =========  ======  ===========  ===========
+``core_clk``  ``ctl_clk``   48         +165.9  +37.2        +11.5
+``ctl_clk``   ``core_clk``  440        +324.9  +14.1        -0.1
+============  ============  =========  ======  ===========  ===========
+
+On the functional paths of run r17, ``ctl_clk`` could arrive up to 37.2 ps late or
+14.1 ps early at its port against ``core_clk`` before a crossing path fails hold.
+These are slacks of one run and not a specified allowance.
+
+3 Interface budgets
+===================
+
+A port budget is the external delay that the functional SDC sets against the clock's
+mean arrival at the block's registers, so the rest of the period is the block's. Every
+input is timed with a ``BUFx4_ASAP7_75t_R`` driver and every output with a 3 fF load,
+and every minimum external delay is 0 ps. The budgets and the worst slack of each
+port group on run r17 are given in the next table, for setup at SS and hold at FF on
+the routed extraction.
+
+=============================  =========  =======  ======  ==========  ==========  ==========
+Ports                          Direction  Clock    Budget  Block's     Setup       Hold
+                                                   (ps)    share (ps)  slack (ps)  slack (ps)
+=============================  =========  =======  ======  ==========  ==========  ==========
+``dec_valid``, ``dec_bundle``  in         core     450     800         +36.2       +15.4
+``dec_ready``                  out        core     500     750         +134.6      +95.9
+``dsp_valid``, ``dsp_bundle``  out        core     500     750         +17.9       +37.1
+``dsp_ready``                  in         core     450     800         +488.7      +39.0
+``ret_``, ``rdr_``, ``brs_``   in         core     625     625         +14.2       +11.9
+``axi_`` inputs                in         control  1,100   1,400       +393.0      +17.7
+``axi_`` outputs               out        control  1,100   1,400       +1,011.4    +54.9
+``scan_in``                    in         core     375     875         +565.3      +9.7
+``scan_out``                   out        core     375     875         not timed   not timed
+=============================  =========  =======  ======  ==========  ==========  ==========
+
+The tightest setup paths run from ``brs_ckpt[0]`` to ``u_control.error_seen[1]_reg``,
+from ``u_checkpoint.redirect_accepted_reg`` to ``dsp_bundle[35]`` and from
+``dec_bundle[90]`` to ``ingress_branch_pops_vec[1]_reg``. The functional mode holds
+``scan_en`` low, so every ``scan_out`` is a constant 0 and has no timed path, and the
+scan ports carry no data in that mode. In the shift mode every port has 3,000 ps, 30%
+of the scan period. The resets are in section 4, and the shift-mode port slacks were
+not measured on their own.
+
+4 Resets
+========
+
+Both resets are active high and synchronous, and each is registered at its port
+before it reaches its domain. Their effects are given in the Larkspur-REN interface
+specification, section 7.2. Their minimum lengths and the figures of run r17 are given
+in the next table.
+
+============  ========================  =======  ================  ======  ==========  ==========
+Reset         Pin                       Clock    Minimum length    Budget  Setup       Hold
+                                                                   (ps)    slack (ps)  slack (ps)
+============  ========================  =======  ================  ======  ==========  ==========
+``core_rst``  north, M5, x = 161.53 um  core     2 core cycles     625     +261.1      +36.0
+``ctl_rst``   west, M4, y = 77.87 um    control  2 control cycles  1,250   +1,002.9    +29.0
+============  ========================  =======  ================  ======  ==========  ==========
+
+Both resets must be applied after power-up. After ``core_rst`` the free lists write
+their SRAM rows, and ``dec_ready`` stays low until that ends, at most 80 core cycles
+after the last edge that samples ``core_rst`` high (66 in simulation).
+
+5 Scan
+======
+
+Every flip-flop is a scan flip-flop, and the 5,801 flip-flops of run r17 are stitched
+after placement into the 16 chains of the next table. The flip-flops are cut into one
+band per chain by height, and each chain runs east along the upper half of its band
+and back west along the lower half, between its two ports on the west edge.
+
+=============================  ==========  ==============  ===============
+Chains                         Flip-flops  Input           Output
+=============================  ==========  ==============  ===============
+0, 2, 4, 6, 9, 11, 13          362         ``scan_in[i]``  ``scan_out[i]``
+1, 3, 5, 7, 8, 10, 12, 14, 15  363         ``scan_in[i]``  ``scan_out[i]``
+=============================  ==========  ==============  ===============
+
+Each flip-flop passes the chain on from its inverted output ``QN``, so a chain inverts
+its data once for each flip-flop that it holds. The last flip-flop of each chain
+reaches its ``scan_out`` through an AND gate with ``scan_en``, which holds every
+``scan_out`` low in the functional mode. Shift runs at 100 MHz with ``scan_en`` high,
+and a full load of 363 shifts takes 3.63 us. The shift constraints time every port at
+30% of the scan period and every clock gate open. A scan shift simulation of the
+finished r17 netlist through every chain passed with no mismatch.
+
+6 Power
+=======
+
+The supply pins of run r17 are given in the next table. Each is a 1.6 um wide M9
+strap that runs from y = 2.15 um nearly to the top of the die, at a pitch of
+10.8 um, and the position is the strap's centre.
+
+=======  ======  ==========================  =============
+Net      Straps  x (um)                      y (um)
+=======  ======  ==========================  =============
+``VSS``  30      4.16 + 10.8 k, k = 0 to 29  2.15 to 79.36
+``VDD``  30      7.76 + 10.8 k, k = 0 to 29  2.15 to 79.12
+=======  ======  ==========================  =============
+
+Sign-off's static drop assumes that every strap is fed along its whole length, so the
+top level's M9 must overlay these straps at the same pitch and offsets. Fed only at
+the north and south ends of each strap, the grid of commit ``a00ceba`` read 2.45% on
+``VDD`` and 1.89% on ``VSS`` on the r15 block, against 1.34% and 1.06% fed along the
+straps (estimates).
+
+The static IR drop of run r17 is given in the next table, at TT (0.70 V) with each
+instance's power from the workload below and ideal supplies at the M9 pins. The drop
+limit is 2.5% per rail, and the drops of the block and of the chip grid that feeds it
+add, so what the block takes leaves the rest to the top level.
+
+=======  ==============  ========================================  =============  ======================
+Rail     Drop            Worst at                                  Share of 2.5%  Left for the top level
+=======  ==============  ========================================  =============  ======================
+``VDD``  8.53 mV, 1.22%  ``u_free_sram_vec.sram`` (211.54, 44.16)  49%            8.97 mV, 1.28%
+``VSS``  7.33 mV, 1.05%  ``u_free_sram_int.sram`` (211.54, 16.08)  42%            10.17 mV, 1.45%
+=======  ==============  ========================================  =============  ======================
+
+The power of run r17 is given in the next table. It is sign-off's figure at TT for
+the testbench's sustained workload (``+test=workload``), whose activity sign-off
+simulates on the final netlist at the 1.25 ns core period for 4,259 ns without cell
+delays, so glitch power is not counted.
+
+======================  ==========
+Part                    Power (mW)
+======================  ==========
+clock network           2.8
+flip-flops              3.2
+combinational cells     10.6
+SRAM macros (estimate)  37.8
+total (estimate)        54.4
+======================  ==========
+
+The total draws about 78 mA at 0.70 V. The power of each macro is given in the next
+table. The stated figure is the estimate of the sign-off limits, with which the grid
+was planned, and the Liberty figure is what the macro's typical view gives under the
+workload's activity on run r17. Sign-off counts each macro at the sum of the two, in
+the power and in the IR drop.
+
+======================  ==========================================  ===========  ============  ============
+Macro                   Instances                                   Stated (mW)  Liberty (mW)  Counted (mW)
+======================  ==========================================  ===========  ============  ============
+``fakeram7_64x256``     ``u_store_sram0`` to ``u_store_sram2``      1.5 each     2.29 each     3.79 each
+``fakeregfile_128x64``  ``u_history_sram0`` to ``u_history_sram2``  1.0 each     4.45 each     5.45 each
+``fakeregfile_64x64``   ``u_free_sram_int``, ``u_free_sram_vec``    0.6 each     4.44 each     5.04 each
+all eight                                                           8.7          29.1          37.8
+======================  ==========================================  ===========  ============  ============
+
+7 Hand-off views
 ================
 
 The block is handed to chip integration as the files in the next table.
 ``make views`` writes them from the finished database into
-``build/flow/larkspur_ren/views/`` and then reads every file back against
-that database. The timing models and the SPEF files rest on one
-extraction of the finished layout.
+``build/flow/larkspur_ren/views/`` and then reads every file back against that
+database. The timing models and the SPEF files rest on one extraction of the finished
+layout. The views of run r17 have not been written. The last views written and read
+back are those of run r15, on its 317.52 x 82.08 um outline.
 
-================================  =======  ==============================================================
-File                              Corner   Content
-================================  =======  ==============================================================
-``larkspur_ren.gds``              any      layout of the finished block, with fill
-``larkspur_ren.v``                any      netlist of record, without tap, fill and decap cells
-``larkspur_ren_physical.v``       any      netlist with every tap, fill and decap cell and supply pins
-``larkspur_ren.lef``              any      abstract with outline, pins and obstructions
-``larkspur_ren_func.sdc``         any      functional constraints, as signed off
-``larkspur_ren_shift.sdc``        any      scan shift constraints, as signed off
-``larkspur_ren_slow.spef``        slow     parasitics extracted from the finished layout
-``larkspur_ren_typical.spef``     typical  the same parasitics
-``larkspur_ren_fast.spef``        fast     the same parasitics
-``larkspur_ren_slow.lib``         slow     timing model at SS, 0.63 V, 100 C
-``larkspur_ren_typical.lib``      typical  timing model at TT, 0.70 V, 25 C
-``larkspur_ren_fast.lib``         fast     timing model at FF, 0.77 V, 0 C
-================================  =======  ==============================================================
+=============================  =======  ===========================================================
+File                           Corner   Content
+=============================  =======  ===========================================================
+``larkspur_ren.gds``           any      layout of the finished block, with fill
+``larkspur_ren.v``             any      netlist of record, without tap, fill and decap cells
+``larkspur_ren_physical.v``    any      netlist with every tap, fill and decap cell and supply pins
+``larkspur_ren.lef``           any      abstract with outline, pins and obstructions
+``larkspur_ren_func.sdc``      any      functional constraints, as signed off
+``larkspur_ren_shift.sdc``     any      scan shift constraints, as signed off
+``larkspur_ren_slow.spef``     slow     parasitics extracted from the finished layout
+``larkspur_ren_typical.spef``  typical  the same parasitics
+``larkspur_ren_fast.spef``     fast     the same parasitics
+``larkspur_ren_slow.lib``      slow     timing model at SS, 0.63 V, 100 C
+``larkspur_ren_typical.lib``   typical  timing model at TT, 0.70 V, 25 C
+``larkspur_ren_fast.lib``      fast     timing model at FF, 0.77 V, 0 C
+=============================  =======  ===========================================================
 
-The netlist of record is written by the rule with which sign-off writes
-its own netlist from the finished database, and in run r15 the two were
-equal byte for byte. The SDC files are the
-signed-off constraints themselves. They source the sign-off tool's
-helper that finds the register nearest the mean clock arrival, so they
-are read where that tool is installed.
+The netlist of record is written by the rule with which sign-off writes its own
+netlist from the finished database, and in run r15 the two were equal byte for byte.
+The SDC files are the signed-off constraints themselves. They source the sign-off
+tool's procedure that finds the register nearest the mean clock arrival, so they are read
+where that tool is installed.
 
-The abstract places the signal pins on M4 at the east and west edges and
-on M5 at the north and south edges, and the supply pins ``VDD`` and
-``VSS`` as straps on M9. Each layer from M1 to M7 is blocked over the
-whole outline except for a gap around each pin on that layer, three
-minimum spacings wide, so the top level connects to the block only at its
-pins and routes no signal across it. The block's own M8 straps are
-obstructions of their exact shape. M9 holds nothing but the supply pins
-and carries no obstruction, so the top level's M9 straps can land on
-them.
+The abstract places the signal pins on M4 at the east and west edges and on M5 at the
+north and south edges, and the supply pins ``VDD`` and ``VSS`` as straps on M9. Each
+layer from M1 to M7 is blocked over the whole outline except for a gap around each
+pin on that layer, three minimum spacings wide, so the top level connects to the block
+only at its pins and routes no signal across it. The block's own M8 straps are
+obstructions of their exact shape. M9 holds nothing but the supply pins and carries no
+obstruction, so the top level's M9 straps can land on them.
 
-The supply pins are 1.6 um wide M9 straps that run the height of the die
-at a pitch of 10.8 um, 30 for each net, with ``VSS`` at x = 4.16 um +
-10.8 k um and ``VDD`` at x = 7.76 um + 10.8 k um. Sign-off's static drop
-assumes that every strap is fed along its whole length, so the top
-level's M9 must overlay these straps at the same pitch and offsets. Fed
-only at the north and south ends of each strap, the grid of commit
-``a00ceba`` read 2.45% on ``VDD`` and 1.89% on ``VSS`` on the r15 block,
-against 1.34% and 1.06% fed along the straps (estimates, since the SRAM
-power is what their Liberty states).
-
-2 Timing models
+8 Timing models
 ===============
 
-Each Liberty model is written by ``write_timing_model`` in an OpenROAD
-session that has read only its own corner's cell libraries, because with
-several corners loaded every model takes the slow corner's clock-to-output
-delays. The models describe functional mode with ``scan_en`` held low.
-There is no model of the scan shift mode.
+Each Liberty model is written by ``write_timing_model`` in an OpenROAD session that
+has read only its own corner's cell libraries, because with several corners loaded
+every model takes the slow corner's clock-to-output delays. The models describe
+functional mode with ``scan_en`` held low. There is no model of the scan shift mode.
 
-An input port carries setup and hold constraints against ``core_clk`` or
-``ctl_clk``. An output port carries its clock-to-output delay and
-transition as tables of load from 1.44 fF to 92.16 fF. The clock ports
-carry the insertion delay of the block's clock trees as minimum and
-maximum clock tree paths. The models contain no timing derate and no
-clock uncertainty, so the top level must apply its own to the block's
-arcs.
+An input port carries setup and hold constraints against ``core_clk`` or ``ctl_clk``.
+An output port carries its clock-to-output delay and transition as tables of load from
+1.44 fF to 92.16 fF. The clock ports carry the insertion delay of the block's clock
+trees as minimum and maximum clock tree paths. The models contain no timing derate and
+no clock uncertainty, so the top level must apply its own to the block's arcs.
 
-The models are timed with no driving cell on the inputs. The functional
-constraints drive every input from ``BUFx4_ASAP7_75t_R``, and a model
-timed with them would count that driver into every arc of ``core_clk``
-(about 35 ps at the slow corner on a trial tree). The top level's own
-driver takes its place. ``VDD`` and ``VSS`` appear in the models as input
-pins without timing.
+The models are timed with no driving cell on the inputs. The functional constraints
+drive every input from ``BUFx4_ASAP7_75t_R``, and a model timed with them would count
+that driver into every arc of ``core_clk`` (about 35 ps at the slow corner on a trial
+tree). The top level's own driver takes its place. ``VDD`` and ``VSS`` appear in the
+models as input pins without timing.
 
-The functional SDC refers its port delays to the clock pin of one
-register inside the block (``-reference_pin``), chosen nearest the mean
-clock arrival at the slow corner. It therefore applies only together with
-the block's own netlist and parasitics.
+The functional SDC refers its port delays to the clock pin of one register inside the
+block (``-reference_pin``), chosen nearest the mean clock arrival at the slow corner.
+It therefore applies only together with the block's own netlist and parasitics.
 
-3 Approximations
-================
+9 Known limits
+==============
 
-The following approximations apply to the views.
+The block is not signed off. Run r17 was signed off without its ECO stage, and the
+sign-off misses of the next table stand in its pending list with their figures.
+
+===========  ========================================================================================
+Check        Figure on run r17
+===========  ========================================================================================
+slack        setup -65.1 ps at SS on 6 endpoints, from ``core_reset_reg`` to the stall counters.
+             Hold -8.5 ps at FF on 29 scan hops between shadow copies, and -1.4 ps at TT on one.
+clocks       clock-pin slew 95.7 ps at TT against 60 ps, on 14 leaf pins of ``u_map_int.g_shadow[1]``
+electrical   541 pins over the 320 ps slew limit at SS, the worst 1,427 ps at the clock gates'
+             enable buffers
+drc          8 markers of M6.W.3 and M7.W.3 on the clock trunk, in 60 of the die's 297 windows
+margin loss  632 of the 1,000 worst endpoints lose more than 60 ps from the clock tree to the
+             route, the most 227.2 ps (Larkspur-REN correlation record, section 4)
+===========  ========================================================================================
+
+The flow was changed after run r17 for the enable buffers, the trunk rule and the
+wire estimate, and those changes have not yet run through to a routed block.
+
+The following approximations apply to every figure and view.
 
 * The SRAM macros (``fakeram7_64x256``, ``fakeregfile_64x64`` and
-  ``fakeregfile_128x64``) have only a typical Liberty view, which is read
-  at every corner. Every model arc and clock insertion delay that rests
-  on a macro is therefore an estimate at the slow and fast corners.
-  Inside the block these macros are timed with a 10% derate, which the
-  models do not carry.
-* The kit has one set of extraction rules, so the three SPEF files hold
-  the same net data. The corners differ only in their cell libraries.
-* The kit has no layout of the SRAM macros, so they remain empty cells in
-  the GDS.
-* The models carry no power data. The block's power figures come from its
-  sign-off run.
+  ``fakeregfile_128x64``) have only a typical Liberty view, which is read at every
+  corner. Every figure that rests on them is therefore an estimate, among them the
+  slack of every path through a macro, the model arcs and macro clock arrivals at the
+  slow and fast corners, the power and the IR drop. Inside the block these macros are
+  timed with a 10% derate, which the models do not carry.
+* The kit's simulation models of the macros have the wrong ports or are empty. The
+  block is simulated with the project's own behavioural models, written from the LEF
+  pins, which give the read and write outcomes of the interface specification,
+  section 9, and nothing of the macros' timing or power.
+* The kit has no layout of the SRAM macros, so they remain empty cells in the GDS, and
+  sign-off's DRC takes them as their LEF pins.
+* The kit has one set of extraction rules, so the three SPEF files hold the same net
+  data. The corners differ only in their cell libraries.
+* The models carry no power data. The block's power figures come from its sign-off
+  run.

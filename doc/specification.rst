@@ -747,3 +747,158 @@ and on VSS. The macros draw an estimated 8.7 mW (1.5 mW for each store macro, 1.
 each history macro and 0.6 mW for each free-list macro), or 12.4 mA. Of this, 5.7 mW lies
 in the centre under the maps, where the M7 to M9 straps carry the most current. The power
 of the logic is taken from the activity of the sustained workload on the routed netlist.
+
+10 Flow library
+===============
+
+The flow library is the Tcl and make flow that builds the block, with its technology
+set-up, its cell lists and the RC and margin tables of this section. The technology
+set-up is written from the installed kit at build time by ``flow/tech/asap7_setup.tcl``
+and only removes or tightens what the kit offers. Each value below gives its source.
+Where a value is the kit's own or was set without a measurement, that is said.
+
+10.1 Technology set-up
+----------------------
+
+The rules that the set-up and the block's settings impose are given in the next
+table.
+
+===============  =============================================================================  ==============================
+Rule             Setting                                                                        Source
+===============  =============================================================================  ==============================
+Signal layers    M2 to M7, with M1 left to the cell pins                                        requirement, tightened on M1
+Power layers     M8 and M9 for power only, with the supply pins on M9.                          requirement
+Clock routing    clock nets above the leaf level on M6 and M7 (M4 to M7 up to run r17)          block setting (section 8.4)
+Clock cells      buffers and inverters of drive 2 and up, LVT or RVT only                       requirement
+Clock gates      ``ICGx2`` or larger, placed from the RTL only                                  architecture
+Delay cells      ``HB1xp67`` to ``HB4xp67``, barred at every stage but hold repair              requirement
+Synthesis cells  LVT and RVT at SS only                                                         set-up, no measured derivation
+Repair cells     LVT, RVT and SLVT, with SLVT held to 25% of the cells                          requirement
+Corners          SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C, each with its own Liberty set  kit
+SRAM macros      one typical view, read at every corner after the cells                         kit
+Extraction       the kit's one set of rules, at every corner                                    kit
+===============  =============================================================================  ==============================
+
+10.2 Cell lists
+---------------
+
+The set-up writes the cell lists of the next table. The counts are those of the kit as
+installed.
+
+========  =====  ======================================================================
+List      Cells  Content
+========  =====  ======================================================================
+dont-use  271    cells that synthesis and repair never place, by pattern below
+clock     60     ``BUF``, ``INV`` and ``CKINVDC`` cells of drive 2 and up, LVT and RVT,
+                 and none of the dont-use list
+hold      8      ``HB1xp67`` to ``HB4xp67``, LVT and RVT
+tie       2      ``TIEHIx1_ASAP7_75t_R`` and ``TIELOx1_ASAP7_75t_R``
+========  =====  ======================================================================
+
+The dont-use list is made of the patterns in the next table, each with its reason.
+The delay cells match the second pattern but are kept off the list, and every stage
+bars them with the list except inside hold repair.
+
+==================  =====  ============================================================
+Pattern             Cells  Reason
+==================  =====  ============================================================
+``*x1p*_ASAP7*``    6      small cells, barred by the kit's platform to ease congestion
+``*xp*_ASAP7*``     175    small cells, barred by the kit's platform to ease congestion
+``SDF*``            24     scan flip-flops, placed by the scan swap only
+``ICG*``            30     clock gates, placed from the RTL only
+``DFFHQx4*``        3      flip-flop with no scan twin
+``DFFL*``           12     falling-edge flip-flops, not used by the design
+``DFFASR*``         3      asynchronous set and reset, not used by the design
+``DHL*``, ``DLL*``  18     latches, placed as scan lockups only
+==================  =====  ============================================================
+
+The block's own tree takes a narrower set from the clock list, LVT buffers of seven
+drives (section 8.4). The tie cells are set at synthesis, and the floorplan stage
+gives each tied input its own tie cell.
+
+10.3 Wire RC before routing
+---------------------------
+
+Every wire is estimated with the figures of the next table until it is routed. The
+global-route estimate uses each layer's figures. Placement, the clock tree and the
+ECO stage's new wires use the unrouted signal figures, and unrouted clock wires take
+M5's.
+
+===============  ==========  =========  =============  =============================================================
+Layer            R (ohm/um)  C (fF/um)  Kit C (fF/um)  Derivation
+===============  ==========  =========  =============  =============================================================
+M1               70.42       1e-10      1e-10          kit, cell pins only
+M2               46.23       0.204      0.185          R from the kit. C from extraction of a routed block.
+M3               36.33       0.189      0.154          R from the kit. C from extraction of a routed block.
+M4               20.31       0.222      0.189          R from the kit. C from extraction of a routed block.
+M5               19.30       0.201      0.172          R from the kit. C from extraction of a routed block.
+M6               11.86       0.234      0.176          R from the kit. C from extraction of a routed block.
+M7               12.53       0.193      0.147          R from the kit. C from extraction of a routed block.
+M8               8.4         none       none           set by the set-up, because the kit gives none. No derivation.
+M9               8.9         none       none           set by the set-up, because the kit gives none. No derivation.
+unrouted signal  32.32       0.2072     0.1733         R the kit's average. C the mean of M2 to M7.
+===============  ==========  =========  =============  =============================================================
+
+The capacitances of M2 to M7 were raised from the kit's figures to those of an
+extraction of a routed Larkspur-REN for run r07, and only a raise is taken. No run
+record names the extraction they came from. On run r17 they agree with extraction
+within 3.8% on every layer, against the target of 10% (Larkspur-REN correlation
+record, section 2). The resistances are the kit's. On r17 they are high by 54%, 15%
+and 12% on M2, M3 and M4 against extraction and within 1.3% on M5 to M7.
+
+Each unrouted signal wire is stretched over its Steiner length by the factors of the
+next table, which scale its resistance and its capacitance alike.
+
+=========================  =======  ====================================================================
+Stage                      Stretch  Derivation
+=========================  =======  ====================================================================
+placement estimate         1.3      run r17. Timed again with 1.3, the r17 clock tree leaves 1 of the
+                                    1,000 worst routed endpoints over 60 ps of loss, against 632 without
+                                    a stretch (Larkspur-REN correlation record, section 6).
+ECO, new and changed nets  1.7      the 579 nets that an ECO added to the r12 block, at 1.7 times
+                                    their plain estimate. No run record holds this measurement.
+=========================  =======  ====================================================================
+
+10.4 Setup margins
+------------------
+
+Each stage works to the setup margin of the next table, taken off the 1,250 ps core
+period. Synthesis maps to the period less its margin, and placement, the clock tree
+and global route repair setup to their margins. Hold repair at the clock tree and at
+global route keeps the stage's own setup margin, and hold repair in the ECO stage
+keeps none. Every row holds its own derivation, so a margin changes with its row.
+
+============  ===========  ===================================================  ==================================================
+Stage         Margin (ps)  Covers                                               Derivation
+============  ===========  ===================================================  ==================================================
+synthesis     150          wires, repeaters and the scan swap, which synthesis  estimate, set before the first placement.
+                           does not see                                         No measured derivation.
+placement     80           the clock tree's skew and the routing after it       estimate, set before the first placement.
+                                                                                No measured derivation.
+clock tree    40           a 10% RC error on the wire share of a long path      estimate, set before the first placement.
+                                                                                No measured derivation.
+global route  10           the global-route wires against the detailed route    set together with the scan hold margin at run r08.
+                                                                                No measured derivation.
+============  ===========  ===================================================  ==================================================
+
+The loss that run r17 took from each stage to the routed block is given in the
+Larkspur-REN correlation record, section 7. The clock-tree margin was used one and a
+half times over in the median on r17, before the stretch of section 10.3 was added.
+
+10.5 Hold margins
+-----------------
+
+Hold is repaired to the margins of the next table at every corner, functional paths
+first and then the scan hops, with ``scan_en`` free in the second pass.
+
+==========  ===========  ================================================  ================================================
+Paths       Margin (ps)  Covers                                            Derivation
+==========  ===========  ================================================  ================================================
+functional  20           routed RC at FF, and flat timing at the chip      estimate, set before the first placement.
+                         level (4 to 6 ps, with no recorded source)        No measured derivation.
+scan hops   5            a few um of wire between neighbouring flip-flops  run r08, where it cut the delay cells from 6,063
+                                                                           to 3,486, with a hold WNS of +4.4 ps at FF.
+==========  ===========  ================================================  ================================================
+
+On run r17 the functional margin held and the scan margin did not (Larkspur-REN
+correlation record, section 7).

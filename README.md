@@ -167,7 +167,7 @@ pictures under `doc/images/`, needs ImageMagick from Debian.
 
 | Path | Contents |
 |---|---|
-| `doc/` | specification, interface specification, integration notes, design review |
+| `doc/` | specification, interface specification, integration notes, correlation record, design review |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `macros/` | behavioural models of the three SRAM macros |
 | `tb/` | reference model and top-level testbench |
