@@ -19,7 +19,8 @@ read_db $database
 set block [ord::get_db_block]
 set units [expr {double([$block getDbUnitsPerMicron])}]
 
-# Signal layers and their capacitance before routing, in fF/um
+# Signal layers and their resistance and capacitance before routing, in
+# ohm/um and fF/um
 set layers {}
 set tech_db [[ord::get_db] getTech]
 set low  [[$tech_db findLayer $tech(min_layer)] getRoutingLevel]
@@ -29,11 +30,14 @@ foreach {layer values} $tech(layer_rc) {
     if {$level >= $low && $level <= $high} {
         lappend layers $layer
         set unit_c($layer) [dict get $values capacitance]
+        set unit_r($layer) [dict get $values resistance]
     }
 }
 foreach layer $layers {
     set length($layer) 0.0
     set wire_c($layer) 0.0
+    set plain_length($layer) 0.0
+    set plain_r($layer) 0.0
 }
 set other_length 0.0
 set other_c      0.0
@@ -55,14 +59,16 @@ if {$routed == 0} {
 extract_parasitics -ext_model_file $tech(rcx_rules)
 
 # ==========================================================================
-# Length and capacitance by layer
+# Length, capacitance and resistance by layer
 # ==========================================================================
 
 # Extraction merges the shapes between two nodes into one resistor
 # segment, which is named by its last shape and carries the ground and
 # coupling capacitance of them all. The wire paths are walked in order to
 # give each segment its shapes. A segment that spans two layers has its
-# capacitance shared out by length.
+# capacitance shared out by length. Resistance is compared on the
+# segments that lie on one layer and hold no via, since a via's resistance
+# belongs to no layer.
 set paths [odb::dbWirePathItr]
 set path  [odb::dbWirePath]
 set piece [odb::dbWirePathShape]
@@ -74,15 +80,18 @@ foreach net [$block getNets] {
     }
     set segments [dict create]
     foreach segment [$net getRSegs] {
-        dict set segments [$segment getShapeId] [$segment getTotalCapacitance]
+        dict set segments [$segment getShapeId] [list [$segment getTotalCapacitance] [$segment getResistance]]
     }
 
     $paths begin $wire
     while {[$paths getNextPath $path]} {
         set pending {}
+        set via 0
         while {[$paths getNextShape $piece]} {
             set shape [$piece cget -shape]
-            if {![$shape isVia]} {
+            if {[$shape isVia]} {
+                set via 1
+            } else {
                 set layer   [[$shape getTechLayer] getName]
                 set segment [expr {[$shape getLength] / $units}]
                 lappend pending $layer $segment
@@ -98,7 +107,7 @@ foreach net [$block getNets] {
             }
 
             # Share this segment's capacitance over its pending shapes
-            set capacitance [dict get $segments $id]
+            lassign [dict get $segments $id] capacitance resistance
             dict unset segments $id
             set total 0.0
             set on_layers {}
@@ -112,6 +121,11 @@ foreach net [$block getNets] {
                 if {[dict size $on_layers] > 1} {
                     set mixed [expr {$mixed + $capacitance}]
                 }
+                set layer [lindex $pending 0]
+                if {!$via && [dict size $on_layers] == 1 && [info exists plain_r($layer)]} {
+                    set plain_length($layer) [expr {$plain_length($layer) + $total}]
+                    set plain_r($layer) [expr {$plain_r($layer) + $resistance}]
+                }
                 foreach {layer segment} $pending {
                     set share [expr {$capacitance * $segment / $total}]
                     if {[info exists wire_c($layer)]} {
@@ -122,12 +136,13 @@ foreach net [$block getNets] {
                 }
             }
             set pending {}
+            set via 0
         }
     }
 
     # A segment that no path shape names is not placed on any layer
-    dict for {id capacitance} $segments {
-        set loose [expr {$loose + $capacitance}]
+    dict for {id values} $segments {
+        set loose [expr {$loose + [lindex $values 0]}]
     }
 }
 
@@ -162,6 +177,21 @@ foreach layer $layers {
     }
 }
 
+# Resistance per um on single-layer segments
+foreach layer $layers {
+    if {$plain_length($layer) == 0.0} {
+        continue
+    }
+    set measured_r($layer) [expr {$plain_r($layer) / $plain_length($layer)}]
+    set error [expr {($unit_r($layer) - $measured_r($layer)) / $measured_r($layer)}]
+    set state [expr {abs($error) > $limit(layer_error) ? "FAIL" : "pass"}]
+    lappend lines [format "check_rc: %-4s %-3s resistance %7.2f ohm/um before routing, %7.2f extracted on %.0f um, error %+5.1f %% (limit %.0f %%)" \
+        $state $layer $unit_r($layer) $measured_r($layer) $plain_length($layer) [expr {100 * $error}] [expr {100 * $limit(layer_error)}]]
+    if {$state eq "FAIL"} {
+        lappend misses ${layer}_resistance
+    }
+}
+
 # Wire outside the signal layers, and capacitance on no layer
 set outside [expr {$extracted > 0.0 ? ($other_c + $loose) / $extracted : 1.0}]
 set state [expr {$outside > 0.01 ? "FAIL" : "pass"}]
@@ -185,6 +215,16 @@ foreach layer $layers {
 }
 puts $channel ""
 puts $channel [format "Segments that span two layers hold %.1f %% of the extracted capacitance." [expr {$extracted > 0.0 ? 100 * $mixed / $extracted : 0.0}]]
+puts $channel ""
+puts $channel "Resistance on the segments that lie on one layer and hold no via"
+puts $channel ""
+puts $channel [format "%-6s %12s %12s %12s %10s" layer "length (um)" "ohm/um" "extracted" "error"]
+foreach layer $layers {
+    if {[info exists measured_r($layer)]} {
+        puts $channel [format "%-6s %12.1f %12.2f %12.2f %+9.1f%%" $layer $plain_length($layer) $unit_r($layer) \
+            $measured_r($layer) [expr {100 * ($unit_r($layer) - $measured_r($layer)) / $measured_r($layer)}]]
+    }
+}
 puts $channel ""
 puts $channel [join $lines \n]
 close $channel

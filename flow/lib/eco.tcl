@@ -286,20 +286,53 @@ global_route -end_incremental -allow_congestion -congestion_report_file $reports
 # ==========================================================================
 
 # The router keeps every clean wire that it reads, routes the nets that
-# have none, and then repairs around its markers.
+# have none, and then repairs around its markers. It can stop with
+# DRT-1231 on a pin of an unchanged net whose access a new neighbour
+# took (r17 block, u_checkpoint.live[34]_reg/SE). That net then loses
+# its wires too, and the route is run again.
+proc eco_detailed_route {block log} {
+    global design reports changed
+    for {set attempt 1} {$attempt <= 5} {incr attempt} {
+        set failed [catch {tee -file $log [list detailed_route \
+            -output_drc      $reports/5_eco_drc.rpt \
+            -droute_end_iter $design(route_end_iteration) \
+            -verbose         1]} message]
+        if {!$failed} {
+            return
+        }
+        set channel [open $log r]
+        set text [read $channel]
+        close $channel
+        set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text]
+        if {[llength $pins] == 0} {
+            error $message
+        }
+        foreach {match pin} $pins {
+            set slash [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} {
+                error "eco: no instance for $pin, which the router could not reach"
+            }
+            set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+            set net [$iterm getNet]
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            dict set changed [$net getName] 1
+            puts "eco: route attempt $attempt stopped at $pin, net [$net getName] routed again"
+        }
+    }
+    error "eco: detailed route still stops after [expr {$attempt - 1}] attempts"
+}
+
 set route_start [clock seconds]
 if {[dict size $changed] > 0} {
-    detailed_route \
-        -output_drc            $reports/5_eco_drc.rpt \
-        -droute_end_iter       $design(route_end_iteration) \
-        -verbose               1
+    eco_detailed_route $block $reports/5_eco_route.log
     set rounds 0
     while {[check_antennas] > 0 && $rounds < 3} {
         repair_antennas
-        detailed_route \
-            -output_drc            $reports/5_eco_drc.rpt \
-            -droute_end_iter       $design(route_end_iteration) \
-            -verbose               1
+        eco_detailed_route $block $reports/5_eco_route.log
         incr rounds
     }
 }
