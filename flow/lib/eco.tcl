@@ -175,6 +175,89 @@ proc swap_threshold_voltage {} {
 }
 
 # ==========================================================================
+# Clock leaves
+# ==========================================================================
+
+# A leaf net whose routed slew at SS passes the limit is split in two by
+# location, and the far half gets a copy of the driver with the same
+# inputs, placed at its centre. The gate copies of the vector map drove
+# 22 registers each through 23 fF of routed wire, 54 to 62 ps at the
+# driver and up to 100 ps at the registers (r18 route).
+proc split_clock_leaves {block limit} {
+    set split 0
+    set drivers [dict create]
+    foreach pin [get_pins -hierarchical */CLK] {
+        if {[get_property $pin slew_max] <= $limit} {
+            continue
+        }
+        set net [get_nets -of_objects $pin]
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {[llength $driver] == 1 && ![dict exists $drivers [get_full_name $net]]} {
+            dict set drivers [get_full_name $net] [sta::sta_to_db_net $net]
+        }
+    }
+    dict for {name net} $drivers {
+        set source {}
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set source $iterm
+            } else {
+                set box [$iterm getBBox]
+                lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            }
+        }
+        if {$source eq "" || [llength $loads] < 2} {
+            continue
+        }
+
+        # Halves along the wider spread
+        set xs [lmap load $loads {lindex $load 1}]
+        set ys [lmap load $loads {lindex $load 2}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        set loads [lsort -integer -index $axis $loads]
+        set half [expr {[llength $loads] / 2}]
+        set far [lrange $loads $half end]
+        set driver_box [[$source getInst] getBBox]
+        set driver_position [expr {$axis == 1 ? [$driver_box xMin] : [$driver_box yMin]}]
+        set middle [lindex [lindex $loads $half] $axis]
+        if {$driver_position >= $middle} {
+            set far [lrange $loads 0 [expr {$half - 1}]]
+        }
+
+        # Copy of the driver at the far half's centre
+        set inst [$source getInst]
+        set master [$inst getMaster]
+        set copy [odb::dbInst_create $block $master "[$inst getName]_split"]
+        set copy_net [odb::dbNet_create $block "[$inst getName]_split_net"]
+        $copy_net setSigType CLOCK
+        foreach iterm [$inst getITerms] {
+            set input_net [$iterm getNet]
+            if {$input_net eq "NULL" || [$iterm isOutputSignal]} {
+                continue
+            }
+            [$copy findITerm [[$iterm getMTerm] getName]] connect $input_net
+        }
+        [$copy findITerm [[$source getMTerm] getName]] connect $copy_net
+        set x 0
+        set y 0
+        foreach load $far {
+            [lindex $load 0] disconnect
+            [lindex $load 0] connect $copy_net
+            incr x [lindex $load 1]
+            incr y [lindex $load 2]
+        }
+        $copy setOrient [$inst getOrient]
+        $copy setLocation [expr {$x / [llength $far] - [$master getWidth] / 2}] [expr {$y / [llength $far]}]
+        $copy setPlacementStatus PLACED
+        incr split
+        puts "eco: clock leaf $name split, [llength $far] of [llength $loads] loads to [$copy getName]"
+    }
+    return $split
+}
+
+# ==========================================================================
 # Routed parasitics
 # ==========================================================================
 
@@ -221,6 +304,12 @@ foreach corner {slow fast} {
 set repaired(swap) [changes $block $step swap $log]
 set census(swap) [cell_census $block]
 
+# Sign-off holds clock pins to 60 ps at TT, which is about 55 ps at SS.
+# The new leaves are estimated until they are routed.
+set step [placements $block]
+set clock_leaves [split_clock_leaves $block 55.0]
+set repaired(clock) [changes $block $step clock $log]
+
 # The scan enable is held constant in both modes, and the routed block
 # still had 705 ps of slew on its clock-gate and shadow-copy SE pins
 # (r12). It is freed for electrical repair, since sign-off judges every
@@ -266,7 +355,49 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
+# Cells beside a new or moved cell lose their wires too. The router
+# stopped on the r17 block at an unchanged register's scan enable pin
+# (DRT-1231), whose access a hold cell placed beside it had taken.
+set moved {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells $name] || [lindex [dict get $cells $name] 1] ne [$inst getLocation] ||
+        [lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
+        lappend moved $inst
+    }
+}
+set rows [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isCore]} {
+        dict lappend rows [[$inst getBBox] yMin] $inst
+    }
+}
+set reach [expr {[$block getDbUnitsPerMicron] / 2}]
+set neighbours [dict create]
+foreach inst $moved {
+    set box [$inst getBBox]
+    if {![dict exists $rows [$box yMin]]} {
+        continue
+    }
+    foreach other [dict get $rows [$box yMin]] {
+        set other_box [$other getBBox]
+        if {$other ne $inst && [$other_box xMax] >= [$box xMin] - $reach && [$other_box xMin] <= [$box xMax] + $reach} {
+            dict set neighbours [$other getName] $other
+        }
+    }
+}
+
 set changed [dict create]
+dict for {name other} $neighbours {
+    foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] ne "NULL"} {
+            dict set changed [$net getName] 1
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+set released [dict size $changed]
 dict for {name pins} [signatures $block] {
     if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
         dict set changed $name 1
@@ -276,7 +407,7 @@ dict for {name pins} [signatures $block] {
         }
     }
 }
-puts "eco: [dict size $changed] nets changed, [llength $locked] cells locked"
+puts "eco: [dict size $changed] nets rerouted, $released of them beside [llength $moved] new or moved cells, [llength $locked] cells locked"
 set repair_seconds [expr {[clock seconds] - $repair_start}]
 
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_eco_congestion.rpt
@@ -376,6 +507,7 @@ dict for {name value} $start {
 }
 puts $channel ""
 foreach {step label} {
+    clock  "clock leaves split"
     swap   "swaps on the routed block"
     design "repair_design"
     reswap "swaps after repair_design"
@@ -386,6 +518,7 @@ foreach {step label} {
 }
 puts $channel [format "%-32s %10d" "drive changes taken back" $restored]
 puts $channel [format "%-32s %10d" "nets rerouted" [dict size $changed]]
+puts $channel [format "%-32s %10d" "of them beside moved cells" $released]
 puts $channel [format "%-32s %10d" "other nets rewired" $rewritten]
 puts $channel [format "%-32s %10d" "nets unrouted" [llength $unrouted]]
 puts $channel [format "%-32s %10d s" "repair and placement" $repair_seconds]
