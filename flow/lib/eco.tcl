@@ -64,8 +64,7 @@ proc placements {block} {
     return $result
 }
 
-# A net's pins with their shapes in the block. A net whose signature
-# changes loses its wires and is routed again.
+# A net's pins with their shapes in the block, to count changed nets
 proc signatures {block} {
     set result [dict create]
     foreach net [$block getNets] {
@@ -79,18 +78,6 @@ proc signatures {block} {
                 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
         dict set result [$net getName] [lsort $pins]
-    }
-    return $result
-}
-
-# Size of each net's wire encoding, to count the wires the router rewrote
-proc wire_sizes {block} {
-    set result [dict create]
-    foreach net [$block getNets] {
-        set wire [$net getWire]
-        if {[$net getSigType] ni {POWER GROUND} && $wire ne "NULL"} {
-            dict set result [$net getName] [list [$wire length] [$wire count]]
-        }
     }
     return $result
 }
@@ -288,7 +275,6 @@ set census(routed) [cell_census $block]
 
 set repair_start [clock seconds]
 set before [signatures $block]
-set wires  [wire_sizes $block]
 set cells  [placements $block]
 set log    [open $reports/5_eco_changes.txt w]
 global_route -start_incremental
@@ -334,7 +320,7 @@ set census(hold) [cell_census $block]
 close $log
 
 # Only new and resized cells are legalized. The others are locked, so
-# that their wires stay valid.
+# that the repair's timing on the old wires still holds.
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -355,59 +341,26 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
-# Cells beside a new or moved cell lose their wires too. The router
-# stopped on the r17 block at an unchanged register's scan enable pin
-# (DRT-1231), whose access a hold cell placed beside it had taken.
-set moved {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells $name] || [lindex [dict get $cells $name] 1] ne [$inst getLocation] ||
-        [lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
-        lappend moved $inst
-    }
-}
-set rows [dict create]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isCore]} {
-        dict lappend rows [[$inst getBBox] yMin] $inst
-    }
-}
-set reach [expr {[$block getDbUnitsPerMicron] / 2}]
-set neighbours [dict create]
-foreach inst $moved {
-    set box [$inst getBBox]
-    if {![dict exists $rows [$box yMin]]} {
-        continue
-    }
-    foreach other [dict get $rows [$box yMin]] {
-        set other_box [$other getBBox]
-        if {$other ne $inst && [$other_box xMax] >= [$box xMin] - $reach && [$other_box xMin] <= [$box xMax] + $reach} {
-            dict set neighbours [$other getName] $other
-        }
-    }
-}
-
+# Every signal and clock wire is destroyed, and the block is routed again
+# from the guides of the incremental global route. Rerouting only the
+# changed nets, and then also the nets of cells beside new ones, stopped
+# the router with DRT-1231 at scan enable pins of unchanged registers (r17
+# and r18 blocks), and routing again in the same session left the aborted
+# run's 6,043 markers standing, with no region left to repair.
 set changed [dict create]
-dict for {name other} $neighbours {
-    foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] ne "NULL"} {
-            dict set changed [$net getName] 1
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-}
-set released [dict size $changed]
 dict for {name pins} [signatures $block] {
     if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
         dict set changed $name 1
-        set wire [[$block findNet $name] getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
     }
 }
-puts "eco: [dict size $changed] nets rerouted, $released of them beside [llength $moved] new or moved cells, [llength $locked] cells locked"
+set destroyed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+}
+puts "eco: [dict size $changed] nets changed, $destroyed nets to route again, [llength $locked] cells locked"
 set repair_seconds [expr {[clock seconds] - $repair_start}]
 
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_eco_congestion.rpt
@@ -416,65 +369,22 @@ global_route -end_incremental -allow_congestion -congestion_report_file $reports
 # Detailed route
 # ==========================================================================
 
-# The router keeps every clean wire that it reads, routes the nets that
-# have none, and then repairs around its markers. It can stop with
-# DRT-1231 on a pin of an unchanged net whose access a new neighbour
-# took (r17 block, u_checkpoint.live[34]_reg/SE). That net then loses
-# its wires too, and the route is run again.
-proc eco_detailed_route {block log} {
-    global design reports changed
-    for {set attempt 1} {$attempt <= 5} {incr attempt} {
-        set failed [catch {tee -file $log [list detailed_route \
-            -output_drc      $reports/5_eco_drc.rpt \
-            -droute_end_iter $design(route_end_iteration) \
-            -verbose         1]} message]
-        if {!$failed} {
-            return
-        }
-        set channel [open $log r]
-        set text [read $channel]
-        close $channel
-        set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text]
-        if {[llength $pins] == 0} {
-            error $message
-        }
-        foreach {match pin} $pins {
-            set slash [string last / $pin]
-            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-            if {$inst eq "NULL"} {
-                error "eco: no instance for $pin, which the router could not reach"
-            }
-            set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-            set net [$iterm getNet]
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
-            dict set changed [$net getName] 1
-            puts "eco: route attempt $attempt stopped at $pin, net [$net getName] routed again"
-        }
-    }
-    error "eco: detailed route still stops after [expr {$attempt - 1}] attempts"
-}
-
 set route_start [clock seconds]
-if {[dict size $changed] > 0} {
-    eco_detailed_route $block $reports/5_eco_route.log
-    set rounds 0
-    while {[check_antennas] > 0 && $rounds < 3} {
-        repair_antennas
-        eco_detailed_route $block $reports/5_eco_route.log
-        incr rounds
-    }
+detailed_route \
+    -output_drc      $reports/5_eco_drc.rpt \
+    -droute_end_iter $design(route_end_iteration) \
+    -verbose         1
+set rounds 0
+while {[check_antennas] > 0 && $rounds < 3} {
+    repair_antennas
+    detailed_route \
+        -output_drc      $reports/5_eco_drc.rpt \
+        -droute_end_iter $design(route_end_iteration) \
+        -verbose         1
+    incr rounds
 }
 set route_seconds [expr {[clock seconds] - $route_start}]
 
-set rewritten 0
-dict for {name size} [wire_sizes $block] {
-    if {[dict exists $wires $name] && ![dict exists $changed $name] && [dict get $wires $name] ne $size} {
-        incr rewritten
-    }
-}
 set unrouted {}
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" &&
@@ -517,9 +427,8 @@ foreach {step label} {
     puts $channel [format "%-32s %6d added %6d new masters" $label $added $swapped]
 }
 puts $channel [format "%-32s %10d" "drive changes taken back" $restored]
-puts $channel [format "%-32s %10d" "nets rerouted" [dict size $changed]]
-puts $channel [format "%-32s %10d" "of them beside moved cells" $released]
-puts $channel [format "%-32s %10d" "other nets rewired" $rewritten]
+puts $channel [format "%-32s %10d" "nets changed" [dict size $changed]]
+puts $channel [format "%-32s %10d" "nets routed again" $destroyed]
 puts $channel [format "%-32s %10d" "nets unrouted" [llength $unrouted]]
 puts $channel [format "%-32s %10d s" "repair and placement" $repair_seconds]
 puts $channel [format "%-32s %10d s" "detailed route" $route_seconds]
