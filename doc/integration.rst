@@ -11,11 +11,12 @@ Larkspur-REN integration notes
 
 Larkspur-REN is one flat hard block that sits between decode on its north edge and
 dispatch on its south edge, with retire, redirect and resolve on the east edge and the
-AXI4-Lite slave and scan on the west edge. It is handed over from run r17, the best
-routed block so far, which is not signed off (section 9). Every figure in this
-document is that of run r17 unless its table names another run, and every position is
-read from the routed database. The outline of run r17 is given in the next table,
-with the origin at the die's lower left corner.
+AXI4-Lite slave and scan on the west edge. It is handed over from run r18, the first
+``make signoff`` of the 4:1 floorplan, which is not signed off (section 9). Every
+figure in this document is that of run r18 unless its table names another run, and
+every position is read from its finished database. Timing figures are taken on the ECO
+stage's database with the extraction that the stage wrote. The outline of run r18 is
+given in the next table, with the origin at the die's lower left corner.
 
 ====  ==============  ==========  =====
 Box   Size (um)       Area (um²)  Ratio
@@ -25,7 +26,7 @@ Core  320.76 x 76.95  24,682      4.168
 ====  ==============  ==========  =====
 
 The block routes its signals on M2 to M7 and its grid on M1, M2 and M5 to M9, and
-its supply pins are on M9 (section 6). The signal pins of run r17 are given in the
+its supply pins are on M9 (section 6). The signal pins of run r18 are given in the
 next table by edge. North and south pins lie on M5 with their centres at
 y = 81.174 um and y = 0.096 um, and east and west pins on M4 at x = 324.984 um and
 x = 0.096 um. Every pin shape is 0.192 um deep and 0.024 um wide, and the bits of a
@@ -52,7 +53,7 @@ west   ``ctl_rst``                                    1     M4     y = 77.87
 =====  =============================================  ====  =====  ============================
 
 Each decode and dispatch slot lies over its own slot column. The slot positions of
-run r17 are given in the next table.
+run r18 are given in the next table. The pins are those of run r17, unchanged.
 
 ====  ===================  ================  ===================  ================
 Slot  ``dec_bundle`` bits  x (um)            ``dsp_bundle`` bits  x (um)
@@ -87,30 +88,32 @@ defined at the ports and no offset between them, and it has no synchronizer. In 
 shift mode the clock unit must drive the one scan clock on both ports, again with no
 offset between them.
 
-The insertion delay of each tree of run r17 is given in the next table, from the
-routed block with its extraction and one corner in each timing session. The mean is
-taken over the flip-flop clock pins, each midway between its early and late arrival
-(5% OCV), and the earliest and latest are the early and late extremes. The macro
-column is the same mean over the eight SRAM clock pins.
+The insertion delay of each tree of run r18 is given in the next table, from the
+block after the ECO stage with its extraction and one corner in each timing session.
+The mean is taken over the flip-flop clock pins, each midway between its early and
+late arrival (5% OCV), and the earliest and latest are the early and late extremes.
+The macro column is the same mean over the eight SRAM clock pins.
 
 ============  ======  ==========  =========  =============  ===========  ===========
 Clock         Corner  Flip-flops  Mean (ps)  Earliest (ps)  Latest (ps)  Macros (ps)
 ============  ======  ==========  =========  =============  ===========  ===========
-``core_clk``  SS      5,753       312.7      269.4          390.2        323.9
-``core_clk``  TT      5,753       236.1      202.2          297.9        243.7
-``core_clk``  FF      5,753       193.1      164.3          246.5        198.5
-``ctl_clk``   SS      48          279.2      256.9          303.4        none
-``ctl_clk``   TT      48          208.8      192.8          226.1        none
-``ctl_clk``   FF      48          168.7      156.4          182.1        none
+``core_clk``  SS      5,753       284.4      238.3          332.7        293.4
+``core_clk``  TT      5,753       213.6      178.8          249.2        220.2
+``core_clk``  FF      5,753       174.1      145.1          203.7        179.4
+``ctl_clk``   SS      48          264.2      243.9          284.7        none
+``ctl_clk``   TT      48          196.9      181.8          212.1        none
+``ctl_clk``   FF      48          159.2      147.0          171.5        none
 ============  ======  ==========  =========  =============  ===========  ===========
 
-The means equal sign-off's figures for run r17, which gives ``scan_clk`` in the shift
-mode 312.4 ps at SS, 235.9 ps at TT and 192.9 ps at FF. Inside the block the
-``ctl_clk`` registers are clocked 33.5 ps (SS), 27.3 ps (TT) and 24.3 ps (FF) before
-the ``core_clk`` mean, and the crossing paths are timed with that offset.
+The means equal sign-off's figures for run r18, which gives ``scan_clk`` in the shift
+mode 284.2 ps at SS, 213.4 ps at TT and 174.0 ps at FF. Inside the block the
+``ctl_clk`` registers are clocked 20.1 ps (SS), 16.7 ps (TT) and 14.9 ps (FF) before
+the ``core_clk`` mean, and the crossing paths are timed with that offset. The clock
+pins' slew at TT is at most 47.0 ps, against the limit of 60 ps, and the port
+registers of ``core_clk`` lie within 24.6 ps of the mean at SS.
 
 An offset between the two clocks at the ports adds to one side of the crossing paths
-and takes from the other. The worst crossing slacks of run r17 are given in the next
+and takes from the other. The worst crossing slacks of run r18 are given in the next
 table, in ps, with the hold slack of functional paths apart from that of the scan
 inputs, which the functional mode also times.
 
@@ -118,12 +121,12 @@ inputs, which the functional mode also times.
 From          To            Endpoints  Setup   Hold at FF,  Hold at FF,
                                        at SS   functional   scan inputs
 ============  ============  =========  ======  ===========  ===========
-``core_clk``  ``ctl_clk``   48         +165.9  +37.2        +11.5
-``ctl_clk``   ``core_clk``  440        +324.9  +14.1        -0.1
+``core_clk``  ``ctl_clk``   48         +350.7  +32.8        +8.8
+``ctl_clk``   ``core_clk``  441        +389.9  +21.3        +33.7
 ============  ============  =========  ======  ===========  ===========
 
-On the functional paths of run r17, ``ctl_clk`` could arrive up to 37.2 ps late or
-14.1 ps early at its port against ``core_clk`` before a crossing path fails hold.
+On the functional paths of run r18, ``ctl_clk`` could arrive up to 32.8 ps late or
+21.3 ps early at its port against ``core_clk`` before a crossing path fails hold.
 These are slacks of one run and not a specified allowance.
 
 3 Interface budgets
@@ -133,27 +136,27 @@ A port budget is the external delay that the functional SDC sets against the clo
 mean arrival at the block's registers, so the rest of the period is the block's. Every
 input is timed with a ``BUFx4_ASAP7_75t_R`` driver and every output with a 3 fF load,
 and every minimum external delay is 0 ps. The budgets and the worst slack of each
-port group on run r17 are given in the next table, for setup at SS and hold at FF on
-the routed extraction.
+port group on run r18 are given in the next table, for setup at SS and hold at FF on
+the extraction of the ECO stage.
 
 =============================  =========  =======  ======  ==========  ==========  ==========
 Ports                          Direction  Clock    Budget  Block's     Setup       Hold
                                                    (ps)    share (ps)  slack (ps)  slack (ps)
 =============================  =========  =======  ======  ==========  ==========  ==========
-``dec_valid``, ``dec_bundle``  in         core     450     800         +36.2       +15.4
-``dec_ready``                  out        core     500     750         +134.6      +95.9
-``dsp_valid``, ``dsp_bundle``  out        core     500     750         +17.9       +37.1
-``dsp_ready``                  in         core     450     800         +488.7      +39.0
-``ret_``, ``rdr_``, ``brs_``   in         core     625     625         +14.2       +11.9
-``axi_`` inputs                in         control  1,100   1,400       +393.0      +17.7
-``axi_`` outputs               out        control  1,100   1,400       +1,011.4    +54.9
-``scan_in``                    in         core     375     875         +565.3      +9.7
+``dec_valid``, ``dec_bundle``  in         core     450     800         +79.3       +25.4
+``dec_ready``                  out        core     500     750         +108.7      +86.0
+``dsp_valid``, ``dsp_bundle``  out        core     500     750         +160.6      +22.8
+``dsp_ready``                  in         core     450     800         +548.1      +38.6
+``ret_``, ``rdr_``, ``brs_``   in         core     625     625         +16.1       +29.7
+``axi_`` inputs                in         control  1,100   1,400       +409.3      +21.9
+``axi_`` outputs               out        control  1,100   1,400       +1,067.1    +51.0
+``scan_in``                    in         core     375     875         +598.0      +9.4
 ``scan_out``                   out        core     375     875         not timed   not timed
 =============================  =========  =======  ======  ==========  ==========  ==========
 
 The tightest setup paths run from ``brs_ckpt[0]`` to ``u_control.error_seen[1]_reg``,
-from ``u_checkpoint.redirect_accepted_reg`` to ``dsp_bundle[35]`` and from
-``dec_bundle[90]`` to ``ingress_branch_pops_vec[1]_reg``. The functional mode holds
+from ``dec_bundle[90]`` to ``ingress_branch_pops_vec[2]_reg`` and from
+``u_checkpoint.rename_allocation[4]_reg`` to ``dec_ready``. The functional mode holds
 ``scan_en`` low, so every ``scan_out`` is a constant 0 and has no timed path, and the
 scan ports carry no data in that mode. In the shift mode every port has 3,000 ps, 30%
 of the scan period. The resets are in section 4, and the shift-mode port slacks were
@@ -164,15 +167,15 @@ not measured on their own.
 
 Both resets are active high and synchronous, and each is registered at its port
 before it reaches its domain. Their effects are given in the Larkspur-REN interface
-specification, section 7.2. Their minimum lengths and the figures of run r17 are given
+specification, section 7.2. Their minimum lengths and the figures of run r18 are given
 in the next table.
 
 ============  ========================  =======  ================  ======  ==========  ==========
 Reset         Pin                       Clock    Minimum length    Budget  Setup       Hold
                                                                    (ps)    slack (ps)  slack (ps)
 ============  ========================  =======  ================  ======  ==========  ==========
-``core_rst``  north, M5, x = 161.53 um  core     2 core cycles     625     +261.1      +36.0
-``ctl_rst``   west, M4, y = 77.87 um    control  2 control cycles  1,250   +1,002.9    +29.0
+``core_rst``  north, M5, x = 161.53 um  core     2 core cycles     625     +314.4      +36.9
+``ctl_rst``   west, M4, y = 77.87 um    control  2 control cycles  1,250   +1,000.5    +30.3
 ============  ========================  =======  ================  ======  ==========  ==========
 
 Both resets must be applied after power-up. After ``core_rst`` the free lists write
@@ -182,7 +185,7 @@ after the last edge that samples ``core_rst`` high (66 in simulation).
 5 Scan
 ======
 
-Every flip-flop is a scan flip-flop, and the 5,801 flip-flops of run r17 are stitched
+Every flip-flop is a scan flip-flop, and the 5,801 flip-flops of run r18 are stitched
 after placement into the 16 chains of the next table. The flip-flops are cut into one
 band per chain by height, and each chain runs east along the upper half of its band
 and back west along the lower half, between its two ports on the west edge.
@@ -200,12 +203,12 @@ reaches its ``scan_out`` through an AND gate with ``scan_en``, which holds every
 ``scan_out`` low in the functional mode. Shift runs at 100 MHz with ``scan_en`` high,
 and a full load of 363 shifts takes 3.63 us. The shift constraints time every port at
 30% of the scan period and every clock gate open. A scan shift simulation of the
-finished r17 netlist through every chain passed with no mismatch.
+finished r18 netlist through every chain passed with no mismatch.
 
 6 Power
 =======
 
-The supply pins of run r17 are given in the next table. Each is a 1.6 um wide M9
+The supply pins of run r18 are given in the next table. Each is a 1.6 um wide M9
 strap that runs from y = 2.15 um nearly to the top of the die, at a pitch of
 10.8 um, and the position is the strap's centre.
 
@@ -222,7 +225,7 @@ the north and south ends of each strap, the grid of commit ``a00ceba`` read 2.45
 ``VDD`` and 1.89% on ``VSS`` on the r15 block, against 1.34% and 1.06% fed along the
 straps (estimates).
 
-The static IR drop of run r17 is given in the next table, at TT (0.70 V) with each
+The static IR drop of run r18 is given in the next table, at TT (0.70 V) with each
 instance's power from the workload below and ideal supplies at the M9 pins. The drop
 limit is 2.5% per rail, and the drops of the block and of the chip grid that feeds it
 add, so what the block takes leaves the rest to the top level.
@@ -230,11 +233,11 @@ add, so what the block takes leaves the rest to the top level.
 =======  ==============  ========================================  =============  ======================
 Rail     Drop            Worst at                                  Share of 2.5%  Left for the top level
 =======  ==============  ========================================  =============  ======================
-``VDD``  8.53 mV, 1.22%  ``u_free_sram_vec.sram`` (211.54, 44.16)  49%            8.97 mV, 1.28%
-``VSS``  7.33 mV, 1.05%  ``u_free_sram_int.sram`` (211.54, 16.08)  42%            10.17 mV, 1.45%
+``VDD``  8.56 mV, 1.22%  ``u_free_sram_vec.sram`` (211.54, 44.16)  49%            8.94 mV, 1.28%
+``VSS``  7.34 mV, 1.05%  ``u_free_sram_int.sram`` (211.54, 16.08)  42%            10.16 mV, 1.45%
 =======  ==============  ========================================  =============  ======================
 
-The power of run r17 is given in the next table. It is sign-off's figure at TT for
+The power of run r18 is given in the next table. It is sign-off's figure at TT for
 the testbench's sustained workload (``+test=workload``), whose activity sign-off
 simulates on the final netlist at the 1.25 ns core period for 4,259 ns without cell
 delays, so glitch power is not counted.
@@ -242,57 +245,69 @@ delays, so glitch power is not counted.
 ======================  ==========
 Part                    Power (mW)
 ======================  ==========
-clock network           2.8
+clock network           2.9
 flip-flops              3.2
-combinational cells     10.6
+combinational cells     11.2
 SRAM macros (estimate)  37.8
-total (estimate)        54.4
+total (estimate)        55.0
 ======================  ==========
 
-The total draws about 78 mA at 0.70 V. The power of each macro is given in the next
+The total draws about 79 mA at 0.70 V. The power of each macro is given in the next
 table. The stated figure is the estimate of the sign-off limits, with which the grid
 was planned, and the Liberty figure is what the macro's typical view gives under the
-workload's activity on run r17. Sign-off counts each macro at the sum of the two, in
+workload's activity on run r18. Sign-off counts each macro at the sum of the two, in
 the power and in the IR drop.
 
 ======================  ==========================================  ===========  ============  ============
 Macro                   Instances                                   Stated (mW)  Liberty (mW)  Counted (mW)
 ======================  ==========================================  ===========  ============  ============
 ``fakeram7_64x256``     ``u_store_sram0`` to ``u_store_sram2``      1.5 each     2.29 each     3.79 each
-``fakeregfile_128x64``  ``u_history_sram0`` to ``u_history_sram2``  1.0 each     4.45 each     5.45 each
-``fakeregfile_64x64``   ``u_free_sram_int``, ``u_free_sram_vec``    0.6 each     4.44 each     5.04 each
+``fakeregfile_128x64``  ``u_history_sram0`` to ``u_history_sram2``  1.0 each     4.45 to 4.46  5.45 to 5.46
+``fakeregfile_64x64``   ``u_free_sram_int``, ``u_free_sram_vec``    0.6 each     4.44, 4.45    5.04, 5.05
 all eight                                                           8.7          29.1          37.8
 ======================  ==========================================  ===========  ============  ============
 
 7 Hand-off views
 ================
 
-The block is handed to chip integration as the files in the next table.
-``make views`` writes them from the finished database into
-``build/flow/larkspur_ren/views/`` and then reads every file back against that
-database. The timing models and the SPEF files rest on one extraction of the finished
-layout. The views of run r17 have not been written. The last views written and read
-back are those of run r15, on its 317.52 x 82.08 um outline.
+The block is handed to chip integration as the files in the next table. ``make views``
+writes them from the finished database into ``build/flow/larkspur_ren/views/`` in one
+OpenROAD session for each corner and then reads every file back against that database.
+The sizes are those of run r18, whose views were written by ``make signoff`` and
+passed the read-back check.
 
-=============================  =======  ===========================================================
-File                           Corner   Content
-=============================  =======  ===========================================================
-``larkspur_ren.gds``           any      layout of the finished block, with fill
-``larkspur_ren.v``             any      netlist of record, without tap, fill and decap cells
-``larkspur_ren_physical.v``    any      netlist with every tap, fill and decap cell and supply pins
-``larkspur_ren.lef``           any      abstract with outline, pins and obstructions
-``larkspur_ren_func.sdc``      any      functional constraints, as signed off
-``larkspur_ren_shift.sdc``     any      scan shift constraints, as signed off
-``larkspur_ren_slow.spef``     slow     parasitics extracted from the finished layout
-``larkspur_ren_typical.spef``  typical  the same parasitics
-``larkspur_ren_fast.spef``     fast     the same parasitics
-``larkspur_ren_slow.lib``      slow     timing model at SS, 0.63 V, 100 C
-``larkspur_ren_typical.lib``   typical  timing model at TT, 0.70 V, 25 C
-``larkspur_ren_fast.lib``      fast     timing model at FF, 0.77 V, 0 C
-=============================  =======  ===========================================================
+=============================  =======  ========  ============================================================
+File                           Corner   Size      Content and how it is written
+=============================  =======  ========  ============================================================
+``larkspur_ren.gds``           any      123.6 MB  layout of the finished block with fill, copied from the
+                                                  finish stage's GDS
+``larkspur_ren.v``             any      7.2 MB    netlist of record without tap, fill and decap cells,
+                                                  ``write_verilog`` with every cell that has no signal pin
+                                                  removed
+``larkspur_ren_physical.v``    any      14.7 MB   netlist with every tap, fill and decap cell and the supply
+                                                  pins, ``write_verilog -include_pwr_gnd``
+``larkspur_ren.lef``           any      141 kB    abstract with outline, pins and obstructions,
+                                                  ``write_abstract_lef`` with its obstructions replaced
+``larkspur_ren_func.sdc``      any      4.1 kB    functional constraints, a copy of those signed off
+``larkspur_ren_shift.sdc``     any      2.1 kB    scan shift constraints, a copy of those signed off
+``larkspur_ren_slow.spef``     slow     172.2 MB  parasitics, ``extract_parasitics`` on the finished layout
+                                                  in the slow session
+``larkspur_ren_typical.spef``  typical  172.2 MB  a copy of the slow SPEF
+``larkspur_ren_fast.spef``     fast     172.2 MB  a copy of the slow SPEF
+``larkspur_ren_slow.lib``      slow     581 kB    timing model at SS, 0.63 V, 100 C, ``write_timing_model``
+``larkspur_ren_typical.lib``   typical  580 kB    timing model at TT, 0.70 V, 25 C, ``write_timing_model``
+``larkspur_ren_fast.lib``      fast     579 kB    timing model at FF, 0.77 V, 0 C, ``write_timing_model``
+=============================  =======  ========  ============================================================
+
+The slow session writes the views common to every corner, extracts the SPEF and writes
+its model, and the typical and fast sessions copy that SPEF under their own names and
+write their own models, so the timing models and the SPEF files rest on one extraction
+of the finished layout. The read-back check finds the GDS equal to the finish stage's,
+the netlist of record equal to ``final.v`` with 57,229 instances, the 704 pins as
+placed, and each model's arcs at its own corner's voltage.
 
 The netlist of record is written by the rule with which sign-off writes its own
-netlist from the finished database, and in run r15 the two were equal byte for byte.
+netlist from the finished database, and in run r18 the two are equal byte for byte.
 The SDC files are the signed-off constraints themselves. They source the sign-off
 tool's procedure that finds the register nearest the mean clock arrival, so they are read
 where that tool is installed.
@@ -332,24 +347,30 @@ It therefore applies only together with the block's own netlist and parasitics.
 9 Known limits
 ==============
 
-The block is not signed off. Run r17 was signed off without its ECO stage, and the
-sign-off misses of the next table stand in its pending list with their figures.
+The block is not signed off. Sign-off of run r18 gave SIGNOFF FAIL with 24 checks
+passing, and of the project's own checks ``check-rc`` and ``check-margin`` fail while
+the scan shift, four-state, threshold, utilization and clock-cell checks pass. The
+misses are given in the next table.
 
-===========  ========================================================================================
-Check        Figure on run r17
-===========  ========================================================================================
-slack        setup -65.1 ps at SS on 6 endpoints, from ``core_reset_reg`` to the stall counters.
-             Hold -8.5 ps at FF on 29 scan hops between shadow copies, and -1.4 ps at TT on one.
-clocks       clock-pin slew 95.7 ps at TT against 60 ps, on 14 leaf pins of ``u_map_int.g_shadow[1]``
-electrical   541 pins over the 320 ps slew limit at SS, the worst 1,427 ps at the clock gates'
-             enable buffers
-drc          8 markers of M6.W.3 and M7.W.3 on the clock trunk, in 60 of the die's 297 windows
-margin loss  632 of the 1,000 worst endpoints lose more than 60 ps from the clock tree to the
-             route, the most 227.2 ps (Larkspur-REN correlation record, section 4)
-===========  ========================================================================================
+============  ========================================================================================
+Check         Figure on run r18
+============  ========================================================================================
+slack         hold -13.6 ps at FF, -7.4 ps at TT and -0.4 ps at SS on one scan hop between shadow
+              copies, ``u_map_int.g_shadow[1].copy_q[353]_reg`` to
+              ``u_map_int.g_shadow[0].copy_q[353]_reg/SI``. Setup passes at +16.0 ps at SS.
+electrical    22 pins over the 320 ps slew limit at SS, the worst 337.2 ps. 20 of them are loads of
+              one placement buffer (``place28836``, 42 loads).
+check_rc      resistance before routing 54.3%, 15.1% and 12.0% above extraction on M2, M3 and M4
+              against 10% (Larkspur-REN correlation record, section 2)
+check_margin  63 of the 1,000 worst endpoints lose more than 60 ps from the clock tree to the
+              finished block, the most 104.2 ps (Larkspur-REN correlation record, section 4)
+============  ========================================================================================
 
-The flow was changed after run r17 for the enable buffers, the trunk rule and the
-wire estimate, and those changes have not yet run through to a routed block.
+The checks ``drc`` and ``clocks`` failed only because their pending rows, written for
+run r17, no longer matched a miss. On r18 the drc check finds no marker beyond a stock
+block's in the 60 of the die's 297 windows that it judged, and every clock pin's slew
+at TT is within 60 ps. The check ``record`` failed because ``runs/signoff.csv`` still
+held the figures of run r17.
 
 The following approximations apply to every figure and view.
 

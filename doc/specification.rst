@@ -824,27 +824,42 @@ global-route estimate uses each layer's figures. Placement, the clock tree and t
 ECO stage's new wires use the unrouted signal figures, and unrouted clock wires take
 M5's.
 
-===============  ==========  =========  =============  =============================================================
+===============  ==========  =========  =============  ===============================================================
 Layer            R (ohm/um)  C (fF/um)  Kit C (fF/um)  Derivation
-===============  ==========  =========  =============  =============================================================
+===============  ==========  =========  =============  ===============================================================
 M1               70.42       1e-10      1e-10          kit, cell pins only
-M2               46.23       0.204      0.185          R from the kit. C from extraction of a routed block.
-M3               36.33       0.189      0.154          R from the kit. C from extraction of a routed block.
-M4               20.31       0.222      0.189          R from the kit. C from extraction of a routed block.
-M5               19.30       0.201      0.172          R from the kit. C from extraction of a routed block.
-M6               11.86       0.234      0.176          R from the kit. C from extraction of a routed block.
-M7               12.53       0.193      0.147          R from the kit. C from extraction of a routed block.
+M2               46.23       0.204      0.185          R from the kit, 54.3% above extraction on run r18, a miss.
+                                                       C from extraction of a routed block, +3.2% on r18.
+M3               36.33       0.189      0.154          R from the kit, 15.1% above extraction on r18, a miss.
+                                                       C from extraction of a routed block, +2.5% on r18.
+M4               20.31       0.222      0.189          R from the kit, 12.0% above extraction on r18, a miss.
+                                                       C from extraction of a routed block, -1.1% on r18.
+M5               19.30       0.201      0.172          R from the kit, +1.3% on r18.
+                                                       C from extraction of a routed block, -1.4% on r18.
+M6               11.86       0.234      0.176          R from the kit, -0.3% on r18.
+                                                       C from extraction of a routed block, +4.2% on r18.
+M7               12.53       0.193      0.147          R from the kit, -0.1% on r18.
+                                                       C from extraction of a routed block, +2.6% on r18.
 M8               8.4         none       none           set by the set-up, because the kit gives none. No derivation.
 M9               8.9         none       none           set by the set-up, because the kit gives none. No derivation.
-unrouted signal  32.32       0.2072     0.1733         R the kit's average. C the mean of M2 to M7.
-===============  ==========  =========  =============  =============================================================
+unrouted signal  32.32       0.2072     0.1733         R the kit's average, 48% above r18's routed layer mix (21.9).
+                                                       C the mean of M2 to M7, 0.5% above r18's routed mean (0.2062).
+===============  ==========  =========  =============  ===============================================================
 
 The capacitances of M2 to M7 were raised from the kit's figures to those of an
 extraction of a routed Larkspur-REN for run r07, and only a raise is taken. No run
-record names the extraction they came from. On run r17 they agree with extraction
-within 3.8% on every layer, against the target of 10% (Larkspur-REN correlation
-record, section 2). The resistances are the kit's. On r17 they are high by 54%, 15%
-and 12% on M2, M3 and M4 against extraction and within 1.3% on M5 to M7.
+record names the extraction they came from. Each error above is the figure before
+routing against extraction of the finished r18 block, the first ``make signoff`` of
+the 4:1 floorplan, as ``make check-rc`` measures it (Larkspur-REN correlation record,
+section 2). The capacitance is within 4.2% on every layer, against the target of 10%.
+
+The resistance misses the target on M2, M3 and M4, where the kit's figures lie above
+extraction, and ``make check-rc`` fails there. The fix is to take each layer's
+resistance from extraction of a routed block, as the capacitance is taken, which on
+r18 gives 29.97, 31.56 and 18.13 ohm/um on M2, M3 and M4, and to take the unrouted
+signal resistance from the routed layer mix in place of the kit's average. Neither
+change has been made. The extracted figures of r18 equal those of run r17 within
+0.01 ohm/um.
 
 Each unrouted signal wire is stretched over its Steiner length by the factors of the
 next table, which scale its resistance and its capacitance alike.
@@ -854,9 +869,11 @@ Stage                      Stretch  Derivation
 =========================  =======  ====================================================================
 placement estimate         1.3      run r17. Timed again with 1.3, the r17 clock tree leaves 1 of the
                                     1,000 worst routed endpoints over 60 ps of loss, against 632 without
-                                    a stretch (Larkspur-REN correlation record, section 6).
+                                    a stretch (Larkspur-REN correlation record, section 6). Built with
+                                    it, run r18 leaves 63 over 60 ps after the ECO stage.
 ECO, new and changed nets  1.7      the 579 nets that an ECO added to the r12 block, at 1.7 times
-                                    their plain estimate. No run record holds this measurement.
+                                    their plain estimate. No run record holds this measurement, and
+                                    it was not measured on r18.
 =========================  =======  ====================================================================
 
 10.4 Setup margins
@@ -881,9 +898,23 @@ global route  10           the global-route wires against the detailed route    
                                                                                 No measured derivation.
 ============  ===========  ===================================================  ==================================================
 
-The loss that run r17 took from each stage to the routed block is given in the
-Larkspur-REN correlation record, section 7. The clock-tree margin was used one and a
-half times over in the median on r17, before the stretch of section 10.3 was added.
+The margins that run r18 used are given in the next table, as the loss of setup
+slack from each stage to the ECO result among the block's 1,000 worst endpoints, in
+ps (Larkspur-REN correlation record, section 7). A negative loss is a gain.
+
+============  ======  ============  =========  ==========  ===============
+Stage         Margin  Loss, median  Loss, 90%  Loss, most  Over the margin
+============  ======  ============  =========  ==========  ===============
+synthesis     150     490.7         544.4      582.3       883
+placement     80      27.2          91.1       467.9       126
+clock tree    40      -10.0         44.2       104.2       114
+global route  10      -12.3         5.6        33.7        45
+============  ======  ============  =========  ==========  ===============
+
+On r18 the clock-tree margin holds in the median, where the endpoints gain, but not
+at the 90th percentile, and 63 endpoints lose more than the 60 ps of the target, all
+on paths from the integer free list's head to the integer map. On run r17, before the
+stretch of section 10.3, the median loss from the clock tree was 65.0 ps.
 
 10.5 Hold margins
 -----------------
@@ -900,5 +931,17 @@ scan hops   5            a few um of wire between neighbouring flip-flops  run r
                                                                            to 3,486, with a hold WNS of +4.4 ps at FF.
 ==========  ===========  ================================================  ================================================
 
-On run r17 the functional margin held and the scan margin did not (Larkspur-REN
-correlation record, section 7).
+The next table gives the hold slack at FF that run r18 kept, in ps, on the
+global-route stage's own estimate after its repair and on the ECO result, with the
+largest loss between the two (Larkspur-REN correlation record, section 7).
+
+==========  ======  ============  ==========  ==========
+Paths       Margin  Worst at      Worst       Loss,
+                    global route  after ECO   most
+==========  ======  ============  ==========  ==========
+functional  20      +13.9         +17.6       18.0
+scan hops   5       -22.1         -13.6       26.7
+==========  ======  ============  ==========  ==========
+
+The functional margin held on r18. The scan margin did not, and one scan hop between
+shadow copies of the integer map ends at -13.6 ps after the ECO stage's hold repair.

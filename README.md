@@ -12,72 +12,72 @@ hardened flat in ASAP7 as one level, `larkspur_ren`, with about 52,000
 cells and eight SRAM macros, and it is the first block through the team's
 Tcl and make flow.
 
-![Routed and filled block, 325 x 81 um](doc/images/final.png)
+![Finished block, 325 x 81 um](doc/images/final.png)
 
-The picture shows run r17, the routed block of the 4:1 outline after fill:
-the three checkpoint-store macros in the centre, the free-list macros east
-of them, the three history macros at the east edge, and the slot logic in
-fenced strips on both sides. The placed block and the placer's congestion
-estimate are in `doc/images/3_place.png` and `3_place_congestion.png`.
+The picture shows run r18, the finished block of the 4:1 outline after
+fill: the three checkpoint-store macros in the centre, the free-list
+macros east of them, the three history macros at the east edge, and the
+slot logic in fenced strips on both sides. The placed block and the
+placer's congestion estimate of the same run are in
+`doc/images/3_place.png` and `3_place_congestion.png`.
 
-**Status: not signed off.** The RTL is frozen and the outline fixed at a
-4:1 die. Run r17 took the block from the floorplan to a detailed route
-with 0 markers in 75 minutes and was signed off without its ECO stage:
-setup misses by 65.1 ps on 6 endpoints, hold by 8.5 ps at FF, 14 clock
-pins are over the 60 ps slew limit at TT, 541 pins over the data slew
-limit (nearly all at the clock gates' enable buffers), and the clock
-trunk's wide wire breaks two DRC width rules. The flow has been changed
-for the last two since the run, and the ECO stage is being rewritten to
-keep the routed wires (see Closed and open).
+**Status: not signed off.** Run r18, a full `make signoff` from an empty
+build folder, meets setup (+16.0 ps at SS), the clock slew and skew
+limits, DRC, LVS, IR drop and the RC capacitance target. Sign-off leaves
+two items open: hold misses by 13.6 ps at FF on one scan hop, and 22
+pins are up to 17 ps over the data slew limit. Of the project's own
+checks, the setup-loss target (63 endpoints over 60 ps) and the wire
+resistance target (M2 to M4) fail.
 
 ## Targets and results
 
-The figures come from run r17 (floorplan to route at commit `54d7665`,
-sign-off of the routed block without its ECO stage) unless another run
-is named; runs/ holds the records. Figures that rest on the
-typical-only SRAM models are estimates.
+The figures come from run r18 unless another run is named: synthesis to
+detailed route built from commit `874aaea`, and the ECO stage, finishing,
+views, sign-off and own checks from commit `477239a`, whose stamps for the
+earlier stages are the same (runs/r18_release_run.rst). Figures that rest
+on the typical-only SRAM models are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Renamed operations per cycle, sustained | 6.0 | 6.0 | bench `+test=workload` |
-| Redirect to first rename | at most 5 cycles | 3 cycles worst | bench, all runs (`SHADOWS` = 4) |
-| Placed cells, without taps and fill | about 52,000 | 48,812 synthesized, 51,454 placed, 53,833 after the tree, 54,667 routed | r17 |
-| Starting utilization | 52% | 52.0% at floorplan, 55.1% routed | r17 |
-| Outline | 4:1 die, at most 26,450 um² | 325.08 x 81.27 um (4.000:1, 26,419 um²) | r16, r17 |
-| Setup at SS, 0.63 V, 100 C, 1.25 ns, 5% OCV, 35 ps uncertainty | WNS >= 0 | not met: -65.1 ps, 6 of 13,327 endpoints, TNS -115.7 ps (estimate: SRAM timing is typical-only); r13 read -162.3 ps on 1,195 | r17 |
-| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | not met: -8.5 ps at FF (29 endpoints), -1.4 ps at TT (1), +6.7 ps at SS | r17 |
-| Clock-pin slew at the typical corner | at most 60 ps | not met: 95.7 ps, 14 of 5,801 pins over | r17 |
-| core_clk skew at port registers | at most 62.5 ps from the mean | 37.3 ps, pass | r17 |
-| Data slew and load | 320 ps, Liberty load | not met: 541 pins over at SS, worst 1,427 ps at the clock gates' enable buffers | r17 |
-| SLVT share of cells | at most 25% | 1.0% routed, pass | r17 |
-| Global-route overflow before detailed routing | 0 | 0 | r17 |
-| Detailed-route markers | 0 | 0 after 10 rounds, 4,486 s on 8 threads, no antenna net | r17 |
-| DRC and LVS | no class of error beyond a stock block's | LVS pass; DRC fails: 8 markers of M6.W.3 and M7.W.3 on the clock trunk (60 of 297 windows judged) | r17 |
-| Static IR drop per rail | at most 2.5% | 1.22% (8.5 mV), pass (estimate) | r17 |
-| Power, workload at TT | reported | 54.4 mW, of it 37.8 mW in the macros (estimate: SRAM power from Liberty and the stated figures) | r17 |
-| Per-layer RC before routing against extraction | within 10% | -3.1% to +3.8% (M2 to M7), pass | r17 |
-| Setup loss of the 1,000 worst endpoints after routing | at most 60 ps | not met: 632 over 60 ps, the most 227.2 ps at `u_control.stall_seen[4]_reg` (r15 read again: 941 over, 758.0 ps) | r17 |
-| Scan shift through every chain | no mismatch | 16 chains through the output gates, 0 mismatches, pass | r17 |
-| RTL line and branch coverage | 90% | 100% and 100% | r17 sign-off |
-| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | r17 sign-off |
-| Outputs known after reset (four-state) | no X | no X on any output | `make xcheck` |
+| Renamed operations per cycle, sustained | 6.0 | 6.0 | r18 sign-off bench |
+| Redirect to first rename | at most 5 cycles | 3 cycles worst | r18 sign-off bench |
+| Placed cells, without taps and fill | about 52,000 | 48,812 synthesized, 54,255 placed, 56,303 after the tree, 57,221 finished | r18 |
+| Starting utilization | 52% | 52.0% at floorplan, 56.5% of the core in cells and macros finished | r18 |
+| Outline | 4:1 die, at most 26,450 um² | 325.08 x 81.27 um (4.000:1, 26,419 um²) | r18 |
+| Setup at SS, 0.63 V, 100 C, 1.25 ns, 5% OCV, 35 ps uncertainty | WNS >= 0 | +16.0 ps, pass (estimate: SRAM timing is typical-only); +145.3 ps at TT, +213.1 ps at FF | r18 |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | not met: -13.6 ps at FF, -7.4 ps at TT, -0.4 ps at SS, one scan hop (`u_map_int.g_shadow[1].copy_q[353]` to `g_shadow[0].copy_q[353]`) | r18 |
+| Clock-pin slew at the typical corner | at most 60 ps | 47.0 ps, pass | r18 |
+| core_clk skew at port registers | at most 62.5 ps from the mean | 24.6 ps, pass | r18 |
+| Data slew and load | 320 ps, Liberty load | not met: 22 pins over at SS, worst 337.2 ps at `_80029_/A1`; no load over | r18 |
+| SLVT share of cells | at most 25% | 1.3%, pass | r18 |
+| Global-route overflow before detailed routing | 0 | 0 | r18 |
+| Detailed-route markers | 0 | 0 at the route stage (4,157 s) and after the ECO's route (4,357 s), no antenna net | r18 |
+| DRC and LVS | no class of error beyond a stock block's | 0 DRC violations (60 of 297 windows judged), LVS pass | r18 |
+| Static IR drop per rail | at most 2.5% | 1.22% on VDD (8.6 mV), 1.05% on VSS, pass (estimate) | r18 |
+| Power, workload at TT | reported | 55.0 mW, of it 37.8 mW in the macros (estimate: SRAM power from Liberty and the stated figures) | r18 |
+| Per-layer RC before routing against extraction | within 10% | C: -1.4% to +4.2% on M2 to M7, pass. R: not met, +54.3% on M2, +15.1% on M3, +12.0% on M4, within 1.3% on M5 to M7 | r18 |
+| Setup loss of the 1,000 worst endpoints after routing | at most 60 ps | not met: 63 over 60 ps, the most 104.2 ps at `u_map_int.g_entry[7].entry_q[1]_reg/D` (r17: 632, 227.2 ps) | r18 |
+| Scan shift through every chain | no mismatch | 16 chains, 0 mismatches, pass | r18 |
+| RTL line and branch coverage | 90% | 100% and 100% | r18 sign-off |
+| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | r18 sign-off |
+| Outputs known after reset (four-state) | no X | no X on any output | r18 `make xcheck` |
 
 ## Closed and open
 
-Closed: the specification, interface specification, integration notes and
-review table; the full RTL with `SHADOWS` at the planned 4; the reference
-model and the twelve-run self-checking testbench, passing with full line
-and branch coverage, which CI checks on every landing; the technology
-set-up, synthesis, constraints by mode (`func`, `shift`), floorplan with
-fenced slot logic, power grid, placement with 16 scan chains, the clock
-tree and hold repair, global and detailed routing, fill and GDS, the
-hand-off views with their read-back check; CI through global placement
-with sign-off's early run. In the sign-off of r17 these checks pass:
-lock, size, design, bench, coverage, mutants, equiv, rtl, structure,
-crossings, placement, macros, grid, routing (0 markers), ir (1.22%), lvs,
-corners, parasitics, power, gatesim, exceptions, constrained, sdc and
-goals. Of the project's own checks, scan shift, SLVT share and RC
-correlation pass on r17.
+Closed: the specification, interface specification, integration notes,
+correlation record and review table; the full RTL with `SHADOWS` at the
+planned 4; the reference model and the twelve-run self-checking testbench,
+passing with full line and branch coverage, which CI checks on every
+landing; the technology set-up, synthesis, constraints by mode (`func`,
+`shift`), floorplan with fenced slot logic, power grid, placement with 16
+scan chains, the clock tree and hold repair, global and detailed routing,
+the ECO stage, fill and GDS, the hand-off views with their read-back check;
+CI through global placement with sign-off's early run. In the sign-off of
+r18 these checks pass: lock, size, design, bench, coverage, mutants, equiv,
+rtl, structure, crossings, placement, macros, grid, parasitics, corners,
+lvs, power, routing, exceptions, clocks, constrained, sdc, gatesim, ir,
+drc and goals. Of the project's own checks, scan shift, the four-state
+check, SLVT share, utilization and clock cells pass on r18.
 
 **RTL freeze.** The RTL is frozen at commit `8150f3a`. From here on an RTL
 change needs a reason from a report, a review or a failing test, named in
@@ -87,42 +87,43 @@ core 320.76 x 76.95 um (24,682 um²), in `flow/larkspur_ren/outline.tcl`.
 
 Open, each with its row in `signoff/pending`:
 
-* Setup -65.1 ps at SS on 6 endpoints, from the reset register and the
-  free-list window to the control unit's stall counters (r17, routed,
-  no ECO stage). The global-route stage's own estimate read -171.8 ps
-  after its repair, so detailed routing was started short of the
-  target of about 20 ps at global route.
-* Hold -8.5 ps at FF on 29 endpoints, scan hops between shadow copies,
-  and -1.4 ps at TT on one (r17).
-* Clock-pin slew 95.7 ps at TT on 14 leaf pins of one shadow copy's
-  gate (r17); the placed tree read 58.4 ps at SS. Port skew passes at
-  37.3 ps.
-* Electrical: 541 pins over 320 ps at SS, nearly all at the clock gates'
-  enable buffers, which the clock-tree stage left unrepaired while both
-  modes hold `scan_en` constant (r17). The stage now repairs them with
-  `scan_en` freed (commit `e375d82`); not yet run.
-* DRC: 8 width markers (M6.W.3, M7.W.3) on the clock trunk, whose rule
-  doubled the width to 0.064 um, which the layers' width table forbids.
-  The rule now doubles only the spacing; not yet run.
-* Margin loss: 632 of the 1,000 worst endpoints lose more than 60 ps
-  from the clock tree to the routed block, the most 227.2 ps (r17). The
-  margin table has not yet been set from these losses. Until commit
-  `6611af7` the check timed the routed block without its extraction; read
-  again with it, r15 had 941 over and 758.0 ps.
-* The ECO stage destroys every wire and routes the block again, which
-  undid its repair in r15 (setup -419.0 ps). An ECO that keeps the wires
-  of unchanged nets is being written and has not run in the flow, so
-  r17 was signed off without its ECO stage and `make signoff` has not
-  run end to end on the new floorplan. `runs/signoff.csv` holds r17's
-  figures (24 checks pass, drc, slack, clocks and electrical open).
-* The integer map's shadow copies spread into the west slot region,
-  up to 62 um from the store's pins (r17 placement).
+* Hold -13.6 ps at FF (-7.4 ps at TT, -0.4 ps at SS) on one scan hop
+  between two shadow copies of the integer map, in both modes (r18). The
+  ECO stage repairs hold on the routed wires and then routes the whole
+  block again, and the reroute made this hop faster than the repair saw.
+* Electrical: 22 pins over the 320 ps data slew limit at SS, by up to
+  17.2 ps, for the same reason (r18).
+* Margin loss: 63 of the 1,000 worst endpoints lose more than 60 ps from
+  the clock tree to the finished block, the most 104.2 ps, mostly map
+  entries and shadow copies of the integer map (r18; 632 and 227.2 ps on
+  r17 before the wire stretch).
+* Wire resistance before routing: the layer table holds the kit's
+  resistances, which are 54.3%, 15.1% and 12.0% above extraction on M2,
+  M3 and M4. Capacitance agrees within 4.2%. This also makes the
+  global-route stage's estimate pessimistic (-80.5 ps after its repair,
+  against -3.3 ps on the detailed route).
+* The ECO stage destroys every wire and routes the block again from the
+  incremental global route's guides (75 minutes), because keeping the
+  unchanged nets' wires stopped the router with DRT-1231 on r17 and r18.
+  A second ECO round, incremental, on the rerouted block would close the
+  two sign-off items above and was not run.
+* The integer map's shadow copies spread into the west slot region (r17
+  placement; not measured again on r18).
 * Mutant 96 survives. It removes the reset of `restore_from_store` in the
   checkpoint unit. The register is loaded from cleared state at the second
   reset edge and read only while a restore runs, so with the specified
   two-cycle core reset no output differs; with a one-cycle reset it does.
   No test within the specification exposes it.
-* The drc check judged 60 of the die's 297 windows in r17.
+* The drc check judged 60 of the die's 297 windows in r18.
+* The `ctl_clk` registers are clocked 20.1 ps before the `core_clk`
+  registers' mean at SS, against the 10 ps of the specification's skew
+  budget (section 8.4); port skew and every crossing path pass.
+
+**Release 1.0** is the design and flow of commit `477239a` as built and
+signed off by run r18; later commits change only documents and records.
+Release 1.0 is not signed off: the sign-off verdict is not SIGNOFF PASS
+while hold and data slew stay open, and `signoff run --release` was not
+run.
 
 ## Use
 
@@ -133,8 +134,8 @@ The test command, which `.ci/run` calls:
 It runs sign-off's RTL checks (lock, design, bench, coverage, mutants), the
 four-state check, the flow through global placement with its constraint,
 macro, supply, floorplan and scan checks, and sign-off's early run on the
-placed database. It took 12.1 minutes on 8 threads in a clean clone with
-an empty HOME (commit `e8c5dd6`).
+placed database. It took 11.6 minutes on 8 threads in a clean clone with
+an empty HOME (commit `d5d1bb0`).
 
     make signoff
 
@@ -142,8 +143,9 @@ builds the block from synthesis to GDS, ECO included, writes the hand-off
 views, runs the full sign-off (`signoff run signoff/larkspur_ren.toml`,
 both modes, every corner) and the project's own checks, and fails unless
 sign-off says SIGNOFF PASS and every own check passes. `RECORD=1` writes the
-run's figures to `runs/signoff.csv`. It ran from end to end once (r15),
-from the routed database on.
+run's figures to `runs/signoff.csv`. From an empty build folder on 8
+threads it takes about 4 hours, half of it in the two detailed routes
+(r18).
 
 Other targets are `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`,
 `eco`, `finish`, `views`, `function`, `xcheck`, `early` and the own checks
