@@ -169,5 +169,11 @@ not made, so that the release is the flow of this run.
 ======
 
 Hold at one scan hop and the 22 slew pins come from the ECO repairing on
-the old wires before its full reroute. A second ECO round, incremental,
-on the rerouted block would be the next step, and was not run.
+the old wires before its full reroute. A second ECO round on the finished
+block is the next step. Two trials of it ran outside the flow on the ECO
+database. With the clock-leaf split, the split took branch nets at clock
+gate inputs, whose SS slew passes 55 ps while TT stays under 47 ps, and
+repair then stopped with EST-0104. Without it, repair added 4 buffers
+and 3 hold cells and released 716 nets, and the incremental route
+stopped with DRT-1231 at ``u_map_vec.g_shadow[0].copy_q[262]_reg/SE``,
+the pin of r18's first ECO. Neither trial is in the flow.

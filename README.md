@@ -105,8 +105,11 @@ Open, each with its row in `signoff/pending`:
 * The ECO stage destroys every wire and routes the block again from the
   incremental global route's guides (75 minutes), because keeping the
   unchanged nets' wires stopped the router with DRT-1231 on r17 and r18.
-  A second ECO round, incremental, on the rerouted block would close the
-  two sign-off items above and was not run.
+  A second ECO round on the rerouted block is the next step for the two
+  sign-off items above. A trial of an incremental round outside the flow
+  (4 buffers and 3 hold cells) stopped with DRT-1231 at the same scan
+  enable pin as r18's first ECO, so that round also needs the full
+  reroute.
 * The integer map's shadow copies spread into the west slot region (r17
   placement; not measured again on r18).
 * Mutant 96 survives. It removes the reset of `restore_from_store` in the
