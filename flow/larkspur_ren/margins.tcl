@@ -11,3 +11,8 @@ set margin(routing)      10   ;# global-route wires against extraction of the de
 # Hold margin in ps, at every corner
 set margin(hold)         20   ;# routed RC at the fast corner, and flat timing at the chip reads 4 to 6 ps worse
 set margin(scan_hold)     5   ;# scan hops run over a few um of wire, where routed RC barely moves hold
+
+# ECO stage, which repairs on the routed block and then routes every net
+# again, so that the repair's figures move by what the new wires give
+set margin(eco_scan_hold) 10  ;# scan hops: the reroute moves every clock leaf (derivation in the correlation record)
+set margin(eco_slew)      10  ;# percent under the slew limit: r18's reroute took repaired nets 5.4% over it

@@ -170,6 +170,18 @@ proc swap_threshold_voltage {} {
 # inputs, placed at its centre. The gate copies of the vector map drove
 # 22 registers each through 23 fF of routed wire, 54 to 62 ps at the
 # driver and up to 100 ps at the registers (r18 route).
+#
+# Only leaves are split: a net that feeds a clock gate is a branch, and
+# a second ECO round on r18's block picked branches at 55 ps (their TT
+# slew was under 47 ps) and then stopped in repair_design (EST-0104).
+#
+# The near half stays on the old net, which is renamed, so that the
+# routed parasitics read back afterwards no longer match it and it keeps
+# its estimate. Under its old name it kept the extraction of all its
+# loads: on r18 the launching register of the scan hop
+# u_map_int.g_shadow[1].copy_q[353] to g_shadow[0].copy_q[353] was timed
+# at 177.7 ps at FF after the split, and at 159.6 ps once routed, which
+# turned +9.8 ps of hold into -13.6 ps.
 proc split_clock_leaves {block limit} {
     set split 0
     set drivers [dict create]
@@ -186,15 +198,18 @@ proc split_clock_leaves {block limit} {
     dict for {name net} $drivers {
         set source {}
         set loads {}
+        set branch 0
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 set source $iterm
+            } elseif {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                set branch 1
             } else {
                 set box [$iterm getBBox]
                 lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
             }
         }
-        if {$source eq "" || [llength $loads] < 2} {
+        if {$source eq "" || $branch || [llength $loads] < 2} {
             continue
         }
 
@@ -238,6 +253,7 @@ proc split_clock_leaves {block limit} {
         $copy setOrient [$inst getOrient]
         $copy setLocation [expr {$x / [llength $far] - [$master getWidth] / 2}] [expr {$y / [llength $far]}]
         $copy setPlacementStatus PLACED
+        $net rename "[$net getName]_near"
         incr split
         puts "eco: clock leaf $name split, [llength $far] of [llength $loads] loads to [$copy getName]"
     }
@@ -295,14 +311,24 @@ set census(swap) [cell_census $block]
 set step [placements $block]
 set clock_leaves [split_clock_leaves $block 55.0]
 set repaired(clock) [changes $block $step clock $log]
+if {$clock_leaves > 0} {
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+        read_spef -corner $corner $results/5_route.spef
+    }
+}
 
 # The scan enable is held constant in both modes, and the routed block
 # still had 705 ps of slew on its clock-gate and shadow-copy SE pins
 # (r12). It is freed for electrical repair, since sign-off judges every
 # pin's slew.
+#
+# Every wire is routed again at the end, and the nets that r18's ECO had
+# brought under 320 ps came back at up to 337.2 ps (+5.4%), so the repair
+# keeps a slew margin.
 set step [placements $block]
 free_scan_enable
-repair_design
+repair_design -slew_margin $margin(eco_slew)
 hold_scan_enable
 set repaired(design) [changes $block $step design $log]
 set census(design) [cell_census $block]
@@ -314,7 +340,7 @@ set repaired(reswap) [changes $block $step reswap $log]
 set census(reswap) [cell_census $block]
 
 set step [placements $block]
-repair_hold
+repair_hold $margin(eco_scan_hold)
 set repaired(hold) [changes $block $step hold $log]
 set census(hold) [cell_census $block]
 close $log
