@@ -183,7 +183,9 @@ proc swap_threshold_voltage {} {
 # at 177.7 ps at FF after the split, and at 159.6 ps once routed, which
 # turned +9.8 ps of hold into -13.6 ps.
 proc split_clock_leaves {block limit} {
+    global split_nets
     set split 0
+    set split_nets {}
     set drivers [dict create]
     foreach pin [get_pins -hierarchical */CLK] {
         if {[get_property $pin slew_max] <= $limit} {
@@ -254,10 +256,96 @@ proc split_clock_leaves {block limit} {
         $copy setLocation [expr {$x / [llength $far] - [$master getWidth] / 2}] [expr {$y / [llength $far]}]
         $copy setPlacementStatus PLACED
         $net rename "[$net getName]_near"
+        lappend split_nets $net $copy_net
         incr split
         puts "eco: clock leaf $name split, [llength $far] of [llength $loads] loads to [$copy getName]"
     }
     return $split
+}
+
+# The scan hops into and out of the registers of a split leaf are
+# repaired to a margin of their own (margins.tcl). The new leaves are
+# timed on estimated clock wires until the final route. A trial of this
+# stage on r18's routed block that repaired every scan hop to 10 ps put
+# 1,177 delay cells into the register arrays; after the reroute 39 hops
+# at the split leaves missed hold by up to 17.0 ps at FF, no other hop
+# failed, and the clock pins of the split leaves and of their gates read
+# up to 106.7 ps at TT. Every other scan hop therefore keeps the scan
+# margin of the other stages.
+
+# The scan-in pins of the registers on the split leaves, and the scan-in
+# pins that those registers drive, behind any delay cells
+proc split_scan_pins {} {
+    global split_nets
+    set pins [dict create]
+    foreach net $split_nets {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set si [$inst findITerm SI]
+            if {$si ne "NULL"} {
+                dict set pins $si 1
+            }
+            set qn [$inst findITerm QN]
+            if {$qn eq "NULL" || [$qn getNet] eq "NULL"} {
+                continue
+            }
+            foreach load [[$qn getNet] getITerms] {
+                if {![$load isInputSignal]} {
+                    continue
+                }
+                if {[is_hold_cell [$load getInst]]} {
+                    set end [single_load [chain_end [$load getInst]]]
+                    if {$end ne ""} {
+                        set load $end
+                    }
+                }
+                if {[[$load getMTerm] getName] eq "SI"} {
+                    dict set pins $load 1
+                }
+            }
+        }
+    }
+    return [dict keys $pins]
+}
+
+# Delay cells at those pins, one a pin and round, until each has the
+# margin at every corner
+proc repair_split_hops {margin} {
+    global tech hold_isolation
+    set block [ord::get_db_block]
+    set units [expr {double([$block getDbUnitsPerMicron])}]
+    set iterms [split_scan_pins]
+    unset_dont_use $tech(hold_cells)
+    free_scan_enable
+    set added 0
+    for {set round 0} {$round < 4} {incr round} {
+        set short {}
+        foreach iterm $iterms {
+            set pin [get_pins "[[$iterm getInst] getName]/SI"]
+            set slack [get_property $pin slack_min]
+            if {$slack ne "INF" && $slack < $margin} {
+                lappend short [list $iterm $pin]
+            }
+        }
+        if {[llength $short] == 0} {
+            break
+        }
+        foreach item $short {
+            lassign $item iterm pin
+            lassign [$iterm getAvgXY] - x y
+            insert_buffer -buffer_cell $hold_isolation -load_pins $pin \
+                -location [list [expr {$x / $units}] [expr {$y / $units}]] \
+                -buffer_name split_hold -net_name split_hold_net
+            incr added
+        }
+    }
+    hold_scan_enable
+    set_dont_use $tech(hold_cells)
+    puts "eco: [llength $iterms] scan pins at split leaves, $added delay cells to $margin ps"
+    return $added
 }
 
 # ==========================================================================
@@ -340,9 +428,25 @@ set repaired(reswap) [changes $block $step reswap $log]
 set census(reswap) [cell_census $block]
 
 set step [placements $block]
-repair_hold $margin(eco_scan_hold)
+repair_hold
 set repaired(hold) [changes $block $step hold $log]
 set census(hold) [cell_census $block]
+
+set step [placements $block]
+if {$clock_leaves > 0} {
+    repair_split_hops $margin(eco_split_hold)
+}
+set repaired(split) [changes $block $step split $log]
+
+# Slew again, since the delay cells load the nets they hang on: on r18's
+# block a register output and a new delay cell's input came out of the
+# reroute at 355.9 and 397.3 ps
+set step [placements $block]
+free_scan_enable
+repair_design -slew_margin $margin(eco_slew)
+hold_scan_enable
+set repaired(design2) [changes $block $step design2 $log]
+set census(final) [cell_census $block]
 close $log
 
 # Only new and resized cells are legalized. The others are locked, so
@@ -448,6 +552,8 @@ foreach {step label} {
     design "repair_design"
     reswap "swaps after repair_design"
     hold   "repair_hold"
+    split  "scan hops at split leaves"
+    design2 "repair_design after hold"
 } {
     lassign $repaired($step) added swapped
     puts $channel [format "%-32s %6d added %6d new masters" $label $added $swapped]
@@ -467,7 +573,7 @@ foreach group $groups {
 
 set channel [open $reports/5_eco_cells.txt w]
 census_table $channel [list routed $census(routed) swap $census(swap) design $census(design) \
-    reswap $census(reswap) hold $census(hold)]
+    reswap $census(reswap) hold $census(hold) final $census(final)]
 close $channel
 
 puts [exec head -40 $reports/5_eco_timing.txt]
