@@ -15,4 +15,4 @@ set margin(scan_hold)     5   ;# scan hops run over a few um of wire, where rout
 # ECO stage, which repairs on the routed block and then routes every net
 # again, so that the repair's figures move by what the new wires give
 set margin(eco_split_hold) 20  ;# scan hops at the registers of a split clock leaf, timed on estimated clock wires until the reroute
-set margin(eco_slew)       10  ;# percent under the slew limit: r18's reroute took repaired nets 5.4% over it
+set margin(eco_slew)       15  ;# percent under the slew limit: rerouting took repaired nets 5.4% (r18) and 12% (trial) over it

@@ -183,9 +183,11 @@ proc swap_threshold_voltage {} {
 # at 177.7 ps at FF after the split, and at 159.6 ps once routed, which
 # turned +9.8 ps of hold into -13.6 ps.
 proc split_clock_leaves {block limit} {
-    global split_nets
+    global split_nets split_copies design
     set split 0
     set split_nets {}
+    set split_copies {}
+    set pairs {}
     set drivers [dict create]
     foreach pin [get_pins -hierarchical */CLK] {
         if {[get_property $pin slew_max] <= $limit} {
@@ -257,8 +259,63 @@ proc split_clock_leaves {block limit} {
         $copy setPlacementStatus PLACED
         $net rename "[$net getName]_near"
         lappend split_nets $net $copy_net
+        lappend split_copies $copy
+        lappend pairs [list $source $net [$copy findITerm [[$source getMTerm] getName]] $copy_net]
         incr split
         puts "eco: clock leaf $name split, [llength $far] of [llength $loads] loads to [$copy getName]"
+    }
+    if {$split == 0} {
+        return 0
+    }
+
+    # The copies are legalized alone and then held, and the loads are
+    # shared out again in two equal halves, each load going to the gate
+    # that it lies nearer to by the larger margin. In a trial on r18's
+    # block the legalizer put a copy 11 um beyond its half, the two
+    # leaves crossed, and a register on the old leaf was clocked through
+    # 26.3 fF of wire (68.6 ps at TT).
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $split_copies $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement -max_displacement $design(max_displacement)
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    foreach copy $split_copies {
+        $copy setPlacementStatus LOCKED
+    }
+    foreach pair $pairs {
+        lassign $pair source net copy_output copy_net
+        lassign [$source getAvgXY] - source_x source_y
+        lassign [$copy_output getAvgXY] - copy_x copy_y
+        set loads {}
+        foreach iterm [concat [$net getITerms] [$copy_net getITerms]] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            lassign [$iterm getAvgXY] - x y
+            lappend loads [list $iterm [expr {abs($x - $source_x) + abs($y - $source_y) -
+                                              abs($x - $copy_x) - abs($y - $copy_y)}]]
+        }
+        set loads [lsort -integer -index 1 $loads]
+        set half [expr {([llength $loads] + 1) / 2}]
+        set moved 0
+        set index 0
+        foreach load $loads {
+            set iterm [lindex $load 0]
+            set target [expr {$index < $half ? $net : $copy_net}]
+            if {[$iterm getNet] ne $target} {
+                $iterm disconnect
+                $iterm connect $target
+                incr moved
+            }
+            incr index
+        }
+        puts "eco: [$net getName] and [$copy_net getName], $moved loads moved, $half and [expr {[llength $loads] - $half}]"
     }
     return $split
 }
@@ -465,7 +522,7 @@ foreach inst [$block getInsts] {
     }
 }
 detailed_placement -max_displacement $design(max_displacement)
-foreach inst $locked {
+foreach inst [concat $locked $split_copies] {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
