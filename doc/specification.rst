@@ -828,11 +828,11 @@ M5's.
 Layer            R (ohm/um)  C (fF/um)  Kit C (fF/um)  Derivation
 ===============  ==========  =========  =============  ===============================================================
 M1               70.42       1e-10      1e-10          kit, cell pins only
-M2               29.97       0.204      0.185          R from extraction of run r18 (the kit's 46.23 lay 54.3% above).
+M2               46.23       0.204      0.185          R from the kit, 54.3% above extraction on run r18, a miss.
                                                        C from extraction of a routed block, +3.2% on r18.
-M3               31.56       0.189      0.154          R from extraction of run r18 (the kit's 36.33 lay 15.1% above).
+M3               36.33       0.189      0.154          R from the kit, 15.1% above extraction on r18, a miss.
                                                        C from extraction of a routed block, +2.5% on r18.
-M4               18.13       0.222      0.189          R from extraction of run r18 (the kit's 20.31 lay 12.0% above).
+M4               20.31       0.222      0.189          R from the kit, 12.0% above extraction on r18, a miss.
                                                        C from extraction of a routed block, -1.1% on r18.
 M5               19.30       0.201      0.172          R from the kit, +1.3% on r18.
                                                        C from extraction of a routed block, -1.4% on r18.
@@ -853,16 +853,13 @@ routing against extraction of the finished r18 block, the first ``make signoff``
 the 4:1 floorplan, as ``make check-rc`` measures it (Larkspur-REN correlation record,
 section 2). The capacitance is within 4.2% on every layer, against the target of 10%.
 
-On r18 the kit's resistance missed the target on M2, M3 and M4, where it lay 12% to
-54% above extraction, and ``make check-rc`` failed there. Those three layers now take
-the resistance that the check read from extraction of the finished r18 block, on the
-segments that lie on one layer and hold no via, as the capacitance is taken from
-extraction. M5 to M7 keep the kit's figures, which lay within 1.3%. Only the
-global-route estimate reads the layer table, so placement and the clock tree are not
-changed by it. The unrouted signal resistance is still the kit's average, which lies
-48% above r18's routed layer mix; it is the figure that placement and the clock tree
-use, and it was not changed, so that those stages stay as r18 built them. The
-extracted figures of r18 equal those of run r17 within 0.01 ohm/um.
+The resistance misses the target on M2, M3 and M4, where the kit's figures lie above
+extraction, and ``make check-rc`` fails there. The fix is to take each layer's
+resistance from extraction of a routed block, as the capacitance is taken, which on
+r18 gives 29.97, 31.56 and 18.13 ohm/um on M2, M3 and M4, and to take the unrouted
+signal resistance from the routed layer mix in place of the kit's average. Neither
+change has been made. The extracted figures of r18 equal those of run r17 within
+0.01 ohm/um.
 
 Each unrouted signal wire is stretched over its Steiner length by the factors of the
 next table, which scale its resistance and its capacitance alike.

@@ -11,8 +11,3 @@ set margin(routing)      10   ;# global-route wires against extraction of the de
 # Hold margin in ps, at every corner
 set margin(hold)         20   ;# routed RC at the fast corner, and flat timing at the chip reads 4 to 6 ps worse
 set margin(scan_hold)     5   ;# scan hops run over a few um of wire, where routed RC barely moves hold
-
-# ECO stage, which repairs on the routed block and then routes every net
-# again, so that the repair's figures move by what the new wires give
-set margin(eco_split_hold) 20  ;# scan hops at the registers of a split clock leaf, timed on estimated clock wires until the reroute
-set margin(eco_slew)       15  ;# percent under the slew limit: rerouting took repaired nets 5.4% (r18) and 12% (trial) over it

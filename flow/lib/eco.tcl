@@ -7,6 +7,11 @@ source [file join [file dirname [info script]] report.tcl]
 source [file join [file dirname [info script]] hold.tcl]
 source $env(BLOCK_DIR)/margins.tcl
 
+# ECO margins. The stage repairs on the routed block and then routes every
+# net again, so that its figures move by what the new wires give.
+set margin(eco_split_hold) 20  ;# ps, scan hops at the registers of a split clock leaf
+set margin(eco_slew)       15  ;# percent under the slew limit: rerouting took repaired nets 5.4% (r18) and 12% (trial) over it
+
 set ::clock_tree_built 1
 load_stage $results/5_route.odb {slow fast}
 set block [ord::get_db_block]
@@ -321,7 +326,7 @@ proc split_clock_leaves {block limit} {
 }
 
 # The scan hops into and out of the registers of a split leaf are
-# repaired to a margin of their own (margins.tcl). The new leaves are
+# repaired to a margin of their own (above). The new leaves are
 # timed on estimated clock wires until the final route. A trial of this
 # stage on r18's routed block that repaired every scan hop to 10 ps put
 # 1,177 delay cells into the register arrays; after the reroute 39 hops

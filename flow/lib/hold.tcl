@@ -219,14 +219,11 @@ proc repair_hold_at_pins {hold_margin setup_margin} {
 }
 
 # Functional paths first at the full margin, then the scan hops at the
-# scan margin, or the one given. The scan inputs keep their hold checks
-# with scan_en at 0, so the first pass leaves them out. Delay cells are
-# free for this step only.
-proc repair_hold {{scan_hold ""}} {
+# scan margin. The scan inputs keep their hold checks with scan_en at 0,
+# so the first pass leaves them out. Delay cells are free for this step
+# only.
+proc repair_hold {} {
     global tech margin scan_inputs
-    if {$scan_hold eq ""} {
-        set scan_hold $margin(scan_hold)
-    }
     set setup_margin [hold_setup_margin]
     unset_dont_use $tech(hold_cells)
     free_scan_enable
@@ -235,7 +232,7 @@ proc repair_hold {{scan_hold ""}} {
     repair_hold_at_pins $margin(hold) $setup_margin
     unset_path_exceptions -hold -to $scan_inputs
     free_scan_enable
-    repair_hold_at_pins $scan_hold $setup_margin
+    repair_hold_at_pins $margin(scan_hold) $setup_margin
     hold_scan_enable
     set_dont_use $tech(hold_cells)
 }

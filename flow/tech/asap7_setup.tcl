@@ -176,15 +176,6 @@ dict set kit_rc M9 [list 8.9e-3 {}]
 # kit's.
 set extracted_c {M2 0.204 M3 0.189 M4 0.222 M5 0.201 M6 0.234 M7 0.193}
 
-# Wire resistance by layer in ohm per um, read from extraction of run r18's
-# finished block on the segments that lie on one layer and hold no via
-# (check_rc). The kit's figures lie 54.3% above it on M2, 15.1% on M3 and
-# 12.0% on M4, and within 1.3% on M5 to M7, which keep the kit's. The
-# global-route stage read setup 77 ps worse than the detailed route on
-# r18 (-80.5 against -3.3 ps) with the kit's figures. Unrouted signals
-# keep the kit's average below.
-set extracted_r {M2 29.97 M3 31.56 M4 18.13}
-
 # Unrouted signals take the mean of the extracted figures where it is higher
 set mean_c [expr {[tcl::mathop::+ {*}[dict values $extracted_c]] / double([dict size $extracted_c])}]
 set signal_c [format %.6g [expr {max($signal_c, $mean_c)}]]
@@ -195,10 +186,6 @@ dict for {layer values} $kit_rc {
     lassign $values resistance capacitance
     if {[dict exists $extracted_c $layer] && $capacitance ne ""} {
         set capacitance [expr {max($capacitance, [dict get $extracted_c $layer])}]
-        dict set kit_rc $layer [list $resistance $capacitance]
-    }
-    if {[dict exists $extracted_r $layer]} {
-        set resistance [expr {[dict get $extracted_r $layer] / 1000.0}]
         dict set kit_rc $layer [list $resistance $capacitance]
     }
     dict set tech(layer_rc) $layer resistance [format %.6g [expr {$resistance * 1000.0}]]
