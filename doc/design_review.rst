@@ -14,7 +14,8 @@ began, by working concrete cases through it and recomputing its budgets. Every f
 that could be shown is a row of the next table, and later findings are added as rows.
 Rows 12 and 13 come from a second reading of the architecture, and rows 14 to 17 from
 a review of the changes made while the RTL was built. Rows 18 to 29 come from reading
-runs r07 to r15, and rows 30 to 35 from a review of the changed floorplan and grid. The fixes are carried
+runs r07 to r15, rows 30 to 35 from a review of the changed floorplan and grid, and
+rows 36 to 39 from runs r18 and r19. The fixes are carried
 in the Larkspur-REN design specification and the Larkspur-REN interface specification,
 cited below by section. The last column names the testbench run (its ``+test`` entry)
 and the case inside it, or the flow run, that covers the row.
@@ -222,9 +223,12 @@ and the case inside it, or the flow run, that covers the row.
      - ECO stage. It destroyed every wire and routed the block again, which took 5,509 s
        and 24.7 GB and took setup from -162.3 ps to -419.0 ps.
      - high
-     - Open. An incremental ECO that keeps the wires of unchanged nets is being written
-       and has not yet run in the flow.
-     - Not covered yet.
+     - The ECO repairs on the routed block's extraction (Vt swap first, then
+       electrical and hold repair) and keeps unchanged cells in place. Keeping the
+       wires of unchanged nets stopped the detailed router with DRT-1231 on the r17
+       and r18 blocks, and releasing the nets beside new cells did not avoid it, so
+       the stage routes every net again from the incremental global route's guides.
+     - Runs r18 and r20. The incremental route stays open.
    * - 21
      - Scan-output gates were created in the ECO stage on the routed block, and before
        the incremental route had started 14 port nets stayed open (r14).
@@ -329,6 +333,38 @@ and the case inside it, or the flow run, that covers the row.
      - Outline, region, channel and track figures updated; the power figure is to be
        restated from the next signed-off run.
      - Document review.
+   * - 36
+     - A clock leaf split by the ECO kept the routed extraction of all its former
+       loads under its old name, so its remaining half was timed 18 ps late at FF,
+       and a scan hop from it missed hold by 13.6 ps after the reroute (r18).
+     - high
+     - The old net is renamed and estimated like the new one. Only leaves are split,
+       never a net that feeds a clock gate.
+     - Run r19, section 3 (ECO trials); run r20.
+   * - 37
+     - Repairing every scan hop to 10 ps in the ECO put 1,177 delay cells into the
+       register arrays, and after the reroute the split leaves and their gates read
+       up to 106.7 ps of clock-pin slew at TT.
+     - medium
+     - Ordinary scan hops keep 5 ps. Only the hops at split leaves get 20 ps.
+     - Run r19, section 3.
+   * - 38
+     - The legalizer placed a clock-leaf copy 11 um beyond the half it was to drive,
+       so the two halves crossed, and one register was clocked through 26.3 fF of
+       wire (68.6 ps at TT, hold -3.7 ps at FF).
+     - medium
+     - The copies are legalized alone right after the split, and the loads are then
+       shared out in equal halves by distance.
+     - Run r20.
+   * - 39
+     - The layer table holds the kit's resistance, 12% to 54% above extraction on M2
+       to M4, and the global-route estimate read 77 ps worse than the routed block
+       (r18).
+     - medium
+     - Open. Run r19 took those layers from extraction: the estimate agreed, but the
+       global route ended with 40 overflow and the routed block was 67 ps worse, so
+       the release keeps the kit's figures.
+     - Run r19.
 
 2 What held
 ===========

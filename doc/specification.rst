@@ -854,11 +854,12 @@ the 4:1 floorplan, as ``make check-rc`` measures it (Larkspur-REN correlation re
 section 2). The capacitance is within 4.2% on every layer, against the target of 10%.
 
 The resistance misses the target on M2, M3 and M4, where the kit's figures lie above
-extraction, and ``make check-rc`` fails there. The fix is to take each layer's
-resistance from extraction of a routed block, as the capacitance is taken, which on
-r18 gives 29.97, 31.56 and 18.13 ohm/um on M2, M3 and M4, and to take the unrouted
-signal resistance from the routed layer mix in place of the kit's average. Neither
-change has been made. The extracted figures of r18 equal those of run r17 within
+extraction, and ``make check-rc`` fails there. Run r19 took those three layers from
+r18's extraction (29.97, 31.56 and 18.13 ohm/um). The global-route estimate then read
++8.2 ps before its repair, close to the routed block, but the global route on the same
+clock-tree database ended with 40 overflow on M6 and M7, and the routed block read
+-70.6 ps of setup against r18's -3.3 ps. The release keeps the kit's figures, and the
+item stays open. The extracted figures of r18 equal those of run r17 within
 0.01 ohm/um.
 
 Each unrouted signal wire is stretched over its Steiner length by the factors of the
@@ -945,3 +946,19 @@ scan hops   5       -22.1         -13.6       26.7
 
 The functional margin held on r18. The scan margin did not, and one scan hop between
 shadow copies of the integer map ends at -13.6 ps after the ECO stage's hold repair.
+That hop's launching register sat on a clock leaf that the ECO split, and the timer
+kept the routed extraction of the whole old leaf for its remaining half.
+
+The ECO stage repairs on the routed block and then routes every net again, so it keeps
+margins of its own, given in the next table.
+
+===============  ===========  ================================================  ================================================
+Item             Margin       Covers                                            Derivation
+===============  ===========  ================================================  ================================================
+scan hops at     20 ps        clock leaves that the ECO splits, timed on        ECO trials on r18's routed block (run record
+split leaves                  estimated wires until the reroute                 r19, section 3): after repair to 10 ps, 39 such
+                                                                                hops missed by up to 17.0 ps at FF, and no
+                                                                                other hop.
+slew             15%          nets rerouted after their electrical repair       r18's reroute took repaired nets 5.4% over the
+                              under the limit                                   limit, and trial 2 one net 12%.
+===============  ===========  ================================================  ================================================
