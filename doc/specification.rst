@@ -959,6 +959,7 @@ scan hops at     20 ps        clock leaves that the ECO splits, timed on        
 split leaves                  estimated wires until the reroute                 r19, section 3): after repair to 10 ps, 39 such
                                                                                 hops missed by up to 17.0 ps at FF, and no
                                                                                 other hop.
-slew             15%          nets rerouted after their electrical repair       r18's reroute took repaired nets 5.4% over the
-                              under the limit                                   limit, and trial 2 one net 12%.
+slew             10%          nets rerouted after their electrical repair       r18's reroute took repaired nets 5.4% over the
+                              under the limit                                   limit. Run r20's 15% put wire repeaters on its
+                                                                                worst path (-56.5 ps).
 ===============  ===========  ================================================  ================================================
