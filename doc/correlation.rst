@@ -78,6 +78,11 @@ are high by 12% to 54% on M2 to M4, so the global-route estimate is slower than 
 routed block on nets that run low. The measured figures equal those of run r17 to
 within 0.01 ohm/um.
 
+Run r19 took the routed figures above for M2, M3 and M4. On r18's clock-tree database
+its global-route stage then read +8.2 ps before repair, against r18's -243.8 ps, but
+the global route ended with 40 overflow on M6 and M7, and the routed block read
+-70.6 ps against r18's -3.3 ps. The kit's figures were therefore kept for the release.
+
 Placement and the clock tree use one figure for every unrouted signal wire instead of
 the layer table, stretched by 1.3 over the Steiner length. Its capacitance of
 0.2072 fF/um is 0.5% above the routed block's mean of 0.2062 fF/um. Its resistance of

@@ -27,7 +27,10 @@ limits, DRC, LVS, IR drop and the RC capacitance target. Sign-off leaves
 two items open: hold misses by 13.6 ps at FF on one scan hop, and 22
 pins are up to 17 ps over the data slew limit. Of the project's own
 checks, the setup-loss target (63 endpoints over 60 ps) and the wire
-resistance target (M2 to M4) fail.
+resistance target (M2 to M4) fail. Two later runs did not improve on it:
+r19 took the M2 to M4 resistance from extraction and routed worse, and
+r20 reworked the ECO stage on r18's routed block and ended with more
+misses (runs/r19_extracted_resistance.rst, runs/r20_eco_rework.rst).
 
 ## Targets and results
 
@@ -89,27 +92,33 @@ Open, each with its row in `signoff/pending`:
 
 * Hold -13.6 ps at FF (-7.4 ps at TT, -0.4 ps at SS) on one scan hop
   between two shadow copies of the integer map, in both modes (r18). The
-  ECO stage repairs hold on the routed wires and then routes the whole
-  block again, and the reroute made this hop faster than the repair saw.
+  hop's launching register sits on a clock leaf that the ECO splits, and
+  the timer kept the old leaf's routed extraction for it, so the repair
+  saw it 18 ps late. The ECO now re-estimates that net (commit `5c0f44c`).
+  In r20 and in two trials on r18's routed block, scan hops at split
+  leaves still missed by 3.7 to 18.8 ps after the full reroute, whose
+  clock wires differ from the estimate by up to about 40 ps. Sizing the
+  vector map's gate copies (22 registers each) and the integer map's
+  `g_shadow[1]` copy at the clock-tree stage, so that the ECO splits no
+  leaf, is the next change; it reruns every stage from the clock tree.
 * Electrical: 22 pins over the 320 ps data slew limit at SS, by up to
-  17.2 ps, for the same reason (r18).
+  17.2 ps, from nets that the full reroute lengthened (r18). The ECO's
+  electrical repair now keeps a 10% slew margin: one pin over by 2.9 ps in
+  the second trial; 15% in r20 left five pins and cost 56.5 ps of setup.
 * Margin loss: 63 of the 1,000 worst endpoints lose more than 60 ps from
   the clock tree to the finished block, the most 104.2 ps, mostly map
   entries and shadow copies of the integer map (r18; 632 and 227.2 ps on
   r17 before the wire stretch).
 * Wire resistance before routing: the layer table holds the kit's
   resistances, which are 54.3%, 15.1% and 12.0% above extraction on M2,
-  M3 and M4. Capacitance agrees within 4.2%. This also makes the
-  global-route stage's estimate pessimistic (-80.5 ps after its repair,
-  against -3.3 ps on the detailed route).
+  M3 and M4. Capacitance agrees within 4.2%. Run r19 took the extracted
+  figures: the global-route estimate agreed with the routed block, but
+  the global route ended with 40 overflow on M6 and M7 and the routed
+  block read -70.6 ps against r18's -3.3 ps, so the kit's figures stay.
 * The ECO stage destroys every wire and routes the block again from the
-  incremental global route's guides (75 minutes), because keeping the
-  unchanged nets' wires stopped the router with DRT-1231 on r17 and r18.
-  A second ECO round on the rerouted block is the next step for the two
-  sign-off items above. A trial of an incremental round outside the flow
-  (4 buffers and 3 hold cells) stopped with DRT-1231 at the same scan
-  enable pin as r18's first ECO, so that round also needs the full
-  reroute.
+  incremental global route's guides (60 to 75 minutes), because keeping
+  the unchanged nets' wires stopped the router with DRT-1231 on r17 and
+  r18.
 * The integer map's shadow copies spread into the west slot region (r17
   placement; not measured again on r18).
 * Mutant 96 survives. It removes the reset of `restore_from_store` in the
@@ -123,10 +132,13 @@ Open, each with its row in `signoff/pending`:
   budget (section 8.4); port skew and every crossing path pass.
 
 **Release 1.0** is the design and flow of commit `477239a` as built and
-signed off by run r18; later commits change only documents and records.
-Release 1.0 is not signed off: the sign-off verdict is not SIGNOFF PASS
-while hold and data slew stay open, and `signoff run --release` was not
-run.
+recorded by run r18. Release 1.0 is not signed off: the sign-off verdict
+is not SIGNOFF PASS while hold and data slew stay open, and
+`signoff run --release` was not run. Later commits change the ECO stage
+(`flow/lib/eco.tcl`) and the documents; the flow files of r20's commit
+`d03e4b8` equal those of `477239a` but for the ECO stage, and the head
+commit differs from `d03e4b8` only in the ECO's slew margin (10%, the
+figure of the second trial), which no `make signoff` has run yet.
 
 ## Use
 
