@@ -338,23 +338,26 @@ and the case inside it, or the flow run, that covers the row.
        loads under its old name, so its remaining half was timed 18 ps late at FF,
        and a scan hop from it missed hold by 13.6 ps after the reroute (r18).
      - high
-     - The old net is renamed and estimated like the new one. Only leaves are split,
-       never a net that feeds a clock gate.
-     - Run r19, section 3 (ECO trials); run r20.
+     - Open. Renaming the old net so that it is estimated like the new one, and
+       splitting only leaves, were tried with rows 37 and 38 and measured worse
+       (run r20), so the ECO stage stays r18's. Leaves sized at the clock-tree stage,
+       so that no split is needed, are the next change.
+     - Runs r19 (section 3) and r20.
    * - 37
      - Repairing every scan hop to 10 ps in the ECO put 1,177 delay cells into the
        register arrays, and after the reroute the split leaves and their gates read
        up to 106.7 ps of clock-pin slew at TT.
      - medium
-     - Ordinary scan hops keep 5 ps. Only the hops at split leaves get 20 ps.
-     - Run r19, section 3.
+     - Ordinary scan hops keep 5 ps. A 20 ps margin only at split leaves was tried and
+       not kept (row 36).
+     - Run r19, section 3; run r20.
    * - 38
      - The legalizer placed a clock-leaf copy 11 um beyond the half it was to drive,
        so the two halves crossed, and one register was clocked through 26.3 fF of
-       wire (68.6 ps at TT, hold -3.7 ps at FF).
+       wire (68.3 ps at TT, hold -3.7 ps at FF).
      - medium
-     - The copies are legalized alone right after the split, and the loads are then
-       shared out in equal halves by distance.
+     - Legalizing the copies first and sharing the loads out by distance was tried and
+       not kept (row 36).
      - Run r20.
    * - 39
      - The layer table holds the kit's resistance, 12% to 54% above extraction on M2

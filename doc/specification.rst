@@ -949,17 +949,7 @@ shadow copies of the integer map ends at -13.6 ps after the ECO stage's hold rep
 That hop's launching register sat on a clock leaf that the ECO split, and the timer
 kept the routed extraction of the whole old leaf for its remaining half.
 
-The ECO stage repairs on the routed block and then routes every net again, so it keeps
-margins of its own, given in the next table.
-
-===============  ===========  ================================================  ================================================
-Item             Margin       Covers                                            Derivation
-===============  ===========  ================================================  ================================================
-scan hops at     20 ps        clock leaves that the ECO splits, timed on        ECO trials on r18's routed block (run record
-split leaves                  estimated wires until the reroute                 r19, section 3): after repair to 10 ps, 39 such
-                                                                                hops missed by up to 17.0 ps at FF, and no
-                                                                                other hop.
-slew             10%          nets rerouted after their electrical repair       r18's reroute took repaired nets 5.4% over the
-                              under the limit                                   limit. Run r20's 15% put wire repeaters on its
-                                                                                worst path (-56.5 ps).
-===============  ===========  ================================================  ================================================
+ECO margins of their own were tried and not kept: 20 ps on the scan hops at split
+clock leaves and a slew margin of 10% or 15% in the ECO's electrical repair. Every
+variant measured worse than r18's stage on the same routed block (run records r19 and
+r20), so the ECO stage repairs to the margins above.

@@ -99,7 +99,7 @@ Trial 2 ran commit ``ebfc9d6``: 5 ps on ordinary scan hops, 20 ps on the
 Its one miss was a scan hop whose capturing register sat on the old half
 of a leaf that the legalizer had crossed, with the copy placed 11 um
 beyond its half, so that the register was clocked through 26.3 fF of
-wire (68.6 ps at TT). Commit ``81e7b4b`` legalizes the copies first and
+wire (68.3 ps at TT). Commit ``81e7b4b`` legalizes the copies first and
 then shares the loads out in two equal halves by distance, and raises
 the ECO's slew margin to 15%, since trial 2's slew pin came out of the
 reroute 12% above its repaired figure.

@@ -73,17 +73,52 @@ the estimate by up to about 40 ps.
 3 Sign-off
 ==========
 
-SIGNOFF_PLACEHOLDER
+Sign-off ran after the views, as ``make signoff`` runs it, with r18's
+pending rows and figures record. The verdict was SIGNOFF FAIL: 25 checks
+pass, clocks and record fail, and slack and electrical are open. The next
+table gives the checks that are not passed, and the own checks.
+
+==================  ========================================================
+Check               Figure
+==================  ========================================================
+slack               setup -56.5 ps at SS (18 endpoints). Hold -18.8 ps at
+                    FF (14), -12.8 ps at TT (5), -3.6 ps at SS (2), all on
+                    scan hops between shadow copies at split leaves
+electrical          5 pins over 320 ps at SS, the worst 353.7 ps at
+                    ``wire36491/A``
+clocks              fail: clock-pin slew 113.9 ps at TT at
+                    ``u_map_vec.g_shadow[0].copy_q[41]_reg/CLK``, 7 pins
+                    over 60 ps (r18: 47.0 ps)
+record              fail: setup slack -0.0565 ns against r18's recorded
+                    0.0160 ns
+check_rc            fail, as r18 (the layer table is unchanged)
+check_margin        fail, 96 over 60 ps, the most 201.3 ps at
+                    ``u_store_sram0.sram/wd_in[177]`` (r18: 63, 104.2 ps)
+==================  ========================================================
+
+Drc, lvs, routing, ir and power pass, as do scan shift, the four-state
+check, check_vt, check_utilization and check_clock_cells. The figures
+were not recorded into runs/signoff.csv, which keeps r18's.
 
 4 Conclusion
 ============
 
-Commit ``71e3f49`` takes the slew margin back to 10%, the figure of
-trial 2. The remaining misses all come from the clock leaves that the ECO
-splits. The cause lies in the clock-tree stage, whose gate copies of the
-vector map drive 22 registers (100.1 ps at SS routed on r18) and whose
+Every variant of the reworked stage measured worse than r18's on the
+same routed block: trial 1 on hold and clock slew, trial 2 on clock slew
+(68.3 ps at TT at the register of the hop it missed), and r20 on every timing item. All
+of them put more delay cells into the shadow register arrays than r18's
+246, and in all of them the split leaves and their gates came out of the
+reroute with more clock-pin slew. Commit ``71e3f49`` had taken the slew
+margin back to 10%; the commit after it returns ``flow/lib/eco.tcl`` to
+r18's, so that the head builds the release's block again. The renamed
+estimate of a split leaf and the other changes stay in the history at
+``71e3f49``.
+
+The remaining misses all come from the clock leaves that the ECO splits.
+The cause lies in the clock-tree stage, whose gate copies of the vector
+map drive 22 registers (100.1 ps at SS routed on r18) and whose
 integer-map copy ``g_shadow[1].u_gate.gate_clone33`` drives six registers
-spread over about 20 um. Sizing those leaves at the clock-tree stage for the
-routed slew, so that the ECO need not split any, is the next change. It
-reruns every stage from the clock tree and could not be run in this
+spread over about 20 um. Sizing those leaves at the clock-tree stage for
+the routed slew, so that the ECO need not split any, is the next change.
+It reruns every stage from the clock tree and could not be run in this
 session.

@@ -7,11 +7,6 @@ source [file join [file dirname [info script]] report.tcl]
 source [file join [file dirname [info script]] hold.tcl]
 source $env(BLOCK_DIR)/margins.tcl
 
-# ECO margins. The stage repairs on the routed block and then routes every
-# net again, so that its figures move by what the new wires give.
-set margin(eco_split_hold) 20  ;# ps, scan hops at the registers of a split clock leaf
-set margin(eco_slew)       10  ;# percent under the slew limit: r18's reroute took repaired nets 5.4% over it
-
 set ::clock_tree_built 1
 load_stage $results/5_route.odb {slow fast}
 set block [ord::get_db_block]
@@ -175,24 +170,8 @@ proc swap_threshold_voltage {} {
 # inputs, placed at its centre. The gate copies of the vector map drove
 # 22 registers each through 23 fF of routed wire, 54 to 62 ps at the
 # driver and up to 100 ps at the registers (r18 route).
-#
-# Only leaves are split: a net that feeds a clock gate is a branch, and
-# a second ECO round on r18's block picked branches at 55 ps (their TT
-# slew was under 47 ps) and then stopped in repair_design (EST-0104).
-#
-# The near half stays on the old net, which is renamed, so that the
-# routed parasitics read back afterwards no longer match it and it keeps
-# its estimate. Under its old name it kept the extraction of all its
-# loads: on r18 the launching register of the scan hop
-# u_map_int.g_shadow[1].copy_q[353] to g_shadow[0].copy_q[353] was timed
-# at 177.7 ps at FF after the split, and at 159.6 ps once routed, which
-# turned +9.8 ps of hold into -13.6 ps.
 proc split_clock_leaves {block limit} {
-    global split_nets split_copies design
     set split 0
-    set split_nets {}
-    set split_copies {}
-    set pairs {}
     set drivers [dict create]
     foreach pin [get_pins -hierarchical */CLK] {
         if {[get_property $pin slew_max] <= $limit} {
@@ -207,18 +186,15 @@ proc split_clock_leaves {block limit} {
     dict for {name net} $drivers {
         set source {}
         set loads {}
-        set branch 0
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 set source $iterm
-            } elseif {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-                set branch 1
             } else {
                 set box [$iterm getBBox]
                 lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
             }
         }
-        if {$source eq "" || $branch || [llength $loads] < 2} {
+        if {$source eq "" || [llength $loads] < 2} {
             continue
         }
 
@@ -262,152 +238,10 @@ proc split_clock_leaves {block limit} {
         $copy setOrient [$inst getOrient]
         $copy setLocation [expr {$x / [llength $far] - [$master getWidth] / 2}] [expr {$y / [llength $far]}]
         $copy setPlacementStatus PLACED
-        $net rename "[$net getName]_near"
-        lappend split_nets $net $copy_net
-        lappend split_copies $copy
-        lappend pairs [list $source $net [$copy findITerm [[$source getMTerm] getName]] $copy_net]
         incr split
         puts "eco: clock leaf $name split, [llength $far] of [llength $loads] loads to [$copy getName]"
     }
-    if {$split == 0} {
-        return 0
-    }
-
-    # The copies are legalized alone and then held, and the loads are
-    # shared out again in two equal halves, each load going to the gate
-    # that it lies nearer to by the larger margin. In a trial on r18's
-    # block the legalizer put a copy 11 um beyond its half, the two
-    # leaves crossed, and a register on the old leaf was clocked through
-    # 26.3 fF of wire (68.6 ps at TT).
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $split_copies $inst] < 0} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement -max_displacement $design(max_displacement)
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    foreach copy $split_copies {
-        $copy setPlacementStatus LOCKED
-    }
-    foreach pair $pairs {
-        lassign $pair source net copy_output copy_net
-        lassign [$source getAvgXY] - source_x source_y
-        lassign [$copy_output getAvgXY] - copy_x copy_y
-        set loads {}
-        foreach iterm [concat [$net getITerms] [$copy_net getITerms]] {
-            if {[$iterm isOutputSignal]} {
-                continue
-            }
-            lassign [$iterm getAvgXY] - x y
-            lappend loads [list $iterm [expr {abs($x - $source_x) + abs($y - $source_y) -
-                                              abs($x - $copy_x) - abs($y - $copy_y)}]]
-        }
-        set loads [lsort -integer -index 1 $loads]
-        set half [expr {([llength $loads] + 1) / 2}]
-        set moved 0
-        set index 0
-        foreach load $loads {
-            set iterm [lindex $load 0]
-            set target [expr {$index < $half ? $net : $copy_net}]
-            if {[$iterm getNet] ne $target} {
-                $iterm disconnect
-                $iterm connect $target
-                incr moved
-            }
-            incr index
-        }
-        puts "eco: [$net getName] and [$copy_net getName], $moved loads moved, $half and [expr {[llength $loads] - $half}]"
-    }
     return $split
-}
-
-# The scan hops into and out of the registers of a split leaf are
-# repaired to a margin of their own (above). The new leaves are
-# timed on estimated clock wires until the final route. A trial of this
-# stage on r18's routed block that repaired every scan hop to 10 ps put
-# 1,177 delay cells into the register arrays; after the reroute 39 hops
-# at the split leaves missed hold by up to 17.0 ps at FF, no other hop
-# failed, and the clock pins of the split leaves and of their gates read
-# up to 106.7 ps at TT. Every other scan hop therefore keeps the scan
-# margin of the other stages.
-
-# The scan-in pins of the registers on the split leaves, and the scan-in
-# pins that those registers drive, behind any delay cells
-proc split_scan_pins {} {
-    global split_nets
-    set pins [dict create]
-    foreach net $split_nets {
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            set si [$inst findITerm SI]
-            if {$si ne "NULL"} {
-                dict set pins $si 1
-            }
-            set qn [$inst findITerm QN]
-            if {$qn eq "NULL" || [$qn getNet] eq "NULL"} {
-                continue
-            }
-            foreach load [[$qn getNet] getITerms] {
-                if {![$load isInputSignal]} {
-                    continue
-                }
-                if {[is_hold_cell [$load getInst]]} {
-                    set end [single_load [chain_end [$load getInst]]]
-                    if {$end ne ""} {
-                        set load $end
-                    }
-                }
-                if {[[$load getMTerm] getName] eq "SI"} {
-                    dict set pins $load 1
-                }
-            }
-        }
-    }
-    return [dict keys $pins]
-}
-
-# Delay cells at those pins, one a pin and round, until each has the
-# margin at every corner
-proc repair_split_hops {margin} {
-    global tech hold_isolation
-    set block [ord::get_db_block]
-    set units [expr {double([$block getDbUnitsPerMicron])}]
-    set iterms [split_scan_pins]
-    unset_dont_use $tech(hold_cells)
-    free_scan_enable
-    set added 0
-    for {set round 0} {$round < 4} {incr round} {
-        set short {}
-        foreach iterm $iterms {
-            set pin [get_pins "[[$iterm getInst] getName]/SI"]
-            set slack [get_property $pin slack_min]
-            if {$slack ne "INF" && $slack < $margin} {
-                lappend short [list $iterm $pin]
-            }
-        }
-        if {[llength $short] == 0} {
-            break
-        }
-        foreach item $short {
-            lassign $item iterm pin
-            lassign [$iterm getAvgXY] - x y
-            insert_buffer -buffer_cell $hold_isolation -load_pins $pin \
-                -location [list [expr {$x / $units}] [expr {$y / $units}]] \
-                -buffer_name split_hold -net_name split_hold_net
-            incr added
-        }
-    }
-    hold_scan_enable
-    set_dont_use $tech(hold_cells)
-    puts "eco: [llength $iterms] scan pins at split leaves, $added delay cells to $margin ps"
-    return $added
 }
 
 # ==========================================================================
@@ -461,24 +295,14 @@ set census(swap) [cell_census $block]
 set step [placements $block]
 set clock_leaves [split_clock_leaves $block 55.0]
 set repaired(clock) [changes $block $step clock $log]
-if {$clock_leaves > 0} {
-    estimate_parasitics -placement
-    foreach corner {slow fast} {
-        read_spef -corner $corner $results/5_route.spef
-    }
-}
 
 # The scan enable is held constant in both modes, and the routed block
 # still had 705 ps of slew on its clock-gate and shadow-copy SE pins
 # (r12). It is freed for electrical repair, since sign-off judges every
 # pin's slew.
-#
-# Every wire is routed again at the end, and the nets that r18's ECO had
-# brought under 320 ps came back at up to 337.2 ps (+5.4%), so the repair
-# keeps a slew margin.
 set step [placements $block]
 free_scan_enable
-repair_design -slew_margin $margin(eco_slew)
+repair_design
 hold_scan_enable
 set repaired(design) [changes $block $step design $log]
 set census(design) [cell_census $block]
@@ -493,22 +317,6 @@ set step [placements $block]
 repair_hold
 set repaired(hold) [changes $block $step hold $log]
 set census(hold) [cell_census $block]
-
-set step [placements $block]
-if {$clock_leaves > 0} {
-    repair_split_hops $margin(eco_split_hold)
-}
-set repaired(split) [changes $block $step split $log]
-
-# Slew again, since the delay cells load the nets they hang on: on r18's
-# block a register output and a new delay cell's input came out of the
-# reroute at 355.9 and 397.3 ps
-set step [placements $block]
-free_scan_enable
-repair_design -slew_margin $margin(eco_slew)
-hold_scan_enable
-set repaired(design2) [changes $block $step design2 $log]
-set census(final) [cell_census $block]
 close $log
 
 # Only new and resized cells are legalized. The others are locked, so
@@ -527,7 +335,7 @@ foreach inst [$block getInsts] {
     }
 }
 detailed_placement -max_displacement $design(max_displacement)
-foreach inst [concat $locked $split_copies] {
+foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
@@ -614,8 +422,6 @@ foreach {step label} {
     design "repair_design"
     reswap "swaps after repair_design"
     hold   "repair_hold"
-    split  "scan hops at split leaves"
-    design2 "repair_design after hold"
 } {
     lassign $repaired($step) added swapped
     puts $channel [format "%-32s %6d added %6d new masters" $label $added $swapped]
@@ -635,7 +441,7 @@ foreach group $groups {
 
 set channel [open $reports/5_eco_cells.txt w]
 census_table $channel [list routed $census(routed) swap $census(swap) design $census(design) \
-    reswap $census(reswap) hold $census(hold) final $census(final)]
+    reswap $census(reswap) hold $census(hold)]
 close $channel
 
 puts [exec head -40 $reports/5_eco_timing.txt]

@@ -94,17 +94,20 @@ Open, each with its row in `signoff/pending`:
   between two shadow copies of the integer map, in both modes (r18). The
   hop's launching register sits on a clock leaf that the ECO splits, and
   the timer kept the old leaf's routed extraction for it, so the repair
-  saw it 18 ps late. The ECO now re-estimates that net (commit `5c0f44c`).
+  saw it 18 ps late. Re-estimating that net was tried (commit `5c0f44c`).
   In r20 and in two trials on r18's routed block, scan hops at split
   leaves still missed by 3.7 to 18.8 ps after the full reroute, whose
-  clock wires differ from the estimate by up to about 40 ps. Sizing the
+  clock wires differ from the estimate by up to about 40 ps, and the
+  split leaves' clock-pin slew rose to 68 to 114 ps at TT, so the ECO
+  stage went back to r18's. Sizing the
   vector map's gate copies (22 registers each) and the integer map's
   `g_shadow[1]` copy at the clock-tree stage, so that the ECO splits no
   leaf, is the next change; it reruns every stage from the clock tree.
 * Electrical: 22 pins over the 320 ps data slew limit at SS, by up to
-  17.2 ps, from nets that the full reroute lengthened (r18). The ECO's
-  electrical repair now keeps a 10% slew margin: one pin over by 2.9 ps in
-  the second trial; 15% in r20 left five pins and cost 56.5 ps of setup.
+  17.2 ps, from nets that the full reroute lengthened (r18). A slew
+  margin in the ECO's electrical repair was tried: 10% left one pin over
+  by 2.9 ps in the second trial, and 15% in r20 left five pins and cost
+  56.5 ps of setup through new wire repeaters.
 * Margin loss: 63 of the 1,000 worst endpoints lose more than 60 ps from
   the clock tree to the finished block, the most 104.2 ps, mostly map
   entries and shadow copies of the integer map (r18; 632 and 227.2 ps on
@@ -132,13 +135,12 @@ Open, each with its row in `signoff/pending`:
   budget (section 8.4); port skew and every crossing path pass.
 
 **Release 1.0** is the design and flow of commit `477239a` as built and
-recorded by run r18. Release 1.0 is not signed off: the sign-off verdict
-is not SIGNOFF PASS while hold and data slew stay open, and
-`signoff run --release` was not run. Later commits change the ECO stage
-(`flow/lib/eco.tcl`) and the documents; the flow files of r20's commit
-`d03e4b8` equal those of `477239a` but for the ECO stage, and the head
-commit differs from `d03e4b8` only in the ECO's slew margin (10%, the
-figure of the second trial), which no `make signoff` has run yet.
+recorded by run r18. Later commits change only documents and records:
+the reworked ECO stage of runs r19 and r20 measured worse and was taken
+back, so the flow files of the head commit equal those of `477239a`.
+Release 1.0 is not signed off: the sign-off verdict is not SIGNOFF PASS
+while hold and data slew stay open, and `signoff run --release` was not
+run.
 
 ## Use
 
