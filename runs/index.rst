@@ -33,7 +33,7 @@ r16   4:1 outline, layer reserves  placement    +82.2     0.0         not run   
 r17   route of the 4:1 floorplan   sign-off     -65.1     -115.7      -8.5      0         8      54,667 cells, 0 router markers
 r18   wire stretch, full ECO       sign-off     +16.0     0.0         -13.6     0         0      57,221 cells, make signoff
 r19   extracted R on M2 to M4      routed       -70.6     -462.8      -23.2     40        0      ECO stopped, 0 router markers
-r20   reworked ECO on r18 route    ECO          -56.5     -581.8      -18.8     0         0      r18 stages, ECO onward again
+r20   reworked ECO on r18 route    sign-off     -56.5     -581.8      -18.8     0         0      r18 stages, ECO onward again
 ====  ===========================  ===========  ========  ==========  ========  ========  =====  ===========================
 
 Records:

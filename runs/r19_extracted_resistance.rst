@@ -110,4 +110,7 @@ reroute 12% above its repaired figure.
 The resistance target stays open. The overflow on M6 and M7 and the
 unbuffered long net at ``place31101`` would need to be understood before
 the extracted figures return. An ECO trial of commit
-``d03e4b8`` on this run's routed block is recorded in run r20.
+``d03e4b8`` on this run's routed block was stopped in its detailed route
+once run r20 had shown that stage to be worse, and gave no figures. Its
+repair added 95 hold cells and 200 delay cells at 300 scan pins of split
+leaves.
