@@ -151,8 +151,8 @@ The test command, which `.ci/run` calls:
 It runs sign-off's RTL checks (lock, design, bench, coverage, mutants), the
 four-state check, the flow through global placement with its constraint,
 macro, supply, floorplan and scan checks, and sign-off's early run on the
-placed database. It took 11.6 minutes on 8 threads in a clean clone with
-an empty HOME (commit `a11fa64`).
+placed database. It took 9.6 minutes on 8 threads in a clean clone with
+an empty HOME (commit `494fe42`).
 
     make signoff
 
