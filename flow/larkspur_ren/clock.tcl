@@ -17,6 +17,21 @@ set clock(segment)          50
 set clock(leaf_registers)   24
 set clock(leaf_span)        50
 
+# Clusters behind a clock gate copy. The gate's output is weaker than a
+# leaf buffer's and its registers lie among the map's data cells, so the
+# router took their nets round the crowded rows. On the routed block of
+# run r18, the vector map's copies of 22 registers reached 57 to 60 ps at
+# the gate and up to 100.1 ps at the registers at SS (33 fF, against 27
+# fF estimated), and one integer copy of 6 registers spread over 44 um
+# reached 83.7 ps on a 3.4 kOhm detour. Half the registers and two
+# thirds of the span keep each gate copy within the ECO's 55 ps. On the
+# same block, gate copies of 2 to 16 registers routed at up to 1.21
+# times their estimated slew, so gate copies are sized to a tighter
+# target than buffers.
+set clock(gate_registers)   16
+set clock(gate_span)        32
+set clock(gate_slew_target) 38
+
 # Branch groups: leaf drivers per branch driver, width plus height in um
 set clock(branch_loads)     8
 set clock(branch_span)      50
@@ -33,7 +48,8 @@ set clock(gates)            {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t
                              ICGx5p33DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
 
 # Every tile, branch and leaf driver gets the weakest cell whose slew at
-# its loads stays within the target at SS, in ps, so that each level has
+# its loads stays within the target at SS (gate copies: their own target
+# above), in ps, so that each level has
 # about one stage delay. The ctl_clk drivers that are sized for arrival
 # keep within the limit. At the typical corner the two are about 30 and
 # 40 ps, against the sign-off's 60 ps.
@@ -322,7 +338,7 @@ foreach gate $gates {
     odb::dbNet_destroy $output
 
     set copies {}
-    foreach cluster [partition $points $clock(leaf_registers) $clock(leaf_span)] {
+    foreach cluster [partition $points $clock(gate_registers) $clock(gate_span)] {
         set copy [gate_copy $gate]
         place $copy {*}[centre $cluster]
         connect $copy $cluster
@@ -499,9 +515,10 @@ proc family {inst} {
 # The weakest cell that meets the slew target
 proc size_to_target {inst} {
     global clock
+    set target [expr {[string match ICG* [[$inst getMaster] getName]] ? $clock(gate_slew_target) : $clock(slew_target)}]
     foreach master [family $inst] {
         swap $inst $master
-        if {[load_slew $inst] <= $clock(slew_target)} {
+        if {[load_slew $inst] <= $target} {
             return
         }
     }
