@@ -94,7 +94,7 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.sha | $(RESULTS)/3_1_global_place.odb
 CTS_INPUTS          := $(PNR_INPUTS) flow/lib/cts.tcl flow/lib/report.tcl flow/lib/hold.tcl $(BLOCK)/clock.tcl $(BLOCK)/margins.tcl
 GROUTE_INPUTS       := $(PNR_INPUTS) flow/lib/global_route.tcl flow/lib/report.tcl flow/lib/hold.tcl $(BLOCK)/routing.tcl $(BLOCK)/margins.tcl
 ROUTE_INPUTS        := $(PNR_INPUTS) flow/lib/route.tcl flow/lib/report.tcl $(BLOCK)/routing.tcl
-ECO_INPUTS          := $(PNR_INPUTS) flow/lib/eco.tcl flow/lib/report.tcl flow/lib/hold.tcl $(BLOCK)/routing.tcl $(BLOCK)/margins.tcl
+ECO_INPUTS          := $(PNR_INPUTS) flow/lib/eco.tcl flow/lib/eco_route.tcl flow/lib/eco_route.sh flow/lib/routed.tcl flow/lib/report.tcl flow/lib/hold.tcl $(BLOCK)/routing.tcl $(BLOCK)/margins.tcl
 FINISH_INPUTS       := $(PNR_INPUTS) flow/lib/finish.tcl flow/lib/report.tcl constraints/shift.sdc
 
 $(eval $(call stamp,cts,$(CTS_INPUTS) $(TECH)/tech.tcl $(RESULTS)/3_place.odb))
@@ -112,8 +112,10 @@ $(RESULTS)/5_1_global_route.odb: $(STAMPS)/global_route.sha | $(RESULTS)/4_cts.o
 $(RESULTS)/5_route.odb: $(STAMPS)/route.sha | $(RESULTS)/5_1_global_route.odb
 	$(call run,5_route,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/lib/route.tcl)
 
+# Repair, then detailed route sessions until the router gets through
 $(RESULTS)/5_eco.odb: $(STAMPS)/eco.sha | $(RESULTS)/5_route.odb
 	$(call run,5_eco,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/lib/eco.tcl)
+	$(call run,5_eco_route,flow/lib/eco_route.sh $(OPENROAD) $(THREADS))
 
 # One session writes the database, netlist, DEF and GDS together
 $(RESULTS)/final.odb $(RESULTS)/final.v $(RESULTS)/final.def $(RESULTS)/final.gds &: $(STAMPS)/finish.sha | $(RESULTS)/5_eco.odb

@@ -227,8 +227,15 @@ and the case inside it, or the flow run, that covers the row.
        electrical and hold repair) and keeps unchanged cells in place. Keeping the
        wires of unchanged nets stopped the detailed router with DRT-1231 on the r17
        and r18 blocks, and releasing the nets beside new cells did not avoid it, so
-       the stage routes every net again from the incremental global route's guides.
-     - Runs r18 and r20. The incremental route stays open.
+       runs r18 to r20 routed every net again from the incremental global route's
+       guides. From run r21 the stage keeps the wires of unchanged nets: the detailed
+       route runs in sessions of its own, and a session that stops with DRT-1231
+       names its pin, whose cell's nets and those of the cells within a row height
+       lose their wires in the next session. On r18's routed block, with r18's
+       repair, the stop pin cost one session and 34 nets, and the route ended with
+       0 markers in 2,297 s on 6 threads, with 3 slew pins against 22 after r18's
+       full reroute (r21 record, section 3).
+     - Runs r18, r20 and r21.
    * - 21
      - Scan-output gates were created in the ECO stage on the routed block, and before
        the incremental route had started 14 port nets stayed open (r14).

@@ -529,7 +529,11 @@ M6 and M7 (their width table allows no width between 0.032 and 0.16 um), and eve
 M6 and M7.
 
 A leaf driver is one of three kinds. A clock gate drives its own registers, one copy of
-the gate for each cluster of at most 24 of them, placed at the cluster's centre. Each
+the gate for each cluster of at most 16 of them within 32 um of width plus height,
+placed at the cluster's centre. Until run r21 the gate clusters were those of the leaf
+buffers, up to 24 registers within 50 um; on r18's routed block the vector map's copies
+of 22 registers then reached 100.1 ps at SS at their registers, and the ECO stage had to
+split nine leaves. Each
 copy shares the enable and test enable of the gate, and each group of up to eight
 copies takes them through a buffer of its own (270 buffers on the r15 placement). The
 registers of the free core_clk root are driven by leaf buffers, and each SRAM macro has
@@ -545,9 +549,15 @@ buffer of free registers           38      BUFx2 to BUFx12f
 buffer at a macro's clock pins     8       BUFx6f, BUFx16f
 =================================  ======  =============================
 
+With the gate clusters of run r21 (clock-tree stage of r21, on the r18 placement), the
+106 gates and their copies are 583 leaf drivers, ICGx2 to ICGx8DC (178 of them ICGx4),
+driving 5,222 registers, at most 16 each, and their worst estimated slew at SS is
+40.9 ps (r18: 403 leaf drivers, 60.3 ps).
+
 Every tile, branch and leaf driver takes the weakest cell whose slew at its loads stays
 within 45 ps at SS, which is about 30 ps at the typical corner, against the sign-off
-limit of 60 ps. Buffers are taken only from BUFx2, x3, x4f, x6f, x12f, x16f and x24,
+limit of 60 ps. Gate copies are held to 38 ps at SS, since on r18's routed block gate
+copies of 2 to 16 registers reached up to 1.21 times their estimated slew. Buffers are taken only from BUFx2, x3, x4f, x6f, x12f, x16f and x24,
 whose delays agree at equal output slew. All clock cells are LVT and come from the
 technology's clock cell list or are clock gates of drive 2 and up.
 

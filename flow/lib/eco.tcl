@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] report.tcl]
+source [file join [file dirname [info script]] routed.tcl]
 source [file join [file dirname [info script]] hold.tcl]
 source $env(BLOCK_DIR)/margins.tcl
 
@@ -15,41 +16,6 @@ set_routing_layers -signal $design(signal_layers) -clock $design(clock_layers)
 set_global_routing_layer_adjustment $design(signal_layers) $design(layer_adjustment)
 source $env(BLOCK_DIR)/routing.tcl
 set groups [define_groups]
-
-# ==========================================================================
-# Figures
-# ==========================================================================
-
-# Pins over one electrical limit, from the timer's own list
-proc violators {check} {
-    tee -quiet -variable text [list report_check_types $check -violators]
-    return [regexp -all -line {\(VIOLATED\)\s*$} $text]
-}
-
-# Markers that the detailed router left in the database
-proc router_markers {block} {
-    set category [$block findMarkerCategory DRC]
-    if {$category eq "NULL"} {
-        return 0
-    }
-    return [$category getMarkerCount]
-}
-
-proc figures {block name} {
-    global reports
-    lassign [group_slack all max slow] - setup setup_total
-    lassign [group_slack all min fast] - hold hold_total
-    return [dict create \
-        "setup WNS, slow (ps)"  [figure $setup] \
-        "setup TNS, slow (ps)"  [format %.1f $setup_total] \
-        "hold WNS, fast (ps)"   [figure $hold] \
-        "hold TNS, fast (ps)"   [format %.1f $hold_total] \
-        "max slew pins"         [violators -max_slew] \
-        "max capacitance pins"  [violators -max_capacitance] \
-        "max fanout pins"       [violators -max_fanout] \
-        "router markers"        [router_markers $block] \
-        "antenna nets"          [check_antennas -report_file $reports/${name}_antenna.txt]]
-}
 
 # ==========================================================================
 # Records of the repair
@@ -341,12 +307,15 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
-# Every signal and clock wire is destroyed, and the block is routed again
-# from the guides of the incremental global route. Rerouting only the
-# changed nets, and then also the nets of cells beside new ones, stopped
-# the router with DRT-1231 at scan enable pins of unchanged registers (r17
-# and r18 blocks), and routing again in the same session left the aborted
-# run's 6,043 markers standing, with no region left to repair.
+# Only the nets whose pins changed lose their wires, and the detailed
+# router routes them among the kept wires of every other net, so that
+# the repair's timing on the routed wires holds. Rerouting the whole
+# block from the incremental guides (runs r14 to r20) made nets that the
+# repair had fixed longer again: r18 ended with 22 slew pins and a hold
+# miss on a hop whose wires were rerouted. The detailed route runs in
+# sessions of its own (eco_route.tcl), since the router stopped with
+# DRT-1231 at pins of kept nets on the r17 and r18 blocks and could not
+# be run again in the session that it stopped in.
 set changed [dict create]
 dict for {name pins} [signatures $block] {
     if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
@@ -355,98 +324,30 @@ dict for {name pins} [signatures $block] {
 }
 set destroyed 0
 foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    if {[dict exists $changed [$net getName]] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr destroyed
     }
 }
-puts "eco: [dict size $changed] nets changed, $destroyed nets to route again, [llength $locked] cells locked"
+puts "eco: [dict size $changed] nets changed, $destroyed wires taken off, [llength $locked] cells locked"
 set repair_seconds [expr {[clock seconds] - $repair_start}]
 
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_eco_congestion.rpt
+write_db $results/5_eco_repaired.odb
 
-# ==========================================================================
-# Detailed route
-# ==========================================================================
-
-set route_start [clock seconds]
-detailed_route \
-    -output_drc      $reports/5_eco_drc.rpt \
-    -droute_end_iter $design(route_end_iteration) \
-    -verbose         1
-set rounds 0
-while {[check_antennas] > 0 && $rounds < 3} {
-    repair_antennas
-    detailed_route \
-        -output_drc      $reports/5_eco_drc.rpt \
-        -droute_end_iter $design(route_end_iteration) \
-        -verbose         1
-    incr rounds
-}
-set route_seconds [expr {[clock seconds] - $route_start}]
-
-set unrouted {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" &&
-        [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        lappend unrouted [$net getName]
+# The figures before the repair and the repair's counts, for the route
+# session's report
+set channel [open $results/5_eco_repair.tcl w]
+puts $channel "# Written by flow/lib/eco.tcl for flow/lib/eco_route.tcl"
+foreach name {start repaired census restored repair_seconds} {
+    puts $channel [list array unset $name]
+    if {[array exists $name]} {
+        puts $channel [list array set $name [array get $name]]
+    } else {
+        puts $channel [list set $name [set $name]]
     }
 }
-write_db $results/5_eco.odb
-
-# ==========================================================================
-# Reports
-# ==========================================================================
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $tech(rcx_rules)
-write_spef $results/5_eco.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $results/5_eco.spef
-}
-set finish [figures $block 5_eco]
-
-set channel [open $reports/5_eco_timing.txt w]
-puts $channel "Timing after the ECO, extracted parasitics, functional mode"
-puts $channel ""
-timing_table $channel $groups
-puts $channel ""
-puts $channel [format "%-32s %10s %10s" figure routed ECO]
-dict for {name value} $start {
-    puts $channel [format "%-32s %10s %10s" $name $value [dict get $finish $name]]
-}
-puts $channel ""
-foreach {step label} {
-    clock  "clock leaves split"
-    swap   "swaps on the routed block"
-    design "repair_design"
-    reswap "swaps after repair_design"
-    hold   "repair_hold"
-} {
-    lassign $repaired($step) added swapped
-    puts $channel [format "%-32s %6d added %6d new masters" $label $added $swapped]
-}
-puts $channel [format "%-32s %10d" "drive changes taken back" $restored]
-puts $channel [format "%-32s %10d" "nets changed" [dict size $changed]]
-puts $channel [format "%-32s %10d" "nets routed again" $destroyed]
-puts $channel [format "%-32s %10d" "nets unrouted" [llength $unrouted]]
-puts $channel [format "%-32s %10d s" "repair and placement" $repair_seconds]
-puts $channel [format "%-32s %10d s" "detailed route" $route_seconds]
+puts $channel [list set changed_nets [dict size $changed]]
+puts $channel [list set locked_cells [llength $locked]]
 close $channel
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/5_eco_timing.txt
-foreach group $groups {
-    report_checks -path_group $group -path_delay max -scenes slow -group_path_count 2 \
-        -fields {slew cap fanout} -digits 1 >> $reports/5_eco_timing.txt
-}
-
-set channel [open $reports/5_eco_cells.txt w]
-census_table $channel [list routed $census(routed) swap $census(swap) design $census(design) \
-    reswap $census(reswap) hold $census(hold)]
-close $channel
-
-puts [exec head -40 $reports/5_eco_timing.txt]
 report_run eco
-
-if {[llength $unrouted] > 0} {
-    error "eco: [llength $unrouted] nets without wires, first [lindex $unrouted 0]"
-}
