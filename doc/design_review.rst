@@ -375,6 +375,18 @@ and the case inside it, or the flow run, that covers the row.
        global route ended with 40 overflow and the routed block was 67 ps worse, so
        the release keeps the kit's figures.
      - Run r19.
+   * - 40
+     - The clock-tree stage cut gate registers into clusters of up to 24 within 50
+       um, as for leaf buffers. A gate's output is weaker and its registers lie
+       among the map's data cells, so the vector map's copies of 22 registers
+       routed at up to 100.1 ps at SS and one spread integer copy at 83.7 ps (r18),
+       and the ECO had to split nine leaves, whose estimated halves left the hold
+       miss of row 36.
+     - high
+     - Gate copies drive at most 16 registers within 32 um and are sized to 38 ps
+       at SS (design specification, section 8.4).
+       Run r21 measures the routed result.
+     - Run r21.
 
 2 What held
 ===========

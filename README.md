@@ -32,6 +32,14 @@ r19 took the M2 to M4 resistance from extraction and routed worse, and
 r20 reworked the ECO stage on r18's routed block and ended with more
 misses (runs/r19_extracted_resistance.rst, runs/r20_eco_rework.rst).
 
+The head commit changes the flow at both causes of r18's misses: gate
+copies of the clock tree drive at most 16 registers (commit `5ec8405`),
+so that the ECO need not split clock leaves, and the ECO stage keeps the
+wires of unchanged nets and routes only the changed ones (commit
+`7308586`). Run r21 builds the head's flow from an empty folder
+(runs/r21_gate_leaves_incremental_eco.rst); until its sign-off is
+recorded, the figures below are r18's.
+
 ## Targets and results
 
 The figures come from run r18 unless another run is named: synthesis to
@@ -99,10 +107,10 @@ Open, each with its row in `signoff/pending`:
   leaves still missed by 3.7 to 18.8 ps after the full reroute, whose
   clock wires differ from the estimate by up to about 40 ps, and the
   split leaves' clock-pin slew rose to 68 to 114 ps at TT, so the ECO
-  stage went back to r18's. Sizing the
-  vector map's gate copies (22 registers each) and the integer map's
-  `g_shadow[1]` copy at the clock-tree stage, so that the ECO splits no
-  leaf, is the next change; it reruns every stage from the clock tree.
+  stage went back to r18's. The head's clock-tree stage sizes the gate
+  copies so that the ECO should split no leaf (commit `5ec8405`, 583 gate
+  leaves of at most 16 registers, 40.9 ps estimated at SS); run r21
+  measures it.
 * Electrical: 22 pins over the 320 ps data slew limit at SS, by up to
   17.2 ps, from nets that the full reroute lengthened (r18). A slew
   margin in the ECO's electrical repair was tried: 10% left one pin over
@@ -118,10 +126,14 @@ Open, each with its row in `signoff/pending`:
   figures: the global-route estimate agreed with the routed block, but
   the global route ended with 40 overflow on M6 and M7 and the routed
   block read -70.6 ps against r18's -3.3 ps, so the kit's figures stay.
-* The ECO stage destroys every wire and routes the block again from the
-  incremental global route's guides (60 to 75 minutes), because keeping
-  the unchanged nets' wires stopped the router with DRT-1231 on r17 and
-  r18.
+* The ECO stage of release 1.0 destroys every wire and routes the block
+  again from the incremental global route's guides (60 to 75 minutes),
+  because keeping the unchanged nets' wires stopped the router with
+  DRT-1231 on r17 and r18. The head's ECO stage keeps them, and routes
+  again after a DRT-1231 stop with the nets around the stop pin released.
+  On r18's routed block with r18's repair it routed to 0 markers with one
+  stop, 3 slew pins (r18: 22) and hold -10.2 ps at FF only on the split
+  leaves' scan hops (r21 record, section 3); it is not yet signed off.
 * The integer map's shadow copies spread into the west slot region (r17
   placement; not measured again on r18).
 * Mutant 96 survives. It removes the reset of `restore_from_store` in the
@@ -135,9 +147,10 @@ Open, each with its row in `signoff/pending`:
   budget (section 8.4); port skew and every crossing path pass.
 
 **Release 1.0** is the design and flow of commit `477239a` as built and
-recorded by run r18. Later commits change only documents and records:
-the reworked ECO stage of runs r19 and r20 measured worse and was taken
-back, so the flow files of the head commit equal those of `477239a`.
+recorded by run r18. The reworked ECO stage of runs r19 and r20 measured
+worse and was taken back. The head commit differs from `477239a` in the
+clock-tree stage's gate clusters and in the ECO stage's route (above);
+the RTL and every other stage are unchanged.
 Release 1.0 is not signed off: the sign-off verdict is not SIGNOFF PASS
 while hold and data slew stay open, and `signoff run --release` was not
 run.
@@ -151,8 +164,8 @@ The test command, which `.ci/run` calls:
 It runs sign-off's RTL checks (lock, design, bench, coverage, mutants), the
 four-state check, the flow through global placement with its constraint,
 macro, supply, floorplan and scan checks, and sign-off's early run on the
-placed database. It took 9.6 minutes on 8 threads in a clean clone with
-an empty HOME (commit `494fe42`).
+placed database. It took 13.4 minutes on 8 threads in a clean clone with
+an empty HOME (commit `7308586`), while a flow run used 8 other threads.
 
     make signoff
 
