@@ -347,9 +347,10 @@ and the case inside it, or the flow run, that covers the row.
      - high
      - Open. Renaming the old net so that it is estimated like the new one, and
        splitting only leaves, were tried with rows 37 and 38 and measured worse
-       (run r20), so the ECO stage stays r18's. Leaves sized at the clock-tree stage,
-       so that no split is needed, are the next change.
-     - Runs r19 (section 3) and r20.
+       (run r20). Leaves sized at the clock-tree stage (row 40) left one gate
+       leaf to split in r21, but two branch nets in the congested channel of
+       row 41 were split instead.
+     - Runs r19 (section 3), r20 and r21.
    * - 37
      - Repairing every scan hop to 10 ps in the ECO put 1,177 delay cells into the
        register arrays, and after the reroute the split leaves and their gates read
@@ -384,9 +385,23 @@ and the case inside it, or the flow run, that covers the row.
        miss of row 36.
      - high
      - Gate copies drive at most 16 registers within 32 um and are sized to 38 ps
-       at SS (design specification, section 8.4).
-       Run r21 measures the routed result.
-     - Run r21.
+       at SS (design specification, section 8.4). On r21's routed block one of
+       583 gate leaves was over 55 ps (57.6 ps), against nine up to 100.1 ps in
+       r18. The global route of r21 overflowed (47) at the free-list macros' pin
+       edge, where the channel holds 44 gates and copies (r18: 31), and a branch
+       net there routed at 128.6 ps; that overflow is open (row 41).
+     - Run r21, sections 2 and 4.
+   * - 41
+     - The 10 um channel between the store macro ``u_store_sram2`` and the
+       free-list macros, whose pins all face it, overflowed at global route in
+       r21. The clock branch through it detoured, clocking ``u_free_sram_vec``
+       79.9 ps late, and the ECO's hold repair before macro write pins added
+       delay cells whose new nets detoured among the kept wires (setup -283.7 ps,
+       slew up to 609.6 ps).
+     - high
+     - Open. Keeping clock-gate copies and enable buffers out of the channel, or
+       widening it, is to be judged at global route.
+     - Run r21, sections 4 and 5.
 
 2 What held
 ===========

@@ -34,7 +34,7 @@ r17   route of the 4:1 floorplan   sign-off     -65.1     -115.7      -8.5      
 r18   wire stretch, full ECO       sign-off     +16.0     0.0         -13.6     0         0      57,221 cells, make signoff
 r19   extracted R on M2 to M4      routed       -70.6     -462.8      -23.2     40        0      ECO stopped, 0 router markers
 r20   reworked ECO on r18 route    sign-off     -56.5     -581.8      -18.8     0         0      r18 stages, ECO onward again
-r21   gate leaves, kept-wire ECO   glob route   -29.6     n/a         -35.0     47        n/a    583 gate leaves, in progress
+r21   gate leaves, kept-wire ECO   sign-off     -283.7    -1,092      -10.1     47        0      57,735 cells, make signoff
 ====  ===========================  ===========  ========  ==========  ========  ========  =====  ===========================
 
 Records:

@@ -33,7 +33,7 @@ written the routed block, so the content stamps of synthesis to the
 detailed route were those of ``5ec8405`` and equal to ``7308586``'s; the
 run equals one made at ``7308586`` from an empty folder.
 
-The next table gives each stage's wall time and peak memory so far.
+The next table gives each stage's wall time and peak memory.
 
 =================  ==========  ===========  ==========
 Stage              Time (s)    Peak (GB)    r18 (s)
@@ -44,6 +44,11 @@ global placement   209         1.3          213
 placement          164         2.1          167
 clock tree         187         1.8          172
 global route       3,200       2.7          2,257
+detailed route     7,372       13.8         4,272
+ECO repair         286         4.9          4,732 (one
+ECO route          1,617       14.9         session)
+finish             80          2.8          89
+views              167         1.8          197
 =================  ==========  ===========  ==========
 
 2 Clock tree
@@ -148,15 +153,139 @@ hold WNS after its repair           -22.1 ps    -35.0 ps
 
 The detailed route started from that overflow. It converged more slowly
 than r18's: 3,590 violations after the fourth round (r18: 2,328), 312
-after the 13th (r18: 79) and 107 after the 16th, at about 6 to 8 minutes
-a round from the tenth on.
+after the 13th (r18: 79), and it stopped after its 33 rounds with one
+marker, which the ECO stage's route takes over. It took 7,372 s and
+13.8 GB (r18: 4,272 s, 0 markers after 22 rounds).
+
+The gate leaves came out of the route as sized. Read on the routed block
+with its own extraction at SS, one of the 583 gate leaves is over the
+ECO's 55 ps, at 57.6 ps (``u_map_vec.g_shadow[0].u_gate.gate_clone29``,
+five registers over 35.9 um), against nine leaves up to 100.1 ps in r18.
+Two branch nets are over it instead, both in the congested column:
+``clock_branch_51``, whose six loads include the leaf buffer of
+``u_free_sram_vec`` and whose net carries 41.5 fF, reaches 128.6 ps, and
+``clock_branch_55`` 57.9 ps. The route stage's own report gives:
+
+==================================  ==========  ==========
+Figure, routed, extracted           r18         r21
+==================================  ==========  ==========
+setup WNS, SS                       -3.3 ps     -22.2 ps
+setup endpoints failing             2           14
+hold WNS, FF                        -8.5 ps     -37.6 ps
+hold endpoints failing, FF          7           78
+register clock pins over 60 ps, SS  98          14
+worst clock-pin slew, SS            100.1 ps    128.6 ps
+core_clk skew, SS                   137.8 ps    162.2 ps
+``u_free_sram_vec`` clock pin       +22.3 ps    +79.9 ps
+against the register mean, SS
+==================================  ==========  ==========
+
+The setup misses are 11 memory-write endpoints and 2 inputs; 66 of the
+hold misses at FF are memory writes, at the macro whose clock comes 79.9
+ps after the register mean through ``clock_branch_51``. The worst clock
+pins are no longer registers but the clock gates and the macro leaf
+buffer on that branch.
 
 5 ECO stage
 ===========
 
-The run had not reached the ECO stage when this record was written.
+The ECO stage took 1,903 s in all: the repair session 286 s (4.9 GB) and
+one route session 1,617 s (14.9 GB), which met no DRT-1231 stop and
+ended with 0 markers (r18's ECO: 4,732 s, 17.4 GB). The split, still at
+55 ps at SS on every clock pin, took the one gate leaf over it and the two
+branch nets. The repair changed 685 nets; 333 of them had wires, and the
+wires of all other nets were kept.
+
+===============================  ==========  ==========  ==========
+Figure, the stage's own report   r18 ECO     r21 routed  r21 ECO
+===============================  ==========  ==========  ==========
+setup WNS, slow                  +12.6 ps    -22.2 ps    -283.7 ps
+setup endpoints failing          0           14          14
+hold WNS, fast                   -13.6 ps    -37.6 ps    -10.1 ps
+hold endpoints failing, fast     1           78          23
+slew pins over 320 ps            22          177         18
+capacitance pins over limit      0           0           4
+router markers                   0           1           0
+clock nets split                 9                       3
+buffers from repair_design       46                      57
+hold cells                       246                     292
+===============================  ==========  ==========  ==========
+
+The setup misses after the ECO are new, and the repair made them. The
+worst runs from ``u_checkpoint.select[0]_reg`` to
+``u_store_sram0.sram/wd_in[114]``, and ends in two delay cells that hold
+repair put before the macro pin: ``hold_pin36022`` (HB1xp67) and
+``hold36717`` (HB4xp67), which drives 25.0 fF of new wire at 585 ps of
+slew and takes 419.5 ps. Nine of the 18 slew pins are pins of such delay
+cells before write pins of ``u_store_sram0`` (the worst ``hold36687/Y``
+at 609.6 ps); the other nine are data nets up to 327.4 ps. The cells
+stand 2 to 10 um from their macro pins, but their new nets were routed
+among the kept wires at the macro's crowded pin edge and took detours:
+25 fF is the load of about 100 um of wire. The memory-write hold repair
+that added them answered the route stage's 66 memory-write hold misses
+at FF; the store macros' clocks came 21 to 31 ps after the register
+mean (r18: 17 to 29 ps) and ``u_free_sram_vec``'s 79.9 ps (r18: 22.3 ps). The 23 hold
+misses left at FF (up to -10.1 ps) are ingress slot, checkpoint and
+scan-hop registers; their cause was not traced in this run.
 
 6 Sign-off
 ==========
 
-Not reached when this record was written.
+Finishing took 80 s and the three views 167 s; sign-off and the own
+checks followed as ``make signoff`` runs them, with r18's pending rows
+and figures record. The verdict was SIGNOFF FAIL: 25 checks pass, clocks
+and record fail, and slack and electrical are open. The next table gives
+the figures beside r18's.
+
+==========================  ==========================  ==========================
+Figure                      r18                         r21
+==========================  ==========================  ==========================
+setup, SS                   +16.0 ps                    -283.7 ps (12 endpoints),
+                                                        ``u_checkpoint.select[0]``
+                                                        to ``u_store_sram0``
+                                                        ``wd_in[114]``
+setup, TT and FF            +145.3, +213.1 ps           +102.3, +198.9 ps
+hold, FF                    -13.6 ps (1 hop)            -10.1 ps (34 endpoints),
+                                                        ``u_checkpoint``
+                                                        ``.shadow_checkpoint[7]``
+                                                        to ``live[24]/SI``
+hold, TT and SS             -7.4, -0.4 ps               -2.8 ps, +0.5 ps
+slew pins over 320 ps, SS   22, worst 337.2 ps          18, worst 609.6 ps
+capacitance pins            0                           4, worst 26.2 fF
+clock-pin slew, TT          47.0 ps                     66.3 ps at
+                                                        ``u_map_vec.g_shadow[0]``
+                                                        ``.copy_q[185]``, one pin
+port skew                   24.6 ps                     33.5 ps
+routing markers, DRC, LVS   0, 0, pass                  0, 0, pass
+IR drop                     1.22%                       1.22% (estimate)
+power                       55.0 mW                     55.4 mW (estimate)
+placed cells                57,221                      57,735
+check_margin                63 over 60 ps, 104.2 ps     120 over, 530.9 ps at
+                                                        ``u_store_sram0`` ``wd_in``
+check_rc                    C pass, R fail M2 to M4     the same
+==========================  ==========================  ==========================
+
+Scan shift, the four-state check, check_vt, check_utilization and
+check_clock_cells pass. The figures were not recorded into
+runs/signoff.csv, which keeps r18's, since r18 stays the better block.
+
+7 Conclusion
+============
+
+The gate-copy clusters did what they were for: the routed gate leaves
+stayed within about 58 ps at SS, and the ECO split one leaf instead of
+nine. The kept-wire ECO routed its changed nets in one session with no
+stop and took 1,903 s instead of 4,732 s. Hold at FF (-10.1 ps against
+-13.6 ps) is the only sign-off figure that improved.
+
+The run is worse than r18 because of a new congestion that the change
+brought with it. The channel between ``u_store_sram2`` and the free-list
+macros overflowed at global route; a clock branch through it detoured,
+clocking ``u_free_sram_vec`` 79.9 ps late; the route stage's memory-write
+hold misses followed, and the delay cells that the ECO added before
+``u_store_sram0``'s write pins were routed among kept wires on detours of
+about 100 um, which cost 283.7 ps of setup and 18 slew pins. The next
+change is to keep the clock-gate copies and their enable buffers out of
+that channel, judged at global route, and to hold the ECO's new nets at
+macro pin edges to a length that it can check before the route. It
+reruns every stage from the clock tree. Release 1.0 stays r18's.

@@ -27,18 +27,26 @@ limits, DRC, LVS, IR drop and the RC capacitance target. Sign-off leaves
 two items open: hold misses by 13.6 ps at FF on one scan hop, and 22
 pins are up to 17 ps over the data slew limit. Of the project's own
 checks, the setup-loss target (63 endpoints over 60 ps) and the wire
-resistance target (M2 to M4) fail. Two later runs did not improve on it:
-r19 took the M2 to M4 resistance from extraction and routed worse, and
+resistance target (M2 to M4) fail. Three later runs did not improve on
+it: r19 took the M2 to M4 resistance from extraction and routed worse,
 r20 reworked the ECO stage on r18's routed block and ended with more
-misses (runs/r19_extracted_resistance.rst, runs/r20_eco_rework.rst).
+misses (runs/r19_extracted_resistance.rst, runs/r20_eco_rework.rst), and
+r21 is described next.
 
 The head commit changes the flow at both causes of r18's misses: gate
 copies of the clock tree drive at most 16 registers (commit `5ec8405`),
 so that the ECO need not split clock leaves, and the ECO stage keeps the
 wires of unchanged nets and routes only the changed ones (commit
-`7308586`). Run r21 builds the head's flow from an empty folder
-(runs/r21_gate_leaves_incremental_eco.rst); until its sign-off is
-recorded, the figures below are r18's.
+`7308586`). Run r21 built the head's flow from an empty folder
+(runs/r21_gate_leaves_incremental_eco.rst). The gate leaves routed
+within about 58 ps at SS and the ECO split one leaf instead of nine, and
+hold at FF improved to -10.1 ps, but the global route overflowed (47) in
+the channel before the free-list macros' pins, and the block ended worse
+than r18: SIGNOFF FAIL, setup -283.7 ps at SS through ECO delay cells
+before `u_store_sram0`'s write pins, 18 slew pins up to 609.6 ps, and
+one clock pin at 66.3 ps at TT. r21 was not recorded, so the figures
+below and runs/signoff.csv are r18's, and a `make signoff` of the head
+builds r21's block.
 
 ## Targets and results
 
@@ -109,8 +117,9 @@ Open, each with its row in `signoff/pending`:
   split leaves' clock-pin slew rose to 68 to 114 ps at TT, so the ECO
   stage went back to r18's. The head's clock-tree stage sizes the gate
   copies so that the ECO should split no leaf (commit `5ec8405`, 583 gate
-  leaves of at most 16 registers, 40.9 ps estimated at SS); run r21
-  measures it.
+  leaves of at most 16 registers). In r21 one gate leaf and two branch
+  nets were split, and hold at FF was -10.1 ps on 34 endpoints, ingress
+  slot, checkpoint and scan-hop registers, whose cause was not traced.
 * Electrical: 22 pins over the 320 ps data slew limit at SS, by up to
   17.2 ps, from nets that the full reroute lengthened (r18). A slew
   margin in the ECO's electrical repair was tried: 10% left one pin over
@@ -133,7 +142,17 @@ Open, each with its row in `signoff/pending`:
   again after a DRT-1231 stop with the nets around the stop pin released.
   On r18's routed block with r18's repair it routed to 0 markers with one
   stop, 3 slew pins (r18: 22) and hold -10.2 ps at FF only on the split
-  leaves' scan hops (r21 record, section 3); it is not yet signed off.
+  leaves' scan hops (r21 record, section 3). In r21 it routed in one
+  session (1,903 s for the stage, against r18's 4,732 s), but the new nets
+  of its delay cells at `u_store_sram0`'s write pins detoured among the
+  kept wires (25 fF for cells 2 to 10 um from their pins).
+* Global-route overflow in r21: 47, in the 10 um channel between
+  `u_store_sram2` and the free-list macros, whose pins all face it. It
+  holds 44 clock gates and copies (r18: 31). A clock branch through it
+  routed at 128.6 ps of slew and clocked `u_free_sram_vec` 79.9 ps after
+  the register mean, and the memory-write hold repair that followed led
+  to r21's setup and slew misses. Keeping gate copies and enable buffers
+  out of the channel is the next change, judged at global route.
 * The integer map's shadow copies spread into the west slot region (r17
   placement; not measured again on r18).
 * Mutant 96 survives. It removes the reset of `restore_from_store` in the
