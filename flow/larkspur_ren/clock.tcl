@@ -86,58 +86,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Channels between two macros narrower than this, in um, are kept free
-# of clock cells as well. In run r21 the 10 um channel before the
-# free-list macros' pins held 44 gate copies, the global route overflowed
-# there, and a clock branch through it clocked u_free_sram_vec 79.9 ps late.
-set clock(channel_width)    11
-set raw_boxes {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        lappend raw_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-}
-set channels 0
-set channel_boxes {}
-foreach a $raw_boxes {
-    foreach b $raw_boxes {
-        lassign $a ax0 ay0 ax1 ay1
-        lassign $b bx0 by0 bx1 by1
-        set gap [expr {($bx0 - $ax1) / double($units)}]
-        set y0 [expr {max($ay0, $by0)}]
-        set y1 [expr {min($ay1, $by1)}]
-        if {$gap > 0 && $gap < $clock(channel_width) && $y1 > $y0} {
-            lappend channel_boxes [list $ax1 $y0 $bx0 $y1]
-            incr channels
-        }
-    }
-}
-puts "clock: $channels channels between macros kept free of clock cells"
-
-# The nearest point inside the core and outside every macro and its halo.
-# A point in a channel leaves it at the nearer open end.
-proc free_point {x y} {
-    global channel_boxes core
-    set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
-    set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
-    foreach box $channel_boxes {
-        lassign $box x0 y0 x1 y1
-        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} {
-            continue
-        }
-        set moves {}
-        if {$y0 > [$core yMin]} { lappend moves [list [expr {$y - $y0}] [expr {$y0 - 1}]] }
-        if {$y1 < [$core yMax]} { lappend moves [list [expr {$y1 - $y}] [expr {$y1 + 1}]] }
-        if {[llength $moves] > 0} {
-            set y [lindex [lsort -real -index 0 $moves] 0 1]
-        }
-    }
-    return [macro_free_point $x $y]
-}
-
 # The nearest point inside the core and outside every macro and its halo
-proc macro_free_point {x y} {
+proc free_point {x y} {
     global macro_boxes core
     set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
     set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
