@@ -399,7 +399,10 @@ and the case inside it, or the flow run, that covers the row.
        delay cells whose new nets detoured among the kept wires (setup -283.7 ps,
        slew up to 609.6 ps).
      - high
-     - Open. Keeping clock-gate copies and enable buffers out of the channel, or
+     - Open. A clock-tree keep-out for the channel moved no gate copy out
+       (commit ``baa0a49``, taken back): the channel is two boxes with a seam, and
+       its only open end lies before ``u_free_sram_vec``'s pins too. A
+       placement-stage answer, such as a lower cell density in the channel or
        widening it, is to be judged at global route.
      - Run r21, sections 4 and 5.
 

@@ -284,8 +284,17 @@ macros overflowed at global route; a clock branch through it detoured,
 clocking ``u_free_sram_vec`` 79.9 ps late; the route stage's memory-write
 hold misses followed, and the delay cells that the ECO added before
 ``u_store_sram0``'s write pins were routed among kept wires on detours of
-about 100 um, which cost 283.7 ps of setup and 18 slew pins. The next
-change is to keep the clock-gate copies and their enable buffers out of
-that channel, judged at global route, and to hold the ECO's new nets at
-macro pin edges to a length that it can check before the route. It
-reruns every stage from the clock tree. Release 1.0 stays r18's.
+about 100 um, which cost 283.7 ps of setup and 18 slew pins.
+
+After the run, a keep-out of clock cells for channels narrower than 11
+um between macros was tried at the clock-tree stage on r21's placement
+(commit ``baa0a49``). It left the channel with 44 gates and copies, as
+in r21, since the channel is two boxes, one beside each free-list macro,
+and a cell leaving the lower one at its top stopped in the 0.08 um seam
+between them; its global route was stopped and the change taken back
+(``0366f3e``). Moved properly, every copy would stand at the channel's
+north mouth, which lies before ``u_free_sram_vec``'s pins as well. The
+next change is therefore at placement: fewer cells in that channel, or a
+wider channel, judged at global route, and a check in the ECO of the new
+nets' length at macro pin edges. It reruns every stage from placement.
+Release 1.0 stays r18's.

@@ -151,8 +151,12 @@ Open, each with its row in `signoff/pending`:
   holds 44 clock gates and copies (r18: 31). A clock branch through it
   routed at 128.6 ps of slew and clocked `u_free_sram_vec` 79.9 ps after
   the register mean, and the memory-write hold repair that followed led
-  to r21's setup and slew misses. Keeping gate copies and enable buffers
-  out of the channel is the next change, judged at global route.
+  to r21's setup and slew misses. A clock-tree keep-out for the channel
+  was tried at the clock-tree stage (commit `baa0a49`, taken back in
+  `0366f3e`): it moved no gate copy out, and moved properly it would put
+  all of them at the channel's north mouth before `u_free_sram_vec`'s
+  pins. The channel needs a placement-stage answer, judged at global
+  route.
 * The integer map's shadow copies spread into the west slot region (r17
   placement; not measured again on r18).
 * Mutant 96 survives. It removes the reset of `restore_from_store` in the
