@@ -187,8 +187,10 @@ The test command, which `.ci/run` calls:
 It runs sign-off's RTL checks (lock, design, bench, coverage, mutants), the
 four-state check, the flow through global placement with its constraint,
 macro, supply, floorplan and scan checks, and sign-off's early run on the
-placed database. It took 13.4 minutes on 8 threads in a clean clone with
-an empty HOME (commit `7308586`), while a flow run used 8 other threads.
+placed database. It took 8.8 minutes on 8 threads in a clean clone with
+an empty HOME (commit `baa0a49`, whose files that CI uses equal the
+head's), and 13.4 minutes on `7308586` while a flow run used 8 other
+threads.
 
     make signoff
 
