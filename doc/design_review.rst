@@ -15,7 +15,8 @@ that could be shown is a row of the next table, and later findings are added as 
 Rows 12 and 13 come from a second reading of the architecture, and rows 14 to 17 from
 a review of the changes made while the RTL was built. Rows 18 to 29 come from reading
 runs r07 to r15, rows 30 to 35 from a review of the changed floorplan and grid, and
-rows 36 to 39 from runs r18 and r19. The fixes are carried
+rows 36 to 39 from runs r18 and r19, and rows 41 to 44 from run r21 and a
+review of the changed free-list floorplan. The fixes are carried
 in the Larkspur-REN design specification and the Larkspur-REN interface specification,
 cited below by section. The last column names the testbench run (its ``+test`` entry)
 and the case inside it, or the flow run, that covers the row.
@@ -393,18 +394,58 @@ and the case inside it, or the flow run, that covers the row.
      - Run r21, sections 2 and 4.
    * - 41
      - The 10 um channel between the store macro ``u_store_sram2`` and the
-       free-list macros, whose pins all face it, overflowed at global route in
-       r21. The clock branch through it detoured, clocking ``u_free_sram_vec``
-       79.9 ps late, and the ECO's hold repair before macro write pins added
-       delay cells whose new nets detoured among the kept wires (setup -283.7 ps,
-       slew up to 609.6 ps).
+       free-list macros overflowed at global route in r21 (47, on M6 and M7,
+       in the gcell column at the free-list column's west edge). Stacked in
+       one column 56 um high, the free-list macros left M2 and M4 open over
+       only the north 21 um of the core there, so the block's east-west
+       traffic crossed the column on M6 alone. The clock branch through it
+       detoured, clocking ``u_free_sram_vec`` 79.9 ps late, and the ECO's hold
+       repair before macro write pins added delay cells whose new nets detoured
+       among the kept wires (setup -283.7 ps, slew up to 609.6 ps).
      - high
-     - Open. A clock-tree keep-out for the channel moved no gate copy out
-       (commit ``baa0a49``, taken back): the channel is two boxes with a seam, and
-       its only open end lies before ``u_free_sram_vec``'s pins too. A
-       placement-stage answer, such as a lower cell density in the channel or
-       widening it, is to be judged at global route.
-     - Run r21, sections 4 and 5.
+     - The free-list macros stand side by side on the south edge, both facing
+       east, with ``u_free_sram_int`` where the column stood and an 8.64 um
+       channel before ``u_free_sram_vec`` (design specification, section 8.2).
+       The horizontal tracks across that cut line rise from 1,718 to 2,680,
+       above the store row's 2,036. A clock-tree keep-out for the channel
+       (commit ``baa0a49``, taken back) had moved no gate copy out.
+     - Run r22.
+   * - 42
+     - The first form of the fix of row 41 centred the store row and both
+       free-list macros as one group in a centre widened on both sides. The
+       store row moved 8.64 um west while the vector map above it moved 5.5 um
+       east, 197 of ``u_store_sram1``'s 256 write-data nets ran back from east
+       of its west-facing pins (129 before), and global route overflowed by 101
+       at that pin edge and above the store row. Global placement also
+       diverged there and was reverted to a snapshot (trial t22).
+     - high
+     - The store row and ``u_store_sram2``'s channel keep their r21 places. The
+       second free-list macro widens the centre to the east only, and the east
+       slot region gives up that width (42.3 um in place of 59.6 um), so that
+       the history macros keep their region.
+     - Run r22.
+   * - 43
+     - Moved to the south edge beside ``u_free_sram_int``, ``u_free_sram_vec`` lies
+       about 28 um further from the vector map than in the column, and in trial
+       t22 the worst setup slack from the vector free list into the vector map
+       after the clock tree fell from 123.7 to 61.5 ps, with 17 endpoints under
+       100 ps. r18 lost up to 104 ps on such paths between the clock tree and
+       the routed block.
+     - medium
+     - Open. The paths are timed again at the clock tree and after routing in
+       r22. Should they stay under 80 ps at the clock tree, the vector free
+       list's head and window registers go into a region under the vector map.
+     - Run r22.
+   * - 44
+     - The channel width counts the inputs of both macros beside a channel,
+       though only one of them faces it. This widens the store channel to
+       10.8 um where its own pins need 8.64 um, and would widen the free-list
+       pair channel with six hold buffers for each input.
+     - low
+     - Not changed. The store channel's extra width lies before
+       ``u_store_sram1``'s pin edge, the busiest pin edge of trial t22, and the
+       two free-list channels are at the 8.64 um minimum either way.
+     - Trial t22.
 
 2 What held
 ===========

@@ -92,28 +92,41 @@ lassign [macro_size free_int] free_width free_height
 lassign [macro_size history0] history_width history_height
 
 set store_channel   [channel_width store0 store1]
-set free_channel    [channel_width store2 {free_int free_vec}]
+set free_channel    [channel_width store2 free_int]
+set pair_channel    [channel_width free_int free_vec]
 set history_channel [channel_width history2 {history0 history1}]
 
 # ==========================================================================
 # Regions
 # ==========================================================================
 
-# The planned widths are scaled to the core, west to east, except that
-# the centre is widened where its macros and channels need more. Each
-# macro origin snaps up by at most one grid step.
-set group [expr {3 * $store_width + $free_width + $store_channel + $free_channel + 4 * $design(grid)}]
-set span  [expr {$core_east - $core_west}]
+# The planned widths are scaled to the core, west to east. The store row
+# and the first free-list macro are centred in the planned centre, which
+# is widened where they need more. The second free-list macro widens the
+# centre to the east, and the east slot region alone gives up that width,
+# so that the history macros keep their region. Centred as one group in
+# a centre widened on both sides, the store row moved 8.64 um west, away
+# from the vector map above it, and the global route overflowed at
+# store1's pin edge (trial t22). Each macro origin snaps up by at most one
+# grid step.
+set row  [expr {3 * $store_width + $free_width + $store_channel + $free_channel + 4 * $design(grid)}]
+set pair [expr {$free_width + $pair_channel + $design(grid)}]
+set span [expr {$core_east - $core_west}]
 set planned 0
 foreach {name width} $design(regions) {
     set planned [expr {$planned + $width}]
 }
 set centre [dict get $design(regions) centre]
-set centre_width [expr {max($centre * $span / $planned, $group)}]
-set scale [expr {($span - $centre_width) / ($planned - $centre)}]
+set row_width [expr {max($centre * $span / $planned, $row)}]
+set scale [expr {($span - $row_width) / ($planned - $centre)}]
+set centre_width [expr {($row_width + $row) / 2 + $pair}]
 set x $core_west
 foreach {name width} $design(regions) {
-    set width [expr {$name eq "centre" ? $centre_width : $width * $scale}]
+    switch $name {
+        centre     { set width $centre_width }
+        east_slots { set width [expr {$width * $scale - ($centre_width - $row_width)}] }
+        default    { set width [expr {$width * $scale}] }
+    }
     set region($name) [list $x [expr {$x + $width}]]
     set x [lindex $region($name) 1]
 }
@@ -129,14 +142,20 @@ for {set slot 0} {$slot < 6} {incr slot} {
 # Macro placement
 # ==========================================================================
 
-# Centre, from the south edge: store0 faces west towards the slots,
+# Centre, on the south edge: store0 faces west towards the slots,
 # store1 faces west into the first channel, store2 faces east into the
-# second, and the free-list column faces east. The integer map copies
-# that read and write store0 lie west of it, and the free-list logic
-# east of its column, so every pin faces its logic and no data bus
-# crosses a macro on M6 alone.
+# second, and the two free-list macros stand side by side, both facing
+# east, free_int into the third channel and free_vec towards the east
+# slots. The integer map copies that read and write store0 lie west of
+# it, and the free-list logic east of each free-list macro.
+#
+# Stacked in one column, the free-list macros left M2 and M4 open over
+# only the north 21 um of the core there, and the global route of run r21
+# overflowed on M6 and M7 at the column's west edge. Side by side they
+# are 28 um high, under the stores' 46.8 um, so the store row is the
+# narrowest cut line of the centre.
 lassign $region(centre) x0 x1
-set x [snap_up [expr {($x0 + $x1 - $group) / 2}]]
+set x [snap_up [expr {$x0 + ($row_width - $row) / 2}]]
 
 set place(store0) [list $x $core_south R0]
 set x [snap_up [expr {$x + $store_width + $store_channel}]]
@@ -145,7 +164,8 @@ set x [snap_up [expr {$x + $store_width}]]
 set place(store2) [list $x $core_south MY]
 set x [snap_up [expr {$x + $store_width + $free_channel}]]
 set place(free_int) [list $x $core_south MY]
-set place(free_vec) [list $x [snap_up [expr {$core_south + $free_height}]] MY]
+set x [snap_up [expr {$x + $free_width + $pair_channel}]]
+set place(free_vec) [list $x $core_south MY]
 set store_gap [list [expr {[lindex $place(store0) 0] + $store_width}] [lindex $place(store1) 0]]
 
 # East: history0 and history1 in a column inside the east strip, their
@@ -160,7 +180,7 @@ set place(history2) [list $x $core_south R0]
 if {[lindex $place(history1) 1] < $core_south + $history_height + 2 * $halo} {
     error "floorplan: core of [expr {$core_north - $core_south}] um too low for two history macros"
 }
-if {[lindex $place(free_int) 0] + $free_width > [lindex $region(centre) 1]} {
+if {[lindex $place(free_vec) 0] + $free_width > [lindex $region(centre) 1]} {
     error "floorplan: centre macros overrun the centre region"
 }
 
@@ -384,7 +404,7 @@ foreach {name width} $design(regions) {
 }
 puts $channel ""
 puts $channel [format "%-18s %10s" channel "width (um)"]
-foreach {name width} [list store $store_channel free $free_channel history $history_channel] {
+foreach {name width} [list store $store_channel free $free_channel free_pair $pair_channel history $history_channel] {
     puts $channel [format "%-18s %10.2f" $name $width]
 }
 puts $channel ""
