@@ -432,10 +432,11 @@ and the case inside it, or the flow run, that covers the row.
        100 ps. r18 lost up to 104 ps on such paths between the clock tree and
        the routed block.
      - medium
-     - Open. The paths are timed again at the clock tree and after routing in
-       r22. Should they stay under 80 ps at the clock tree, the vector free
-       list's head and window registers go into a region under the vector map.
-     - Run r22.
+     - No change needed. With the store row and ``u_free_sram_int`` back in their
+       r21 places (row 42), the worst setup slack from the vector free list
+       into the vector map after the clock tree of r22 is 119.5 ps (r21: 123.7
+       ps), with no endpoint under 100 ps.
+     - Run r22, clock-tree stage.
    * - 44
      - The channel width counts the inputs of both macros beside a channel,
        though only one of them faces it. This widens the store channel to

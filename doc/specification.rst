@@ -461,12 +461,18 @@ store macros, they need 86% of it, and placement diverged with 25% more wire (ru
 -------------------
 
 The three store macros stand in a row along the south side of the centre, and the two
-free-list macros are stacked in one column east of them. Every pin edge faces the logic
+free-list macros stand side by side east of them, also on the south edge. Every pin edge faces the logic
 that the macro serves, with room for about five hold buffers on every macro input. The
 first store faces west, towards the integer map copies that read and write it, and the
 second faces west into the channel between the first two. The third store is mirrored
-and faces east into the channel before the free-list column, which is mirrored too and
-faces the free-list logic in the east slot region. The plan had the first two stores
+and faces east into the channel before the integer free-list macro. Both free-list
+macros are mirrored and face east, the integer one into an 8.64 um channel before the
+vector one, and the vector one towards the east slot region, so that each faces its own
+free-list logic. Stacked in one column 56 um high, they left M2 and M4 open over only the
+north 21 um of the core there, and the global route of run r21 overflowed on M6 and M7 at
+the column's edge. Side by side they are 28 um high, and the store row, with 30 um of
+open M2 and M4 above its 46.8 um macros, is the narrowest cut line of the centre
+(design review, rows 41 and 42). The plan had the first two stores
 face one channel and the free-list column face the third store, but with six shadow
 copies the map block does not fit above the stores, and the global route of run r04
 showed the store and free-list data buses crossing the backs of those macros on M6, the
@@ -624,9 +630,10 @@ Core   320.76 x 76.95    24,682      4.168
 
 Cells and macros fill 52.0% of the core.
 
-The five regions of section 8.1 are scaled to the 320.76 um core (west 19.5 um, slot
-regions 56.6 um each, centre 149.2 um, east 39.0 um). The store channel is 10.8 um wide
-and the free-list channel 8.64 um. Above the 46.8 um stores the centre has about
+The five regions of section 8.1 are scaled to the 320.76 um core, and the second
+free-list macro widens the centre to the east, taken from the east slot region: west
+20.6 um, west slots 59.6 um, centre 157.2 um, east slots 42.3 um and east 41.1 um (run
+r22). The store channel is 10.8 um wide and both free-list channels 8.64 um. Above the 46.8 um stores the centre has about
 3,960 um² for the map block. The maps and their shadow copies take 2,762 um² of cells,
 which needs 3,946 um² at 70% density, so part of the integer copies lies in the west slot
 region (run r16).
@@ -636,13 +643,14 @@ region (run r16).
 
 The pins of each edge are compared with the tracks of its pin layer in the next table.
 M4 and M5 both have a 48 nm pitch. On the north and south edges every pin is counted
-against the 119 um of the six slot columns alone, which is the worst case.
+against the 102 um of the six slot columns alone (59.6 um west and 42.3 um east), which
+is the worst case.
 
 =====  ====  =====  ======  ======  ==============
 Edge   Pins  Layer  Length  Tracks  Tracks per pin
 =====  ====  =====  ======  ======  ==============
-North  197   M5     119 um  2,479   12.6
-South  350   M5     119 um  2,479   7.1
+North  197   M5     102 um  2,120   10.8
+South  350   M5     102 um  2,120   6.1
 East   15    M4     77 um   1,603   107
 West   140   M4     77 um   1,603   11.5
 =====  ====  =====  ======  ======  ==============
