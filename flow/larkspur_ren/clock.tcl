@@ -271,8 +271,10 @@ foreach cluster [partition $registers(core_clk) $clock(leaf_registers) $clock(le
 
 # Each macro gets a leaf buffer of its own at its clock pins, so that it
 # is clocked with the registers
+set macro_leaves {}
 dict for {macro pins} $macro_pins {
     set inst [add_driver leaf clock_leaf_[incr leaf_count] $pins]
+    lappend macro_leaves $inst
     dict lappend tile_leaves [tile_of [centre $pins]] [location [clock_input $inst]]
 }
 
@@ -585,6 +587,34 @@ set target [mean_arrival $core_pins]
 set control_pins [concat {*}[lmap inst $control_leaves {loads $inst}]]
 foreach inst [concat $control_branches $control_leaves] {
     size_to_arrival $inst $target $control_pins
+}
+
+# A macro's one clock pin loads its leaf lightly, so the slew target alone
+# gave the store macros BUFx6f leaves behind BUFx4f branches, and run r22
+# clocked them 13.5 to 23.9 ps after the register mean at SS (7.4 to 13.8
+# ps at FF). Every macro input has the 50 ps hold time of the SRAM model,
+# and that lateness adds to each write's hold repair at the store macros'
+# crowded pin edges. A late macro leaf takes the stronger cell that brings
+# it nearest the register mean, within the slew limit; a leaf that is not
+# late keeps its size, since a weaker cell saves a few ps of arrival for
+# more slew.
+foreach inst $macro_leaves {
+    set before [mean_arrival [loads $inst]]
+    set current [[$inst getMaster] getName]
+    set best [list [expr {abs($before - $target)}] $current]
+    if {$before > $target} {
+        foreach master [lrange $clock(buffers) [expr {[lsearch -exact $clock(buffers) $current] + 1}] end] {
+            swap $inst $master
+            set miss [expr {abs([mean_arrival [loads $inst]] - $target)}]
+            if {[load_slew $inst] <= $clock(slew_limit) && $miss < [lindex $best 0]} {
+                set best [list $miss $master]
+            }
+        }
+        swap $inst [lindex $best 1]
+    }
+    puts [format "clock: macro leaf %s %s, %+.1f ps to %+.1f ps from the register mean" \
+        [$inst getName] [regsub {_ASAP7_75t_.*} [[$inst getMaster] getName] {}] \
+        [expr {$before - $target}] [expr {[mean_arrival [loads $inst]] - $target}]]
 }
 
 set sized [dict create]
