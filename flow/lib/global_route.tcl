@@ -64,7 +64,23 @@ repair_timing -setup -setup_margin $margin(routing)
 repair_hold
 global_route -start_incremental
 detailed_placement -max_displacement $design(max_displacement)
+# The incremental route writes its congestion into the report file of the
+# first route (run r22: 67 overflow over and above u_store_sram1 after a
+# first route with none), so both files are cleared before it, and the
+# overflow that the detailed route starts from is read from what it writes
+file delete -force $reports/5_route_congestion.rpt $reports/5_route_congestion_repair.rpt
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_route_congestion_repair.rpt
+set repaired_overflow 0
+foreach file [list $reports/5_route_congestion.rpt $reports/5_route_congestion_repair.rpt] {
+    if {[file exists $file]} {
+        set channel [open $file r]
+        foreach {- count} [regexp -all -inline {overflow:(\d+)} [read $channel]] {
+            incr repaired_overflow $count
+        }
+        close $channel
+    }
+}
+puts "route: overflow after the repair's incremental route $repaired_overflow"
 estimate_parasitics -global_routing
 set repaired_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set repaired_hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -87,6 +103,7 @@ write_db $results/5_1_global_route.odb
 # The detailed-route stage reads these figures back into its own report
 set channel [open $reports/5_1_global_route.txt w]
 puts $channel [format "%-28s %10d" "global-route overflow" $overflow]
+puts $channel [format "%-28s %10d" "overflow after its repair" $repaired_overflow]
 puts $channel [format "%-28s %10.1f ps" "setup WNS at global route" $global_setup]
 puts $channel [format "%-28s %10.1f ps" "hold WNS at global route" $global_hold]
 puts $channel [format "%-28s %10.1f ps" "setup WNS after its repair" $repaired_setup]
