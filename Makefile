@@ -94,7 +94,7 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.sha | $(RESULTS)/3_1_global_place.odb
 CTS_INPUTS          := $(PNR_INPUTS) flow/lib/cts.tcl flow/lib/report.tcl flow/lib/hold.tcl $(BLOCK)/clock.tcl $(BLOCK)/margins.tcl
 GROUTE_INPUTS       := $(PNR_INPUTS) flow/lib/global_route.tcl flow/lib/report.tcl flow/lib/hold.tcl $(BLOCK)/routing.tcl $(BLOCK)/margins.tcl
 ROUTE_INPUTS        := $(PNR_INPUTS) flow/lib/route.tcl flow/lib/report.tcl $(BLOCK)/routing.tcl
-ECO_INPUTS          := $(PNR_INPUTS) flow/lib/eco.tcl flow/lib/eco_route.tcl flow/lib/eco_route.sh flow/lib/routed.tcl flow/lib/report.tcl flow/lib/hold.tcl $(BLOCK)/routing.tcl $(BLOCK)/margins.tcl
+ECO_INPUTS          := $(PNR_INPUTS) flow/lib/eco.tcl flow/lib/eco_route.tcl flow/lib/eco_route.sh flow/lib/eco_pass.sh flow/lib/routed.tcl flow/lib/report.tcl flow/lib/hold.tcl $(BLOCK)/routing.tcl $(BLOCK)/margins.tcl
 FINISH_INPUTS       := $(PNR_INPUTS) flow/lib/finish.tcl flow/lib/report.tcl constraints/shift.sdc
 
 $(eval $(call stamp,cts,$(CTS_INPUTS) $(TECH)/tech.tcl $(RESULTS)/3_place.odb))
@@ -112,10 +112,12 @@ $(RESULTS)/5_1_global_route.odb: $(STAMPS)/global_route.sha | $(RESULTS)/4_cts.o
 $(RESULTS)/5_route.odb: $(STAMPS)/route.sha | $(RESULTS)/5_1_global_route.odb
 	$(call run,5_route,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/lib/route.tcl)
 
-# Repair, then detailed route sessions until the router gets through
+# Repair, then detailed route sessions until the router gets through, and
+# a second pass on the ECO-routed block if the first left a miss
 $(RESULTS)/5_eco.odb: $(STAMPS)/eco.sha | $(RESULTS)/5_route.odb
 	$(call run,5_eco,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/lib/eco.tcl)
 	$(call run,5_eco_route,flow/lib/eco_route.sh $(OPENROAD) $(THREADS))
+	$(call run,5_eco_pass,flow/lib/eco_pass.sh $(OPENROAD) $(THREADS))
 
 # One session writes the database, netlist, DEF and GDS together
 $(RESULTS)/final.odb $(RESULTS)/final.v $(RESULTS)/final.def $(RESULTS)/final.gds &: $(STAMPS)/finish.sha | $(RESULTS)/5_eco.odb
@@ -241,7 +243,7 @@ SIGNOFF        ?= signoff
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_OUT    ?= build/signoff
 
-.PHONY: function xcheck early ci
+.PHONY: function xcheck early ci eco-pass-test
 
 # RTL checks: lock, design, bench, coverage and mutants
 function:
@@ -256,8 +258,12 @@ early: $(RESULTS)/3_1_global_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD) --early $(RESULTS)/3_1_global_place.odb --out $(SIGNOFF_OUT)/early -j $(THREADS)
 
 # The test command of the README; make stops at the first failing step
-ci: function xcheck ci-flow early
-	@echo "ci: 4 passed, 0 failed"
+ci: function xcheck ci-flow early eco-pass-test
+	@echo "ci: 5 passed, 0 failed"
+
+# Decisions of the ECO stage's second pass, on written inputs
+eco-pass-test:
+	tests/cases/eco_pass_test.sh
 
 # Full sign-off of the final block, then the project's own checks on it.
 # Every step runs whatever the one before gave, and make fails unless

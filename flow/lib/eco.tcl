@@ -8,8 +8,12 @@ source [file join [file dirname [info script]] routed.tcl]
 source [file join [file dirname [info script]] hold.tcl]
 source $env(BLOCK_DIR)/margins.tcl
 
+# The routed block that the repair starts from, with its extraction: the
+# detailed route's, or in a second pass the first pass's
+# (flow/lib/eco_pass.sh)
 set ::clock_tree_built 1
-load_stage $results/5_route.odb {slow fast}
+set eco_source [expr {[info exists env(ECO_SOURCE)] ? $env(ECO_SOURCE) : "5_route"}]
+load_stage $results/$eco_source.odb {slow fast}
 set block [ord::get_db_block]
 set_dont_use [concat $tech(dont_use) $tech(hold_cells)]
 set_routing_layers -signal $design(signal_layers) -clock $design(clock_layers)
@@ -217,8 +221,8 @@ proc split_clock_leaves {block limit} {
 # The route stage's own extraction times every routed net. Extraction
 # in this session would rewrite every wire and drop the router's patches,
 # and the detailed router then met 5.7 million markers (run r11).
-if {![file exists $results/5_route.spef]} {
-    error "eco: $results/5_route.spef is missing"
+if {![file exists $results/$eco_source.spef]} {
+    error "eco: $results/$eco_source.spef is missing"
 }
 
 # A net that the repair creates or changes is estimated from its Steiner
@@ -230,7 +234,7 @@ if {![file exists $results/5_route.spef]} {
 stretch_signal_wires [expr {1.7 / $design(wire_detour)}]
 estimate_parasitics -placement
 foreach corner {slow fast} {
-    read_spef -corner $corner $results/5_route.spef
+    read_spef -corner $corner $results/$eco_source.spef
 }
 set start [figures $block 5_eco_start]
 set census(routed) [cell_census $block]
@@ -251,7 +255,7 @@ global_route -start_incremental
 set step [placements $block]
 set restored [swap_threshold_voltage]
 foreach corner {slow fast} {
-    read_spef -corner $corner $results/5_route.spef
+    read_spef -corner $corner $results/$eco_source.spef
 }
 set repaired(swap) [changes $block $step swap $log]
 set census(swap) [cell_census $block]
