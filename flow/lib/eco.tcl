@@ -215,6 +215,59 @@ proc split_clock_leaves {block limit} {
 }
 
 # ==========================================================================
+# Detoured nets
+# ==========================================================================
+
+# A net over the slew limit on its routed wires gets a buffer at its
+# driver that takes over all its loads. repair_design estimates every net
+# that it checks from its pins, so it does not see a net whose pins lie
+# close but whose route detoured: in run r22 the scan flop
+# u_map_vec.g_entry[2].entry_q[8]_reg drove net _00169_, whose five pins
+# lie within 9 um, through 28.1 fF of routed wire, at up to 394.6 ps, and
+# two repair passes left it. Clock nets are left to the leaf split.
+set detour_buffer BUFx6f_ASAP7_75t_L
+
+proc buffer_detoured_nets {} {
+    global detour_buffer
+    set block [ord::get_db_block]
+    set units [expr {double([$block getDbUnitsPerMicron])}]
+    tee -quiet -variable text [list report_check_types -max_slew -violators]
+    set nets [dict create]
+    foreach {- name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)\s*$} $text] {
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} {
+            error "eco: slew violator $name is not one pin"
+        }
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        if {[$net getSigType] in {CLOCK POWER GROUND}} {
+            continue
+        }
+        dict set nets [$net getName] $net
+    }
+    set added 0
+    dict for {name net} $nets {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [llength [$net getBTerms]] > 0} {
+            puts "eco: detoured net $name left alone: no cell drives it, or it reaches a port"
+            continue
+        }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+        lassign [$driver getAvgXY] - x y
+        insert_buffer -buffer_cell $detour_buffer -load_pins $loads \
+            -location [list [expr {$x / $units}] [expr {$y / $units}]] \
+            -buffer_name detour -net_name detour_net
+        incr added
+        puts "eco: detoured net $name, [llength $loads] loads, buffered at its driver [[$driver getInst] getName]"
+    }
+    return $added
+}
+
+# ==========================================================================
 # Routed parasitics
 # ==========================================================================
 
@@ -265,6 +318,12 @@ set census(swap) [cell_census $block]
 set step [placements $block]
 set clock_leaves [split_clock_leaves $block 55.0]
 set repaired(clock) [changes $block $step clock $log]
+
+# Nets that detoured on their routed wires, while their extraction is
+# still read
+set step [placements $block]
+set detours [buffer_detoured_nets]
+set repaired(detour) [changes $block $step detour $log]
 
 # The scan enable is held constant in both modes, and the routed block
 # still had 705 ps of slew on its clock-gate and shadow-copy SE pins

@@ -152,6 +152,7 @@ puts $channel ""
 foreach {step label} {
     clock  "clock leaves split"
     swap   "swaps on the routed block"
+    detour "detoured nets buffered"
     design "repair_design"
     reswap "swaps after repair_design"
     hold   "repair_hold"
