@@ -313,17 +313,18 @@ foreach corner {slow fast} {
 set repaired(swap) [changes $block $step swap $log]
 set census(swap) [cell_census $block]
 
+# Nets that detoured on their routed wires, while every net's extraction
+# is still read. After the clock split below, insert_buffer stopped with
+# EST-0104 (inconsistent parasitics state) on r23's block.
+set step [placements $block]
+set detours [buffer_detoured_nets]
+set repaired(detour) [changes $block $step detour $log]
+
 # Sign-off holds clock pins to 60 ps at TT, which is about 55 ps at SS.
 # The new leaves are estimated until they are routed.
 set step [placements $block]
 set clock_leaves [split_clock_leaves $block 55.0]
 set repaired(clock) [changes $block $step clock $log]
-
-# Nets that detoured on their routed wires, while their extraction is
-# still read
-set step [placements $block]
-set detours [buffer_detoured_nets]
-set repaired(detour) [changes $block $step detour $log]
 
 # The scan enable is held constant in both modes, and the routed block
 # still had 705 ps of slew on its clock-gate and shadow-copy SE pins
