@@ -15,8 +15,8 @@ that could be shown is a row of the next table, and later findings are added as 
 Rows 12 and 13 come from a second reading of the architecture, and rows 14 to 17 from
 a review of the changes made while the RTL was built. Rows 18 to 29 come from reading
 runs r07 to r15, rows 30 to 35 from a review of the changed floorplan and grid, and
-rows 36 to 39 from runs r18 and r19, and rows 41 to 44 from run r21 and a
-review of the changed free-list floorplan. The fixes are carried
+rows 36 to 39 from runs r18 and r19, rows 41 to 44 from run r21 and a
+review of the changed free-list floorplan, and rows 45 to 47 from runs r22 and r23. The fixes are carried
 in the Larkspur-REN design specification and the Larkspur-REN interface specification,
 cited below by section. The last column names the testbench run (its ``+test`` entry)
 and the case inside it, or the flow run, that covers the row.
@@ -447,6 +447,47 @@ and the case inside it, or the flow run, that covers the row.
        ``u_store_sram1``'s pin edge, the busiest pin edge of trial t22, and the
        two free-list channels are at the 8.64 um minimum either way.
      - Trial t22.
+   * - 45
+     - The global-route stage reported the overflow of its first route only.
+       In r22 that was 0, but the incremental route after the stage's repair
+       ended with congestion and left 67 overflow over and above
+       ``u_store_sram1``, and the detailed route started from those guides.
+       The incremental route writes its congestion into the first route's
+       report file.
+     - medium
+     - The stage clears both report files before its last incremental route
+       and reports the overflow that it leaves (commit ``a0b6715``). Run r23
+       reported 65 after the first route and 1 after the repair.
+     - Run r23, global-route stage.
+   * - 46
+     - The store macros were clocked 13.5 to 23.9 ps after the register mean
+       at SS (7.4 to 13.8 ps at FF) in r22's clock-tree stage. The slew
+       target alone sizes a leaf that drives one macro clock pin small
+       (BUFx6f), behind BUFx4f branch buffers. Every SRAM input has a 50 ps
+       hold time, so the lateness adds to the write-data hold repair at the
+       store macros' crowded pin edges.
+     - medium
+     - A late macro leaf takes the stronger cell that brings it nearest the
+       register mean within the slew limit (commit ``91712af``). In r23's
+       clock-tree stage the store macros came 4.8 to 15.1 ps after the mean
+       at SS, memory-write hold at FF rose from +9.7 to +12.7 ps and delay
+       cells fell from 1,135 to 1,080. The branch buffers were not changed,
+       since they also drive register leaves.
+     - Run r23, clock-tree stage.
+   * - 47
+     - The ECO stage's electrical repair estimates every net that it checks
+       from its pins, so it does not see a net whose routed wire detoured,
+       and the nets that the ECO itself adds are routed after its repair. r22's
+       ECO left 19 slew pins, most on its own delay cells and repeaters, and
+       six on two nets whose pins lie within 9 um (net ``_00169_``, 28.1 fF).
+     - high
+     - A second ECO pass repairs on the first pass's routed block and
+       extraction and is kept only if no miss grows (commit ``b33e639``; r22:
+       19 slew pins to 6, setup +20.7 ps, hold +4.1 ps). A net over the slew
+       limit on its routed wires gets a buffer at its driver (commits
+       ``6268b03`` and ``0cd01d9``; r22: 37 slew pins routed, 8 after the
+       first pass, 0 after the second; r23: 58, 1 and 0).
+     - Runs r22 and r23, ECO stage.
 
 2 What held
 ===========

@@ -35,6 +35,8 @@ r18   wire stretch, full ECO       sign-off     +16.0     0.0         -13.6     
 r19   extracted R on M2 to M4      routed       -70.6     -462.8      -23.2     40        0      ECO stopped, 0 router markers
 r20   reworked ECO on r18 route    sign-off     -56.5     -581.8      -18.8     0         0      r18 stages, ECO onward again
 r21   gate leaves, kept-wire ECO   sign-off     -283.7    -1,092      -10.1     47        0      57,735 cells, make signoff
+r22   side-by-side free-list       sign-off     +23.2     0.0         +5.0      0         0      57,112 cells, ECO at 6268b03
+r23   macro leaves, ECO passes     sign-off     +9.3      0.0         +5.0      65        0      57,019 cells, recorded
 ====  ===========================  ===========  ========  ==========  ========  ========  =====  ===========================
 
 Records:
@@ -60,3 +62,5 @@ Records:
 * r19 Layer resistance from extraction
 * r20 Reworked ECO stage on r18's routed block
 * r21 Gate-copy leaves sized for routing, kept-wire ECO
+* r22 Free-list macros side by side
+* r23 Macro leaves sized for arrival
