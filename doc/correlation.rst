@@ -20,6 +20,12 @@ commit ``477239a``, whose ECO stage repairs the routed block and then routes eve
 again from the incremental global route. Every table is from run r18 unless it names
 another run.
 
+The block of the head's flow is that of run r23. Its own-check figures are in its
+record: capacitance before routing within -3.7% to +2.7% of extraction on M2 to M7,
+the resistance of M2 to M4 as in r18, and 44 of the 1,000 worst endpoints losing more
+than 60 ps from the clock tree, the most 100.4 ps. The per-stage tables below have not
+been made again on r23.
+
 The stage slacks come from ``scripts/correlation.tcl``, run on 2 threads once for each
 r18 database at the slow corner and then once to compare the records, as
 ``make correlation`` runs it. The routed and ECO stages read the SPEF that each stage

@@ -18,6 +18,13 @@ every position is read from its finished database. Timing figures are taken on t
 stage's database with the extraction that the stage wrote. The outline of run r18 is
 given in the next table, with the origin at the die's lower left corner.
 
+The head's flow builds the block of run r23, whose recording sign-off gave SIGNOFF
+PASS (README; run r23's record). Its outline and supply pins are those of run r18,
+but its free-list macros stand side by side on the south edge (design specification,
+section 8.2), and its clock insertion delays, port slacks, power and drop differ from
+the figures below. These notes have not yet been brought up to run r23: until they
+are, a figure here that r23 changes is r18's and not the handed-over block's.
+
 ====  ==============  ==========  =====
 Box   Size (um)       Area (um²)  Ratio
 ====  ==============  ==========  =====

@@ -138,6 +138,12 @@ Open, each own check with its row in `signoff/pending`:
   8.4); port skew and every crossing path pass.
 * `signoff run --release` was not run; with the two own checks open it
   would not pass.
+* The integration notes and the correlation record still give run r18's
+  figures; each says so. They have not been made again on r23.
+* r23 was not built by one `make signoff` from an empty folder at one
+  commit: it reused r22's synthesis to placement, and its stages ran at
+  the commits named in its record, each equal in its stage's inputs to
+  the head's. A clean `make signoff` of the head has not been run.
 
 **Release 1.0** is the design and flow of commit `477239a` as built and
 recorded by run r18, and is not signed off. The head's flow builds r23's
