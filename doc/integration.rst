@@ -136,6 +136,13 @@ On the functional paths of run r18, ``ctl_clk`` could arrive up to 32.8 ps late 
 21.3 ps early at its port against ``core_clk`` before a crossing path fails hold.
 These are slacks of one run and not a specified allowance.
 
+Run r23's recording sign-off gives these mean insertion delays of the block of the
+head's flow: ``core_clk`` 288.9 ps at SS, 217.2 ps at TT and 177.2 ps at FF;
+``ctl_clk`` 263.5, 196.2 and 158.5 ps, that is 25.4, 21.0 and 18.7 ps before the
+``core_clk`` mean; ``scan_clk`` in the shift mode 288.7, 217.1 and 177.1 ps. The clock
+pins' slew at TT is at most 37.0 ps, and the port registers of ``core_clk`` lie within
+20.6 ps of the mean at SS. Its crossing slacks were not tabulated.
+
 3 Interface budgets
 ===================
 

@@ -147,7 +147,7 @@ hold WNS, SS / TT / FF                -0.4,       +9.8,       +12.7,
 slew pins over 320 ps, SS             22          0 (worst    0 (worst
                                                   319.5 ps)   316.1 ps)
 clock-pin slew, TT                    47.0 ps     33.6 ps     37.0 ps
-port skew, core_clk                   24.6 ps     30.0 ps     26.2 ps
+port skew, core_clk, SS               24.6 ps     25.0 ps     20.6 ps
 clock skew                            not read    78.0 ps     55.9 ps
 IR drop, VSS                          1.05%       1.14%       1.14%
                                                   (estimate)  (estimate)

@@ -29,7 +29,7 @@ larkspur_ren: 28 passed** (not applicable: frozen, antenna, rebuilt,
 levels, faults, and record, which wrote its 16 figures to
 `runs/signoff.csv`). Setup is met at every
 corner (+9.3 ps at SS), hold too (+5.0 ps at FF), with no data slew or
-load over its limit, clock-pin slew 37.0 ps at TT, port skew 26.2 ps, 0
+load over its limit, clock-pin slew 37.0 ps at TT, core_clk port skew 20.6 ps at SS, 0
 DRC violations in the windows judged, LVS, IR drop and power. Of the
 project's own checks, the setup-loss target (check_margin) and the wire
 resistance target (check_rc, M2 to M4) fail; both stand in
@@ -62,7 +62,7 @@ the typical-only SRAM models are estimates.
 | Setup at SS, 0.63 V, 100 C, 1.25 ns, 5% OCV, 35 ps uncertainty | WNS >= 0 | +9.3 ps, pass (estimate: SRAM timing is typical-only); +236.6 ps at TT, +304.5 ps at FF | r23 |
 | Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +12.7, +8.7 and +5.0 ps, pass | r23 |
 | Clock-pin slew at the typical corner | at most 60 ps | 37.0 ps, pass | r23 |
-| core_clk skew at port registers | at most 62.5 ps from the mean | 26.2 ps, pass | r23 |
+| core_clk skew at port registers | at most 62.5 ps from the mean | 20.6 ps at SS, pass (scan_clk in shift: 26.2 ps against 500 ps) | r23 |
 | Data slew and load | 320 ps, Liberty load | 0 pins over, worst 316.1 ps at SS (`_79696_/A2`), pass | r23 |
 | SLVT share of cells | at most 25% | 0.7%, pass | r23 |
 | Global-route overflow before detailed routing | 0 | 65 after the first route, 1 after the repair's incremental route | r23 |
