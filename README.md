@@ -160,10 +160,10 @@ It runs sign-off's RTL checks (lock, design, bench, coverage, mutants), the
 four-state check, the flow through global placement with its constraint,
 macro, supply, floorplan and scan checks, and sign-off's early run on the
 placed database, and the decision test of the ECO stage's second pass
-(`tests/cases/eco_pass_test.sh`). It took 8.8 minutes on 8 threads in a clean clone with
-an empty HOME (commit `baa0a49`, whose files that CI uses equal the
-head's), and 13.4 minutes on `7308586` while a flow run used 8 other
-threads.
+(`tests/cases/eco_pass_test.sh`). It took 9.4 minutes with 8 threads on
+seven cores in a clean clone with an empty HOME (commit `68b92b1`, whose
+files that CI uses equal the head's but for the pending list, which the
+run of the head's commit also passed; 5 passed, 0 failed).
 
     make signoff
 
