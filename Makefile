@@ -322,6 +322,24 @@ check-margin: $(CTS_DB) $(CHECK_DB)
 	    grep -A10 "^check_margin:" $(LOGS)/check_margin.log || tail -20 $(LOGS)/check_margin.log; \
 	    exit $$status
 
+# One first global route of the clock-tree database with other router
+# options or layer resistances, judged on its estimate against the
+# clock-tree record that check-margin writes. It repairs nothing and
+# writes no database. TRIAL_NAME names the report, and TRIAL_CRITICAL,
+# TRIAL_RESISTANCE_AWARE and TRIAL_LAYER_R set what is tried (see the
+# script).
+TRIAL_NAME ?= trial
+.PHONY: global-route-trial
+global-route-trial: $(CTS_DB)
+	@mkdir -p $(LOGS) $(REPORTS)
+	@test -f $(REPORTS)/4_cts_slacks.txt || { echo "global-route-trial: run make check-margin first for the clock-tree record"; exit 1; }
+	env TRIAL_DB=$(CTS_DB) TRIAL_RECORD=$(REPORTS)/4_cts_slacks.txt \
+	    TRIAL_REPORT=$(REPORTS)/global_route_trial_$(TRIAL_NAME).txt \
+	    $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/global_route_trial.tcl \
+	    > $(LOGS)/global_route_trial_$(TRIAL_NAME).log 2>&1 \
+	    || { tail -20 $(LOGS)/global_route_trial_$(TRIAL_NAME).log; exit 1; }
+	@cat $(REPORTS)/global_route_trial_$(TRIAL_NAME).txt
+
 # Every endpoint's setup slack at each stage, one session a database, and
 # the loss of the 1,000 worst routed endpoints against the clock tree in
 # correlation.txt. It reads the databases of the build folder as they
