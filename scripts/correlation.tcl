@@ -386,6 +386,40 @@ foreach entry $largest {
         [format %.1f $loss] [expr {$fraction eq "-" ? "-" : [format "%.0f%%" [expr {100 * $fraction}]]}]]
 }
 
+# Loss from each margined stage to the final one, against its margin
+source $env(BLOCK_DIR)/margins.tcl
+set margined {synthesis synthesis placement placement clock_tree clock_tree global_route routing}
+lappend lines ""
+lappend lines "Loss from each stage to $label($final) among the $limit(endpoints) worst endpoints after $label($final), against the"
+lappend lines "setup margin that the stage repairs to, in ps. A negative loss is a gain."
+lappend lines ""
+set format "%-13s %8s %8s %8s %8s %8s %8s %10s"
+lappend lines [format $format stage margin "stage WNS" found median "90%" most "over margin"]
+foreach {name key} $margined {
+    if {$name ni $compare} {
+        continue
+    }
+    set values {}
+    foreach pin $worst_pins {
+        set before [slack_of $name $pin]
+        if {$before ne ""} {
+            lappend values [expr {$before - [slack_of $final $pin]}]
+        }
+    }
+    set values [lsort -real $values]
+    set over 0
+    foreach value $values {
+        if {$value > $margin($key)} {
+            incr over
+        }
+    }
+    set found_count [llength $values]
+    set tail [expr {$found_count ? [lindex $values [expr {int(ceil(0.9 * $found_count)) - 1}]] : ""}]
+    set stage_wns [tcl::mathfunc::min {*}[lmap {pin entry} $record($name) {lindex $entry 0}]]
+    lappend lines [format $format $label($name) $margin($key) [figure $stage_wns] $found_count \
+        [figure [median $values]] [figure $tail] [figure [expr {$found_count ? [lindex $values end] : ""}]] $over]
+}
+
 # Every endpoint of the comparison
 lappend lines ""
 lappend lines "Slack of the $limit(endpoints) worst endpoints after $label($final) at each stage, in ps."
