@@ -322,6 +322,19 @@ check-margin: $(CTS_DB) $(CHECK_DB)
 	    grep -A10 "^check_margin:" $(LOGS)/check_margin.log || tail -20 $(LOGS)/check_margin.log; \
 	    exit $$status
 
+# Figures of the integration notes on the finished block, one session a
+# corner, into reports/integration_figures_CORNER.txt
+.PHONY: integration-figures
+integration-figures: $(FINAL_DB) $(VIEWS_CORNER)
+	@mkdir -p $(LOGS) $(REPORTS)
+	@for corner in slow typical fast; do \
+	    echo "integration_figures: $$corner corner of $(FINAL_DB)"; \
+	    env CHECK_DB=$(FINAL_DB) FIGURES_CORNER=$$corner \
+	        $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/integration_figures.tcl \
+	        > $(LOGS)/integration_figures_$$corner.log 2>&1 \
+	        || { tail -20 $(LOGS)/integration_figures_$$corner.log; exit 1; }; \
+	done
+
 # One first global route of the clock-tree database with other router
 # options or layer resistances, judged on its estimate against the
 # clock-tree record that check-margin writes. It repairs nothing and
