@@ -488,6 +488,37 @@ and the case inside it, or the flow run, that covers the row.
        ``6268b03`` and ``0cd01d9``; r22: 37 slew pins routed, 8 after the
        first pass, 0 after the second; r23: 58, 1 and 0).
      - Runs r22 and r23, ECO stage.
+   * - 48
+     - Every one of the 44 endpoints that lose more than 60 ps from the
+       clock tree to the finished block (r23, r24) starts at
+       ``u_free_int.head_column[5]_reg`` and ends in the integer map. The
+       tags run west from the free-list head at x = 212 um to the map at
+       x = 42 um along y = 53 um, the band just north of the store row,
+       where the vector map's entries also stand and the global route's
+       only horizontal overflow lies. One buffered net there spans 75 um
+       and is routed in 156 um, with 87.3 ps of wire delay against 29.2 ps
+       estimated.
+     - medium
+     - Seven global-route trials on r23's clock tree (run r25). A
+       critical-net share of 20% in the router, against its own 10%, kept
+       the shadow copies' slack and moved the detour to the free list's
+       window rows: 12 endpoints over 60 ps at the global-route estimate
+       against 84, with -41.6 ps against -7.1 ps before repair. Commit
+       ``fb23fc9`` sets that share, and run r26 builds it. The fix at the
+       cause, more horizontal room in the band or the integer free list and
+       map brought together, needs a floorplan change that was not made.
+     - Run r25; run r26.
+   * - 49
+     - The global route changes when the layer resistances change, because
+       the router ranks its critical nets by slack. With the extracted
+       resistance of M2 to M4 the free list's window rows detoured instead
+       of the shadow copies, and the estimate read -82.2 ps with 162
+       endpoints over 60 ps (run r25), which explains the worse route of
+       run r19 that its record left untraced.
+     - low
+     - The kit's resistances stay, and the resistance target stays open
+       (``rc_resistance`` in the pending list).
+     - Run r25.
 
 2 What held
 ===========
