@@ -16,13 +16,6 @@ set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7 0.05
 set design(route_iterations)     30
 
-# The router keeps the worst-slack fifth of the nets off detours, against
-# its own tenth. On the r23 clock tree the integer free-list head's nets to
-# the integer map's shadow copies, in the band above the store row, were
-# outside the tenth and detoured there, and lost up to 100 ps from the
-# clock tree to the routed block (run r25).
-set design(critical_nets)        20
-
 # The detailed router stops after this many rounds. On the r10 tree it
 # was down to 2 markers after round 32 (125 minutes) and then spent
 # another 20 minutes on them without a change; markers left here go to
