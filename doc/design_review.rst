@@ -503,11 +503,14 @@ and the case inside it, or the flow run, that covers the row.
        critical-net share of 20% in the router, against its own 10%, kept
        the shadow copies' slack and moved the detour to the free list's
        window rows: 12 endpoints over 60 ps at the global-route estimate
-       against 84, with -41.6 ps against -7.1 ps before repair. Commit
-       ``fb23fc9`` sets that share, and run r26 builds it. The fix at the
+       against 84, with -41.6 ps against -7.1 ps before repair. Built into
+       the flow (run r26, commit ``fb23fc9``), the stage's repair and its
+       incremental route moved the detours to the free list's window rows
+       and the checkpoint selects, and the stage ended at -67.1 ps against
+       r24's -21.1 ps, so the share was taken out. The fix at the
        cause, more horizontal room in the band or the integer free list and
        map brought together, needs a floorplan change that was not made.
-     - Run r25; run r26.
+     - Runs r25 and r26.
    * - 49
      - The global route changes when the layer resistances change, because
        the router ranks its critical nets by slack. With the extracted

@@ -38,6 +38,7 @@ r21   gate leaves, kept-wire ECO   sign-off     -283.7    -1,092      -10.1     
 r22   side-by-side free-list       sign-off     +23.2     0.0         +5.0      0         0      57,112 cells, ECO at 6268b03
 r23   macro leaves, ECO passes     sign-off     +9.3      0.0         +5.0      65        0      57,019 cells, recorded
 r25   router share, layer R        GR estimate  -41.6     n/a         n/a       89        n/a    r23 tree, share 20%, 7 trials
+r26   critical-net share 20%       GR repair    -67.1     n/a         -4.4      69        n/a    r24 tree, stopped before route
 ====  ===========================  ===========  ========  ==========  ========  ========  =====  ===========================
 
 Records:
@@ -66,3 +67,4 @@ Records:
 * r22 Free-list macros side by side
 * r23 Macro leaves sized for arrival
 * r25 Margin losses traced, global-route trials
+* r26 Critical-net share of 20% in global route

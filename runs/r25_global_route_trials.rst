@@ -85,9 +85,10 @@ the first on the side-by-side free-list floorplan.
 
 No router setting gains in the band above the store row without losing elsewhere in
 it. The share of 20% trades 84 endpoints over 60 ps for 12, each at a lower slack, and
-the global-route stage repairs what it sees as failing. It was taken into the flow at
-commit ``fb23fc9`` and run as run r26 from an empty build folder, beside run r24. The
-extracted resistance was not taken. A fix at the cause would give the band more
+the global-route stage repairs what it sees as failing. Run r26 built it from an empty
+build folder (commit ``fb23fc9``) and was stopped after its global route, which ended
+at -67.1 ps with 144 endpoints over 60 ps after its repair, so it was taken out again.
+The extracted resistance was not taken. A fix at the cause would give the band more
 horizontal room, or bring the integer free list and the integer map together, and
 either needs a reviewed floorplan change and a new run.
 
