@@ -335,6 +335,22 @@ integration-figures: $(FINAL_DB) $(VIEWS_CORNER)
 	        || { tail -20 $(LOGS)/integration_figures_$$corner.log; exit 1; }; \
 	done
 
+# Spread of the core_clk tree's levels across its registers, on the
+# clock-tree database (placement estimate) and on the finished block at
+# each corner (its views' SPEF), into reports/clock_levels_*.txt
+.PHONY: clock-levels
+clock-levels: $(CTS_DB) $(FINAL_DB) $(VIEWS_CORNER)
+	@mkdir -p $(LOGS) $(REPORTS)
+	@env CHECK_DB=$(CTS_DB) $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/clock_levels.tcl \
+	    > $(LOGS)/clock_levels_tree.log 2>&1 || { tail -20 $(LOGS)/clock_levels_tree.log; exit 1; }
+	@mv $(REPORTS)/clock_levels_slow.txt $(REPORTS)/clock_levels_tree.txt
+	@for corner in slow typical fast; do \
+	    env CHECK_DB=$(FINAL_DB) LEVELS_CORNER=$$corner LEVELS_SPEF=$(VIEWS)/$(DESIGN)_$$corner.spef \
+	        $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/clock_levels.tcl \
+	        > $(LOGS)/clock_levels_$$corner.log 2>&1 || { tail -20 $(LOGS)/clock_levels_$$corner.log; exit 1; }; \
+	done
+	@cat $(REPORTS)/clock_levels_tree.txt $(REPORTS)/clock_levels_slow.txt
+
 # One first global route of the clock-tree database with other router
 # options or layer resistances, judged on its estimate against the
 # clock-tree record that check-margin writes. It repairs nothing and
