@@ -11,19 +11,43 @@ Larkspur-REN integration notes
 
 Larkspur-REN is one flat hard block that sits between decode on its north edge and
 dispatch on its south edge, with retire, redirect and resolve on the east edge and the
-AXI4-Lite slave and scan on the west edge. It is handed over from run r18, the first
-``make signoff`` of the 4:1 floorplan, which is not signed off (section 9). Every
-figure in this document is that of run r18 unless its table names another run, and
-every position is read from its finished database. Timing figures are taken on the ECO
-stage's database with the extraction that the stage wrote. The outline of run r18 is
-given in the next table, with the origin at the die's lower left corner.
+AXI4-Lite slave and scan on the west edge. It is handed over as release 1.0, the block
+of run r24: one ``make signoff`` of commit ``38488bb`` on 8 threads from an empty build
+folder in a clean clone. Its sign-off gave SIGNOFF PASS with 27 checks passing and the
+lock check not applicable in the clone's folder, and sign-off run again on its build
+from the project's checkout gave SIGNOFF PASS with 29, lock and record included. The
+block is not signed off as a whole, because two of the project's own checks fail
+(section 9).
 
-The head's flow builds the block of run r23, whose recording sign-off gave SIGNOFF
-PASS (README; run r23's record). Its outline and supply pins are those of run r18,
-but its free-list macros stand side by side on the south edge (design specification,
-section 8.2), and its clock insertion delays, port slacks, power and drop differ from
-the figures below. These notes have not yet been brought up to run r23: until they
-are, a figure here that r23 changes is r18's and not the handed-over block's.
+Every figure in this document is that of run r24 unless the text names another run.
+Run r24 repeats run r23 byte for byte, from the clock-tree database to the finished
+block, and the figures were first read from r23's build folder and then read again
+from r24's. Positions, insertion delays and
+slacks are measured on the finished database (``final.odb``) with the parasitics of
+its hand-off views by ``scripts/integration_figures.tcl``, in one OpenROAD session for
+each corner. ``make integration-figures`` runs it and writes
+``integration_figures_slow.txt``, ``integration_figures_typical.txt`` and
+``integration_figures_fast.txt`` into ``build/flow/larkspur_ren/reports/``. The sources
+of the other figures are given in the next table. Every figure that rests on the
+typical-only SRAM models is marked as an estimate.
+
+==========================================  ================================================
+Figures                                     Source on run r24
+==========================================  ================================================
+outline, pins and supply straps             ``integration_figures.tcl``, slow session
+insertion delays, crossing and port slacks  ``integration_figures.tcl``, one session a corner
+clock-pin slew, port skew, ``scan_clk``     sign-off report,
+                                            ``build/signoff/larkspur_ren/report.json``
+power and IR drop                           sign-off report and its power of each instance
+scan chains                                 flow report ``3_scan_chains.txt``
+view sizes and read-back                    ``views/`` and flow report ``check_views.txt``
+own checks, global and detailed route       flow reports ``check_rc.txt``,
+                                            ``check_margin.txt``, ``5_1_global_route.txt``
+                                            and ``5_route.txt``, global route log
+==========================================  ================================================
+
+The outline of run r24 is given in the next table, with the origin at the die's lower
+left corner.
 
 ====  ==============  ==========  =====
 Box   Size (um)       Area (um²)  Ratio
@@ -33,7 +57,7 @@ Core  320.76 x 76.95  24,682      4.168
 ====  ==============  ==========  =====
 
 The block routes its signals on M2 to M7 and its grid on M1, M2 and M5 to M9, and
-its supply pins are on M9 (section 6). The signal pins of run r18 are given in the
+its supply pins are on M9 (section 6). The signal pins of run r24 are given in the
 next table by edge. North and south pins lie on M5 with their centres at
 y = 81.174 um and y = 0.096 um, and east and west pins on M4 at x = 324.984 um and
 x = 0.096 um. Every pin shape is 0.192 um deep and 0.024 um wide, and the bits of a
@@ -45,11 +69,11 @@ Edge   Ports                                          Pins  Layer  Position alon
 north  ``dec_bundle[95:0]`` (slots 0 to 2)            96    M5     x = 24.01 to 81.08
 north  ``dec_valid``, ``dec_ready``, ``core_rst``,    5     M5     x = 157.55, 159.56, 161.53,
        ``core_clk``, ``ctl_clk``                                   163.55, 165.56
-north  ``dec_bundle[191:96]`` (slots 3 to 5)          96    M5     x = 223.45 to 280.52
+north  ``dec_bundle[191:96]`` (slots 3 to 5)          96    M5     x = 240.40 to 280.91
 south  ``dsp_bundle[170:0]`` (slots 0 to 2)           171   M5     x = 23.87 to 81.18
 south  ``dsp_valid``, ``dsp_ready``                   2     M5     x = 119.10, 120.40
 south  ``dsp_bundle[347:342]`` (checkpoint)           6     M5     x = 121.64 to 127.98
-south  ``dsp_bundle[341:171]`` (slots 3 to 5)         171   M5     x = 223.31 to 280.67
+south  ``dsp_bundle[341:171]`` (slots 3 to 5)         171   M5     x = 240.35 to 281.00
 east   ``brs_valid``, ``brs_ckpt``, ``rdr_valid``,    15    M4     y = 33.18 to 48.11,
        ``rdr_ckpt``, ``ret_valid``                                 in that order from the south
 west   ``scan_in``, ``scan_out``, alternating         32    M4     y = 3.52 to 24.25
@@ -60,7 +84,9 @@ west   ``ctl_rst``                                    1     M4     y = 77.87
 =====  =============================================  ====  =====  ============================
 
 Each decode and dispatch slot lies over its own slot column. The slot positions of
-run r18 are given in the next table. The pins are those of run r17, unchanged.
+run r24 are given in the next table. The east slot region of run r24 is 42.3 um wide
+against 59.6 um in the west (floorplan report ``2_floorplan_regions.txt``), so the pins
+of slots 3 to 5 are set closer together than those of slots 0 to 2.
 
 ====  ===================  ================  ===================  ================
 Slot  ``dec_bundle`` bits  x (um)            ``dsp_bundle`` bits  x (um)
@@ -68,9 +94,9 @@ Slot  ``dec_bundle`` bits  x (um)            ``dsp_bundle`` bits  x (um)
 0     31:0                 24.01 to 41.34    56:0                 23.87 to 41.44
 1     63:32                43.88 to 61.21    113:57               43.74 to 61.31
 2     95:64                63.76 to 81.08    170:114              63.61 to 81.18
-3     127:96               223.45 to 240.78  227:171              223.31 to 240.88
-4     159:128              243.32 to 260.65  284:228              243.18 to 260.75
-5     191:160              263.20 to 280.52  341:285              263.05 to 280.67
+3     127:96               240.40 to 252.68  227:171              240.35 to 252.78
+4     159:128              254.51 to 266.80  284:228              254.41 to 266.89
+5     191:160              268.62 to 280.91  341:285              268.52 to 281.00
 ====  ===================  ================  ===================  ================
 
 2 Clocks
@@ -95,53 +121,53 @@ defined at the ports and no offset between them, and it has no synchronizer. In 
 shift mode the clock unit must drive the one scan clock on both ports, again with no
 offset between them.
 
-The insertion delay of each tree of run r18 is given in the next table, from the
-block after the ECO stage with its extraction and one corner in each timing session.
+The insertion delay of each tree of run r24 is given in the next table, from the
+finished block with the extraction of its views and one corner in each timing session.
 The mean is taken over the flip-flop clock pins, each midway between its early and
 late arrival (5% OCV), and the earliest and latest are the early and late extremes.
-The macro column is the same mean over the eight SRAM clock pins.
+The macro column is the same mean over the eight SRAM clock pins, and it is an
+estimate, because the macros have only a typical model.
 
-============  ======  ==========  =========  =============  ===========  ===========
-Clock         Corner  Flip-flops  Mean (ps)  Earliest (ps)  Latest (ps)  Macros (ps)
-============  ======  ==========  =========  =============  ===========  ===========
-``core_clk``  SS      5,753       284.4      238.3          332.7        293.4
-``core_clk``  TT      5,753       213.6      178.8          249.2        220.2
-``core_clk``  FF      5,753       174.1      145.1          203.7        179.4
-``ctl_clk``   SS      48          264.2      243.9          284.7        none
-``ctl_clk``   TT      48          196.9      181.8          212.1        none
-``ctl_clk``   FF      48          159.2      147.0          171.5        none
-============  ======  ==========  =========  =============  ===========  ===========
+============  ======  ==========  =========  =============  ===========  ============
+Clock         Corner  Flip-flops  Mean (ps)  Earliest (ps)  Latest (ps)  Macros (ps,
+                                                                         estimate)
+============  ======  ==========  =========  =============  ===========  ============
+``core_clk``  SS      5,753       288.9      240.3          338.3        294.0
+``core_clk``  TT      5,753       217.2      180.4          255.5        220.8
+``core_clk``  FF      5,753       177.2      146.8          209.2        180.1
+``ctl_clk``   SS      48          263.5      243.8          283.4        none
+``ctl_clk``   TT      48          196.2      181.7          210.9        none
+``ctl_clk``   FF      48          158.5      146.7          170.4        none
+============  ======  ==========  =========  =============  ===========  ============
 
-The means equal sign-off's figures for run r18, which gives ``scan_clk`` in the shift
-mode 284.2 ps at SS, 213.4 ps at TT and 174.0 ps at FF. Inside the block the
-``ctl_clk`` registers are clocked 20.1 ps (SS), 16.7 ps (TT) and 14.9 ps (FF) before
-the ``core_clk`` mean, and the crossing paths are timed with that offset. The clock
-pins' slew at TT is at most 47.0 ps, against the limit of 60 ps, and the port
-registers of ``core_clk`` lie within 24.6 ps of the mean at SS.
+Sign-off's report of run r24 gives the same means, and ``scan_clk`` in the shift mode
+288.7 ps at SS, 217.1 ps at TT and 177.1 ps at FF. Inside the block the ``ctl_clk``
+registers are clocked 25.4 ps (SS), 21.1 ps (TT) and 18.8 ps (FF) before the
+``core_clk`` mean, which is more than the 10 ps of the skew budget in the Larkspur-REN
+design specification, section 8.4 (section 9). The crossing paths are timed with that
+offset. The clock pins' slew at TT is at most 37.0 ps, against the limit of 60 ps. The
+port registers of ``core_clk`` lie within 20.6 ps of the mean at SS, 16.8 ps at TT and
+14.7 ps at FF, and those of ``ctl_clk`` within 1.1 ps.
 
 An offset between the two clocks at the ports adds to one side of the crossing paths
-and takes from the other. The worst crossing slacks of run r18 are given in the next
+and takes from the other. The worst crossing slacks of run r24 are given in the next
 table, in ps, with the hold slack of functional paths apart from that of the scan
-inputs, which the functional mode also times.
+inputs, which the functional mode also times. Only paths from a register of one clock
+to a register of the other are counted here. Paths from and to the ports are in
+section 3.
 
 ============  ============  =========  ======  ===========  ===========
 From          To            Endpoints  Setup   Hold at FF,  Hold at FF,
                                        at SS   functional   scan inputs
 ============  ============  =========  ======  ===========  ===========
-``core_clk``  ``ctl_clk``   48         +350.7  +32.8        +8.8
-``ctl_clk``   ``core_clk``  441        +389.9  +21.3        +33.7
+``core_clk``  ``ctl_clk``   36         +369.2  +41.1        +11.6
+``ctl_clk``   ``core_clk``  409        +333.0  +20.2        +28.0
 ============  ============  =========  ======  ===========  ===========
 
-On the functional paths of run r18, ``ctl_clk`` could arrive up to 32.8 ps late or
-21.3 ps early at its port against ``core_clk`` before a crossing path fails hold.
-These are slacks of one run and not a specified allowance.
-
-Run r23's recording sign-off gives these mean insertion delays of the block of the
-head's flow: ``core_clk`` 288.9 ps at SS, 217.2 ps at TT and 177.2 ps at FF;
-``ctl_clk`` 263.5, 196.2 and 158.5 ps, that is 25.4, 21.0 and 18.7 ps before the
-``core_clk`` mean; ``scan_clk`` in the shift mode 288.7, 217.1 and 177.1 ps. The clock
-pins' slew at TT is at most 37.0 ps, and the port registers of ``core_clk`` lie within
-20.6 ps of the mean at SS. Its crossing slacks were not tabulated.
+On the functional paths of run r24, ``ctl_clk`` could arrive up to 41.1 ps late or
+20.2 ps early at its port against ``core_clk`` before a crossing path fails hold. With
+the scan inputs, which the functional mode also times, the late side is 11.6 ps. These
+are slacks of one run and not a specified allowance.
 
 3 Interface budgets
 ===================
@@ -150,56 +176,58 @@ A port budget is the external delay that the functional SDC sets against the clo
 mean arrival at the block's registers, so the rest of the period is the block's. Every
 input is timed with a ``BUFx4_ASAP7_75t_R`` driver and every output with a 3 fF load,
 and every minimum external delay is 0 ps. The budgets and the worst slack of each
-port group on run r18 are given in the next table, for setup at SS and hold at FF on
-the extraction of the ECO stage.
+port group on run r24 are given in the next table, for setup at SS and hold at FF on
+the finished block with the extraction of its views.
 
 =============================  =========  =======  ======  ==========  ==========  ==========
 Ports                          Direction  Clock    Budget  Block's     Setup       Hold
                                                    (ps)    share (ps)  slack (ps)  slack (ps)
 =============================  =========  =======  ======  ==========  ==========  ==========
-``dec_valid``, ``dec_bundle``  in         core     450     800         +79.3       +25.4
-``dec_ready``                  out        core     500     750         +108.7      +86.0
-``dsp_valid``, ``dsp_bundle``  out        core     500     750         +160.6      +22.8
-``dsp_ready``                  in         core     450     800         +548.1      +38.6
-``ret_``, ``rdr_``, ``brs_``   in         core     625     625         +16.1       +29.7
-``axi_`` inputs                in         control  1,100   1,400       +409.3      +21.9
-``axi_`` outputs               out        control  1,100   1,400       +1,067.1    +51.0
-``scan_in``                    in         core     375     875         +598.0      +9.4
+``dec_valid``, ``dec_bundle``  in         core     450     800         +80.1       +25.0
+``dec_ready``                  out        core     500     750         +152.7      +88.5
+``dsp_valid``, ``dsp_bundle``  out        core     500     750         +151.7      +37.6
+``dsp_ready``                  in         core     450     800         +440.5      +70.9
+``ret_``, ``rdr_``, ``brs_``   in         core     625     625         +95.3       +26.1
+``axi_`` inputs                in         control  1,100   1,400       +373.0      +30.6
+``axi_`` outputs               out        control  1,100   1,400       +1,042.5    +54.2
+``scan_in``                    in         core     375     875         +578.5      +8.9
 ``scan_out``                   out        core     375     875         not timed   not timed
 =============================  =========  =======  ======  ==========  ==========  ==========
 
-The tightest setup paths run from ``brs_ckpt[0]`` to ``u_control.error_seen[1]_reg``,
-from ``dec_bundle[90]`` to ``ingress_branch_pops_vec[2]_reg`` and from
-``u_checkpoint.rename_allocation[4]_reg`` to ``dec_ready``. The functional mode holds
-``scan_en`` low, so every ``scan_out`` is a constant 0 and has no timed path, and the
-scan ports carry no data in that mode. In the shift mode every port has 3,000 ps, 30%
-of the scan period. The resets are in section 4, and the shift-mode port slacks were
-not measured on their own.
+The tightest setup paths run from ``dec_bundle[88]`` to ``g_ingress[5].offset_q[1]_reg``,
+from ``rdr_ckpt[0]`` to ``u_control.error_seen[0]_reg`` and from
+``u_checkpoint.redirect_accepted_reg`` to ``dsp_bundle[29]``. The smallest hold slack
+of a port is that of ``scan_in``, +8.9 ps at FF. The functional mode holds ``scan_en``
+low, so every ``scan_out`` is a constant 0 and has no timed path, and the scan ports
+carry no data in that mode. In the shift mode every port has 3,000 ps, 30% of the scan
+period. The resets are in section 4. The shift-mode port slacks were not measured on
+their own on run r24.
 
 4 Resets
 ========
 
 Both resets are active high and synchronous, and each is registered at its port
 before it reaches its domain. Their effects are given in the Larkspur-REN interface
-specification, section 7.2. Their minimum lengths and the figures of run r18 are given
-in the next table.
+specification, section 7.2. Their minimum lengths and the figures of run r24 are given
+in the next table, for setup at SS and hold at FF.
 
 ============  ========================  =======  ================  ======  ==========  ==========
 Reset         Pin                       Clock    Minimum length    Budget  Setup       Hold
                                                                    (ps)    slack (ps)  slack (ps)
 ============  ========================  =======  ================  ======  ==========  ==========
-``core_rst``  north, M5, x = 161.53 um  core     2 core cycles     625     +314.4      +36.9
-``ctl_rst``   west, M4, y = 77.87 um    control  2 control cycles  1,250   +1,000.5    +30.3
+``core_rst``  north, M5, x = 161.53 um  core     2 core cycles     625     +238.2      +42.7
+``ctl_rst``   west, M4, y = 77.87 um    control  2 control cycles  1,250   +999.8      +31.6
 ============  ========================  =======  ================  ======  ==========  ==========
 
 Both resets must be applied after power-up. After ``core_rst`` the free lists write
 their SRAM rows, and ``dec_ready`` stays low until that ends, at most 80 core cycles
-after the last edge that samples ``core_rst`` high (66 in simulation).
+after the last edge that samples ``core_rst`` high (66 in simulation, as the
+Larkspur-REN design specification, section 7, gives it).
 
 5 Scan
 ======
 
-Every flip-flop is a scan flip-flop, and the 5,801 flip-flops of run r18 are stitched
+Every flip-flop is a scan flip-flop, and the 5,801 flip-flops of run r24 are stitched
 after placement into the 16 chains of the next table. The flip-flops are cut into one
 band per chain by height, and each chain runs east along the upper half of its band
 and back west along the lower half, between its two ports on the west edge.
@@ -217,12 +245,13 @@ reaches its ``scan_out`` through an AND gate with ``scan_en``, which holds every
 ``scan_out`` low in the functional mode. Shift runs at 100 MHz with ``scan_en`` high,
 and a full load of 363 shifts takes 3.63 us. The shift constraints time every port at
 30% of the scan period and every clock gate open. A scan shift simulation of the
-finished r18 netlist through every chain passed with no mismatch.
+finished r24 netlist through every chain passed with no mismatch, with the chain
+lengths of the table.
 
 6 Power
 =======
 
-The supply pins of run r18 are given in the next table. Each is a 1.6 um wide M9
+The supply pins of run r24 are given in the next table. Each is a 1.6 um wide M9
 strap that runs from y = 2.15 um nearly to the top of the die, at a pitch of
 10.8 um, and the position is the strap's centre.
 
@@ -237,21 +266,26 @@ Sign-off's static drop assumes that every strap is fed along its whole length, s
 top level's M9 must overlay these straps at the same pitch and offsets. Fed only at
 the north and south ends of each strap, the grid of commit ``a00ceba`` read 2.45% on
 ``VDD`` and 1.89% on ``VSS`` on the r15 block, against 1.34% and 1.06% fed along the
-straps (estimates).
+straps (estimates). The drop with that feed was not measured on run r24.
 
-The static IR drop of run r18 is given in the next table, at TT (0.70 V) with each
+The static IR drop of run r24 is given in the next table, at TT (0.70 V) with each
 instance's power from the workload below and ideal supplies at the M9 pins. The drop
 limit is 2.5% per rail, and the drops of the block and of the chip grid that feeds it
-add, so what the block takes leaves the rest to the top level.
+add, so what the block takes leaves the rest to the top level. The drops are
+estimates, because they rest on the SRAM power.
 
 =======  ==============  ========================================  =============  ======================
 Rail     Drop            Worst at                                  Share of 2.5%  Left for the top level
 =======  ==============  ========================================  =============  ======================
-``VDD``  8.56 mV, 1.22%  ``u_free_sram_vec.sram`` (211.54, 44.16)  49%            8.94 mV, 1.28%
-``VSS``  7.34 mV, 1.05%  ``u_free_sram_int.sram`` (211.54, 16.08)  42%            10.16 mV, 1.45%
+``VDD``  6.71 mV, 0.96%  ``u_free_sram_vec.sram`` (228.82, 16.08)  38%            10.79 mV, 1.54%
+``VSS``  7.99 mV, 1.14%  ``u_free_sram_vec.sram`` (228.82, 16.08)  46%            9.51 mV, 1.36%
 =======  ==============  ========================================  =============  ======================
 
-The power of run r18 is given in the next table. It is sign-off's figure at TT for
+The drop maps of both rails, drawn by ``scripts/ir_picture.py`` from sign-off's voltage
+files of run r24, are ``doc/images/ir_vdd.png`` and ``doc/images/ir_vss.png``. The
+worst drop of each rail lies at the free-list macros' supply pins, on the south edge.
+
+The power of run r24 is given in the next table. It is sign-off's figure at TT for
 the testbench's sustained workload (``+test=workload``), whose activity sign-off
 simulates on the final netlist at the 1.25 ns core period for 4,259 ns without cell
 delays, so glitch power is not counted.
@@ -259,25 +293,25 @@ delays, so glitch power is not counted.
 ======================  ==========
 Part                    Power (mW)
 ======================  ==========
-clock network           2.9
+clock network           3.0
 flip-flops              3.2
-combinational cells     11.2
+combinational cells     11.1
 SRAM macros (estimate)  37.8
-total (estimate)        55.0
+total (estimate)        55.1
 ======================  ==========
 
 The total draws about 79 mA at 0.70 V. The power of each macro is given in the next
 table. The stated figure is the estimate of the sign-off limits, with which the grid
 was planned, and the Liberty figure is what the macro's typical view gives under the
-workload's activity on run r18. Sign-off counts each macro at the sum of the two, in
-the power and in the IR drop.
+workload's activity on run r24. Sign-off counts each macro at the sum of the two, in
+the power and in the IR drop, so every figure of the table is an estimate.
 
 ======================  ==========================================  ===========  ============  ============
 Macro                   Instances                                   Stated (mW)  Liberty (mW)  Counted (mW)
 ======================  ==========================================  ===========  ============  ============
 ``fakeram7_64x256``     ``u_store_sram0`` to ``u_store_sram2``      1.5 each     2.29 each     3.79 each
 ``fakeregfile_128x64``  ``u_history_sram0`` to ``u_history_sram2``  1.0 each     4.45 to 4.46  5.45 to 5.46
-``fakeregfile_64x64``   ``u_free_sram_int``, ``u_free_sram_vec``    0.6 each     4.44, 4.45    5.04, 5.05
+``fakeregfile_64x64``   ``u_free_sram_int``, ``u_free_sram_vec``    0.6 each     4.44 each     5.04 each
 all eight                                                           8.7          29.1          37.8
 ======================  ==========================================  ===========  ============  ============
 
@@ -287,41 +321,41 @@ all eight                                                           8.7         
 The block is handed to chip integration as the files in the next table. ``make views``
 writes them from the finished database into ``build/flow/larkspur_ren/views/`` in one
 OpenROAD session for each corner and then reads every file back against that database.
-The sizes are those of run r18, whose views were written by ``make signoff`` and
-passed the read-back check.
+The sizes are those of run r24, whose views were written by the views stage on its
+build and passed the read-back check.
 
 =============================  =======  ========  ============================================================
 File                           Corner   Size      Content and how it is written
 =============================  =======  ========  ============================================================
-``larkspur_ren.gds``           any      123.6 MB  layout of the finished block with fill, copied from the
+``larkspur_ren.gds``           any      126.8 MB  layout of the finished block with fill, copied from the
                                                   finish stage's GDS
 ``larkspur_ren.v``             any      7.2 MB    netlist of record without tap, fill and decap cells,
                                                   ``write_verilog`` with every cell that has no signal pin
                                                   removed
-``larkspur_ren_physical.v``    any      14.7 MB   netlist with every tap, fill and decap cell and the supply
+``larkspur_ren_physical.v``    any      14.3 MB   netlist with every tap, fill and decap cell and the supply
                                                   pins, ``write_verilog -include_pwr_gnd``
 ``larkspur_ren.lef``           any      141 kB    abstract with outline, pins and obstructions,
                                                   ``write_abstract_lef`` with its obstructions replaced
 ``larkspur_ren_func.sdc``      any      4.1 kB    functional constraints, a copy of those signed off
 ``larkspur_ren_shift.sdc``     any      2.1 kB    scan shift constraints, a copy of those signed off
-``larkspur_ren_slow.spef``     slow     172.2 MB  parasitics, ``extract_parasitics`` on the finished layout
+``larkspur_ren_slow.spef``     slow     178.3 MB  parasitics, ``extract_parasitics`` on the finished layout
                                                   in the slow session
-``larkspur_ren_typical.spef``  typical  172.2 MB  a copy of the slow SPEF
-``larkspur_ren_fast.spef``     fast     172.2 MB  a copy of the slow SPEF
+``larkspur_ren_typical.spef``  typical  178.3 MB  a copy of the slow SPEF
+``larkspur_ren_fast.spef``     fast     178.3 MB  a copy of the slow SPEF
 ``larkspur_ren_slow.lib``      slow     581 kB    timing model at SS, 0.63 V, 100 C, ``write_timing_model``
-``larkspur_ren_typical.lib``   typical  580 kB    timing model at TT, 0.70 V, 25 C, ``write_timing_model``
+``larkspur_ren_typical.lib``   typical  579 kB    timing model at TT, 0.70 V, 25 C, ``write_timing_model``
 ``larkspur_ren_fast.lib``      fast     579 kB    timing model at FF, 0.77 V, 0 C, ``write_timing_model``
 =============================  =======  ========  ============================================================
 
 The slow session writes the views common to every corner, extracts the SPEF and writes
 its model, and the typical and fast sessions copy that SPEF under their own names and
 write their own models, so the timing models and the SPEF files rest on one extraction
-of the finished layout. The read-back check finds the GDS equal to the finish stage's,
-the netlist of record equal to ``final.v`` with 57,229 instances, the 704 pins as
-placed, and each model's arcs at its own corner's voltage.
+of the finished layout. On run r24 the read-back check finds the GDS equal to the
+finish stage's, the netlist of record equal to ``final.v`` with 57,027 instances, the
+704 pins as placed, and each model's arcs at its own corner's voltage.
 
 The netlist of record is written by the rule with which sign-off writes its own
-netlist from the finished database, and in run r18 the two are equal byte for byte.
+netlist from the finished database, and in run r24 the two are equal byte for byte.
 The SDC files are the signed-off constraints themselves. They source the sign-off
 tool's procedure that finds the register nearest the mean clock arrival, so they are read
 where that tool is installed.
@@ -346,45 +380,58 @@ An input port carries setup and hold constraints against ``core_clk`` or ``ctl_c
 An output port carries its clock-to-output delay and transition as tables of load from
 1.44 fF to 92.16 fF. The clock ports carry the insertion delay of the block's clock
 trees as minimum and maximum clock tree paths. The models contain no timing derate and
-no clock uncertainty, so the top level must apply its own to the block's arcs.
+no clock uncertainty, so the top level must apply its own to the block's arcs. Every
+arc that passes through an SRAM macro rests on its typical-only model at every corner
+and is an estimate.
 
 The models are timed with no driving cell on the inputs. The functional constraints
 drive every input from ``BUFx4_ASAP7_75t_R``, and a model timed with them would count
-that driver into every arc of ``core_clk`` (about 35 ps at the slow corner on a trial
-tree). The top level's own driver takes its place. ``VDD`` and ``VSS`` appear in the
-models as input pins without timing.
+that driver into every arc of ``core_clk``. On run r24 the driver and the port's wire
+take 13.4 to 16.1 ps at SS (early and late) before the first cell of the ``core_clk``
+tree, and they are part of the insertion delays of section 2. The top level's own
+driver takes their place. ``VDD`` and ``VSS`` appear in the models as input pins
+without timing.
 
 The functional SDC refers its port delays to the clock pin of one register inside the
-block (``-reference_pin``), chosen nearest the mean clock arrival at the slow corner.
-It therefore applies only together with the block's own netlist and parasitics.
+block (``-reference_pin``), chosen nearest the mean clock arrival at each corner. It
+therefore applies only together with the block's own netlist and parasitics.
 
 9 Known limits
 ==============
 
-The block is not signed off. Sign-off of run r18 gave SIGNOFF FAIL with 24 checks
-passing, and of the project's own checks ``check-rc`` and ``check-margin`` fail while
-the scan shift, four-state, threshold, utilization and clock-cell checks pass. The
-misses are given in the next table.
+The block is not signed off. The sign-off of run r24's build gave SIGNOFF PASS with
+29 checks passing, but of the project's own checks ``check-rc`` and ``check-margin``
+fail, while the scan shift, four-state, threshold, utilization and clock-cell checks
+pass. The two misses are given in the next table.
 
 ============  ========================================================================================
-Check         Figure on run r18
+Check         Figure on run r24
 ============  ========================================================================================
-slack         hold -13.6 ps at FF, -7.4 ps at TT and -0.4 ps at SS on one scan hop between shadow
-              copies, ``u_map_int.g_shadow[1].copy_q[353]_reg`` to
-              ``u_map_int.g_shadow[0].copy_q[353]_reg/SI``. Setup passes at +16.0 ps at SS.
-electrical    22 pins over the 320 ps slew limit at SS, the worst 337.2 ps. 20 of them are loads of
-              one placement buffer (``place28836``, 42 loads).
 check_rc      resistance before routing 54.3%, 15.1% and 12.0% above extraction on M2, M3 and M4
-              against 10% (Larkspur-REN correlation record, section 2)
-check_margin  63 of the 1,000 worst endpoints lose more than 60 ps from the clock tree to the
-              finished block, the most 104.2 ps (Larkspur-REN correlation record, section 4)
+              against 10%. Capacitance agrees within 3.7% on M2 to M7.
+check_margin  44 of the 1,000 worst endpoints lose more than 60 ps from the clock tree to the
+              finished block, the most 100.4 ps at ``u_map_int.g_shadow[3].copy_q[183]_reg/D``.
+              40 of them are shadow copies and 4 are entries of the integer map.
 ============  ========================================================================================
 
-The checks ``drc`` and ``clocks`` failed only because their pending rows, written for
-run r17, no longer matched a miss. On r18 the drc check finds no marker beyond a stock
-block's in the 60 of the die's 297 windows that it judged, and every clock pin's slew
-at TT is within 60 ps. The check ``record`` failed because ``runs/signoff.csv`` still
-held the figures of run r17.
+The following are open on run r24 without failing a sign-off check.
+
+* The global route left 65 overflow after its first route, 63 of them on M7, and 1
+  after the incremental route of its repair. The detailed route started from that
+  one, against the specification's start of 0 overflow. It ended with 1 marker,
+  which the ECO stage's routes cleared.
+* The worst data slew is 316.1 ps at SS (``_79696_/A2``) against the limit of 320 ps.
+  The ECO stage repairs to the limit and leaves no margin.
+* The ``ctl_clk`` registers are clocked 25.4 ps before the ``core_clk`` mean at SS
+  (section 2), against the 10 ps of the skew budget. Port skew and every crossing
+  path pass.
+* The drc check judged 60 of the die's 297 windows. It found no marker beyond a stock
+  block's in those windows, and the others were not checked.
+* Mutant 96 survives. It removes the reset of ``restore_from_store`` in the checkpoint
+  unit. With the specified two-cycle core reset no output differs, and no test within
+  the specification exposes it.
+* ``signoff run --release``, which allows nothing open, was not run. With the two own
+  checks failing it would not pass.
 
 The following approximations apply to every figure and view.
 

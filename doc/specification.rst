@@ -434,17 +434,18 @@ The die is a 4:1 rectangle with decode on the north edge and dispatch on the sou
 Section 9.1 derives its size, and the outline is fixed at RTL freeze from the measured
 area. The floorplan follows the data flow from north to south and keeps the checkpoint
 store under the maps, so that the 1,436 store data bits never cross a slot column. The
-block is divided along its length into the five regions in the next table.
+block is divided along its length into the five regions in the next table, with the
+widths of the released core (section 9.1).
 
 ==========  ==========  ==========================================================================
 Region      Width (um)  Contents
 ==========  ==========  ==========================================================================
-West        20          AXI4-Lite slave, configuration and counters
-West slots  58          slots 0 to 2, about 19 um each
-Centre      136         store and free-list macros on the south side, and above them the maps,
+West        20.6        AXI4-Lite slave, configuration and counters
+West slots  59.6        slots 0 to 2, about 20 um each
+Centre      157.2       store and free-list macros on the south side, and above them the maps,
                         shadows, checkpoint control and pop windows
-East slots  58          slots 3 to 5
-East        40          history macros, retire, redirect and resolve registers
+East slots  42.3        slots 3 to 5, about 14 um each
+East        41.1        history macros, retire, redirect and resolve registers
 ==========  ==========  ==========================================================================
 
 Each slot's map read ports and bypass logic are fenced in a full-height strip in the
@@ -511,7 +512,8 @@ Both clock trees are built by the block's own script from the floorplan, with ev
 object found by query. Each register clock pin lies the same number of cells below its
 clock port, and each cell of a level is sized for one slew, so that the levels have
 about equal delays. The core_clk tree has the levels in the next table. The counts and
-cells are those of the clock-tree stage on the r15 placement (317.52 x 82.08 um).
+cells are those of the clock-tree stage of the release run r24 (core 320.76 x
+76.95 um).
 
 =====  =============  =================================================  ======  ================
 Level  Name           Position                                           Count   Cells
@@ -522,9 +524,9 @@ Level  Name           Position                                           Count  
 3      trunk          middle of each half of the core                    2       BUFx24
 4      trunk          middle of each quarter                             4       BUFx24
 5      column         middle of each eighth, at half height              8       BUFx24
-6      tile           centre of the tile's branch drivers                15      BUFx2 to BUFx16f
-7      branch         centre of up to 8 leaf drivers                     78      BUFx3 to BUFx24
-8      leaf           centre of up to 24 registers                       443     see below
+6      tile           centre of the tile's branch drivers                16      BUFx2 to BUFx24
+7      branch         centre of up to 8 leaf drivers                     110     BUFx3 to BUFx24
+8      leaf           centre of up to 16 or 24 registers                 602     see below
 =====  =============  =================================================  ======  ================
 
 The trunk is binary along the long axis at half the core's height, so every node of a
@@ -539,33 +541,31 @@ the gate for each cluster of at most 16 of them within 32 um of width plus heigh
 placed at the cluster's centre. Until run r21 the gate clusters were those of the leaf
 buffers, up to 24 registers within 50 um; on r18's routed block the vector map's copies
 of 22 registers then reached 100.1 ps at SS at their registers, and the ECO stage had to
-split nine leaves. Each
-copy shares the enable and test enable of the gate, and each group of up to eight
-copies takes them through a buffer of its own (270 buffers on the r15 placement). The
-registers of the free core_clk root are driven by leaf buffers, and each SRAM macro has
-a leaf buffer at its clock pins, so that the macros are clocked at the registers'
-level. The leaf drivers of the r15
-placement are shown in the next table.
+split nine leaves. Each copy shares the enable and test enable of the gate, and each
+group of up to eight copies takes them through a buffer of its own (300 BUFx4f on r24).
+The registers of the free core_clk root are driven by leaf buffers of up to 24
+registers, and each SRAM macro has a leaf buffer at its clock pin, so that the macros
+are clocked at the registers' level. The leaf drivers of run r24 are shown in the next
+table.
 
-=================================  ======  =============================
+=================================  ======  ==================================
 Leaf driver                        Count   Cells
-=================================  ======  =============================
-clock gate or copy of a gate       397     ICGx2 to ICGx8DC (106 gates)
-buffer of free registers           38      BUFx2 to BUFx12f
-buffer at a macro's clock pins     8       BUFx6f, BUFx16f
-=================================  ======  =============================
-
-With the gate clusters of run r21 (clock-tree stage of r21, on the r18 placement), the
-106 gates and their copies are 583 leaf drivers, ICGx2 to ICGx8DC (178 of them ICGx4),
-driving 5,222 registers, at most 16 each, and their worst estimated slew at SS is
-40.9 ps (r18: 403 leaf drivers, 60.3 ps).
+=================================  ======  ==================================
+clock gate or copy of a gate       557     ICGx2 to ICGx8DC (106 gates)
+buffer of free registers           37      BUFx2, BUFx4f, BUFx6f, BUFx12f
+buffer at a macro's clock pin      8       BUFx12f (store), BUFx16f (others)
+=================================  ======  ==================================
 
 Every tile, branch and leaf driver takes the weakest cell whose slew at its loads stays
 within 45 ps at SS, which is about 30 ps at the typical corner, against the sign-off
 limit of 60 ps. Gate copies are held to 38 ps at SS, since on r18's routed block gate
-copies of 2 to 16 registers reached up to 1.21 times their estimated slew. Buffers are taken only from BUFx2, x3, x4f, x6f, x12f, x16f and x24,
-whose delays agree at equal output slew. All clock cells are LVT and come from the
-technology's clock cell list or are clock gates of drive 2 and up.
+copies of 2 to 16 registers reached up to 1.21 times their estimated slew. Buffers are
+taken only from BUFx2, x3, x4f, x6f, x12f, x16f and x24, whose delays agree at equal
+output slew. A macro's leaf that arrives late against the register mean takes the
+stronger buffer that brings it nearest the mean within the slew limit, which moved the
+store macros from +13.5 to +23.9 ps to +4.8 to +15.1 ps at SS (run r23). All clock
+cells are LVT and come from the technology's clock cell list or are clock gates of
+drive 2 and up.
 
 ctl_clk follows the core_clk path to the tile of its 48 registers, with one BUFx24
 beside each core_clk trunk cell of that path, and has its own tile, branch and two leaf
@@ -573,35 +573,48 @@ drivers. Its tile buffer is sized to the arrival of its core_clk twin, and its b
 and leaf drivers so that its registers' mean arrival equals that of the core_clk
 registers, taken halfway between SS and FF.
 
-The insertion delays are given in the next table, as the mean register arrival with
-placement parasitics on the r15 placement. They are estimates until the tree is routed.
+The insertion delays of run r24 are given in the next table, as the mean register
+arrival. The clock-tree figures use placement parasitics, and the routed figures are
+sign-off's, on the finished block's extraction with one corner at a time. The macro
+clock arrivals rest on the typical-only SRAM models and are estimates.
 
-========  =========  =========  =========
-Clock     SS (ps)    TT (ps)    FF (ps)
-========  =========  =========  =========
-core_clk  303.9      228.7      186.5
-ctl_clk   298.8      221.8      178.6
-========  =========  =========  =========
+==================  =========  =========  =========
+Clock               SS (ps)    TT (ps)    FF (ps)
+==================  =========  =========  =========
+core_clk, tree      308.6      not read   189.3
+ctl_clk, tree       297.2      not read   177.8
+core_clk, routed    288.9      217.2      177.2
+ctl_clk, routed     263.5      196.2      158.5
+==================  =========  =========  =========
 
-The skew budget at SS is given in the next table. Each figure is the spread of that
-part across the core_clk registers, from the 2nd to the 98th percentile, and the totals
-are the full spread and the worst port register against the mean.
+The skew budget at SS and the figures of run r24 are given in the next table. Each
+part is the spread of that part of the arrival across the 5,753 core_clk registers,
+from the 2nd to the 98th percentile, and the totals are the spread of the whole
+arrival and the worst port register against the mean. The tree column uses the
+clock-tree stage's database with placement parasitics, and the routed column the
+finished block with its extraction, both measured by ``scripts/clock_levels.tcl``
+(``make clock-levels``).
 
-===================================  ==========  ==========================
-Part                                 Budget      Placed, r15 placement (ps)
-===================================  ==========  ==========================
-Trunk, to the tile inputs            10          8
-Tile stage                           10          9
-Branch stage                         15          16
-Leaf stage                           15          13
-All core_clk registers               50          43.8 (31.3 TT, 27.0 FF)
-Port registers from the mean         62.5        23.1 (16.3 TT, 12.7 FF)
-ctl_clk mean from core_clk mean      10          -5.1 (-6.8 TT, -7.9 FF)
-===================================  ==========  ==========================
+===================================  ==========  ===============  ===============
+Part                                 Budget      Tree, r24 (ps)   Routed, r24 (ps)
+===================================  ==========  ===============  ===============
+Trunk, to the tile inputs            10          8.9              10.1
+Tile stage                           10          12.7             19.6
+Branch stage                         15          8.7              12.6
+Leaf stage                           15          14.4             13.4
+All core_clk registers               50          29.2             41.4
+Port registers from the mean         62.5        not measured     20.6
+ctl_clk mean from core_clk mean      10          -11.3            -25.4
+===================================  ==========  ===============  ===============
 
-The difference between the port-register budget and the placed figure is held for
-routing. Routed nets of the leaf and branch levels run partly on M2 and M3, whose
-resistance is twice the M5 figure used before routing.
+The routed spread of all core_clk registers is 33.5 ps at TT and 29.9 ps at FF, and
+sign-off's own clock skew figure at SS is 55.9 ps. The tile stage exceeds its part of
+the budget, by 2.7 ps at the tree and 9.6 ps routed, and the whole spread stays within
+50 ps. The ctl_clk mean arrives 25.4 ps (SS), 21.1 ps (TT) and 18.8 ps (FF) before the
+core_clk mean on the routed block, against the budget of 10 ps. Port skew and every
+crossing path pass with it, and the miss is listed as open. Routed nets of the leaf
+and branch levels run partly on M2 and M3, whose resistance is above the M5 figure
+used before routing.
 
 9 Sizes and margins
 ===================
@@ -846,39 +859,39 @@ M5's.
 Layer            R (ohm/um)  C (fF/um)  Kit C (fF/um)  Derivation
 ===============  ==========  =========  =============  ===============================================================
 M1               70.42       1e-10      1e-10          kit, cell pins only
-M2               46.23       0.204      0.185          R from the kit, 54.3% above extraction on run r18, a miss.
-                                                       C from extraction of a routed block, +3.2% on r18.
-M3               36.33       0.189      0.154          R from the kit, 15.1% above extraction on r18, a miss.
-                                                       C from extraction of a routed block, +2.5% on r18.
-M4               20.31       0.222      0.189          R from the kit, 12.0% above extraction on r18, a miss.
-                                                       C from extraction of a routed block, -1.1% on r18.
-M5               19.30       0.201      0.172          R from the kit, +1.3% on r18.
-                                                       C from extraction of a routed block, -1.4% on r18.
-M6               11.86       0.234      0.176          R from the kit, -0.3% on r18.
-                                                       C from extraction of a routed block, +4.2% on r18.
-M7               12.53       0.193      0.147          R from the kit, -0.1% on r18.
-                                                       C from extraction of a routed block, +2.6% on r18.
+M2               46.23       0.204      0.185          R from the kit, 54.3% above extraction on run r24, a miss.
+                                                       C from extraction of a routed block, +2.7% on r24.
+M3               36.33       0.189      0.154          R from the kit, 15.1% above extraction on r24, a miss.
+                                                       C from extraction of a routed block, +2.1% on r24.
+M4               20.31       0.222      0.189          R from the kit, 12.0% above extraction on r24, a miss.
+                                                       C from extraction of a routed block, -2.0% on r24.
+M5               19.30       0.201      0.172          R from the kit, +1.3% on r24.
+                                                       C from extraction of a routed block, -3.7% on r24.
+M6               11.86       0.234      0.176          R from the kit, -0.3% on r24.
+                                                       C from extraction of a routed block, +2.1% on r24.
+M7               12.53       0.193      0.147          R from the kit, -0.0% on r24.
+                                                       C from extraction of a routed block, -2.5% on r24.
 M8               8.4         none       none           set by the set-up, because the kit gives none. No derivation.
 M9               8.9         none       none           set by the set-up, because the kit gives none. No derivation.
-unrouted signal  32.32       0.2072     0.1733         R the kit's average, 48% above r18's routed layer mix (21.9).
-                                                       C the mean of M2 to M7, 0.5% above r18's routed mean (0.2062).
+unrouted signal  32.32       0.2072     0.1733         R the kit's average, 50% above r24's routed layer mix (21.5).
+                                                       C the mean of M2 to M7, 1.0% below r24's routed mean (0.2093).
 ===============  ==========  =========  =============  ===============================================================
 
 The capacitances of M2 to M7 were raised from the kit's figures to those of an
 extraction of a routed Larkspur-REN for run r07, and only a raise is taken. No run
 record names the extraction they came from. Each error above is the figure before
-routing against extraction of the finished r18 block, the first ``make signoff`` of
-the 4:1 floorplan, as ``make check-rc`` measures it (Larkspur-REN correlation record,
-section 2). The capacitance is within 4.2% on every layer, against the target of 10%.
+routing against extraction of the finished r24 block, the release run, as
+``make check-rc`` measures it (Larkspur-REN correlation record, section 2). The
+capacitance is within 3.7% on every layer, against the target of 10%.
 
 The resistance misses the target on M2, M3 and M4, where the kit's figures lie above
 extraction, and ``make check-rc`` fails there. Run r19 took those three layers from
-r18's extraction (29.97, 31.56 and 18.13 ohm/um). The global-route estimate then read
-+8.2 ps before its repair, close to the routed block, but the global route on the same
-clock-tree database ended with 40 overflow on M6 and M7, and the routed block read
--70.6 ps of setup against r18's -3.3 ps. The release keeps the kit's figures, and the
-item stays open. The extracted figures of r18 equal those of run r17 within
-0.01 ohm/um.
+extraction (29.97, 31.56 and 18.13 ohm/um) on the stacked free-list floorplan, and its
+global route ended with 40 overflow and its routed block at -70.6 ps. Run r25 routed
+r24's clock-tree database once with them, and the global route then chose other
+critical nets and read -82.2 ps on its estimate against -7.1 ps with the kit's
+figures. The release keeps the kit's figures, and the item stays open. The extracted
+figures of r24 equal those of runs r17 and r18 within 0.01 ohm/um.
 
 Each unrouted signal wire is stretched over its Steiner length by the factors of the
 next table, which scale its resistance and its capacitance alike.
@@ -889,10 +902,11 @@ Stage                      Stretch  Derivation
 placement estimate         1.3      run r17. Timed again with 1.3, the r17 clock tree leaves 1 of the
                                     1,000 worst routed endpoints over 60 ps of loss, against 632 without
                                     a stretch (Larkspur-REN correlation record, section 6). Built with
-                                    it, run r18 leaves 63 over 60 ps after the ECO stage.
+                                    it, run r24 leaves 44 over 60 ps after the ECO stage, all on one
+                                    detoured tag path, and the median endpoint gains 6.3 ps.
 ECO, new and changed nets  1.7      the 579 nets that an ECO added to the r12 block, at 1.7 times
                                     their plain estimate. No run record holds this measurement, and
-                                    it was not measured on r18.
+                                    it was not measured on r24.
 =========================  =======  ====================================================================
 
 10.4 Setup margins
@@ -902,38 +916,39 @@ Each stage works to the setup margin of the next table, taken off the 1,250 ps c
 period. Synthesis maps to the period less its margin, and placement, the clock tree
 and global route repair setup to their margins. Hold repair at the clock tree and at
 global route keeps the stage's own setup margin, and hold repair in the ECO stage
-keeps none. Every row holds its own derivation, so a margin changes with its row.
+keeps none. A margin covers the loss from its stage to the finished block at the 90th
+percentile of the 1,000 worst endpoints, measured on the release run r24
+(Larkspur-REN correlation record, section 7).
 
 ============  ===========  ===================================================  ==================================================
 Stage         Margin (ps)  Covers                                               Derivation
 ============  ===========  ===================================================  ==================================================
-synthesis     150          wires, repeaters and the scan swap, which synthesis  estimate, set before the first placement.
-                           does not see                                         No measured derivation.
-placement     80           the clock tree's skew and the routing after it       estimate, set before the first placement.
-                                                                                No measured derivation.
-clock tree    40           a 10% RC error on the wire share of a long path      estimate, set before the first placement.
-                                                                                No measured derivation.
-global route  10           the global-route wires against the detailed route    set together with the scan hold margin at run r08.
-                                                                                No measured derivation.
+synthesis     150          wires, repeaters and the scan swap, which synthesis  estimate, set before the first placement. The
+                           does not see                                         unbuffered netlist's loss (550.2 ps at 90% on
+                                                                                r24) is made up by repair at placement.
+placement     80           the clock tree's skew and the routing after it       loss to the finished block, 79.8 ps at 90% on r24
+clock tree    40           the routing after the tree                           loss to the finished block, 38.9 ps at 90% on r24
+global route  10           the global-route wires against the detailed route    set at run r08. The loss at 90% on r24 is 19.3 ps,
+                                                                                so by the rule above it would be 20 ps.
 ============  ===========  ===================================================  ==================================================
 
-The margins that run r18 used are given in the next table, as the loss of setup
+The margins that run r24 used are given in the next table, as the loss of setup
 slack from each stage to the ECO result among the block's 1,000 worst endpoints, in
-ps (Larkspur-REN correlation record, section 7). A negative loss is a gain.
+ps. A negative loss is a gain.
 
 ============  ======  ============  =========  ==========  ===============
 Stage         Margin  Loss, median  Loss, 90%  Loss, most  Over the margin
 ============  ======  ============  =========  ==========  ===============
-synthesis     150     490.7         544.4      582.3       883
-placement     80      27.2          91.1       467.9       126
-clock tree    40      -10.0         44.2       104.2       114
-global route  10      -12.3         5.6        33.7        45
+synthesis     150     498.9         550.2      599.6       906
+placement     80      25.9          79.8       496.3       98
+clock tree    40      -6.3          38.9       100.4       96
+global route  10      -8.0          19.3       44.0        226
 ============  ======  ============  =========  ==========  ===============
 
-On r18 the clock-tree margin holds in the median, where the endpoints gain, but not
-at the 90th percentile, and 63 endpoints lose more than the 60 ps of the target, all
-on paths from the integer free list's head to the integer map. On run r17, before the
-stretch of section 10.3, the median loss from the clock tree was 65.0 ps.
+The global-route stage of r24 ended at -21.1 ps after its repair, and the detailed
+route and the ECO stage made up the rest. The 44 endpoints that lose more than the
+60 ps of the margin target all lie on paths from the integer free list's head to the
+integer map, whose wires detour in the band above the store row.
 
 10.5 Hold margins
 -----------------
@@ -950,22 +965,14 @@ scan hops   5            a few um of wire between neighbouring flip-flops  run r
                                                                            to 3,486, with a hold WNS of +4.4 ps at FF.
 ==========  ===========  ================================================  ================================================
 
-The next table gives the hold slack at FF that run r18 kept, in ps, on the
-global-route stage's own estimate after its repair and on the ECO result, with the
-largest loss between the two (Larkspur-REN correlation record, section 7).
-
-==========  ======  ============  ==========  ==========
-Paths       Margin  Worst at      Worst       Loss,
-                    global route  after ECO   most
-==========  ======  ============  ==========  ==========
-functional  20      +13.9         +17.6       18.0
-scan hops   5       -22.1         -13.6       26.7
-==========  ======  ============  ==========  ==========
-
-The functional margin held on r18. The scan margin did not, and one scan hop between
-shadow copies of the integer map ends at -13.6 ps after the ECO stage's hold repair.
-That hop's launching register sat on a clock leaf that the ECO split, and the timer
-kept the routed extraction of the whole old leaf for its remaining half.
+On run r24 the global-route stage ended at -21.2 ps of hold at FF on its own estimate
+after its repair, the routed block read -4.1 ps before the ECO stage and +4.5 ps after
+it on the stage's own timing. That report gives +5.0 ps for the ``core_clk`` registers,
+scan hops included, +11.0 ps for the ``ctl_clk`` registers, +20.1 ps at the macro write
+pins and +4.5 ps at the inputs, and the functional paths were not timed apart from the
+scan hops. Sign-off reads +5.0 ps at FF, +8.7 ps at TT and
++12.7 ps at SS, each on a scan hop between shadow copies of the integer map
+(Larkspur-REN correlation record, section 7).
 
 ECO margins of their own were tried and not kept: 20 ps on the scan hops at split
 clock leaves and a slew margin of 10% or 15% in the ECO's electrical repair. Every

@@ -37,6 +37,7 @@ r20   reworked ECO on r18 route    sign-off     -56.5     -581.8      -18.8     
 r21   gate leaves, kept-wire ECO   sign-off     -283.7    -1,092      -10.1     47        0      57,735 cells, make signoff
 r22   side-by-side free-list       sign-off     +23.2     0.0         +5.0      0         0      57,112 cells, ECO at 6268b03
 r23   macro leaves, ECO passes     sign-off     +9.3      0.0         +5.0      65        0      57,019 cells, recorded
+r24   release run, make signoff    sign-off     +9.3      0.0         +5.0      65        0      57,019 cells, equals r23
 r25   router share, layer R        GR estimate  -41.6     n/a         n/a       89        n/a    r23 tree, share 20%, 7 trials
 r26   critical-net share 20%       GR repair    -67.1     n/a         -4.4      69        n/a    r24 tree, stopped before route
 ====  ===========================  ===========  ========  ==========  ========  ========  =====  ===========================
@@ -66,5 +67,6 @@ Records:
 * r21 Gate-copy leaves sized for routing, kept-wire ECO
 * r22 Free-list macros side by side
 * r23 Macro leaves sized for arrival
+* r24 Release run, one make signoff
 * r25 Margin losses traced, global-route trials
 * r26 Critical-net share of 20% in global route
