@@ -27,9 +27,9 @@ larkspur_ren: 27 passed** (lock not applicable, since the clone's folder
 could not reach the locked limits, and record written), and sign-off run
 again on r24's build from the project's checkout gave **SIGNOFF PASS
 larkspur_ren: 29 passed**, lock and record included. Two of the
-project's own checks fail: the
-setup loss from the clock tree to the routed block (check_margin) and the
-wire resistance before routing on M2 to M4 (check_rc). Both stand in
+project's own checks fail: the setup loss from the clock tree to the
+routed block (check_margin) and the wire resistance before routing on M2
+to M4 (check_rc). Both stand in
 `signoff/pending`, so `make signoff` ends in a failure and `signoff run
 --release` was not run.
 
