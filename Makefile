@@ -351,6 +351,27 @@ clock-levels: $(CTS_DB) $(FINAL_DB) $(VIEWS_CORNER)
 	done
 	@cat $(REPORTS)/clock_levels_tree.txt $(REPORTS)/clock_levels_slow.txt
 
+# Hold slack at FF of every endpoint after the clock tree, global route,
+# route and ECO, and its loss against the hold margins, in
+# reports/hold_margins.txt
+HOLD_STAGES := clock_tree:4_cts.odb global_route:5_1_global_route.odb route:5_route.odb eco:5_eco.odb
+.PHONY: hold-margins
+hold-margins:
+	@mkdir -p $(LOGS) $(REPORTS)
+	@for entry in $(HOLD_STAGES); do \
+	    stage=$${entry%%:*}; \
+	    database=$(RESULTS)/$${entry#*:}; \
+	    spef=; \
+	    case $$stage in route|eco) spef=$${database%.odb}.spef;; esac; \
+	    env HOLD_STAGE=$$stage HOLD_DB=$$database HOLD_SPEF=$$spef \
+	        $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/hold_margins.tcl > $(LOGS)/hold_$$stage.log 2>&1 \
+	        || { tail -5 $(LOGS)/hold_$$stage.log; exit 1; }; \
+	done
+	@env HOLD_COMPARE="$(foreach entry,$(HOLD_STAGES),$(firstword $(subst :, ,$(entry))))" \
+	    $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/hold_margins.tcl > $(LOGS)/hold_margins.log 2>&1 \
+	    || { tail -5 $(LOGS)/hold_margins.log; exit 1; }
+	@cat $(REPORTS)/hold_margins.txt
+
 # One first global route of the clock-tree database with other router
 # options or layer resistances, judged on its estimate against the
 # clock-tree record that check-margin writes. It repairs nothing and

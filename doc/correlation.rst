@@ -245,7 +245,12 @@ clock-tree stage makes the gates' copies.
 
 Hold is repaired at the clock tree and again at global route, to 20 ps on functional
 paths and 5 ps on scan hops, at every corner, and the ECO stage repairs it again to
-the same margins. The global-route stage of run r24 ended at -21.2 ps of hold at FF on
+the same margins. ``scripts/hold_margins.tcl`` followed the FF hold slack of every
+endpoint within 50 ps (functional, 1,564) or 20 ps (scan hops, 4,109) after the
+clock tree to the ECO result. The functional endpoints lose 0.7 ps in the median,
+10.1 ps at the 90th percentile and 27.3 ps at most, and the scan hops 0.4, 1.8 and
+12.7 ps, so both margins cover the 90th percentile (design specification, section
+10.5). The global-route stage of run r24 ended at -21.2 ps of hold at FF on
 its own estimate after its repair. The routed block read -4.1 ps at FF before the ECO
 stage and +4.5 ps after it, on the stage's own timing, and sign-off reads +5.0 ps at FF,
 +8.7 ps at TT and +12.7 ps at SS, each on a scan hop between shadow copies of the
@@ -258,7 +263,7 @@ the macro write pins.
 8 Not measured
 ==============
 
-Hold was not followed by endpoint through the stages. The resistance by layer covers
+Hold was followed at FF only. The resistance by layer covers
 the single-layer segments, and no net's resistance was compared on its own. The ECO
 stage estimates its new and changed nets at 1.7 times the plain estimate (design
 specification, section 10.3), and that factor was not compared with extraction on

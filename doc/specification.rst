@@ -871,8 +871,10 @@ M6               11.86       0.234      0.176          R from the kit, -0.3% on 
                                                        C from extraction of a routed block, +2.1% on r24.
 M7               12.53       0.193      0.147          R from the kit, -0.0% on r24.
                                                        C from extraction of a routed block, -2.5% on r24.
-M8               8.4         none       none           set by the set-up, because the kit gives none. No derivation.
-M9               8.9         none       none           set by the set-up, because the kit gives none. No derivation.
+M8               8.4         none       none           the extraction rules' M8 figure (8.45), since the kit's RC set
+                                                       gives none. Power straps only.
+M9               8.9         none       none           the extraction rules' M9 figure (8.89), since the kit's RC set
+                                                       gives none. Power straps and supply pins only.
 unrouted signal  32.32       0.2072     0.1733         R the kit's average, 50% above r24's routed layer mix (21.5).
                                                        C the mean of M2 to M7, 1.0% below r24's routed mean (0.2093).
 ===============  ==========  =========  =============  ===============================================================
@@ -959,11 +961,30 @@ first and then the scan hops, with ``scan_en`` free in the second pass.
 ==========  ===========  ================================================  ================================================
 Paths       Margin (ps)  Covers                                            Derivation
 ==========  ===========  ================================================  ================================================
-functional  20           routed RC at FF, and flat timing at the chip      estimate, set before the first placement.
-                         level (4 to 6 ps, with no recorded source)        No measured derivation.
+functional  20           routed RC at FF, and flat timing at the chip      the hold loss at FF from the clock tree to the
+                         level (4 to 6 ps, with no recorded source)        finished block, 10.1 ps at 90% and 27.3 ps at
+                                                                           most, and from global route 4.1 ps and 18.0 ps
+                                                                           (r24)
 scan hops   5            a few um of wire between neighbouring flip-flops  run r08, where it cut the delay cells from 6,063
-                                                                           to 3,486, with a hold WNS of +4.4 ps at FF.
+                                                                           to 3,486. The loss from the clock tree on r24 is
+                                                                           1.8 ps at 90% and 12.7 ps at most.
 ==========  ===========  ================================================  ================================================
+
+The next table follows the FF hold slack of run r24 from the clock tree to the ECO
+result, in ps, for the endpoints within 50 ps (functional) or 20 ps (scan hops) after
+the clock tree, as ``scripts/hold_margins.tcl`` (``make hold-margins``) measures it.
+The losses are from the clock tree to the ECO result.
+
+==========  ======  =========  ==========  ============  ======  ======  =====  =====  ====
+Paths       Margin  Endpoints  Clock tree  Global route  Route   ECO     50%    90%    Most
+==========  ======  =========  ==========  ============  ======  ======  =====  =====  ====
+functional  20      1,564      +12.7       +2.1          +6.7    +20.1   0.7    10.1   27.3
+scan hops   5       4,109      +3.9        -21.2         -12.7   +5.0    0.4    1.8    12.7
+==========  ======  =========  ==========  ============  ======  ======  =====  =====  ====
+
+The margins cover the 90th percentile of the loss, and the largest losses are left to
+the repairs of the later stages. The global-route stage's own repair did not reach its
+margins, and the ECO stage brought both classes back above them.
 
 On run r24 the global-route stage ended at -21.2 ps of hold at FF on its own estimate
 after its repair, the routed block read -4.1 ps before the ECO stage and +4.5 ps after
