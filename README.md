@@ -179,7 +179,7 @@ Other targets are `make synth`, `floorplan`, `place`, `cts`, `global-route`, `ro
 analyses behind the documents: `correlation` (slack by stage and the
 margins used), `integration-figures` (the integration notes' pins,
 insertion delays and port slacks), `clock-levels` (the tree's spread by
-level) and `global-route-trial` (one global route of the clock-tree
+level), `hold-margins` (hold slack at FF by stage) and `global-route-trial` (one global route of the clock-tree
 database with other router settings, judged on its estimate). `THREADS`
 sets the thread count (default 8, the count of every recorded run). Keep
 it fixed: it is part of every stage's content stamp, so another count
