@@ -1,5 +1,5 @@
 .. ==========================================================================
-.. r24_release_run.rst  Release run, one make signoff of the head
+.. r24_release_run.rst  Release run, one make signoff
 .. ==========================================================================
 
 =========================================
@@ -11,9 +11,8 @@ r24 Release run, one make signoff
 
 Run r24 is the release run of release 1.0: ``make signoff THREADS=8 RECORD=1`` of
 commit ``38488bb`` in a clean clone with an empty build folder, on 8 threads pinned to
-eight cores, with nothing taken from an earlier build. It started at the beginning of
-the session, and run r26 and the trials of run r25 shared the machine's other seven
-cores. Its stages are given in the next table.
+eight cores, with nothing taken from an earlier build. Run r26 and the trials of run
+r25 shared the machine's other seven cores. Its stages are given in the next table.
 
 =================  ==========  ===========
 Stage              Time (s)    Peak (GB)
@@ -45,7 +44,7 @@ those between the files that they wrote, and their peak memory was not read.
 Every database from the clock tree to the finished block equals run r23's byte for
 byte, and the GDS differs from r23's only in its time stamps. Run r23 had been built
 from r22's synthesis-to-placement folder and its stages at several commits; this run
-shows that one ``make signoff`` of the head gives that block. The flow's figures are
+shows that one ``make signoff`` of that flow gives the same block. The flow's figures are
 those of r23, as the next lines from the reports show.
 
 ::
