@@ -522,6 +522,18 @@ and the case inside it, or the flow run, that covers the row.
      - The kit's resistances stay, and the resistance target stays open
        (``rc_resistance`` in the pending list).
      - Run r25.
+   * - 50
+     - With no critical nets the global router routes r24's clock tree with
+       no overflow, 2.5% less wire and +42.6 ps on its estimate (against 65
+       overflow and -7.1 ps with its own share), no endpoint losing more
+       than 60 ps, and the same route with the extracted resistance of M2
+       to M4 (+46.9 ps). The global-route stage's repair and incremental
+       route then end at -40.1 ps with 3 overflow.
+     - medium
+     - Not taken into the release. The change (commit ``21b3965``) is the
+       next step for both the margin and the resistance targets, once the
+       loss in the stage's repair is understood.
+     - Run r27.
 
 2 What held
 ===========

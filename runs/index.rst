@@ -40,6 +40,7 @@ r23   macro leaves, ECO passes     sign-off     +9.3      0.0         +5.0      
 r24   release run, make signoff    sign-off     +9.3      0.0         +5.0      65        0      57,019 cells, equals r23
 r25   router share, layer R        GR estimate  -41.6     n/a         n/a       89        n/a    r23 tree, share 20%, 7 trials
 r26   critical-net share 20%       GR repair    -67.1     n/a         -4.4      69        n/a    r24 tree, stopped before route
+r27   no critical nets, layer R    GR repair    -40.1     n/a         -7.3      0         n/a    r24 tree, first route +46.9
 ====  ===========================  ===========  ========  ==========  ========  ========  =====  ===========================
 
 Records:
@@ -70,3 +71,4 @@ Records:
 * r24 Release run, one make signoff
 * r25 Margin losses traced, global-route trials
 * r26 Critical-net share of 20% in global route
+* r27 Global route with no critical nets

@@ -107,14 +107,20 @@ signed off:
   overflow lies (runs/r25_global_route_trials.rst). Three attempts
   moved the detour without removing it: run r22 (1 over, 86.6 ps), run
   r25 (router settings on one clock tree) and run r26 (a critical-net
-  share of 20%, stopped after its global route at -67.1 ps). The fix at
-  the cause is a floorplan change, which was not made.
+  share of 20%, stopped after its global route at -67.1 ps). Run r27
+  gave the router no critical nets: the first route then had no overflow,
+  +46.9 ps and no endpoint over 60 ps, but the stage's repair ended at
+  -40.1 ps with 3 overflow, so it was not taken
+  (runs/r27_no_critical_nets.rst). It is the next step, together with
+  finding the repair's loss.
 * Wire resistance before routing: the layer table holds the kit's
   resistances, 54.3%, 15.1% and 12.0% above extraction on M2, M3 and M4.
   Capacitance agrees within 3.7%. The extracted figures, tried in run r19
   and again in run r25 on the side-by-side floorplan, made the global
   route worse (-82.2 ps against -7.1 ps on r25's estimate), since the
-  router picks its critical nets by slack.
+  router picks its critical nets by slack. With no critical nets (run
+  r27) they leave the route unchanged, and that change waits on the
+  repair's loss above.
 * The global route left 1 overflow after its repair's incremental route
   (65 after its first route, 63 of them on M7), and the detailed route
   started from it; the specification's start is 0 overflow.
