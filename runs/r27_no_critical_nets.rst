@@ -66,8 +66,21 @@ overflow. The worst endpoints after the repair are the egress slots of slot 5 re
 the integer map (``g_egress[5].slot_q[29]_reg/D``, -40.1 ps, from
 ``u_map_int.g_entry[5].entry_q[0]_reg``) and the integer free list's available counts
 (-13.2 ps, from a shadow copy). Among the 1,000 worst endpoints after the repair, 35
-lose more than 60 ps against the clock tree, against r24's 138 at the same point. Why
-the repair and its incremental route lose so much was not traced.
+lose more than 60 ps against the clock tree, against r24's 138 at the same point.
+
+Each of the two worst paths after the repair holds one net with an extreme load, as
+the lines below from its timing report show (fanout, load in fF, slew in ps, delay in
+ps). The egress path's placement buffer drives 94.7 fF, and the next buffer takes
+555 ps. The free-list path's shadow-copy register drives 59.2 fF itself. Both are
+electrical misses that the first route did not have, and they point to the repair's
+incremental route or to its removal of three buffers (RSZ-0026). The nets were not
+traced further.
+
+::
+
+    1   94.7  381.2   76.1  518.4 ^ place31575/Y (BUFx3_ASAP7_75t_L)
+    1   13.6   87.2  555.2 1073.5 ^ place31574/Y (BUFx3_ASAP7_75t_L)
+    2   59.2  778.3  245.1  583.9 ^ u_map_int.g_shadow[2].copy_q[290]_reg/QN
 
 3 Outcome
 =========
@@ -77,8 +90,8 @@ detailed route only at 0 overflow and with setup nearly met, so the change was t
 back and the head's flow equals run r24's. The trial is the third attempt at the
 resistance target, after runs r19 and r25, and the first in which the extracted
 figures leave the route unchanged. It points to the next step: keep the share of 0
-and the extracted resistance, and find why the global-route stage's repair and its
-incremental route lose what the first route gained, before a full run.
+and the extracted resistance, and find why the global-route stage's repair leaves those
+two overloaded nets, before a full run.
 
-Not done: no detailed route, ECO or sign-off of this change, and no trace of the
-repair's loss.
+Not done: no detailed route, ECO or sign-off of this change, and no trace of the two
+overloaded nets.
