@@ -70,15 +70,6 @@ detailed_placement -max_displacement $design(max_displacement)
 # overflow that the detailed route starts from is read from what it writes
 file delete -force $reports/5_route_congestion.rpt $reports/5_route_congestion_repair.rpt
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_route_congestion_repair.rpt
-
-# The incremental route can give a repaired net a long detour (run r27: a
-# BUFx3 driving 94.7 fF, a register output 59.2 fF), so electrical repair
-# runs once more on the rerouted block
-repair_design
-global_route -start_incremental
-detailed_placement -max_displacement $design(max_displacement)
-file delete -force $reports/5_route_congestion.rpt $reports/5_route_congestion_repair.rpt
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_route_congestion_repair.rpt
 set repaired_overflow 0
 foreach file [list $reports/5_route_congestion.rpt $reports/5_route_congestion_repair.rpt] {
     if {[file exists $file]} {
