@@ -82,6 +82,13 @@ traced further.
     1   13.6   87.2  555.2 1073.5 ^ place31574/Y (BUFx3_ASAP7_75t_L)
     2   59.2  778.3  245.1  583.9 ^ u_map_int.g_shadow[2].copy_q[290]_reg/QN
 
+A second trial of the stage (commit ``788554d``) ran the electrical repair once more
+after the last incremental route, with another incremental route after it, on the same
+clock-tree database and 8 threads (1,695 s). It brought the overflow after the repair
+from 3 to 1 and left the setup WNS at -40.1 ps, so it did not reach the two paths
+above. The stage has no setup repair after its last incremental route, and that is
+the next thing to try.
+
 3 Outcome
 =========
 
@@ -90,8 +97,8 @@ detailed route only at 0 overflow and with setup nearly met, so the change was t
 back and the head's flow equals run r24's. The trial is the third attempt at the
 resistance target, after runs r19 and r25, and the first in which the extracted
 figures leave the route unchanged. It points to the next step: keep the share of 0
-and the extracted resistance, and find why the global-route stage's repair leaves those
-two overloaded nets, before a full run.
+and the extracted resistance, and repair setup once more after the stage's last
+incremental route, judged at the global route, before a full run.
 
 Not done: no detailed route, ECO or sign-off of this change, and no trace of the two
 overloaded nets.
