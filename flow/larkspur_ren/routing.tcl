@@ -16,6 +16,13 @@ set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7 0.05
 set design(route_iterations)     30
 
+# The router takes no net as timing-critical. With its own share of 10%
+# it detoured the integer free-list head's nets above the store row, and
+# its choice moved with the layer resistances. Without it, the r24 clock
+# tree routed with no overflow, 2.5% less wire and +42.6 ps on the
+# estimate, against 65 overflow and -7.1 ps (run r27).
+set design(critical_nets)        0
+
 # The detailed router stops after this many rounds. On the r10 tree it
 # was down to 2 markers after round 32 (125 minutes) and then spent
 # another 20 minutes on them without a change; markers left here go to

@@ -37,6 +37,7 @@ if {$clock_ndr} {
 # detailed routing goes on from it
 tee -file $reports/5_route_global.txt [list global_route -allow_congestion -verbose \
     -congestion_iterations $design(route_iterations) \
+    -critical_nets_percentage $design(critical_nets) \
     -congestion_report_file $reports/5_route_congestion.rpt]
 set channel [open $reports/5_route_global.txt r]
 set global_text [read $channel]
@@ -109,6 +110,7 @@ puts $channel [format "%-28s %10.1f ps" "hold WNS at global route" $global_hold]
 puts $channel [format "%-28s %10.1f ps" "setup WNS after its repair" $repaired_setup]
 puts $channel [format "%-28s %10.1f ps" "hold WNS after its repair" $repaired_hold]
 puts $channel [format "%-28s %10d" "antenna nets" $antennas(global)]
+puts $channel [format "%-28s %9d%%" "critical nets" $design(critical_nets)]
 puts $channel [format "%-28s %10s" "clock rule" [expr {$clock_ndr ? "double width and spacing" : "default"}]]
 close $channel
 puts [exec cat $reports/5_1_global_route.txt]

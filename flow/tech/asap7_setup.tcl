@@ -176,6 +176,12 @@ dict set kit_rc M9 [list 8.9e-3 {}]
 # kit's.
 set extracted_c {M2 0.204 M3 0.189 M4 0.222 M5 0.201 M6 0.234 M7 0.193}
 
+# Wire resistance of M2 to M4 in ohm per um from extraction of the routed
+# r24 block, on segments that lie on one layer without a via. The kit's
+# figures lie 54%, 15% and 12% above; M5 to M7 agree within 1.3% and keep
+# the kit's.
+set extracted_r {M2 29.96 M3 31.55 M4 18.13}
+
 # Unrouted signals take the mean of the extracted figures where it is higher
 set mean_c [expr {[tcl::mathop::+ {*}[dict values $extracted_c]] / double([dict size $extracted_c])}]
 set signal_c [format %.6g [expr {max($signal_c, $mean_c)}]]
@@ -186,6 +192,10 @@ dict for {layer values} $kit_rc {
     lassign $values resistance capacitance
     if {[dict exists $extracted_c $layer] && $capacitance ne ""} {
         set capacitance [expr {max($capacitance, [dict get $extracted_c $layer])}]
+        dict set kit_rc $layer [list $resistance $capacitance]
+    }
+    if {[dict exists $extracted_r $layer]} {
+        set resistance [expr {[dict get $extracted_r $layer] / 1000.0}]
         dict set kit_rc $layer [list $resistance $capacitance]
     }
     dict set tech(layer_rc) $layer resistance [format %.6g [expr {$resistance * 1000.0}]]
