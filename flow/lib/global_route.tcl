@@ -53,35 +53,38 @@ set global_hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 # Repair on global-route parasitics
 # ==========================================================================
 
-# Each repair moves cells, and only the nets that legalisation touched
-# are routed again
+# The repair works on the first route's parasitics, legalization moves
+# its cells, and the block is then routed again in full rather than
+# incrementally. On r24's clock tree with no critical nets (run r27) the
+# incremental route rerouted the moved cells' nets through the tracks that
+# the first route had filled: a placement buffer's 116 um net came back
+# with 94.7 fF, and the stage ended at -40.1 ps with 3 overflow. Routed
+# again in full, the same repair ended at +35.8 ps with no overflow
+# (run r28).
 source $env(BLOCK_DIR)/margins.tcl
 repair_design
-global_route -start_incremental
-detailed_placement -max_displacement $design(max_displacement)
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_route_congestion_repair.rpt
-
 repair_timing -setup -setup_margin $margin(routing)
 repair_hold
-global_route -start_incremental
 detailed_placement -max_displacement $design(max_displacement)
-# The incremental route writes its congestion into the report file of the
-# first route (run r22: 67 overflow over and above u_store_sram1 after a
-# first route with none), so both files are cleared before it, and the
-# overflow that the detailed route starts from is read from what it writes
+check_placement
+estimate_parasitics -global_routing
+puts [format "route: setup WNS after the repair on the first route's parasitics %.1f ps" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+
 file delete -force $reports/5_route_congestion.rpt $reports/5_route_congestion_repair.rpt
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_route_congestion_repair.rpt
-set repaired_overflow 0
-foreach file [list $reports/5_route_congestion.rpt $reports/5_route_congestion_repair.rpt] {
-    if {[file exists $file]} {
-        set channel [open $file r]
-        foreach {- count} [regexp -all -inline {overflow:(\d+)} [read $channel]] {
-            incr repaired_overflow $count
-        }
-        close $channel
-    }
+tee -file $reports/5_route_global_repaired.txt [list global_route -allow_congestion -verbose \
+    -congestion_iterations $design(route_iterations) \
+    -critical_nets_percentage $design(critical_nets) \
+    -congestion_report_file $reports/5_route_congestion_repair.rpt]
+set channel [open $reports/5_route_global_repaired.txt r]
+set repaired_text [read $channel]
+close $channel
+set repaired_overflow ""
+regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+ / +\d+ / +(\d+)} $repaired_text -> repaired_overflow
+if {$repaired_overflow eq ""} {
+    error "route: no overflow figure in the second global route's report"
 }
-puts "route: overflow after the repair's incremental route $repaired_overflow"
+puts "route: overflow of the repaired block's route $repaired_overflow"
 estimate_parasitics -global_routing
 set repaired_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set repaired_hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
