@@ -534,6 +534,19 @@ and the case inside it, or the flow run, that covers the row.
        next step for both the margin and the resistance targets, once the
        loss in the stage's repair is understood.
      - Run r27.
+   * - 51
+     - The loss in the global-route stage's repair of run r27 came from its
+       incremental route, not from the repair's cells: a placement buffer
+       and its one load stand 116 um apart before and after the repair, the
+       buffer moved 1.9 um in legalization, and its net, routed again through
+       the tracks that the first route had filled, came back with 94.7 fF.
+     - high
+     - The stage repairs on the first route's parasitics and then routes the
+       whole block again (commit ``d269916``). On r24's clock tree this ended
+       with no overflow and +35.8 ps, against 3 overflow and -40.1 ps; a
+       setup repair after the incremental route instead reached +9.1 ps with
+       3 overflow.
+     - Run r28.
 
 2 What held
 ===========
