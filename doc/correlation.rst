@@ -12,19 +12,24 @@ Larkspur-REN correlation record
 Larkspur-REN is timed and repaired on estimated wires until the detailed route. Each
 stage works to its own setup margin, and every unrouted wire takes the RC figures of
 the flow library (design specification, sections 10.3 and 10.4). This record compares
-those estimates with the extraction of the routed block on run r24, the release run:
-one ``make signoff`` of commit ``38488bb`` on 8 threads from an empty build folder in
-a clean clone. Run r24 repeats run r23 byte for byte, from its clock-tree database to
-its finished block, so r23's measurements hold for it unchanged.
+those estimates with the extraction of the routed block on run r29, the release run.
+Run r29 is one ``make signoff`` of commit ``d269916`` on 8 threads pinned to eight
+cores, from an empty build folder in a clean clone.
 
-The stage slacks come from ``scripts/correlation.tcl`` at commit ``143c11a``, run once
-for each database at the slow corner and then once to compare the records, as
+Against the previous release run r24 (commit ``38488bb``), only the global-route
+stage changed. It gives the router no critical nets (run r27), its layer table takes
+the extracted resistance of M2, M3 and M4, and it repairs on its first route's
+parasitics and then routes the whole block again in full (run r28). Placement and the
+clock tree use the unrouted signal figures, and their slack records equal r24's
+endpoint by endpoint.
+
+The stage slacks come from ``scripts/correlation.tcl``, run once for each database of
+r29 at the slow corner and then once to compare the records, as
 ``make correlation`` runs it. The routed and ECO stages read the SPEF that each stage
 wrote. The per-layer capacitance and resistance are the output of
 ``scripts/check_rc.tcl`` on the finished block, as ``make check-rc`` runs it in
-``make signoff``. The trace of section 5 was made in OpenROAD sessions of its own on
-the same databases, one corner in each (run r25). Paths through the macros rest on
-their typical-only models, so their slacks are estimates.
+``make signoff``. Paths through the macros rest on their typical-only models, so
+their slacks are estimates.
 
 2 Wire RC by layer
 ==================
@@ -33,57 +38,61 @@ The target is that the wire R and C used before routing agree with extraction of
 routed block within 10% on each layer. The check multiplies each layer's routed length
 by the layer's figure and compares the product with the ground and coupling
 capacitance that extraction gives the same wires. The error is a share of the layer's
-extracted capacitance. The next table gives the result on run r24.
+extracted capacitance. The next table gives the result on run r29.
 
 =====  ===========  =========  ===========  ===========  =====
 Layer  Routed (um)  C (fF/um)  Before (fF)  Routed (fF)  Error
 =====  ===========  =========  ===========  ===========  =====
-M2     132,988      0.204      27,129.4     26,424.6     +2.7%
-M3     203,580      0.189      38,476.6     37,671.1     +2.1%
-M4     206,071      0.222      45,747.9     46,672.8     -2.0%
-M5     145,321      0.201      29,209.5     30,341.7     -3.7%
-M6     174,206      0.234      40,764.3     39,918.5     +2.1%
-M7     52,332       0.193      10,100.2     10,361.4     -2.5%
+M2     134,221      0.204      27,381.0     26,655.1     +2.7%
+M3     204,294      0.189      38,611.6     37,904.6     +1.9%
+M4     204,992      0.222      45,508.3     46,489.0     -2.1%
+M5     136,710      0.201      27,478.7     28,239.8     -2.7%
+M6     174,236      0.234      40,771.2     40,005.2     +1.9%
+M7     44,534       0.193      8,595.1      8,700.2      -1.2%
 =====  ===========  =========  ===========  ===========  =====
 
 Every layer is within the target for capacitance. No wire lies outside M2 to M7, and
-14.7% of the extracted capacitance sits in segments that span two layers, which the
+13.9% of the extracted capacitance sits in segments that span two layers, which the
 check shares out by length.
 
 Resistance is compared on the routed segments that lie on one layer and contain no
-via, since a via's resistance belongs to no layer. They hold between 52% (M2) and 89%
+via, since a via's resistance belongs to no layer. They hold between 52% (M2) and 90%
 (M7) of each layer's routed length. The next table compares their resistance per um
-with the figures used before routing on run r24.
+with the figures used before routing on run r29.
 
 =====  =============  ===============  ===============  ======  ======
 Layer  Segments (um)  Before (ohm/um)  Routed (ohm/um)  Error   Check
 =====  =============  ===============  ===============  ======  ======
-M2     69,465         46.23            29.96            +54.3%  fail
-M3     128,511        36.33            31.55            +15.1%  fail
-M4     147,619        20.31            18.13            +12.0%  fail
-M5     119,951        19.30            19.06            +1.3%   pass
-M6     150,610        11.86            11.90            -0.3%   pass
-M7     46,370         12.53            12.54            -0.0%   pass
+M2     69,988         29.96            29.96            -0.0%   pass
+M3     131,407        31.55            31.55            -0.0%   pass
+M4     150,307        18.13            18.12            +0.0%   pass
+M5     115,026        19.30            19.05            +1.3%   pass
+M6     154,656        11.86            11.90            -0.3%   pass
+M7     40,095         12.53            12.53            -0.0%   pass
 =====  =============  ===============  ===============  ======  ======
 
-Run r24 misses the target for resistance on M2, M3 and M4, so ``make check-rc`` fails.
-The layer resistances are the kit's own. They agree with extraction on M5 to M7 and
-are high by 12% to 54% on M2 to M4, so the global-route estimate is slower than the
-routed block on nets that run low. The routed figures equal those of runs r17 and r18
-within 0.01 ohm/um.
+Run r29 meets the target for resistance on every layer, and ``make check-rc`` passes.
+The figures of M2, M3 and M4 are those that extraction gave the routed r24 block, and
+the kit's own figures (46.23, 36.33 and 20.31 ohm/um) lay 54.3%, 15.1% and 12.0%
+above extraction there. M5 to M7 keep the kit's figures. The routed figures of r29
+equal those of runs r17, r18 and r24 within 0.01 ohm/um.
 
-Two runs have taken the routed figures for M2, M3 and M4. Run r19, on the stacked
+Three runs took the extracted figures before r29 and failed. Run r19, on the stacked
 free-list floorplan, ended its global route with 40 overflow and its routed block at
--70.6 ps. Run r25 routed r24's clock-tree database once with them: the global route
-chose other critical nets, since the router ranks nets by slack, and the estimate read
--82.2 ps with 162 of the 1,000 worst endpoints losing more than 60 ps, against -7.1 ps
-and 84 with the kit's figures. The kit's figures therefore stay in the release.
+-70.6 ps. Run r25 routed r24's clock-tree database once with them. The global router
+ranks its critical nets by slack, so it chose other nets, and the estimate read
+-82.2 ps against -7.1 ps with the kit's figures. Run r27 gave the router no critical
+nets, after which the route was the same with either table and the first route had
+no overflow and +46.9 ps. Its repair and incremental route then ended the stage at
+-40.1 ps with 3 overflow. Run r28 replaced the incremental route by a second full
+route after the repair, on the same clock-tree database, and the stage ended with no
+overflow at +35.8 ps. Run r29 is the first full run with these changes.
 
 Placement and the clock tree use one figure for every unrouted signal wire instead of
 the layer table, stretched by 1.3 over the Steiner length. Its capacitance of
-0.2072 fF/um is 1.0% below the routed block's mean of 0.2093 fF/um. Its resistance of
-32.3 ohm/um is 50% above the 21.5 ohm/um that the routed layer mix gives with the
-measured figures above.
+0.2072 fF/um is 0.9% below the routed block's mean of 0.2091 fF/um. Its resistance of
+32.3 ohm/um is 50% above the 21.6 ohm/um that the routed layer mix gives with the
+measured figures above. This figure is the kit's average and was not changed.
 
 3 Setup slack by stage
 ======================
@@ -91,100 +100,125 @@ measured figures above.
 Each stage was timed at SS with the parasitics and clocks that the stage itself uses,
 and every constrained endpoint kept its worst setup slack. The 1,000 endpoints with
 the worst slack after the ECO stage were then followed back through the earlier
-stages. The next table gives the figures of run r24 in ps. The last four columns cover
+stages. The next table gives the figures of run r29 in ps. The last four columns cover
 those 1,000 endpoints, and "found" is the number of them that exist at the stage.
 
 ============  ==============  ==========  =========  ========  ============  =======  =====  ======  ======  =====
 Stage         Wires           Clocks      Endpoints  WNS       TNS           Failing  Found  Worst   Median  Mean
 ============  ==============  ==========  =========  ========  ============  =======  =====  ======  ======  =====
-synthesis     none            ideal       7,625      -3,962.3  -1,051,503.2  383      980    -846.8  601.4   516.6
-placement     placement, 1.3  ideal       13,426     +82.6     0.0           0        980    +82.6   139.0   140.2
-clock tree    placement, 1.3  propagated  13,877     +46.0     0.0           0        1,000  +46.0   102.2   104.9
-global route  global route    propagated  13,877     -21.1     -113.4        8        1,000  -21.1   103.6   98.6
-route         extracted       propagated  13,877     +9.8      0.0           0        1,000  +9.8    108.9   105.8
-ECO           extracted       propagated  13,878     +9.3      0.0           0        1,000  +9.3    109.0   106.0
+synthesis     none            ideal       7,625      -3,962.3  -1,051,503.2  383      982    -846.8  597.7   506.3
+placement     placement, 1.3  ideal       13,426     +82.6     0.0           0        982    +82.6   146.3   146.7
+clock tree    placement, 1.3  propagated  13,877     +46.0     0.0           0        1,000  +46.0   108.6   111.8
+global route  global route    propagated  13,877     +35.8     0.0           0        1,000  +35.8   144.5   142.3
+route         extracted       propagated  13,877     +42.1     0.0           0        1,000  +42.1   135.3   131.6
+ECO           extracted       propagated  13,877     +42.5     0.0           0        1,000  +42.5   135.1   131.4
 ============  ==============  ==========  =========  ========  ============  =======  =====  ======  ======  =====
 
 The endpoints that appear at the clock tree are enable pins of clock-gate copies that
-the clock-tree stage creates, and the one that appears in the ECO stage is the enable
-of the clock-gate copy with which that stage split one clock leaf. The synthesis
-netlist is timed with no wire and no buffering, and all of its 383 failing endpoints
-are loads of two registers that placement buffers (``u_history.trim_write_reg`` with
-324 and ``u_free_int.tail_column[0]_reg`` with 59). The global-route figure is the stage's own result after its repair, and its
-8 failing endpoints are the integer map's shadow copies of section 5. The ECO stage's
-own report, timed with the slow and fast corners together, also reads +9.3 ps.
+the clock-tree stage creates. The ECO stage of r29 split no clock leaf, so it adds no
+endpoint. The synthesis netlist is timed with no wire and no buffering, and all of its
+383 failing endpoints are loads of two registers that placement buffers
+(``u_history.trim_write_reg`` with 324 and ``u_free_int.tail_column[0]_reg`` with 59).
+The global-route figure is the stage's own result after its repair and second full
+route, with no failing endpoint. The ECO stage's own report, timed with the slow and
+fast corners together, also reads +42.5 ps. On r24 the global route ended at
+-21.1 ps with 8 failing endpoints, and the ECO result was +9.3 ps.
 
 4 Loss from the clock tree to the routed block
 ==============================================
 
 The target is that no endpoint among the 1,000 worst after routing loses more than
-60 ps against its slack after the clock tree. The next table gives the loss of run r24
+60 ps against its slack after the clock tree. The next table gives the loss of run r29
 by bin at the global-route stage, the detailed route and the ECO result, among the
 1,000 worst endpoints of the ECO result.
 
 ===========================  ============  =====  ===
 Loss (ps)                    Global route  Route  ECO
 ===========================  ============  =====  ===
-gain or none                 517           557    563
-0 to 20                      212           175    181
-20 to 40                     110           167    160
-40 to 60                     54            57     52
-over 60                      107           44     44
+gain or none                 846           721    723
+0 to 20                      69            124    124
+20 to 40                     30            120    119
+40 to 60                     53            27     26
+over 60                      2             8      8
 not timed at the clock tree  0             0      0
 ===========================  ============  =====  ===
 
-Run r24 fails the target. 44 endpoints lose more than 60 ps, and the largest loss is
-100.4 ps at ``u_map_int.g_shadow[3].copy_q[183]_reg/D``. ``make check-margin``, which
-extracts the finished block itself, reads the same 44 endpoints and the same largest
-loss. The median endpoint gains 6.3 ps, and 90% of the endpoints lose 38.9 ps or
-less. Runs r22 and r18 left 1 and 63 endpoints over 60 ps.
+Run r29 fails the target. 8 endpoints lose more than 60 ps, and the largest loss is
+71.4 ps at ``u_map_int.g_shadow[3].copy_q[236]_reg/D``. ``make check-margin``, which
+extracts the finished block itself, reads the same 8 endpoints and the same largest
+loss. The median endpoint gains 21.9 ps, and 90% of the endpoints lose 27.5 ps or
+less. Run r24 left 44 endpoints over 60 ps with a largest loss of 100.4 ps, and runs
+r22 and r18 left 1 and 63.
 
 5 Largest losses and their cause
 ================================
 
-The ten largest losses of run r24 are given in the next table, with each endpoint's
-slack in ps at four stages and the share of its path delay after the ECO stage that is
-wire delay. Every one starts at ``u_free_int.head_column[5]_reg``.
+The ten largest losses of run r29 are given in the next table, with each endpoint's
+start point after the ECO stage, its slack in ps at four stages and the share of its
+path delay after the ECO stage that is wire delay. The ``u_free_int.`` prefix of the
+head-column start points is left out.
 
-===========================================  =====  ======  =====  =====  =====  ====
-Endpoint                                     Clock  Global  Route  ECO    Loss   Wire
-                                             tree   route
-===========================================  =====  ======  =====  =====  =====  ====
-``u_map_int.g_shadow[3].copy_q[183]_reg/D``  148.1  21.8    48.3   47.8   100.4  30%
-``u_map_int.g_shadow[1].copy_q[183]_reg/D``  145.5  19.3    46.7   46.2   99.3   30%
-``u_map_int.g_shadow[2].copy_q[183]_reg/D``  148.2  22.8    49.5   49.1   99.2   30%
-``u_map_int.g_shadow[0].copy_q[183]_reg/D``  144.5  18.3    46.4   45.9   98.6   30%
-``u_map_int.g_shadow[3].copy_q[12]_reg/D``   107.2  -18.6   10.7   10.2   97.0   29%
-``u_map_int.g_shadow[1].copy_q[12]_reg/D``   106.7  -18.8   10.6   10.1   96.6   29%
-``u_map_int.g_shadow[2].copy_q[12]_reg/D``   106.9  -18.8   11.3   10.8   96.1   29%
-``u_map_int.g_shadow[0].copy_q[12]_reg/D``   105.2  -21.1   9.8    9.3    95.9   29%
-``u_map_int.g_shadow[1].copy_q[192]_reg/D``  139.2  13.3    44.5   44.0   95.1   30%
-``u_map_int.g_shadow[0].copy_q[192]_reg/D``  138.7  13.1    44.2   43.8   94.9   30%
-===========================================  =====  ======  =====  =====  =====  ====
+===========================================  ==============================  =====  ======  =====  =====  ====  ====
+Endpoint                                     Start point                     Clock  Global  Route  ECO    Loss  Wire
+                                                                             tree   route
+===========================================  ==============================  =====  ======  =====  =====  ====  ====
+``u_map_int.g_shadow[3].copy_q[236]_reg/D``  ``head_column[5]_reg``          196.2  149.6   122.7  124.8  71.4  28%
+``u_map_int.g_shadow[0].copy_q[236]_reg/D``  ``head_column[5]_reg``          196.2  151.1   124.0  126.1  70.1  28%
+``u_map_int.g_shadow[1].copy_q[236]_reg/D``  ``head_column[5]_reg``          196.0  150.1   124.3  126.2  69.7  28%
+``u_map_int.g_shadow[2].copy_q[236]_reg/D``  ``head_column[5]_reg``          196.0  150.1   124.8  126.9  69.1  28%
+``u_map_int.g_shadow[1].copy_q[254]_reg/D``  ``head_column[5]_reg``          188.8  144.5   118.3  120.3  68.6  28%
+``u_map_int.g_shadow[0].copy_q[254]_reg/D``  ``head_column[3]_reg``          188.6  145.4   119.2  121.1  67.5  30%
+``u_map_int.g_shadow[3].copy_q[254]_reg/D``  ``head_column[3]_reg``          190.2  146.9   122.1  123.6  66.6  30%
+``u_map_int.g_shadow[2].copy_q[254]_reg/D``  ``head_column[3]_reg``          189.6  146.1   121.7  123.2  66.4  30%
+``u_store_sram0.sram/wd_in[80]`` (estimate)  ``u_checkpoint.select[2]_reg``  194.5  114.4   137.6  138.4  56.2  17%
+``u_map_int.g_entry[22].entry_q[4]_reg/D``   ``head_column[5]_reg``          160.4  133.0   106.8  107.3  53.1  25%
+===========================================  ==============================  =====  ======  =====  =====  ====  ====
 
-All 44 endpoints over 60 ps start at the same head-column register of the integer
-free list and end in the integer map, 40 at its shadow copies and 4 at its entries.
-Every one of them already loses more than 60 ps at the global route. In the median
-they lose 107.6 ps from the clock tree to the global route, gain 30.0 ps in the
-detailed route and lose nothing in the ECO stage. Their paths carry 29% to 30% wire
-delay, against 17% in the median of the 1,000 worst.
+All 8 endpoints over 60 ps start at the head column of the integer free list and end
+at the four shadow copies of bits 236 and 254 of the integer map. The ECO record
+gives ``head_column[5]_reg`` as the worst start point of five and
+``head_column[3]_reg`` of three, and the global-route and routed records give
+``head_column[5]_reg`` for all eight. None of them loses more than 60 ps at the global
+route. In the median they lose 44.7 ps from the clock tree to the global route,
+26.0 ps more in the detailed route, and gain 2.0 ps in the ECO stage. Their paths
+carry 28% to 30% wire delay, against 13% in the median of the 1,000 worst. Of the
+34 endpoints that lose more than 40 ps, 32 start at the same two head-column
+registers.
 
-The head column sits at x = 212 um in the south of the centre, and its tags run west
-to the integer map at x = 42 um through a chain of placement buffers along y = 53 um.
-On the worst path the net from ``place26127`` (x = 189.8 um) to ``place26126``
-(x = 115.1 um) spans 75 um from east to west. It is routed in 156 um, 80 um of that on
-the vertical layers M3, M5 and M7, and extraction gives it 87.3 ps of wire delay and a
-262 ps slew at its load, against 29.2 ps in the clock-tree estimate. The global
-route's only horizontal overflow lies in the same band (y = 53.0 to 53.6 um, at
-x = 111.7, 135.1 and 147.6 um), a few microns north of the store macros' top edge
-(y = 49.0 um), where the vector map's entries also stand. The loss is therefore one of
-horizontal capacity in the band above the store row.
+The worst path was traced in OpenROAD sessions of its own on r29's clock-tree,
+global-route and ECO databases at SS, each with the parasitics of its record. Launch
+and capture clocks move alike, and the whole loss is data-path delay, 979.4 ps at the
+clock tree, 1,028.1 ps at the global route and 1,051.8 ps after the ECO stage. The
+tags run west from the head column's buffer ``place33929`` (x = 212.5 um) along
+y = 54.5 um through a chain of placement buffers. The largest share, 46.4 ps, falls
+on the net from ``place26115`` (x = 188.9 um) to ``place26114`` (x = 113.9 um), which
+spans 75 um from east to west.
+It is routed in 144 um, 68 um of that on the vertical layers M3, M5 and M7. Its load
+grows from 21.3 fF in the clock-tree estimate to 33.5 fF at the global route and
+31.9 fF after extraction, and the delay to and through ``place26114`` from 72.6 ps
+to 121.7 and 119.0 ps. The global route therefore already holds this detour. The
+further 23.7 ps from the global route to the ECO result is spread over the path, most
+of it after ``place33929`` (15.0 ps), which drives 41 loads, and after
+``place26112`` (10.6 ps).
 
-Run r25 routed the clock-tree database with a larger share of critical nets in the
-global router (20% instead of its own 10%). The shadow copies then kept their slack,
-the integer free list's own window rows took the detour instead, and 12 endpoints lost
-more than 60 ps at the global-route estimate, the most 157.6 ps. Run r26 builds the
-block with that share.
+On run r24 the losses were traced in OpenROAD sessions of their own on r24's
+databases, one corner in each (run r25). There all 44 endpoints over 60 ps started
+at ``u_free_int.head_column[5]_reg``, and they lost 107.6 ps in the median from the
+clock tree to the global route. The head column sits at x = 212 um in the south of
+the centre, and its tags run west to the integer map at x = 42 um through a chain of
+placement buffers along y = 53 um. On the worst r24 path the net from ``place26127``
+(x = 189.8 um) to ``place26126`` (x = 115.1 um) spanned 75 um from east to west. It
+was routed in 156 um, 80 um of that on the vertical layers M3, M5 and M7, and
+extraction gave it 87.3 ps of wire delay and a 262 ps slew at its load, against
+29.2 ps in the clock-tree estimate. The r24 global route's only horizontal overflow
+lay in the same band (y = 53.0 to 53.6 um), a few microns north of the store macros'
+top edge (y = 49.0 um). Runs r25 and r26 showed that the global router's choice of
+critical nets decided which nets detoured there, and the global-route stage of r29
+gives the router no critical nets.
+
+The worst r29 path therefore shows the r24 detour again, on the same chain of buffers
+a few microns north of the store macros' top edge, with less delay on it. The global
+route of r29 already holds the detour, and no endpoint loses more than 60 ps there.
 
 6 Stretched estimate
 ====================
@@ -207,17 +241,17 @@ Stretch  Clock-tree  Failing at the  Loss over  Gain or  Largest
 =======  ==========  ==============  =========  =======  =========
 
 Run r18 was the first flow run with the stretch of 1.3, and its losses over 60 ps fell
-from r17's 632 to 63. On run r24 the median endpoint among the 1,000 worst gains 6.3 ps
-from the clock tree to the finished block, so the stretched estimate is slightly
-pessimistic on the typical path, and the losses that remain come from the detoured
-nets of section 5.
+from r17's 632 to 63. On run r29 the median endpoint among the 1,000 worst gains
+21.9 ps from the clock tree to the finished block (6.3 ps on r24), so the stretched
+estimate is pessimistic on the typical path, and the losses that remain lie on the
+head-to-map paths of section 5.
 
 7 Margins used by the run
 =========================
 
 The setup margins are set so that each stage's margin covers the loss to the finished
 block at the 90th percentile of the 1,000 worst endpoints. The next table gives, for
-each margin, the stage's own WNS on run r24 and the loss from that stage to the ECO
+each margin, the stage's own WNS on run r29 and the loss from that stage to the ECO
 result among those endpoints, in ps, as ``scripts/correlation.tcl`` writes it. A
 negative loss is a gain. The last column counts the endpoints that lost more than the
 margin.
@@ -226,46 +260,57 @@ margin.
 Stage         Margin  Stage     Found  Loss,   Loss,  Loss,  Over the
                       WNS              median  90%    most   margin
 ============  ======  ========  =====  ======  =====  =====  ========
-synthesis     150     -3,962.3  980    498.9   550.2  599.6  906
-placement     80      +82.6     980    25.9    79.8   496.3  98
-clock tree    40      +46.0     1,000  -6.3    38.9   100.4  96
-global route  10      -21.1     1,000  -8.0    19.3   44.0   226
+synthesis     150     -3,962.3  982    467.9   514.4  587.2  890
+placement     80      +82.6     982    11.3    70.0   131.4  78
+clock tree    40      +46.0     1,000  -21.9   27.5   71.4   34
+global route  10      +35.8     1,000  11.3    37.9   57.7   538
 ============  ======  ========  =====  ======  =====  =====  ========
 
-The placement margin of 80 ps and the clock-tree margin of 40 ps equal the 90th
-percentile of the measured loss (79.8 and 38.9 ps), and both stages ended above their
-margins. The global-route margin of 10 ps is half its 90th percentile (19.3 ps), and
-the stage ended at -21.1 ps after its repair, so the detailed route and the ECO stage
-made up the rest. By the same rule it would be 20 ps; the release keeps 10 ps, which
-its routed block met. The synthesis margin bounds nothing that can be measured, since
-the synthesis netlist is timed with no wire and its loss is made up by repair at
-placement. The placement losses that exceed the margin are mostly at the enables of
-the integer map's shadow-copy gates, which placement times with ideal clocks before the
-clock-tree stage makes the gates' copies.
+On run r24 the placement and clock-tree margins of 80 and 40 ps equalled the 90th
+percentile of the loss (79.8 and 38.9 ps). The margins are frozen for this release,
+and every stage of r29 ended above its margin. On r29 the placement and clock-tree
+margins cover the 90th percentile (70.0 and 27.5 ps) with 10 and 12.5 ps to spare,
+and by the same rule they would be 70 and 30 ps. The global-route estimate now reads
+faster than the routed block, and the median endpoint loses 11.3 ps from the global
+route to the ECO result. Its 90th percentile of 37.9 ps is well above the margin of
+10 ps, and by the rule the margin would be 40 ps. The release keeps 10 ps, which its
+routed block met with +42.5 ps.
+
+The synthesis margin bounds nothing that can be measured, since the synthesis netlist
+is timed with no wire and its loss is made up by repair at placement. Of the 78
+placement losses that exceed the margin, 49 are at write-data pins of the store macro
+``u_store_sram0``, whose slacks are estimates. Another 26 are at registers of the
+integer map, and 3 at clock-gate enables, which placement times with ideal clocks.
 
 Hold is repaired at the clock tree and again at global route, to 20 ps on functional
 paths and 5 ps on scan hops, at every corner, and the ECO stage repairs it again to
 the same margins. ``scripts/hold_margins.tcl`` followed the FF hold slack of every
 endpoint within 50 ps (functional, 1,564) or 20 ps (scan hops, 4,109) after the
-clock tree to the ECO result. The functional endpoints lose 0.7 ps in the median,
-10.1 ps at the 90th percentile and 27.3 ps at most, and the scan hops 0.4, 1.8 and
-12.7 ps, so both margins cover the 90th percentile (design specification, section
-10.5). The global-route stage of run r24 ended at -21.2 ps of hold at FF on
-its own estimate after its repair. The routed block read -4.1 ps at FF before the ECO
-stage and +4.5 ps after it, on the stage's own timing, and sign-off reads +5.0 ps at FF,
-+8.7 ps at TT and +12.7 ps at SS, each on a scan hop between shadow copies of the
-integer map (``u_map_int.g_shadow[1].copy_q[256]_reg`` to
-``u_map_int.g_shadow[0].copy_q[256]_reg/SI`` at FF). The ECO stage's report gives the
-hold slack at FF by group as +5.0 ps for ``core_clk`` registers, +11.0 ps for
-``ctl_clk`` registers, +4.5 ps at the inputs, +42.0 ps at the outputs and +20.1 ps at
-the macro write pins.
+clock tree to the ECO result of r29. The functional endpoints lose 0.8 ps in the
+median, 9.6 ps at the 90th percentile and 28.7 ps at most, and the scan hops 0.5, 2.1
+and 13.9 ps, so both margins cover the 90th percentile (design specification, section
+10.5). The same count from the global-route records, for the endpoints within the
+same windows there, gives 6.3 ps at the 90th percentile and 17.1 ps at most for the
+functional endpoints (1,635) and 1.8 and 10.9 ps for the scan hops (4,118).
+
+The global-route stage of run r29 ended at -3.9 ps of hold at FF on its own estimate
+after its repair (-13.8 ps after its first route, and -21.2 ps on r24). On the ECO
+stage's own timing the routed block read -16.0 ps at FF (at the inputs), +3.4 ps
+after the stage's first pass and +4.9 ps after its second. The ECO stage's report
+gives the hold slack at FF by group as +4.9 ps for ``core_clk`` registers, +8.2 ps
+for ``ctl_clk`` registers, +5.1 ps at the inputs, +41.3 ps at the outputs and
++19.7 ps at the macro write pins. Sign-off reads +4.9 ps at FF, +9.5 ps at TT and
++15.9 ps at SS, each on a scan hop (``u_history.read_pointer[7]_reg`` to
+``u_history.read_pointer[6]_reg/SI`` at FF).
 
 8 Not measured
 ==============
 
-Hold was followed at FF only. The resistance by layer covers
-the single-layer segments, and no net's resistance was compared on its own. The ECO
-stage estimates its new and changed nets at 1.7 times the plain estimate (design
-specification, section 10.3), and that factor was not compared with extraction on
-r24. The cause of section 5 was traced on one path only, which the 44 endpoints share
-up to the integer map.
+Hold was followed at FF only. The resistance by layer covers the single-layer
+segments, and no net's resistance was compared on its own. The ECO stage estimates
+its new and changed nets at 1.7 times the plain estimate (design specification,
+section 10.3), and that factor was not compared with extraction on r29. The nets of
+The cause of section 5 was traced on r29's worst path only, and the other seven
+endpoints over 60 ps were not followed. The spread loss from the global route to the
+detailed route was not followed net by net. The margins that r29's measurements
+suggest were not tried in a run.

@@ -12,27 +12,27 @@ Larkspur-REN integration notes
 Larkspur-REN is one flat hard block that sits between decode on its north edge and
 dispatch on its south edge, with retire, redirect and resolve on the east edge and the
 AXI4-Lite slave and scan on the west edge. It is handed over as release 1.0, the block
-of run r24: one ``make signoff`` of commit ``38488bb`` on 8 threads from an empty build
-folder in a clean clone. Its sign-off gave SIGNOFF PASS with 27 checks passing and the
-lock check not applicable in the clone's folder, and sign-off run again on its build
-from the project's checkout gave SIGNOFF PASS with 29, lock and record included. The
-block is not signed off as a whole, because two of the project's own checks fail
-(section 9).
+of run r29: one ``make signoff`` of commit ``d269916`` on 8 threads pinned to eight
+cores, from an empty build folder in a clean clone, which took 3 h 46 min. Its sign-off
+gave SIGNOFF PASS with 28 checks passing, the lock check included, and wrote its
+figures to ``runs/signoff.csv``. The block is not signed off as a whole, because one
+of the project's own checks fails (section 9).
 
-Every figure in this document is that of run r24 unless the text names another run.
-Run r24 repeats run r23 byte for byte, from the clock-tree database to the finished
-block, and the figures were first read from r23's build folder and then read again
-from r24's. Positions, insertion delays and
-slacks are measured on the finished database (``final.odb``) with the parasitics of
-its hand-off views by ``scripts/integration_figures.tcl``, in one OpenROAD session for
-each corner. ``make integration-figures`` runs it and writes
-``integration_figures_slow.txt``, ``integration_figures_typical.txt`` and
-``integration_figures_fast.txt`` into ``build/flow/larkspur_ren/reports/``. The sources
-of the other figures are given in the next table. Every figure that rests on the
-typical-only SRAM models is marked as an estimate.
+Every figure in this document is that of run r29 unless the text names another run.
+Run r29 differs from run r24 (commit ``38488bb``) only in its global-route stage, and
+its floorplan, placement and clock-tree stages report the same cells, timing and clock
+figures as r24's. Positions, insertion delays and slacks are measured on the finished
+database (``final.odb``) with the parasitics of its hand-off views by
+``scripts/integration_figures.tcl``, in one OpenROAD session for each corner.
+``make integration-figures`` runs it and writes ``integration_figures_slow.txt``,
+``integration_figures_typical.txt`` and ``integration_figures_fast.txt`` into
+``build/flow/larkspur_ren/reports/``. On run r29 the script was called on the run's
+build after the run, in the way that the make target calls it. The sources of the
+other figures are given in the next table. Every figure that rests on the typical-only
+SRAM models is marked as an estimate.
 
 ==========================================  ================================================
-Figures                                     Source on run r24
+Figures                                     Source on run r29
 ==========================================  ================================================
 outline, pins and supply straps             ``integration_figures.tcl``, slow session
 insertion delays, crossing and port slacks  ``integration_figures.tcl``, one session a corner
@@ -46,7 +46,7 @@ own checks, global and detailed route       flow reports ``check_rc.txt``,
                                             and ``5_route.txt``, global route log
 ==========================================  ================================================
 
-The outline of run r24 is given in the next table, with the origin at the die's lower
+The outline of run r29 is given in the next table, with the origin at the die's lower
 left corner.
 
 ====  ==============  ==========  =====
@@ -57,7 +57,7 @@ Core  320.76 x 76.95  24,682      4.168
 ====  ==============  ==========  =====
 
 The block routes its signals on M2 to M7 and its grid on M1, M2 and M5 to M9, and
-its supply pins are on M9 (section 6). The signal pins of run r24 are given in the
+its supply pins are on M9 (section 6). The signal pins of run r29 are given in the
 next table by edge. North and south pins lie on M5 with their centres at
 y = 81.174 um and y = 0.096 um, and east and west pins on M4 at x = 324.984 um and
 x = 0.096 um. Every pin shape is 0.192 um deep and 0.024 um wide, and the bits of a
@@ -84,7 +84,7 @@ west   ``ctl_rst``                                    1     M4     y = 77.87
 =====  =============================================  ====  =====  ============================
 
 Each decode and dispatch slot lies over its own slot column. The slot positions of
-run r24 are given in the next table. The east slot region of run r24 is 42.3 um wide
+run r29 are given in the next table. The east slot region of run r29 is 42.3 um wide
 against 59.6 um in the west (floorplan report ``2_floorplan_regions.txt``), so the pins
 of slots 3 to 5 are set closer together than those of slots 0 to 2.
 
@@ -121,7 +121,7 @@ defined at the ports and no offset between them, and it has no synchronizer. In 
 shift mode the clock unit must drive the one scan clock on both ports, again with no
 offset between them.
 
-The insertion delay of each tree of run r24 is given in the next table, from the
+The insertion delay of each tree of run r29 is given in the next table, from the
 finished block with the extraction of its views and one corner in each timing session.
 The mean is taken over the flip-flop clock pins, each midway between its early and
 late arrival (5% OCV), and the earliest and latest are the early and late extremes.
@@ -132,25 +132,25 @@ estimate, because the macros have only a typical model.
 Clock         Corner  Flip-flops  Mean (ps)  Earliest (ps)  Latest (ps)  Macros (ps,
                                                                          estimate)
 ============  ======  ==========  =========  =============  ===========  ============
-``core_clk``  SS      5,753       288.9      240.3          338.3        294.0
-``core_clk``  TT      5,753       217.2      180.4          255.5        220.8
-``core_clk``  FF      5,753       177.2      146.8          209.2        180.1
-``ctl_clk``   SS      48          263.5      243.8          283.4        none
-``ctl_clk``   TT      48          196.2      181.7          210.9        none
-``ctl_clk``   FF      48          158.5      146.7          170.4        none
+``core_clk``  SS      5,753       287.4      241.3          336.9        292.8
+``core_clk``  TT      5,753       216.4      181.2          255.0        220.4
+``core_clk``  FF      5,753       176.7      147.3          209.2        180.0
+``ctl_clk``   SS      48          272.9      252.7          293.2        none
+``ctl_clk``   TT      48          204.2      189.2          219.3        none
+``ctl_clk``   FF      48          165.5      153.4          177.7        none
 ============  ======  ==========  =========  =============  ===========  ============
 
-Sign-off's report of run r24 gives the same means, and ``scan_clk`` in the shift mode
-288.7 ps at SS, 217.1 ps at TT and 177.1 ps at FF. Inside the block the ``ctl_clk``
-registers are clocked 25.4 ps (SS), 21.1 ps (TT) and 18.8 ps (FF) before the
+Sign-off's report of run r29 gives the same means, and ``scan_clk`` in the shift mode
+287.3 ps at SS, 216.3 ps at TT and 176.6 ps at FF. Inside the block the ``ctl_clk``
+registers are clocked 14.5 ps (SS), 12.2 ps (TT) and 11.2 ps (FF) before the
 ``core_clk`` mean, which is more than the 10 ps of the skew budget in the Larkspur-REN
 design specification, section 8.4 (section 9). The crossing paths are timed with that
-offset. The clock pins' slew at TT is at most 37.0 ps, against the limit of 60 ps. The
-port registers of ``core_clk`` lie within 20.6 ps of the mean at SS, 16.8 ps at TT and
-14.7 ps at FF, and those of ``ctl_clk`` within 1.1 ps.
+offset. The clock pins' slew at TT is at most 31.6 ps, against the limit of 60 ps. The
+port registers of ``core_clk`` lie within 20.6 ps of the mean at SS, 16.5 ps at TT and
+15.6 ps at FF, and those of ``ctl_clk`` within 1.0 ps.
 
 An offset between the two clocks at the ports adds to one side of the crossing paths
-and takes from the other. The worst crossing slacks of run r24 are given in the next
+and takes from the other. The worst crossing slacks of run r29 are given in the next
 table, in ps, with the hold slack of functional paths apart from that of the scan
 inputs, which the functional mode also times. Only paths from a register of one clock
 to a register of the other are counted here. Paths from and to the ports are in
@@ -160,13 +160,13 @@ section 3.
 From          To            Endpoints  Setup   Hold at FF,  Hold at FF,
                                        at SS   functional   scan inputs
 ============  ============  =========  ======  ===========  ===========
-``core_clk``  ``ctl_clk``   36         +369.2  +41.1        +11.6
-``ctl_clk``   ``core_clk``  409        +333.0  +20.2        +28.0
+``core_clk``  ``ctl_clk``   36         +380.4  +36.5        +8.2
+``ctl_clk``   ``core_clk``  409        +302.9  +24.1        +31.0
 ============  ============  =========  ======  ===========  ===========
 
-On the functional paths of run r24, ``ctl_clk`` could arrive up to 41.1 ps late or
-20.2 ps early at its port against ``core_clk`` before a crossing path fails hold. With
-the scan inputs, which the functional mode also times, the late side is 11.6 ps. These
+On the functional paths of run r29, ``ctl_clk`` could arrive up to 36.5 ps late or
+24.1 ps early at its port against ``core_clk`` before a crossing path fails hold. With
+the scan inputs, which the functional mode also times, the late side is 8.2 ps. These
 are slacks of one run and not a specified allowance.
 
 3 Interface budgets
@@ -176,47 +176,47 @@ A port budget is the external delay that the functional SDC sets against the clo
 mean arrival at the block's registers, so the rest of the period is the block's. Every
 input is timed with a ``BUFx4_ASAP7_75t_R`` driver and every output with a 3 fF load,
 and every minimum external delay is 0 ps. The budgets and the worst slack of each
-port group on run r24 are given in the next table, for setup at SS and hold at FF on
+port group on run r29 are given in the next table, for setup at SS and hold at FF on
 the finished block with the extraction of its views.
 
 =============================  =========  =======  ======  ==========  ==========  ==========
 Ports                          Direction  Clock    Budget  Block's     Setup       Hold
                                                    (ps)    share (ps)  slack (ps)  slack (ps)
 =============================  =========  =======  ======  ==========  ==========  ==========
-``dec_valid``, ``dec_bundle``  in         core     450     800         +80.1       +25.0
-``dec_ready``                  out        core     500     750         +152.7      +88.5
-``dsp_valid``, ``dsp_bundle``  out        core     500     750         +151.7      +37.6
-``dsp_ready``                  in         core     450     800         +440.5      +70.9
-``ret_``, ``rdr_``, ``brs_``   in         core     625     625         +95.3       +26.1
-``axi_`` inputs                in         control  1,100   1,400       +373.0      +30.6
-``axi_`` outputs               out        control  1,100   1,400       +1,042.5    +54.2
-``scan_in``                    in         core     375     875         +578.5      +8.9
+``dec_valid``, ``dec_bundle``  in         core     450     800         +70.0       +26.1
+``dec_ready``                  out        core     500     750         +168.8      +82.1
+``dsp_valid``, ``dsp_bundle``  out        core     500     750         +174.0      +35.4
+``dsp_ready``                  in         core     450     800         +543.9      +26.5
+``ret_``, ``rdr_``, ``brs_``   in         core     625     625         +82.4       +31.8
+``axi_`` inputs                in         control  1,100   1,400       +368.4      +30.1
+``axi_`` outputs               out        control  1,100   1,400       +1,039.7    +53.4
+``scan_in``                    in         core     375     875         +569.8      +11.1
 ``scan_out``                   out        core     375     875         not timed   not timed
 =============================  =========  =======  ======  ==========  ==========  ==========
 
 The tightest setup paths run from ``dec_bundle[88]`` to ``g_ingress[5].offset_q[1]_reg``,
 from ``rdr_ckpt[0]`` to ``u_control.error_seen[0]_reg`` and from
-``u_checkpoint.redirect_accepted_reg`` to ``dsp_bundle[29]``. The smallest hold slack
-of a port is that of ``scan_in``, +8.9 ps at FF. The functional mode holds ``scan_en``
+``u_free_vec.available[4]_reg`` to ``dec_ready``. The smallest hold slack of a port is
+that of ``scan_in``, +11.1 ps at FF. The functional mode holds ``scan_en``
 low, so every ``scan_out`` is a constant 0 and has no timed path, and the scan ports
 carry no data in that mode. In the shift mode every port has 3,000 ps, 30% of the scan
 period. The resets are in section 4. The shift-mode port slacks were not measured on
-their own on run r24.
+their own on run r29.
 
 4 Resets
 ========
 
 Both resets are active high and synchronous, and each is registered at its port
 before it reaches its domain. Their effects are given in the Larkspur-REN interface
-specification, section 7.2. Their minimum lengths and the figures of run r24 are given
+specification, section 7.2. Their minimum lengths and the figures of run r29 are given
 in the next table, for setup at SS and hold at FF.
 
 ============  ========================  =======  ================  ======  ==========  ==========
 Reset         Pin                       Clock    Minimum length    Budget  Setup       Hold
                                                                    (ps)    slack (ps)  slack (ps)
 ============  ========================  =======  ================  ======  ==========  ==========
-``core_rst``  north, M5, x = 161.53 um  core     2 core cycles     625     +238.2      +42.7
-``ctl_rst``   west, M4, y = 77.87 um    control  2 control cycles  1,250   +999.8      +31.6
+``core_rst``  north, M5, x = 161.53 um  core     2 core cycles     625     +295.3      +41.0
+``ctl_rst``   west, M4, y = 77.87 um    control  2 control cycles  1,250   +998.8      +29.4
 ============  ========================  =======  ================  ======  ==========  ==========
 
 Both resets must be applied after power-up. After ``core_rst`` the free lists write
@@ -227,7 +227,7 @@ Larkspur-REN design specification, section 7, gives it).
 5 Scan
 ======
 
-Every flip-flop is a scan flip-flop, and the 5,801 flip-flops of run r24 are stitched
+Every flip-flop is a scan flip-flop, and the 5,801 flip-flops of run r29 are stitched
 after placement into the 16 chains of the next table. The flip-flops are cut into one
 band per chain by height, and each chain runs east along the upper half of its band
 and back west along the lower half, between its two ports on the west edge.
@@ -245,13 +245,13 @@ reaches its ``scan_out`` through an AND gate with ``scan_en``, which holds every
 ``scan_out`` low in the functional mode. Shift runs at 100 MHz with ``scan_en`` high,
 and a full load of 363 shifts takes 3.63 us. The shift constraints time every port at
 30% of the scan period and every clock gate open. A scan shift simulation of the
-finished r24 netlist through every chain passed with no mismatch, with the chain
+finished r29 netlist through every chain passed with no mismatch, with the chain
 lengths of the table.
 
 6 Power
 =======
 
-The supply pins of run r24 are given in the next table. Each is a 1.6 um wide M9
+The supply pins of run r29 are given in the next table. Each is a 1.6 um wide M9
 strap that runs from y = 2.15 um nearly to the top of the die, at a pitch of
 10.8 um, and the position is the strap's centre.
 
@@ -266,9 +266,9 @@ Sign-off's static drop assumes that every strap is fed along its whole length, s
 top level's M9 must overlay these straps at the same pitch and offsets. Fed only at
 the north and south ends of each strap, the grid of commit ``a00ceba`` read 2.45% on
 ``VDD`` and 1.89% on ``VSS`` on the r15 block, against 1.34% and 1.06% fed along the
-straps (estimates). The drop with that feed was not measured on run r24.
+straps (estimates). The drop with that feed was not measured on run r29.
 
-The static IR drop of run r24 is given in the next table, at TT (0.70 V) with each
+The static IR drop of run r29 is given in the next table, at TT (0.70 V) with each
 instance's power from the workload below and ideal supplies at the M9 pins. The drop
 limit is 2.5% per rail, and the drops of the block and of the chip grid that feeds it
 add, so what the block takes leaves the rest to the top level. The drops are
@@ -282,10 +282,10 @@ Rail     Drop            Worst at                                  Share of 2.5%
 =======  ==============  ========================================  =============  ======================
 
 The drop maps of both rails, drawn by ``scripts/ir_picture.py`` from sign-off's voltage
-files of run r24, are ``doc/images/ir_vdd.png`` and ``doc/images/ir_vss.png``. The
+files of run r29, are ``doc/images/ir_vdd.png`` and ``doc/images/ir_vss.png``. The
 worst drop of each rail lies at the free-list macros' supply pins, on the south edge.
 
-The power of run r24 is given in the next table. It is sign-off's figure at TT for
+The power of run r29 is given in the next table. It is sign-off's figure at TT for
 the testbench's sustained workload (``+test=workload``), whose activity sign-off
 simulates on the final netlist at the 1.25 ns core period for 4,259 ns without cell
 delays, so glitch power is not counted.
@@ -295,15 +295,15 @@ Part                    Power (mW)
 ======================  ==========
 clock network           3.0
 flip-flops              3.2
-combinational cells     11.1
+combinational cells     11.0
 SRAM macros (estimate)  37.8
-total (estimate)        55.1
+total (estimate)        55.0
 ======================  ==========
 
 The total draws about 79 mA at 0.70 V. The power of each macro is given in the next
 table. The stated figure is the estimate of the sign-off limits, with which the grid
 was planned, and the Liberty figure is what the macro's typical view gives under the
-workload's activity on run r24. Sign-off counts each macro at the sum of the two, in
+workload's activity on run r29. Sign-off counts each macro at the sum of the two, in
 the power and in the IR drop, so every figure of the table is an estimate.
 
 ======================  ==========================================  ===========  ============  ============
@@ -321,13 +321,13 @@ all eight                                                           8.7         
 The block is handed to chip integration as the files in the next table. ``make views``
 writes them from the finished database into ``build/flow/larkspur_ren/views/`` in one
 OpenROAD session for each corner and then reads every file back against that database.
-The sizes are those of run r24, whose views were written by the views stage on its
+The sizes are those of run r29, whose views were written by the views stage on its
 build and passed the read-back check.
 
 =============================  =======  ========  ============================================================
 File                           Corner   Size      Content and how it is written
 =============================  =======  ========  ============================================================
-``larkspur_ren.gds``           any      126.8 MB  layout of the finished block with fill, copied from the
+``larkspur_ren.gds``           any      122.3 MB  layout of the finished block with fill, copied from the
                                                   finish stage's GDS
 ``larkspur_ren.v``             any      7.2 MB    netlist of record without tap, fill and decap cells,
                                                   ``write_verilog`` with every cell that has no signal pin
@@ -338,10 +338,10 @@ File                           Corner   Size      Content and how it is written
                                                   ``write_abstract_lef`` with its obstructions replaced
 ``larkspur_ren_func.sdc``      any      4.1 kB    functional constraints, a copy of those signed off
 ``larkspur_ren_shift.sdc``     any      2.1 kB    scan shift constraints, a copy of those signed off
-``larkspur_ren_slow.spef``     slow     178.3 MB  parasitics, ``extract_parasitics`` on the finished layout
+``larkspur_ren_slow.spef``     slow     171.3 MB  parasitics, ``extract_parasitics`` on the finished layout
                                                   in the slow session
-``larkspur_ren_typical.spef``  typical  178.3 MB  a copy of the slow SPEF
-``larkspur_ren_fast.spef``     fast     178.3 MB  a copy of the slow SPEF
+``larkspur_ren_typical.spef``  typical  171.3 MB  a copy of the slow SPEF
+``larkspur_ren_fast.spef``     fast     171.3 MB  a copy of the slow SPEF
 ``larkspur_ren_slow.lib``      slow     581 kB    timing model at SS, 0.63 V, 100 C, ``write_timing_model``
 ``larkspur_ren_typical.lib``   typical  579 kB    timing model at TT, 0.70 V, 25 C, ``write_timing_model``
 ``larkspur_ren_fast.lib``      fast     579 kB    timing model at FF, 0.77 V, 0 C, ``write_timing_model``
@@ -350,12 +350,12 @@ File                           Corner   Size      Content and how it is written
 The slow session writes the views common to every corner, extracts the SPEF and writes
 its model, and the typical and fast sessions copy that SPEF under their own names and
 write their own models, so the timing models and the SPEF files rest on one extraction
-of the finished layout. On run r24 the read-back check finds the GDS equal to the
-finish stage's, the netlist of record equal to ``final.v`` with 57,027 instances, the
+of the finished layout. On run r29 the read-back check finds the GDS equal to the
+finish stage's, the netlist of record equal to ``final.v`` with 56,883 instances, the
 704 pins as placed, and each model's arcs at its own corner's voltage.
 
 The netlist of record is written by the rule with which sign-off writes its own
-netlist from the finished database, and in run r24 the two are equal byte for byte.
+netlist from the finished database, and in run r29 the two are equal byte for byte.
 The SDC files are the signed-off constraints themselves. They source the sign-off
 tool's procedure that finds the register nearest the mean clock arrival, so they are read
 where that tool is installed.
@@ -386,8 +386,8 @@ and is an estimate.
 
 The models are timed with no driving cell on the inputs. The functional constraints
 drive every input from ``BUFx4_ASAP7_75t_R``, and a model timed with them would count
-that driver into every arc of ``core_clk``. On run r24 the driver and the port's wire
-take 13.4 to 16.1 ps at SS (early and late) before the first cell of the ``core_clk``
+that driver into every arc of ``core_clk``. On run r29 the driver and the port's wire
+take 13.2 to 15.8 ps at SS (early and late) before the first cell of the ``core_clk``
 tree, and they are part of the insertion delays of section 2. The top level's own
 driver takes their place. ``VDD`` and ``VSS`` appear in the models as input pins
 without timing.
@@ -399,39 +399,37 @@ therefore applies only together with the block's own netlist and parasitics.
 9 Known limits
 ==============
 
-The block is not signed off. The sign-off of run r24's build gave SIGNOFF PASS with
-29 checks passing, but of the project's own checks ``check-rc`` and ``check-margin``
-fail, while the scan shift, four-state, threshold, utilization and clock-cell checks
-pass. The two misses are given in the next table.
+The block is not signed off. The sign-off of run r29 gave SIGNOFF PASS with 28 checks
+passing, but of the project's own checks ``check-margin`` fails, while the scan shift,
+four-state, threshold, utilization, clock-cell and wire RC checks pass. The miss is
+given in the next table.
 
 ============  ========================================================================================
-Check         Figure on run r24
+Check         Figure on run r29
 ============  ========================================================================================
-check_rc      resistance before routing 54.3%, 15.1% and 12.0% above extraction on M2, M3 and M4
-              against 10%. Capacitance agrees within 3.7% on M2 to M7.
-check_margin  44 of the 1,000 worst endpoints lose more than 60 ps from the clock tree to the
-              finished block, the most 100.4 ps at ``u_map_int.g_shadow[3].copy_q[183]_reg/D``.
-              40 of them are shadow copies and 4 are entries of the integer map.
+check_margin  8 of the 1,000 worst endpoints lose more than 60 ps from the clock tree to the
+              finished block, the most 71.4 ps at ``u_map_int.g_shadow[3].copy_q[236]_reg/D``.
+              All 8 are bits 236 and 254 of the four shadow copies of the integer map, and they
+              lose 66.4 to 71.4 ps.
 ============  ========================================================================================
 
-The following are open on run r24 without failing a sign-off check.
+Two limits of run r24 are closed on run r29. The per-layer resistance used before
+routing agrees with extraction within 1.3% on M2 to M7, where r24 had it 54.3% above
+extraction on M2. The global route ends with no overflow, so the detailed route starts
+from 0 overflow, and it ends with no marker.
 
-* The global route left 65 overflow after its first route, 63 of them on M7, and 1
-  after the incremental route of its repair. The detailed route started from that
-  one, against the specification's start of 0 overflow. It ended with 1 marker,
-  which the ECO stage's routes cleared.
-* The worst data slew is 316.1 ps at SS (``_79696_/A2``) against the limit of 320 ps.
-  The ECO stage repairs to the limit and leaves no margin.
-* The ``ctl_clk`` registers are clocked 25.4 ps before the ``core_clk`` mean at SS
+The following are open on run r29 without failing a sign-off check.
+
+* The ``ctl_clk`` registers are clocked 14.5 ps before the ``core_clk`` mean at SS
   (section 2), against the 10 ps of the skew budget. Port skew and every crossing
   path pass.
 * The drc check judged 60 of the die's 297 windows. It found no marker beyond a stock
   block's in those windows, and the others were not checked.
 * Mutant 96 survives. It removes the reset of ``restore_from_store`` in the checkpoint
-  unit. With the specified two-cycle core reset no output differs, and no test within
-  the specification exposes it.
-* ``signoff run --release``, which allows nothing open, was not run. With the two own
-  checks failing it would not pass.
+  unit. The mutant is equivalent under the specified two-cycle core reset, since no
+  output then differs, and no test within the specification exposes it.
+* ``signoff run --release``, which allows nothing open, was not run. With
+  ``check-margin`` failing it would not pass.
 
 The following approximations apply to every figure and view.
 

@@ -512,7 +512,7 @@ Both clock trees are built by the block's own script from the floorplan, with ev
 object found by query. Each register clock pin lies the same number of cells below its
 clock port, and each cell of a level is sized for one slew, so that the levels have
 about equal delays. The core_clk tree has the levels in the next table. The counts and
-cells are those of the clock-tree stage of the release run r24 (core 320.76 x
+cells are those of the clock-tree stage of the release run r29 (core 320.76 x
 76.95 um).
 
 =====  =============  =================================================  ======  ================
@@ -542,10 +542,10 @@ placed at the cluster's centre. Until run r21 the gate clusters were those of th
 buffers, up to 24 registers within 50 um; on r18's routed block the vector map's copies
 of 22 registers then reached 100.1 ps at SS at their registers, and the ECO stage had to
 split nine leaves. Each copy shares the enable and test enable of the gate, and each
-group of up to eight copies takes them through a buffer of its own (300 BUFx4f on r24).
+group of up to eight copies takes them through a buffer of its own (300 BUFx4f on r29).
 The registers of the free core_clk root are driven by leaf buffers of up to 24
 registers, and each SRAM macro has a leaf buffer at its clock pin, so that the macros
-are clocked at the registers' level. The leaf drivers of run r24 are shown in the next
+are clocked at the registers' level. The leaf drivers of run r29 are shown in the next
 table.
 
 =================================  ======  ==================================
@@ -573,7 +573,7 @@ drivers. Its tile buffer is sized to the arrival of its core_clk twin, and its b
 and leaf drivers so that its registers' mean arrival equals that of the core_clk
 registers, taken halfway between SS and FF.
 
-The insertion delays of run r24 are given in the next table, as the mean register
+The insertion delays of run r29 are given in the next table, as the mean register
 arrival. The clock-tree figures use placement parasitics, and the routed figures are
 sign-off's, on the finished block's extraction with one corner at a time. The macro
 clock arrivals rest on the typical-only SRAM models and are estimates.
@@ -583,11 +583,11 @@ Clock               SS (ps)    TT (ps)    FF (ps)
 ==================  =========  =========  =========
 core_clk, tree      308.6      not read   189.3
 ctl_clk, tree       297.2      not read   177.8
-core_clk, routed    288.9      217.2      177.2
-ctl_clk, routed     263.5      196.2      158.5
+core_clk, routed    287.4      216.4      176.7
+ctl_clk, routed     272.9      204.2      165.5
 ==================  =========  =========  =========
 
-The skew budget at SS and the figures of run r24 are given in the next table. Each
+The skew budget at SS and the figures of run r29 are given in the next table. Each
 part is the spread of that part of the arrival across the 5,753 core_clk registers,
 from the 2nd to the 98th percentile, and the totals are the spread of the whole
 arrival and the worst port register against the mean. The tree column uses the
@@ -596,22 +596,22 @@ finished block with its extraction, both measured by ``scripts/clock_levels.tcl`
 (``make clock-levels``).
 
 ===================================  ==========  ===============  ===============
-Part                                 Budget      Tree, r24 (ps)   Routed, r24 (ps)
+Part                                 Budget      Tree, r29 (ps)   Routed, r29 (ps)
 ===================================  ==========  ===============  ===============
-Trunk, to the tile inputs            10          8.9              10.1
-Tile stage                           10          12.7             19.6
+Trunk, to the tile inputs            10          8.9              12.2
+Tile stage                           10          12.7             20.7
 Branch stage                         15          8.7              12.6
-Leaf stage                           15          14.4             13.4
-All core_clk registers               50          29.2             41.4
+Leaf stage                           15          14.4             13.3
+All core_clk registers               50          29.2             37.1
 Port registers from the mean         62.5        not measured     20.6
-ctl_clk mean from core_clk mean      10          -11.3            -25.4
+ctl_clk mean from core_clk mean      10          -11.3            -14.5
 ===================================  ==========  ===============  ===============
 
-The routed spread of all core_clk registers is 33.5 ps at TT and 29.9 ps at FF, and
-sign-off's own clock skew figure at SS is 55.9 ps. The tile stage exceeds its part of
-the budget, by 2.7 ps at the tree and 9.6 ps routed, and the whole spread stays within
-50 ps. The ctl_clk mean arrives 25.4 ps (SS), 21.1 ps (TT) and 18.8 ps (FF) before the
-core_clk mean on the routed block, against the budget of 10 ps. Port skew and every
+The routed spread of all core_clk registers is 31.2 ps at TT and 28.6 ps at FF, and
+sign-off's own clock skew figure at SS is 53.4 ps. The tile stage exceeds its part of
+the budget by 2.7 ps at the tree and 10.7 ps routed, and the routed trunk exceeds its
+part by 2.2 ps. The whole spread stays within 50 ps. The ctl_clk mean arrives 14.5 ps
+(SS), 12.2 ps (TT) and 11.2 ps (FF) before the core_clk mean on the routed block, against the budget of 10 ps. Port skew and every
 crossing path pass with it, and the miss is listed as open. Routed nets of the leaf
 and branch levels run partly on M2 and M3, whose resistance is above the M5 figure
 used before routing.
@@ -859,41 +859,52 @@ M5's.
 Layer            R (ohm/um)  C (fF/um)  Kit C (fF/um)  Derivation
 ===============  ==========  =========  =============  ===============================================================
 M1               70.42       1e-10      1e-10          kit, cell pins only
-M2               46.23       0.204      0.185          R from the kit, 54.3% above extraction on run r24, a miss.
-                                                       C from extraction of a routed block, +2.7% on r24.
-M3               36.33       0.189      0.154          R from the kit, 15.1% above extraction on r24, a miss.
-                                                       C from extraction of a routed block, +2.1% on r24.
-M4               20.31       0.222      0.189          R from the kit, 12.0% above extraction on r24, a miss.
-                                                       C from extraction of a routed block, -2.0% on r24.
-M5               19.30       0.201      0.172          R from the kit, +1.3% on r24.
-                                                       C from extraction of a routed block, -3.7% on r24.
-M6               11.86       0.234      0.176          R from the kit, -0.3% on r24.
-                                                       C from extraction of a routed block, +2.1% on r24.
-M7               12.53       0.193      0.147          R from the kit, -0.0% on r24.
-                                                       C from extraction of a routed block, -2.5% on r24.
+M2               29.96       0.204      0.185          R from extraction of the routed r24 block (kit 46.23),
+                                                       -0.0% on run r29. C from extraction of a routed block,
+                                                       +2.7% on r29.
+M3               31.55       0.189      0.154          R from extraction of the routed r24 block (kit 36.33),
+                                                       -0.0% on r29. C from extraction of a routed block,
+                                                       +1.9% on r29.
+M4               18.13       0.222      0.189          R from extraction of the routed r24 block (kit 20.31),
+                                                       +0.0% on r29. C from extraction of a routed block,
+                                                       -2.1% on r29.
+M5               19.30       0.201      0.172          R from the kit, +1.3% on r29.
+                                                       C from extraction of a routed block, -2.7% on r29.
+M6               11.86       0.234      0.176          R from the kit, -0.3% on r29.
+                                                       C from extraction of a routed block, +1.9% on r29.
+M7               12.53       0.193      0.147          R from the kit, -0.0% on r29.
+                                                       C from extraction of a routed block, -1.2% on r29.
 M8               8.4         none       none           the extraction rules' M8 figure (8.45), since the kit's RC set
                                                        gives none. Power straps only.
 M9               8.9         none       none           the extraction rules' M9 figure (8.89), since the kit's RC set
                                                        gives none. Power straps and supply pins only.
-unrouted signal  32.32       0.2072     0.1733         R the kit's average, 50% above r24's routed layer mix (21.5).
-                                                       C the mean of M2 to M7, 1.0% below r24's routed mean (0.2093).
+unrouted signal  32.32       0.2072     0.1733         R the kit's average, 50% above r29's routed layer mix (21.6).
+                                                       C the mean of M2 to M7, 0.9% below r29's routed mean (0.2091).
 ===============  ==========  =========  =============  ===============================================================
 
 The capacitances of M2 to M7 were raised from the kit's figures to those of an
 extraction of a routed Larkspur-REN for run r07, and only a raise is taken. No run
 record names the extraction they came from. Each error above is the figure before
-routing against extraction of the finished r24 block, the release run, as
+routing against extraction of the finished r29 block, the release run, as
 ``make check-rc`` measures it (Larkspur-REN correlation record, section 2). The
-capacitance is within 3.7% on every layer, against the target of 10%.
+capacitance is within 2.7% and the resistance within 1.3% on every layer, against the
+target of 10%.
 
-The resistance misses the target on M2, M3 and M4, where the kit's figures lie above
-extraction, and ``make check-rc`` fails there. Run r19 took those three layers from
-extraction (29.97, 31.56 and 18.13 ohm/um) on the stacked free-list floorplan, and its
-global route ended with 40 overflow and its routed block at -70.6 ps. Run r25 routed
-r24's clock-tree database once with them, and the global route then chose other
-critical nets and read -82.2 ps on its estimate against -7.1 ps with the kit's
-figures. The release keeps the kit's figures, and the item stays open. The extracted
-figures of r24 equal those of runs r17 and r18 within 0.01 ohm/um.
+The resistances of M2, M3 and M4 are those of extraction of the routed r24 block, on
+the segments that lie on one layer and hold no via. The kit's figures lie 54.3%,
+15.1% and 12.0% above them, and they missed the target on r24. Three earlier attempts
+with the extracted figures failed. Run r19 took them (29.97, 31.56 and 18.13 ohm/um)
+on the stacked free-list floorplan, and its global route ended with 40 overflow and
+its routed block at -70.6 ps. Run r25 routed r24's clock-tree database once with
+them, and the global router, which ranks its critical nets by slack, then chose other
+nets and read -82.2 ps against -7.1 ps with the kit's figures. Run r27 gave the
+router no critical nets, which made the route the same with either table, and its
+first route had no overflow and +46.9 ps. The stage's repair and incremental route
+then ended at -40.1 ps with 3 overflow. Run r28 repaired on the first route's
+parasitics and then routed the whole block again in full, and the stage ended with no
+overflow at +35.8 ps. The release run r29 carries both changes and meets the target
+on every layer. The extracted figures of r24 equal those of runs r17, r18 and r29
+within 0.01 ohm/um.
 
 Each unrouted signal wire is stretched over its Steiner length by the factors of the
 next table, which scale its resistance and its capacitance alike.
@@ -904,11 +915,12 @@ Stage                      Stretch  Derivation
 placement estimate         1.3      run r17. Timed again with 1.3, the r17 clock tree leaves 1 of the
                                     1,000 worst routed endpoints over 60 ps of loss, against 632 without
                                     a stretch (Larkspur-REN correlation record, section 6). Built with
-                                    it, run r24 leaves 44 over 60 ps after the ECO stage, all on one
-                                    detoured tag path, and the median endpoint gains 6.3 ps.
+                                    it, run r29 leaves 8 over 60 ps after the ECO stage, all on the
+                                    integer free list's head-to-map paths, and the median endpoint
+                                    gains 21.9 ps.
 ECO, new and changed nets  1.7      the 579 nets that an ECO added to the r12 block, at 1.7 times
                                     their plain estimate. No run record holds this measurement, and
-                                    it was not measured on r24.
+                                    it was not measured on r29.
 =========================  =======  ====================================================================
 
 10.4 Setup margins
@@ -919,38 +931,47 @@ period. Synthesis maps to the period less its margin, and placement, the clock t
 and global route repair setup to their margins. Hold repair at the clock tree and at
 global route keeps the stage's own setup margin, and hold repair in the ECO stage
 keeps none. A margin covers the loss from its stage to the finished block at the 90th
-percentile of the 1,000 worst endpoints, measured on the release run r24
-(Larkspur-REN correlation record, section 7).
+percentile of the 1,000 worst endpoints. The placement and clock-tree margins were
+derived on run r24. All four are kept unchanged for the release run r29, which
+measures the loss again (Larkspur-REN correlation record, section 7).
 
 ============  ===========  ===================================================  ==================================================
 Stage         Margin (ps)  Covers                                               Derivation
 ============  ===========  ===================================================  ==================================================
 synthesis     150          wires, repeaters and the scan swap, which synthesis  estimate, set before the first placement. The
-                           does not see                                         unbuffered netlist's loss (550.2 ps at 90% on
-                                                                                r24) is made up by repair at placement.
-placement     80           the clock tree's skew and the routing after it       loss to the finished block, 79.8 ps at 90% on r24
-clock tree    40           the routing after the tree                           loss to the finished block, 38.9 ps at 90% on r24
-global route  10           the global-route wires against the detailed route    set at run r08. The loss at 90% on r24 is 19.3 ps,
-                                                                                so by the rule above it would be 20 ps.
+                           does not see                                         unbuffered netlist's loss (514.4 ps at 90% on
+                                                                                r29) is made up by repair at placement.
+placement     80           the clock tree's skew and the routing after it       loss to the finished block, 79.8 ps at 90% on r24.
+                                                                                On r29 it is 70.0 ps, so by the rule above the
+                                                                                margin would be 70 ps.
+clock tree    40           the routing after the tree                           loss to the finished block, 38.9 ps at 90% on r24.
+                                                                                On r29 it is 27.5 ps, so by the rule above the
+                                                                                margin would be 30 ps.
+global route  10           the global-route wires against the detailed route    set at run r08. The loss at 90% on r29 is 37.9 ps
+                                                                                (19.3 ps on r24), so by the rule above it would
+                                                                                be 40 ps.
 ============  ===========  ===================================================  ==================================================
 
-The margins that run r24 used are given in the next table, as the loss of setup
+The margins that run r29 used are given in the next table, as the loss of setup
 slack from each stage to the ECO result among the block's 1,000 worst endpoints, in
 ps. A negative loss is a gain.
 
 ============  ======  ============  =========  ==========  ===============
 Stage         Margin  Loss, median  Loss, 90%  Loss, most  Over the margin
 ============  ======  ============  =========  ==========  ===============
-synthesis     150     498.9         550.2      599.6       906
-placement     80      25.9          79.8       496.3       98
-clock tree    40      -6.3          38.9       100.4       96
-global route  10      -8.0          19.3       44.0        226
+synthesis     150     467.9         514.4      587.2       890
+placement     80      11.3          70.0       131.4       78
+clock tree    40      -21.9         27.5       71.4        34
+global route  10      11.3          37.9       57.7        538
 ============  ======  ============  =========  ==========  ===============
 
-The global-route stage of r24 ended at -21.1 ps after its repair, and the detailed
-route and the ECO stage made up the rest. The 44 endpoints that lose more than the
-60 ps of the margin target all lie on paths from the integer free list's head to the
-integer map, whose wires detour in the band above the store row.
+Every stage of r29 ended above its margin, the global-route stage at +35.8 ps after
+its repair and second full route, and the finished block at +42.5 ps. The
+global-route estimate reads faster than the routed block, and the median endpoint
+loses 11.3 ps from the global route to the ECO result, against a gain of 8.0 ps on
+r24. The 8 endpoints that lose more than the 60 ps of the margin target all lie on
+paths from the integer free list's head to the integer map's shadow copies. In the
+median they lose 44.7 ps at the global route and 26.0 ps more in the detailed route.
 
 10.5 Hold margins
 -----------------
@@ -962,15 +983,15 @@ first and then the scan hops, with ``scan_en`` free in the second pass.
 Paths       Margin (ps)  Covers                                            Derivation
 ==========  ===========  ================================================  ================================================
 functional  20           routed RC at FF, and flat timing at the chip      the hold loss at FF from the clock tree to the
-                         level (4 to 6 ps, with no recorded source)        finished block, 10.1 ps at 90% and 27.3 ps at
-                                                                           most, and from global route 4.1 ps and 18.0 ps
-                                                                           (r24)
+                         level (4 to 6 ps, with no recorded source)        finished block, 9.6 ps at 90% and 28.7 ps at
+                                                                           most, and from global route 6.3 ps and 17.1 ps
+                                                                           (r29)
 scan hops   5            a few um of wire between neighbouring flip-flops  run r08, where it cut the delay cells from 6,063
-                                                                           to 3,486. The loss from the clock tree on r24 is
-                                                                           1.8 ps at 90% and 12.7 ps at most.
+                                                                           to 3,486. The loss from the clock tree on r29 is
+                                                                           2.1 ps at 90% and 13.9 ps at most.
 ==========  ===========  ================================================  ================================================
 
-The next table follows the FF hold slack of run r24 from the clock tree to the ECO
+The next table follows the FF hold slack of run r29 from the clock tree to the ECO
 result, in ps, for the endpoints within 50 ps (functional) or 20 ps (scan hops) after
 the clock tree, as ``scripts/hold_margins.tcl`` (``make hold-margins``) measures it.
 The losses are from the clock tree to the ECO result.
@@ -978,22 +999,24 @@ The losses are from the clock tree to the ECO result.
 ==========  ======  =========  ==========  ============  ======  ======  =====  =====  ====
 Paths       Margin  Endpoints  Clock tree  Global route  Route   ECO     50%    90%    Most
 ==========  ======  =========  ==========  ============  ======  ======  =====  =====  ====
-functional  20      1,564      +12.7       +2.1          +6.7    +20.1   0.7    10.1   27.3
-scan hops   5       4,109      +3.9        -21.2         -12.7   +5.0    0.4    1.8    12.7
+functional  20      1,564      +12.7       +1.8          -3.4    +19.8   0.8    9.6    28.7
+scan hops   5       4,109      +3.9        -3.9          -5.2    +4.9    0.5    2.1    13.9
 ==========  ======  =========  ==========  ============  ======  ======  =====  =====  ====
 
 The margins cover the 90th percentile of the loss, and the largest losses are left to
-the repairs of the later stages. The global-route stage's own repair did not reach its
-margins, and the ECO stage brought both classes back above them.
+the repairs of the later stages. The global-route stage's own repair and the detailed
+route did not reach the margins. The ECO stage brought the functional paths to
++19.8 ps and the scan hops to +4.9 ps, within 0.2 ps of their margins, and left no
+endpoint below 0.
 
-On run r24 the global-route stage ended at -21.2 ps of hold at FF on its own estimate
-after its repair, the routed block read -4.1 ps before the ECO stage and +4.5 ps after
-it on the stage's own timing. That report gives +5.0 ps for the ``core_clk`` registers,
-scan hops included, +11.0 ps for the ``ctl_clk`` registers, +20.1 ps at the macro write
-pins and +4.5 ps at the inputs, and the functional paths were not timed apart from the
-scan hops. Sign-off reads +5.0 ps at FF, +8.7 ps at TT and
-+12.7 ps at SS, each on a scan hop between shadow copies of the integer map
-(Larkspur-REN correlation record, section 7).
+On run r29 the global-route stage ended at -3.9 ps of hold at FF on its own estimate
+after its repair (-21.2 ps on r24). On the ECO stage's own timing the routed block
+read -16.0 ps (at the inputs), +3.4 ps after the stage's first pass and +4.9 ps after
+its second. That report gives +4.9 ps for
+the ``core_clk`` registers, scan hops included, +8.2 ps for the ``ctl_clk`` registers,
++19.7 ps at the macro write pins and +5.1 ps at the inputs, and the functional paths
+were not timed apart from the scan hops. Sign-off reads +4.9 ps at FF, +9.5 ps at TT
+and +15.9 ps at SS, each on a scan hop (Larkspur-REN correlation record, section 7).
 
 ECO margins of their own were tried and not kept: 20 ps on the scan hops at split
 clock leaves and a slew margin of 10% or 15% in the ECO's electrical repair. Every

@@ -110,8 +110,11 @@ and ``signoff run --release`` was not run.
 
 The wire resistance target is met, and the margin loss fell from 44 endpoints over
 60 ps to 8. All 8 end at two bits of the integer map's shadow copies
-(``copy_q[236]`` and ``copy_q[254]``, four copies each), 66.4 to 71.4 ps. The
-block is not signed off. The margin loss stays in ``signoff/pending`` with r29's
+(``copy_q[236]`` and ``copy_q[254]``, four copies each), 66.4 to 71.4 ps, on paths
+from the integer free list's head (``head_column[3]`` and ``head_column[5]``), the
+path family of r24's losses. They lose about 46 ps from the clock tree to the global
+route and 27 ps in the detailed route, and keep +120.3 to +126.9 ps of slack after the
+ECO stage (Larkspur-REN correlation record, section 5). The block is not signed off. The margin loss stays in ``signoff/pending`` with r29's
 figures, after the attempts of runs r22, r25 to r28 and this run.
 
 After the run, the analysis targets ``integration-figures`` and ``clock-levels`` were

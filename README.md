@@ -97,7 +97,9 @@ in `signoff/pending`, and it keeps release 1.0 from being signed off:
 
 * Margin loss: 8 of the 1,000 worst endpoints lose more than 60 ps from
   the clock tree to the finished block, 66.4 to 71.4 ps, all at the
-  integer map's shadow copies of bits 236 and 254. Run r24 had 44 over
+  integer map's shadow copies of bits 236 and 254, on paths from the
+  integer free list's head (`head_column[3]` and `[5]`). These endpoints
+  keep +120.3 to +126.9 ps of setup slack. Run r24 had 44 over
   60 ps, the most 100.4 ps, from the integer free list's head to the map
   through nets that detoured above the store row. The attempts were run
   r22 (free-list macros side by side), runs r25 and r26 (a critical-net
@@ -108,9 +110,12 @@ in `signoff/pending`, and it keeps release 1.0 from being signed off:
   11.2 ps (FF) before the `core_clk` mean on the routed block, against
   the 10 ps of the specification's skew budget (section 8.4). Port skew
   and every crossing path pass.
-* The global-route margin of 10 ps was set at run r08. The specification,
-  section 10.4, derives each margin from the measured loss at the 90th
-  percentile, and the flow was not changed after the release run.
+* The setup margins were not set again from r29's losses. The
+  specification, section 10.4, derives each margin from the measured loss
+  at the 90th percentile, which on r29 is 70.0 ps from placement (margin
+  80), 27.5 ps from the clock tree (margin 40) and 37.9 ps from the global
+  route (margin 10, set at run r08). By that rule the global-route margin
+  would be 40 ps. The flow was not changed after the release run.
 * The integer map's shadow copies spread into the west slot region (r17
   placement; not measured again since).
 * Mutant 96 survives. It removes the reset of `restore_from_store` in the
