@@ -67,6 +67,10 @@ limits, and wrote its figures to ``runs/signoff.csv``.
 
     SIGNOFF PASS larkspur_ren: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+Sign-off run again on r29's build from the project's checkout, where the record
+check compares the figures with ``runs/signoff.csv``, gave SIGNOFF PASS with 29
+passed (record 18 of 18 items).
+
 The next table compares the main figures with run r24. Slack is sign-off's, and the
 SRAM paths make the slack and power figures estimates.
 

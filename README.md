@@ -24,7 +24,9 @@ are in `doc/images/3_place.png` and `3_place_congestion.png`.
 **Status: release 1.0 is not signed off.** Run r29, one `make signoff`
 of commit `d269916` from an empty build folder in a clean clone beside the
 checkout, gave **SIGNOFF PASS larkspur_ren: 28 passed** (lock included,
-record written). Every own check passes but one: the setup loss from the
+record written), and sign-off run again on r29's build from the checkout,
+with the record compared, gave **SIGNOFF PASS larkspur_ren: 29 passed**.
+Every own check passes but one: the setup loss from the
 clock tree to the routed block (check_margin), with 8 endpoints over
 60 ps. It stands in `signoff/pending`, so `make signoff` ends in a
 failure and `signoff run --release` was not run.
@@ -144,8 +146,8 @@ It runs sign-off's RTL checks (lock, design, bench, coverage, mutants), the
 four-state check, the flow through global placement with its constraint,
 macro, supply, floorplan and scan checks, and sign-off's early run on the
 placed database, and the decision test of the ECO stage's second pass
-(`tests/cases/eco_pass_test.sh`). It took 9.4 minutes with 8 threads on
-eight cores in a clean clone with an empty HOME (commit `740daca`, whose
+(`tests/cases/eco_pass_test.sh`). It took 11.4 minutes with 7 threads on
+seven cores in a clean clone with an empty HOME (commit `d1e1e57`, whose
 files that CI uses equal the head's; 5 passed, 0 failed).
 
     make signoff
