@@ -16,7 +16,7 @@ Rows 12 and 13 come from a second reading of the architecture, and rows 14 to 17
 a review of the changes made while the RTL was built. Rows 18 to 29 come from reading
 runs r07 to r15, rows 30 to 35 from a review of the changed floorplan and grid, and
 rows 36 to 39 from runs r18 and r19, rows 41 to 44 from run r21 and a
-review of the changed free-list floorplan, and rows 45 to 47 from runs r22 and r23. The fixes are carried
+review of the changed free-list floorplan, rows 45 to 47 from runs r22 and r23, and rows 48 to 51 from runs r24 to r28. The fixes are carried
 in the Larkspur-REN design specification and the Larkspur-REN interface specification,
 cited below by section. The last column names the testbench run (its ``+test`` entry)
 and the case inside it, or the flow run, that covers the row.
@@ -277,10 +277,12 @@ and the case inside it, or the flow run, that covers the row.
        routed block without its extraction, so it reported 53 endpoints over 60 ps
        where 941 were.
      - high
-     - The margin check now reads its extraction back as SPEF. The table is to be set
-       from the measured losses of the next signed-off run
-       (scripts/correlation.tcl).
-     - check_margin, seen to fail on r15 with 941 endpoints over 60 ps.
+     - The margin check now reads its extraction back as SPEF. The placement and
+       clock-tree margins were set from the losses of run r24 at the 90th
+       percentile (79.8 and 38.9 ps). The global-route margin stays at 10 ps,
+       against 37.9 ps measured on run r29, and is open.
+     - check_margin, seen to fail on r15 with 941 endpoints over 60 ps; losses by
+       stage on runs r24 and r29 (scripts/correlation.tcl).
    * - 27
      - IR drop of 2.64% on VDD at u_history_sram0 against the project's 2.5%.
      - medium
