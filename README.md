@@ -82,7 +82,8 @@ pass's decision test. In the sign-off of run r29 every check passes:
 lock, size, design, bench, coverage, mutants, equiv, rtl, structure,
 crossings, placement, macros, grid, parasitics, corners, electrical,
 slack, lvs, power, routing, exceptions, clocks, constrained, sdc, gatesim,
-ir, drc and goals, 28 in all (record written, not compared). Of the
+ir, drc and goals, 28 in all, and record, compared in the rerun from the
+checkout (29). Of the
 project's own checks, scan shift, the four-state check, SLVT share,
 utilization, clock cells and the wire RC check pass on r29. The wire
 resistance target and the start of the detailed route at 0 overflow are
