@@ -147,8 +147,8 @@ It runs sign-off's RTL checks (lock, design, bench, coverage, mutants), the
 four-state check, the flow through global placement with its constraint,
 macro, supply, floorplan and scan checks, and sign-off's early run on the
 placed database, and the decision test of the ECO stage's second pass
-(`tests/cases/eco_pass_test.sh`). It took 11.4 minutes pinned to seven
-cores in a clean clone with an empty HOME (commit `d1e1e57`, whose
+(`tests/cases/eco_pass_test.sh`). It took 10.1 minutes with 8 threads on
+eight cores in a clean clone with an empty HOME (commit `4c0c86b`, whose
 files that CI uses equal the head's; 5 passed, 0 failed).
 
     make signoff
