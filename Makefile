@@ -40,7 +40,7 @@ SYNTH_INPUTS        := design.json $(RTL) flow/lib/synth.tcl $(BLOCK)/margins.tc
 PNR_INPUTS          := flow/lib/common.tcl $(BLOCK)/setup.tcl constraints/func.sdc
 FLOORPLAN_INPUTS    := $(PNR_INPUTS) flow/lib/floorplan.tcl flow/lib/scan.tcl $(BLOCK)/outline.tcl $(BLOCK)/floorplan.tcl $(BLOCK)/pdn.tcl
 GLOBAL_PLACE_INPUTS := $(PNR_INPUTS) flow/lib/global_place.tcl flow/lib/scan.tcl
-PLACE_INPUTS        := $(PNR_INPUTS) flow/lib/place.tcl $(BLOCK)/margins.tcl
+PLACE_INPUTS        := $(PNR_INPUTS) flow/lib/place.tcl flow/lib/spares.tcl $(BLOCK)/margins.tcl
 
 # ==========================================================================
 # Content stamps

@@ -616,6 +616,54 @@ crossing path pass with it, and the miss is listed as open. Routed nets of the l
 and branch levels run partly on M2 and M3, whose resistance is above the M5 figure
 used before routing.
 
+8.5 Spare cells
+---------------
+
+Spare cells are placed for metal-only changes after tape-out. The placement stage adds
+them to the legalized block, ahead of the scan enable tree and timing repair, in
+clusters of the mix in the next table and one TIELOx1 each. Each master is the
+netlist's most used one of its function, in its most used flavour, and no spare is
+SLVT.
+
+=========  =====================  ======  ==========================================
+Kind       Cell                   Count   Use
+=========  =====================  ======  ==========================================
+nand2      NAND2x1_ASAP7_75t_R    2       logic
+nor2       NOR2x1_ASAP7_75t_R     2       logic
+inv        INVx1_ASAP7_75t_R      2       logic, select of a multiplexer
+buf        BUFx2_ASAP7_75t_L      1       repeater
+aoi21      AOI21x1_ASAP7_75t_R    1       logic
+oai21      OAI21x1_ASAP7_75t_R    1       logic
+mux        OA22x2_ASAP7_75t_R     1       2:1 multiplexer, as the map read ports
+flop       SDFHx1_ASAP7_75t_L     1       register
+gate       ICGx2_ASAP7_75t_L      1       clock gate
+=========  =====================  ======  ==========================================
+
+The number of clusters is 1% of the design cells at placement (taps, fill and macros
+left out) over the 12 cells of a cluster, rounded. Clusters are placed outside every
+fence and macro keep-out. Each register and clock gate is first taken to its nearest
+open row position, and the clusters then go farthest-first among those positions, so
+that they spread evenly over the area that holds registers. The slot fences hold
+combinational logic only, and any of their cells lies within half a fence width (at most 5.4
+um) of a cluster at the fence's edge. Every register and clock gate must lie within 25
+um (width plus height) of a cluster's centre.
+
+Every input of a cluster is on the net ``spare_NN_low`` of its own tie cell, and every
+output is open, so each cell is static: the clock gate holds GCLK low and the flop never
+loads. The cells are named ``spare_NN_KIND_K`` and the tie cell ``spare_NN_tie``. They
+are FIRM and dont_touch, and so are their tie nets, so that no later legalization,
+repair, clock-tree step or fill moves, sizes or removes them. A metal-only change must
+clear dont_touch on a cell and its net before it connects them. The flop is left off
+the scan chains and the clock gate off the clock trees. The placement stage lists every
+spare with its master and place in ``reports/3_place_spares.txt``, and its cell report
+counts the spares apart from the design cells.
+
+On the global placement of release run r29 the stage placed 45 clusters, 540 spare
+cells (1.0% of 53,868 placed cells) and 45 tie cells, with a worst reach of 21.6 um and
+95% of the registers within 17.4 um. The placed setup WNS stayed at 82.6 ps. After the
+clock-tree stage the setup WNS was 45.9 ps (46.0 ps without spares) and the hold WNS at
+FF 3.9 ps, as before.
+
 9 Sizes and margins
 ===================
 

@@ -331,9 +331,16 @@ proc scan_sinks {net} {
     return $sinks
 }
 
+# Spare flops stay off the chains
 set flops {}
+set spare_flops {}
 foreach inst [$block getInsts] {
-    if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+    if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[string match $design(spare_prefix)* [$inst getName]]} {
+        lappend spare_flops $inst
+    } else {
         lappend flops $inst
     }
 }
@@ -376,10 +383,147 @@ foreach inst $flops {
         lappend found "[$inst getName] ([[$inst getMaster] getName]) is on no chain"
     }
 }
+foreach inst $spare_flops {
+    if {[dict exists $on_chain [$inst getName]]} {
+        lappend found "spare [$inst getName] is on chain [dict get $on_chain [$inst getName]]"
+    }
+}
 if {$design(scan_chains) != $target(chains)} {
     lappend found "the settings ask for $design(scan_chains) chains"
 }
-record "scan chains" $found "[llength $flops] flops, lengths [join [lsort -integer -unique $lengths] /]"
+record "scan chains" $found "[llength $flops] flops, lengths [join [lsort -integer -unique $lengths] /], [llength $spare_flops] spare flops off the chains"
+
+# ==========================================================================
+# Spare cells
+# ==========================================================================
+
+# Judged once the cells sit on rows: every cluster holds the settings'
+# mix and one tie cell, each cell is fixed and dont_touch, outside every
+# fence and keep-out, with its inputs on its own tie net and its outputs
+# open, and every register lies within the stated reach of a cluster
+set found {}
+set clusters [dict create]
+set spare_count 0
+set design_cells 0
+set fences {}
+foreach region [$block getRegions] {
+    if {[$region getRegionType] eq "EXCLUSIVE"} {
+        foreach box [$region getBoundaries] {
+            lappend fences [list [$region getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+}
+set registers {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name   [$inst getName]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}
+        || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set spot [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {![string match $design(spare_prefix)* $name]} {
+        incr design_cells
+        if {[$master isSequential]} {
+            lappend registers [list $name {*}$spot]
+        }
+        continue
+    }
+    if {![regexp "^$design(spare_prefix)(\\d+)_(\[a-z0-9\]+)" $name -> cluster kind]} {
+        lappend found "$name does not name its cluster and kind"
+        continue
+    }
+    dict lappend clusters $cluster [list $kind [$master getName] {*}$spot]
+    if {$kind ne "tie"} {
+        incr spare_count
+    }
+    if {[$inst getPlacementStatus] ne "FIRM"} {
+        lappend found "$name is [$inst getPlacementStatus], not FIRM"
+    }
+    if {![$inst isDoNotTouch]} {
+        lappend found "$name is not dont_touch"
+    }
+    foreach fence $fences {
+        lassign $fence fence_name x0 y0 x1 y1
+        if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+            lappend found "$name lies in fence $fence_name"
+        }
+    }
+    foreach macro $macros {
+        lassign $macro macro_name x0 y0 x1 y1
+        if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+            lappend found "$name lies within $target(keep_out) um of $macro_name"
+        }
+    }
+    set low "$design(spare_prefix)${cluster}_low"
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isInputSignal] && ($net eq "NULL" || [$net getName] ne $low)} {
+            lappend found "$name/$pin is not on $low"
+        } elseif {[$iterm isOutputSignal] && $kind ne "tie" && $net ne "NULL"} {
+            lappend found "$name/$pin drives [$net getName]"
+        } elseif {[$iterm isOutputSignal] && $kind eq "tie" && ($net eq "NULL" || [$net getName] ne $low)} {
+            lappend found "$name/$pin does not drive $low"
+        }
+    }
+}
+set mix [dict create tie 1]
+foreach {kind cell count} $design(spare_mix) {
+    dict set mix $kind $count
+}
+set centres {}
+dict for {cluster cells} $clusters {
+    set kinds [dict create]
+    set sx 0
+    set sy 0
+    foreach cell $cells {
+        lassign $cell kind master x y
+        dict incr kinds $kind
+        incr sx $x
+        incr sy $y
+    }
+    if {[lsort -stride 2 $kinds] ne [lsort -stride 2 $mix]} {
+        lappend found "cluster $cluster holds [lsort -stride 2 $kinds], not [lsort -stride 2 $mix]"
+    }
+    lappend centres [list [expr {$sx / [llength $cells]}] [expr {$sy / [llength $cells]}]]
+}
+set worst 0
+set worst_name ""
+if {[llength $centres] > 0} {
+    foreach register $registers {
+        lassign $register name x y
+        set nearest {}
+        foreach point $centres {
+            set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+            if {$nearest eq "" || $distance < $nearest} {
+                set nearest $distance
+            }
+        }
+        if {$nearest > $worst} {
+            set worst $nearest
+            set worst_name $name
+        }
+    }
+}
+if {$legal && [dict size $clusters] == 0} {
+    lappend found "no spare cells in a legalized database"
+}
+if {$worst > $design(spare_reach) * $units} {
+    lappend found [format "%s lies %.1f um from the nearest cluster, over %.0f um" $worst_name [expr {$worst / $units}] $design(spare_reach)]
+}
+if {$legal} {
+    set detail [format "%d clusters, %d spare cells (%.2f %% of %d), register reach %.1f um (limit %.0f um)" \
+        [dict size $clusters] $spare_count [expr {100.0 * $spare_count / max(1, $design_cells)}] $design_cells \
+        [expr {$worst / $units}] $design(spare_reach)]
+    record "spare cells" $found $detail
+} else {
+    record "spare cells" {} "not judged before legalization, [dict size $clusters] clusters"
+}
 
 # ==========================================================================
 # Routing layers

@@ -78,6 +78,30 @@ set design(max_displacement)     {60 30}
 # 60 ps from the clock tree to the route, against 632 with no stretch.
 set design(wire_detour)          1.3
 
+# Spare cells for metal-only changes, one cluster of this mix at each
+# spot, named with the prefix. The netlist's most used master of each
+# function, in its most used flavour: the map read multiplexers are
+# OA22x2, every flop is SDFHx1 in LVT and the tree swaps every clock gate
+# to LVT at drive 2 or more.
+set design(spare_prefix)         spare_
+set design(spare_mix)            {
+    nand2   NAND2x1_ASAP7_75t_R    2
+    nor2    NOR2x1_ASAP7_75t_R     2
+    inv     INVx1_ASAP7_75t_R      2
+    buf     BUFx2_ASAP7_75t_L      1
+    aoi21   AOI21x1_ASAP7_75t_R    1
+    oai21   OAI21x1_ASAP7_75t_R    1
+    mux     OA22x2_ASAP7_75t_R     1
+    flop    SDFHx1_ASAP7_75t_L     1
+    gate    ICGx2_ASAP7_75t_L      1
+}
+
+# Spare cells as a share of the design cells at placement, and the reach
+# in um (Manhattan) from any register or clock gate to the centre of its
+# nearest cluster
+set design(spare_share)          0.01
+set design(spare_reach)          25
+
 # Scan chains
 set design(scan_chains)          16
 set design(scan_enable)          scan_en

@@ -113,6 +113,7 @@ foreach inst [$block getInsts] {
 set census [cell_census $block]
 set channel [open $reports/6_final.txt w]
 puts $channel [format "%-24s %10d" cells [dict get $census cells]]
+puts $channel [format "%-24s %10d" "spare cells and ties" [dict get $census spares]]
 puts $channel [format "%-24s %10d" "fill and decap cells" $fill]
 puts $channel [format "%-24s %10d" macros [dict get $census macros]]
 puts $channel [format "%-24s %10.1f MB" "GDS" [expr {[file size $results/final.gds] / 1e6}]]

@@ -18,6 +18,12 @@ set_global_routing_layer_adjustment $design(signal_layers) $design(layer_adjustm
 detailed_placement -max_displacement $design(max_displacement)
 
 # ==========================================================================
+# Spare cells
+# ==========================================================================
+
+source [file join [file dirname [info script]] spares.tcl]
+
+# ==========================================================================
 # Scan enable tree
 # ==========================================================================
 
@@ -263,7 +269,8 @@ puts [exec cat $reports/3_place_scan_enable.txt]
 # Cells
 # ==========================================================================
 
-# Counted without taps and fill, as the size target is
+# Counted without taps and fill, as the size target is, and without the
+# spare cells, which are counted apart
 set classes {
     flops       {^SDF|^DFF}
     clock_gates {^ICG}
@@ -277,6 +284,7 @@ foreach {class pattern} $classes {
 set count(logic)  0
 set count(macros) 0
 set count(taps)   0
+set count(spares) 0
 foreach flavour {L R SL} {
     set count($flavour) 0
 }
@@ -289,6 +297,10 @@ foreach inst [$block getInsts] {
     }
     if {[$master getType] in {CORE_WELLTAP ENDCAP} || [string match FILLER* $name] || [string match DECAP* $name]} {
         incr count(taps)
+        continue
+    }
+    if {[string match $design(spare_prefix)* [$inst getName]]} {
+        incr count(spares)
         continue
     }
     regexp {_ASAP7_75t_([A-Z]+)$} $name -> flavour
@@ -314,6 +326,7 @@ foreach class {flops clock_gates buffers inverters ties logic} {
 puts $channel [format "%-12s %8d" cells $cells]
 puts $channel [format "%-12s %8d" macros $count(macros)]
 puts $channel [format "%-12s %8d" "taps" $count(taps)]
+puts $channel [format "%-12s %8d" spares $count(spares)]
 puts $channel ""
 foreach flavour {L R SL} {
     puts $channel [format "%-12s %8d %7.1f %%" ${flavour}VT $count($flavour) [expr {100.0 * $count($flavour) / $cells}]]

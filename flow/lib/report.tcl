@@ -274,8 +274,10 @@ proc clock_table {channel corners parasitics} {
 # Cells
 # ==========================================================================
 
-# Instances by kind, without taps and fill; clock tree cells apart
+# Instances by kind, without taps and fill; clock tree and spare cells
+# apart, and spares left out of the total
 proc cell_census {block} {
+    global design
     set tree {}
     foreach inst [clock_tree_cells] {
         dict set tree $inst 1
@@ -288,7 +290,7 @@ proc cell_census {block} {
         inverters   {^INV|^CKINV}
         ties        {^TIE}
     }
-    set count [dict create clock_tree 0 logic 0 macros 0]
+    set count [dict create clock_tree 0 logic 0 macros 0 spares 0]
     foreach {kind pattern} $kinds {
         dict set count $kind 0
     }
@@ -300,6 +302,10 @@ proc cell_census {block} {
             continue
         }
         if {[$master getType] in {CORE_WELLTAP ENDCAP} || [regexp {^(FILLER|DECAP|TAPCELL)} $name]} {
+            continue
+        }
+        if {[string match $design(spare_prefix)* [$inst getName]]} {
+            dict incr count spares
             continue
         }
         if {[dict exists $tree $inst]} {
@@ -317,7 +323,7 @@ proc cell_census {block} {
     }
     set total 0
     dict for {kind value} $count {
-        if {$kind ne "macros"} {
+        if {$kind ni {macros spares}} {
             incr total $value
         }
     }
@@ -327,7 +333,7 @@ proc cell_census {block} {
 
 # Counts after each step, and what each step added
 proc census_table {channel steps} {
-    set kinds {flops clock_gates clock_tree delay_cells buffers inverters ties logic cells macros}
+    set kinds {flops clock_gates clock_tree delay_cells buffers inverters ties logic cells spares macros}
     set names [dict keys $steps]
     puts $channel "Cells by kind after each step, without taps and fill"
     puts $channel ""
