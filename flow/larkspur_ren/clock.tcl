@@ -589,6 +589,18 @@ foreach inst [concat $control_branches $control_leaves] {
     size_to_arrival $inst $target $control_pins
 }
 
+# Each ctl_clk trunk cell drives one load where its core_clk twin drives
+# two, so the ctl_clk tile input runs ahead of its twin's, and the tile,
+# branch and leaf drivers cannot take that back within the slew limit
+# (13.4 ps on the r29 placement, halfway between SS and FF). Both misses
+# are logged.
+set control_cells [lmap inst [concat [list $control_tile] $control_branches $control_leaves] {
+    regsub {_ASAP7_75t_.*} [[$inst getMaster] getName] {}
+}]
+puts [format "clock: ctl_clk tile input %+.1f ps from its core_clk twin, registers %+.1f ps from the core_clk mean (%s)" \
+    [expr {[mean_arrival [list [clock_input $control_tile]]] - [mean_arrival [list [clock_input $tile_cell($column,$row)]]]}] \
+    [expr {[mean_arrival $control_pins] - $target}] [join $control_cells {, }]]
+
 # A macro's one clock pin loads its leaf lightly, so the slew target alone
 # gave the store macros BUFx6f leaves behind BUFx4f branches, and run r22
 # clocked them 13.5 to 23.9 ps after the register mean at SS (7.4 to 13.8
