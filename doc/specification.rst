@@ -480,6 +480,17 @@ showed the store and free-list data buses crossing the backs of those macros on 
 only horizontal layer over them (design review, row 15, and run r05).
 The three history macros are placed in the east region with their pins facing west.
 
+The integer free-list macro was also tried at the west end of the store row, beside
+the integer map that its tags are written into, facing west or east, and with the pop
+registers of each free list bounded next to their macro (run r30). Left free, the
+integer free list's head, window and tail registers followed the shadow copies of the
+record's head fields to the block's west edge; bounded, they stayed beside the macro,
+but the tags and map entries then crossed the whole block to the far slot columns.
+At the same margins every variant placed with 6 to 13 ps less slack than this
+floorplan, and the best ended its global-route stage at -95.3 ps with 401 endpoints
+losing more than 60 ps at the global-route estimate, against +26.2 ps and 12 here. The free lists therefore stay east of the
+stores (design review, rows 52 and 53).
+
 8.3 Pins, clocks and power
 --------------------------
 
@@ -572,6 +583,13 @@ beside each core_clk trunk cell of that path, and has its own tile, branch and t
 drivers. Its tile buffer is sized to the arrival of its core_clk twin, and its branch
 and leaf drivers so that its registers' mean arrival equals that of the core_clk
 registers, taken halfway between SS and FF.
+Each ctl_clk trunk cell drives one load where its core_clk twin drives two, so the
+ctl_clk tile input runs about 13 ps ahead of its twin, and below the tile its drivers
+are already 7.4 ps slower than the core_clk ones at SS (r29 placement). No size of the
+tile, branch or leaf drivers, leaf cluster of 6 to 24 registers or branch position
+brings the ctl_clk mean later within the 60 ps slew limit, and weaker trunk cells
+split the corners (+14.2 ps at SS against -14.9 ps at FF). The clock-tree stage logs
+both misses.
 
 The insertion delays of run r29 are given in the next table, as the mean register
 arrival. The clock-tree figures use placement parasitics, and the routed figures are
@@ -979,9 +997,9 @@ period. Synthesis maps to the period less its margin, and placement, the clock t
 and global route repair setup to their margins. Hold repair at the clock tree and at
 global route keeps the stage's own setup margin, and hold repair in the ECO stage
 keeps none. A margin covers the loss from its stage to the finished block at the 90th
-percentile of the 1,000 worst endpoints. The placement and clock-tree margins were
-derived on run r24. All four are kept unchanged for the release run r29, which
-measures the loss again (Larkspur-REN correlation record, section 7).
+percentile of the 1,000 worst endpoints, rounded up to 10 ps. The placement, clock-tree
+and global-route margins are set from the losses of release run r29, and release run
+r31 measures them again (Larkspur-REN correlation record, section 7).
 
 ============  ===========  ===================================================  ==================================================
 Stage         Margin (ps)  Covers                                               Derivation
@@ -989,15 +1007,12 @@ Stage         Margin (ps)  Covers                                               
 synthesis     150          wires, repeaters and the scan swap, which synthesis  estimate, set before the first placement. The
                            does not see                                         unbuffered netlist's loss (514.4 ps at 90% on
                                                                                 r29) is made up by repair at placement.
-placement     80           the clock tree's skew and the routing after it       loss to the finished block, 79.8 ps at 90% on r24.
-                                                                                On r29 it is 70.0 ps, so by the rule above the
-                                                                                margin would be 70 ps.
-clock tree    40           the routing after the tree                           loss to the finished block, 38.9 ps at 90% on r24.
-                                                                                On r29 it is 27.5 ps, so by the rule above the
-                                                                                margin would be 30 ps.
-global route  10           the global-route wires against the detailed route    set at run r08. The loss at 90% on r29 is 37.9 ps
-                                                                                (19.3 ps on r24), so by the rule above it would
-                                                                                be 40 ps.
+placement     70           the clock tree's skew and the routing after it       loss to the finished block, 70.0 ps at 90% on r29
+                                                                                (80 ps from r24 until then)
+clock tree    30           the routing after the tree                           loss to the finished block, 27.5 ps at 90% on r29
+                                                                                (40 ps from r24 until then)
+global route  40           the global-route wires against the detailed route    loss to the finished block, 37.9 ps at 90% on r29
+                                                                                (10 ps from run r08 until then)
 ============  ===========  ===================================================  ==================================================
 
 The margins that run r29 used are given in the next table, as the loss of setup

@@ -43,6 +43,7 @@ r26   critical-net share 20%       GR repair    -67.1     n/a         -4.4      
 r27   no critical nets, layer R    GR repair    -40.1     n/a         -7.3      0         n/a    r24 tree, first route +46.9
 r28   full route after GR repair   GR repair    +35.8     n/a         -3.9      0         n/a    r24 tree, 0 overflow at end
 r29   release run, make signoff    sign-off     +42.5     0.0         +4.9      0         0      56,875 cells, 8 over 60 ps
+r30   free list beside its map     GR repair    -95.3     n/a         -23.1     99        n/a    best of 5 floorplans (E), 4 threads
 ====  ===========================  ===========  ========  ==========  ========  ========  =====  ===========================
 
 Records:
@@ -76,3 +77,4 @@ Records:
 * r27 Global route with no critical nets
 * r28 Global route: repair, then route the block again
 * r29 Release run, full global re-route
+* r30 Floorplan trials: integer free list beside its map
