@@ -95,13 +95,15 @@ CTS_INPUTS          := $(PNR_INPUTS) flow/lib/cts.tcl flow/lib/report.tcl flow/l
 GROUTE_INPUTS       := $(PNR_INPUTS) flow/lib/global_route.tcl flow/lib/report.tcl flow/lib/hold.tcl $(BLOCK)/routing.tcl $(BLOCK)/margins.tcl
 ROUTE_INPUTS        := $(PNR_INPUTS) flow/lib/route.tcl flow/lib/report.tcl $(BLOCK)/routing.tcl
 ECO_INPUTS          := $(PNR_INPUTS) flow/lib/eco.tcl flow/lib/eco_route.tcl flow/lib/eco_route.sh flow/lib/eco_pass.sh flow/lib/routed.tcl flow/lib/report.tcl flow/lib/hold.tcl $(BLOCK)/routing.tcl $(BLOCK)/margins.tcl
+CLEAN_INPUTS        := $(PNR_INPUTS) flow/lib/eco_clean.tcl flow/lib/routed.tcl flow/lib/report.tcl $(BLOCK)/routing.tcl
 FINISH_INPUTS       := $(PNR_INPUTS) flow/lib/finish.tcl flow/lib/report.tcl constraints/shift.sdc
 
 $(eval $(call stamp,cts,$(CTS_INPUTS) $(TECH)/tech.tcl $(RESULTS)/3_place.odb))
 $(eval $(call stamp,global_route,$(GROUTE_INPUTS) $(TECH)/tech.tcl $(RESULTS)/4_cts.odb))
 $(eval $(call stamp,route,$(ROUTE_INPUTS) $(TECH)/tech.tcl $(RESULTS)/5_1_global_route.odb))
 $(eval $(call stamp,eco,$(ECO_INPUTS) $(TECH)/tech.tcl $(RESULTS)/5_route.odb $(RESULTS)/5_route.spef))
-$(eval $(call stamp,finish,$(FINISH_INPUTS) $(TECH)/tech.tcl $(RESULTS)/5_eco.odb))
+$(eval $(call stamp,eco_clean,$(CLEAN_INPUTS) $(TECH)/tech.tcl $(RESULTS)/5_eco.odb))
+$(eval $(call stamp,finish,$(FINISH_INPUTS) $(TECH)/tech.tcl $(RESULTS)/5_eco_clean.odb))
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha | $(RESULTS)/3_place.odb
 	$(call run,4_cts,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/lib/cts.tcl)
@@ -119,8 +121,12 @@ $(RESULTS)/5_eco.odb: $(STAMPS)/eco.sha | $(RESULTS)/5_route.odb
 	$(call run,5_eco_route,flow/lib/eco_route.sh $(OPENROAD) $(THREADS))
 	$(call run,5_eco_pass,flow/lib/eco_pass.sh $(OPENROAD) $(THREADS))
 
+# The nets at any marker that the ECO left are routed again
+$(RESULTS)/5_eco_clean.odb: $(STAMPS)/eco_clean.sha | $(RESULTS)/5_eco.odb
+	$(call run,5_eco_clean,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/lib/eco_clean.tcl)
+
 # One session writes the database, netlist, DEF and GDS together
-$(RESULTS)/final.odb $(RESULTS)/final.v $(RESULTS)/final.def $(RESULTS)/final.gds &: $(STAMPS)/finish.sha | $(RESULTS)/5_eco.odb
+$(RESULTS)/final.odb $(RESULTS)/final.v $(RESULTS)/final.def $(RESULTS)/final.gds &: $(STAMPS)/finish.sha | $(RESULTS)/5_eco_clean.odb
 	$(call run,6_finish,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/lib/finish.tcl)
 
 # ==========================================================================

@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] report.tcl]
 
 read_corners {slow fast}
-read_db $results/5_eco.odb
+read_db $results/5_eco_clean.odb
 set block [ord::get_db_block]
 set units [expr {double([$block getDbUnitsPerMicron])}]
 
@@ -90,7 +90,7 @@ exec klayout -zz \
 set ::clock_tree_built 1
 read_sdc constraints/shift.sdc
 foreach corner {slow fast} {
-    read_spef -corner $corner $results/5_eco.spef
+    read_spef -corner $corner $results/5_eco_clean.spef
 }
 set groups [define_groups]
 set channel [open $reports/6_shift_timing.txt w]
