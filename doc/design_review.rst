@@ -16,7 +16,7 @@ Rows 12 and 13 come from a second reading of the architecture, and rows 14 to 17
 a review of the changes made while the RTL was built. Rows 18 to 29 come from reading
 runs r07 to r15, rows 30 to 35 from a review of the changed floorplan and grid, and
 rows 36 to 39 from runs r18 and r19, rows 41 to 44 from run r21 and a
-review of the changed free-list floorplan, rows 45 to 47 from runs r22 and r23, and rows 48 to 51 from runs r24 to r28. The fixes are carried
+review of the changed free-list floorplan, rows 45 to 47 from runs r22 and r23, rows 48 to 51 from runs r24 to r28, and rows 52 to 58 from a reading of release 1.0 and its run r29, the trials of run r30 with a review of their changed floorplan, and release run r31. The fixes are carried
 in the Larkspur-REN design specification and the Larkspur-REN interface specification,
 cited below by section. The last column names the testbench run (its ``+test`` entry)
 and the case inside it, or the flow run, that covers the row.
@@ -549,6 +549,105 @@ and the case inside it, or the flow run, that covers the row.
        setup repair after the incremental route instead reached +9.1 ps with
        3 overflow.
      - Run r28.
+   * - 52
+     - The integer free list stands 170 um from the map that its tags are
+       written into. Its head column sits at x = 212 um, east of the store
+       row, and the map's shadow copies near x = 42 um. On r29 all 8
+       endpoints that lose more than 60 ps, and 32 of the 34 over 40 ps,
+       start at ``head_column[3]`` or ``[5]``, and the worst net spans 75 um
+       and is routed in 144 um.
+     - medium
+     - Tried and not taken. Five floorplans moved the integer free-list
+       macro to the west end of the store row, facing west or east, and
+       three of them bounded the pop registers of each free list. None
+       measured better than r29's: the best (E) placed at +58.5 ps against
+       +83.6 ps, ended the global-route stage with 57 overflow and -95.3 ps,
+       and had 401 endpoints over 60 ps at global route against 2. The
+       release keeps r29's floorplan and the margin loss stays open
+       (``signoff/pending``).
+     - Run r30.
+   * - 53
+     - Worked through the changed floorplan: the integer free list's head,
+       window and tail registers follow the shadow copies of the record's
+       head fields to x = 10 to 25 um, west of slot 0, while its push
+       staging stays beside the history macros, so the history output,
+       the staged tags, the tags to slot 5 and the rename enable each cross
+       the block in one cycle; store1's integer head fields cross slot
+       columns 0 to 2 on a restore; 6.48 um lie between slot 2's fence and
+       the macro's pin edge; and a channel shared by the integer free-list
+       macro and store0 is 86% full with its hold buffers.
+     - high
+     - The pop registers were bounded next to each macro and the row moved
+       one grid step east (trials D and E). Bounded, the registers stayed
+       by their macros, but the tags and map entries then crossed the block
+       to the far slot columns, so the move was not taken.
+     - Run r30.
+   * - 54
+     - The global route of a placement near r29's converges only when the
+       router gives up the clock trunk rule: with the rule, r29's floorplan
+       with the new margins ended its first route with 70 overflow, 66 of
+       it on M7; without it, the same route reached 0 in 14 rounds. On r29
+       the router dropped the rule on ``clock_control_trunk_0_net``
+       (GRT-0273); the routed net still keeps its double spacing (96 nm to
+       its nearest neighbour against 64 nm).
+     - medium
+     - Open. On release run r31 the first route reached 0 overflow with the
+       rule kept, and the second route after the repair ended with 69, 66 of
+       it on M7, where both clock port nets share one routing column over
+       31 um from the north pins down to their root cells. Moving the pins
+       off an M7 strap did not part them (114 overflow, 69 on M7). Setting
+       the ``ctl_clk`` trunk cells a routing column or more apart from their
+       twins, or routing the trunk nets first, is the next step.
+     - Runs r29, r30 and r31.
+   * - 55
+     - ``ctl_clk`` arrives 14.5 ps (SS), 12.2 ps (TT) and 11.2 ps (FF)
+       before the ``core_clk`` mean on r29, against the 10 ps budget. Each
+       ``ctl_clk`` trunk cell drives one load where its ``core_clk`` twin
+       drives two, so the ``ctl_clk`` tile input runs 13.4 ps ahead of its
+       twin; below the tile, its drivers are already 7.4 ps slower than the
+       ``core_clk`` ones.
+     - low
+     - Open. A joint search over the tile, branch and leaf cells, leaf
+       clusters of 6 to 24 registers and the branch position found nothing
+       later than r29's choice within the slew limit, and weaker trunk
+       twins split the corners (+14.2 ps at SS, -14.9 ps at FF). The
+       clock-tree stage now logs both misses. Every crossing path keeps
+       large slack.
+     - Runs r29 and r31 (-11.1 ps at the clock tree).
+   * - 56
+     - The block holds no spare cell, so a functional fix after tape-out
+       would need every mask.
+     - medium
+     - Clusters of twelve cells (NAND2, NOR2, inverter, buffer, AOI21,
+       OAI21, OA22 as a multiplexer, scan flop, clock gate) and a tie cell,
+       1% of the design cells, within 25 um of every register, fixed and
+       dont_touch (design specification, section 8.5). No sign-off check
+       objects to them. Placed at the registers' nearest open positions,
+       13 of r31's 45 clusters stood within 5.4 um of a macro, and that
+       block's global route read -27.5 ps against r29's +46.9 ps. Kept
+       4.32 um clear of the macros (commit ``50d81f7``), the clusters left
+       the global-route stage at +35.6 ps and the routed block at +44.3 ps
+       with no marker, but their worst reach rose to 53.6 um.
+     - Runs r31 and its trial.
+   * - 57
+     - The setup margins break the specification's own rule: by the 90th
+       percentile of r29's losses they would be 70 ps for placement (80 in
+       use), 30 ps for the clock tree (40) and 40 ps for global route (10,
+       set at run r08).
+     - medium
+     - Set to 70, 30 and 40 ps (design specification, section 10.4), and
+       the losses measured again on the release run.
+     - Run r31.
+   * - 58
+     - The detailed route of r29 took 6,462 s over 30 rounds, against the
+       hour that closure aimed at, with the placer's congestion estimate
+       red over the whole centre.
+     - low
+     - A figure to report. On r31 the detailed route took 5,489 s over 33
+       rounds and left one marker, and the store row's cut line carried
+       89.2% of its tracks at global route (r29: 86.0%). With the clusters
+       clear of the macros the route took 4,277 s to 0 markers.
+     - Runs r29 and r31.
 
 2 What held
 ===========

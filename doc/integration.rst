@@ -11,22 +11,23 @@ Larkspur-REN integration notes
 
 Larkspur-REN is one flat hard block that sits between decode on its north edge and
 dispatch on its south edge, with retire, redirect and resolve on the east edge and the
-AXI4-Lite slave and scan on the west edge. It is handed over as release 1.0, the block
-of run r29: one ``make signoff`` of commit ``d269916`` on 8 threads pinned to eight
-cores, from an empty build folder in a clean clone, which took 3 h 46 min. Its sign-off
-gave SIGNOFF PASS with 28 checks passing, the lock check included, and wrote its
-figures to ``runs/signoff.csv``. The block is not signed off as a whole, because one
-of the project's own checks fails (section 9).
+AXI4-Lite slave and scan on the west edge. It is handed over as release 1.1, the block
+of run r31: one ``make signoff`` of commit ``910cd1d`` on 8 threads pinned to eight
+cores, from an empty build folder in a clean clone, which took 4 h 7 min. Its sign-off
+gave SIGNOFF FAIL with 27 checks passing and the routing check failing on one marker,
+and wrote its figures to ``runs/signoff.csv``. The block is not signed off (section 9).
+Release 1.1 adds spare cells to release 1.0 (section 10) and changes the flow's setup
+margins.
 
-Every figure in this document is that of run r29 unless the text names another run.
-Run r29 differs from run r24 (commit ``38488bb``) only in its global-route stage, and
-its floorplan, placement and clock-tree stages report the same cells, timing and clock
-figures as r24's. Positions, insertion delays and slacks are measured on the finished
+The clock figures of section 2 and the limits of section 9 are those of run r31. The
+other figures in this document are those of release 1.0, run r29, unless the text
+names another run. Run r31 keeps r29's floorplan, pins and grid, so its outline, pin
+places and interface are the same, while its timing figures differ. Positions, insertion delays and slacks are measured on the finished
 database (``final.odb``) with the parasitics of its hand-off views by
 ``scripts/integration_figures.tcl``, in one OpenROAD session for each corner.
 ``make integration-figures`` runs it and writes ``integration_figures_slow.txt``,
 ``integration_figures_typical.txt`` and ``integration_figures_fast.txt`` into
-``build/flow/larkspur_ren/reports/``. On run r29 the script was called on the run's
+``build/flow/larkspur_ren/reports/``. On runs r29 and r31 the script was called on the run's
 build after the run, in the way that the make target calls it. The sources of the
 other figures are given in the next table. Every figure that rests on the typical-only
 SRAM models is marked as an estimate.
@@ -121,7 +122,7 @@ defined at the ports and no offset between them, and it has no synchronizer. In 
 shift mode the clock unit must drive the one scan clock on both ports, again with no
 offset between them.
 
-The insertion delay of each tree of run r29 is given in the next table, from the
+The insertion delay of each tree of release run r31 is given in the next table, from the
 finished block with the extraction of its views and one corner in each timing session.
 The mean is taken over the flip-flop clock pins, each midway between its early and
 late arrival (5% OCV), and the earliest and latest are the early and late extremes.
@@ -132,25 +133,27 @@ estimate, because the macros have only a typical model.
 Clock         Corner  Flip-flops  Mean (ps)  Earliest (ps)  Latest (ps)  Macros (ps,
                                                                          estimate)
 ============  ======  ==========  =========  =============  ===========  ============
-``core_clk``  SS      5,753       287.4      241.3          336.9        292.8
-``core_clk``  TT      5,753       216.4      181.2          255.0        220.4
-``core_clk``  FF      5,753       176.7      147.3          209.2        180.0
-``ctl_clk``   SS      48          272.9      252.7          293.2        none
-``ctl_clk``   TT      48          204.2      189.2          219.3        none
-``ctl_clk``   FF      48          165.5      153.4          177.7        none
+``core_clk``  SS      5,753       288.6      240.1          343.2        295.3
+``core_clk``  TT      5,753       217.2      180.2          262.7        222.3
+``core_clk``  FF      5,753       177.3      146.4          218.6        181.6
+``ctl_clk``   SS      48          264.5      244.8          284.1        none
+``ctl_clk``   TT      48          197.0      182.5          211.5        none
+``ctl_clk``   FF      48          159.1      147.4          170.9        none
 ============  ======  ==========  =========  =============  ===========  ============
 
-Sign-off's report of run r29 gives the same means, and ``scan_clk`` in the shift mode
-287.3 ps at SS, 216.3 ps at TT and 176.6 ps at FF. Inside the block the ``ctl_clk``
-registers are clocked 14.5 ps (SS), 12.2 ps (TT) and 11.2 ps (FF) before the
+These figures were measured on r31's finished block as its sign-off read it, before
+the ECO clean-up stage was added to the flow. Sign-off's report of run r31 gives the
+same means. Inside the block the ``ctl_clk``
+registers are clocked 24.1 ps (SS), 20.2 ps (TT) and 18.1 ps (FF) before the
 ``core_clk`` mean, which is more than the 10 ps of the skew budget in the Larkspur-REN
 design specification, section 8.4 (section 9). The crossing paths are timed with that
-offset. The clock pins' slew at TT is at most 31.6 ps, against the limit of 60 ps. The
-port registers of ``core_clk`` lie within 20.6 ps of the mean at SS, 16.5 ps at TT and
-15.6 ps at FF, and those of ``ctl_clk`` within 1.0 ps.
+offset. The clock pins' slew at TT is at most 34.2 ps, against the limit of 60 ps. The
+port registers of ``core_clk`` lie within 25.6 ps of the mean at SS, 21.3 ps at TT and
+19.0 ps at FF, and those of ``ctl_clk`` within 1.0 ps. On release 1.0 (run r29) the
+``ctl_clk`` registers were 14.5, 12.2 and 11.2 ps early.
 
 An offset between the two clocks at the ports adds to one side of the crossing paths
-and takes from the other. The worst crossing slacks of run r29 are given in the next
+and takes from the other. The worst crossing slacks of run r31 are given in the next
 table, in ps, with the hold slack of functional paths apart from that of the scan
 inputs, which the functional mode also times. Only paths from a register of one clock
 to a register of the other are counted here. Paths from and to the ports are in
@@ -160,13 +163,13 @@ section 3.
 From          To            Endpoints  Setup   Hold at FF,  Hold at FF,
                                        at SS   functional   scan inputs
 ============  ============  =========  ======  ===========  ===========
-``core_clk``  ``ctl_clk``   36         +380.4  +36.5        +8.2
-``ctl_clk``   ``core_clk``  409        +302.9  +24.1        +31.0
+``core_clk``  ``ctl_clk``   36         +371.4  +37.6        +7.4
+``ctl_clk``   ``core_clk``  409        +323.2  +24.4        +32.4
 ============  ============  =========  ======  ===========  ===========
 
-On the functional paths of run r29, ``ctl_clk`` could arrive up to 36.5 ps late or
-24.1 ps early at its port against ``core_clk`` before a crossing path fails hold. With
-the scan inputs, which the functional mode also times, the late side is 8.2 ps. These
+On the functional paths of run r31, ``ctl_clk`` could arrive up to 37.6 ps late or
+24.4 ps early at its port against ``core_clk`` before a crossing path fails hold. With
+the scan inputs, which the functional mode also times, the late side is 7.4 ps. These
 are slacks of one run and not a specified allowance.
 
 3 Interface budgets
@@ -399,28 +402,30 @@ therefore applies only together with the block's own netlist and parasitics.
 9 Known limits
 ==============
 
-The block is not signed off. The sign-off of run r29 gave SIGNOFF PASS with 28 checks
-passing, but of the project's own checks ``check-margin`` fails, while the scan shift,
-four-state, threshold, utilization, clock-cell and wire RC checks pass. The miss is
+The block is not signed off. The sign-off of run r31 gave SIGNOFF FAIL with 27 checks
+passing, and of the project's own checks ``check-margin`` fails, while the scan shift,
+four-state, threshold, utilization, clock-cell and wire RC checks pass. The misses are
 given in the next table.
 
 ============  ========================================================================================
-Check         Figure on run r29
+Check         Figure on run r31
 ============  ========================================================================================
-check_margin  8 of the 1,000 worst endpoints lose more than 60 ps from the clock tree to the
-              finished block, the most 71.4 ps at ``u_map_int.g_shadow[3].copy_q[236]_reg/D``.
-              All 8 are bits 236 and 254 of the four shadow copies of the integer map, and they
-              lose 66.4 to 71.4 ps.
+routing       one M3 spacing marker between net26433 and VSS at (175.312, 67.483) um, left by the
+              detailed route and kept through the ECO. A clean-up stage that routes the nets at
+              such markers again was added to the flow after the run and has not been run to the
+              end of a sign-off.
+check_margin  6 of the 1,000 worst endpoints lose more than 60 ps from the clock tree to the
+              finished block, the most 74.6 ps at ``u_map_vec.g_shadow[0].copy_q[36]_reg/D``
+              (four vector-map shadow copies of bit 36, one integer map entry, one store0 write
+              pin). Release 1.0 had 8 endpoints over, the most 71.4 ps.
 ============  ========================================================================================
 
-Two limits of run r24 are closed on run r29. The per-layer resistance used before
-routing agrees with extraction within 1.3% on M2 to M7, where r24 had it 54.3% above
-extraction on M2. The global route ends with no overflow, so the detailed route starts
-from 0 overflow, and it ends with no marker.
+The following are open on run r31 without failing a sign-off check.
 
-The following are open on run r29 without failing a sign-off check.
-
-* The ``ctl_clk`` registers are clocked 14.5 ps before the ``core_clk`` mean at SS
+* The global route ends with 69 overflow after its repair, 66 of it on M7 at the two
+  clock port nets, which share one routing column; release 1.0 had none. The detailed
+  route then ran its 33 rounds and left the marker above.
+* The ``ctl_clk`` registers are clocked 24.1 ps before the ``core_clk`` mean at SS
   (section 2), against the 10 ps of the skew budget. Port skew and every crossing
   path pass.
 * The drc check judged 60 of the die's 297 windows. It found no marker beyond a stock
@@ -428,8 +433,7 @@ The following are open on run r29 without failing a sign-off check.
 * Mutant 96 survives. It removes the reset of ``restore_from_store`` in the checkpoint
   unit. The mutant is equivalent under the specified two-cycle core reset, since no
   output then differs, and no test within the specification exposes it.
-* ``signoff run --release``, which allows nothing open, was not run. With
-  ``check-margin`` failing it would not pass.
+* ``signoff run --release``, which allows nothing open, was not run.
 
 The following approximations apply to every figure and view.
 
@@ -449,3 +453,41 @@ The following approximations apply to every figure and view.
   data. The corners differ only in their cell libraries.
 * The models carry no power data. The block's power figures come from its sign-off
   run.
+
+10 Spare cells
+==============
+
+The block holds spare cells so that a functional fix after tape-out can be made by a
+change of the metal and via layers alone. They are placed in clusters of the twelve
+cells of the next table and one ``TIELOx1_ASAP7_75t_R``, at 1% of the design cells,
+and every register and clock gate lies within 25 um (width plus height) of a cluster's
+centre. The masters are those that the netlist itself uses most for each function, so
+a fix maps onto them without new characterization. On run r31 the placement stage put
+45 clusters, 540 spare cells and 45 tie cells in the block, with every register within
+21.6 um of a cluster and 95% within 17.4 um.
+
+======  =====================  =====================================================
+Count   Cell                   Use in a fix
+======  =====================  =====================================================
+2       NAND2x1_ASAP7_75t_R    logic
+2       NOR2x1_ASAP7_75t_R     logic
+2       INVx1_ASAP7_75t_R      logic, multiplexer select
+1       BUFx2_ASAP7_75t_L      repeater or delay on a hold path
+1       AOI21x1_ASAP7_75t_R    logic
+1       OAI21x1_ASAP7_75t_R    logic
+1       OA22x2_ASAP7_75t_R     2:1 multiplexer, in the form of the map read ports
+1       SDFHx1_ASAP7_75t_L     register, with scan pins
+1       ICGx2_ASAP7_75t_L      clock gate
+======  =====================  =====================================================
+
+Every input of a cluster, clock and scan pins included, is held low by its tie cell
+on the net ``spare_NN_low``, and every output is open, so the cells never switch and
+add only leakage. The cells are named ``spare_NN_KIND_K`` and are fixed in place and
+marked dont_touch, with their tie nets, and no repair, clock-tree step or fill moves,
+sizes or removes them. The spare flops are on no scan chain and the spare clock gates
+on no clock tree. The netlist of record and the physical netlist both hold them, and
+the flow report ``3_place_spares.txt`` lists each with its master, position and
+orientation. A metal-only change clears dont_touch on a cell and its tie net before it
+connects them, and a sign-off of such a change lists the spares under the frozen
+check's exceptions, since using a spare rewires it. No sign-off check of run r31
+objects to the spares as they are.

@@ -998,8 +998,8 @@ and global route repair setup to their margins. Hold repair at the clock tree an
 global route keeps the stage's own setup margin, and hold repair in the ECO stage
 keeps none. A margin covers the loss from its stage to the finished block at the 90th
 percentile of the 1,000 worst endpoints, rounded up to 10 ps. The placement, clock-tree
-and global-route margins are set from the losses of release run r29, and release run
-r31 measures them again (Larkspur-REN correlation record, section 7).
+and global-route margins are set from the losses of release run r29 (Larkspur-REN
+correlation record, section 7), and release run r31 measures them again.
 
 ============  ===========  ===================================================  ==================================================
 Stage         Margin (ps)  Covers                                               Derivation
@@ -1015,26 +1015,27 @@ global route  40           the global-route wires against the detailed route    
                                                                                 (10 ps from run r08 until then)
 ============  ===========  ===================================================  ==================================================
 
-The margins that run r29 used are given in the next table, as the loss of setup
-slack from each stage to the ECO result among the block's 1,000 worst endpoints, in
-ps. A negative loss is a gain.
+The losses of release run r31, which used these margins, are given in the next table,
+as the loss of setup slack from each stage to the ECO result among the block's 1,000
+worst endpoints, in ps. A negative loss is a gain.
 
 ============  ======  ============  =========  ==========  ===============
 Stage         Margin  Loss, median  Loss, 90%  Loss, most  Over the margin
 ============  ======  ============  =========  ==========  ===============
-synthesis     150     467.9         514.4      587.2       890
-placement     80      11.3          70.0       131.4       78
-clock tree    40      -21.9         27.5       71.4        34
-global route  10      11.3          37.9       57.7        538
+synthesis     150     481.7         519.4      632.9       876
+placement     70      13.5          63.1       181.0       84
+clock tree    30      -12.5         27.9       74.6        86
+global route  40      8.9           43.5       118.5       133
 ============  ======  ============  =========  ==========  ===============
 
-Every stage of r29 ended above its margin, the global-route stage at +35.8 ps after
-its repair and second full route, and the finished block at +42.5 ps. The
-global-route estimate reads faster than the routed block, and the median endpoint
-loses 11.3 ps from the global route to the ECO result, against a gain of 8.0 ps on
-r24. The 8 endpoints that lose more than the 60 ps of the margin target all lie on
-paths from the integer free list's head to the integer map's shadow copies. In the
-median they lose 44.7 ps at the global route and 26.0 ps more in the detailed route.
+On r31 the placement and clock-tree margins cover their 90th percentile, and the
+global-route loss at 90% is 43.5 ps against its 40 ps margin, so by the rule the
+global-route margin would be 50 ps. That stage ended at -72.0 ps on r31, after a second
+route with 69 overflow, and its losses follow that route rather than the margin
+(design review, rows 54 and 56). The ECO stage brought the block to +24.0 ps. Of the
+6 endpoints that lose more than 60 ps, four are the vector map's shadow copies of
+bit 36, from the vector free list's head, one is an integer map entry, from the
+integer free list's head, and one is a write pin of store0.
 
 10.5 Hold margins
 -----------------
@@ -1054,7 +1055,7 @@ scan hops   5            a few um of wire between neighbouring flip-flops  run r
                                                                            2.1 ps at 90% and 13.9 ps at most.
 ==========  ===========  ================================================  ================================================
 
-The next table follows the FF hold slack of run r29 from the clock tree to the ECO
+The next table follows the FF hold slack of release run r31 from the clock tree to the ECO
 result, in ps, for the endpoints within 50 ps (functional) or 20 ps (scan hops) after
 the clock tree, as ``scripts/hold_margins.tcl`` (``make hold-margins``) measures it.
 The losses are from the clock tree to the ECO result.
@@ -1062,24 +1063,19 @@ The losses are from the clock tree to the ECO result.
 ==========  ======  =========  ==========  ============  ======  ======  =====  =====  ====
 Paths       Margin  Endpoints  Clock tree  Global route  Route   ECO     50%    90%    Most
 ==========  ======  =========  ==========  ============  ======  ======  =====  =====  ====
-functional  20      1,564      +12.7       +1.8          -3.4    +19.8   0.8    9.6    28.7
-scan hops   5       4,109      +3.9        -3.9          -5.2    +4.9    0.5    2.1    13.9
+functional  20      1,557      +12.7       -7.5          +4.4    +20.0   0.9    13.6   27.8
+scan hops   5       4,109      +3.9        -15.6         -4.1    +5.0    0.5    2.0    13.4
 ==========  ======  =========  ==========  ============  ======  ======  =====  =====  ====
 
 The margins cover the 90th percentile of the loss, and the largest losses are left to
 the repairs of the later stages. The global-route stage's own repair and the detailed
 route did not reach the margins. The ECO stage brought the functional paths to
-+19.8 ps and the scan hops to +4.9 ps, within 0.2 ps of their margins, and left no
-endpoint below 0.
++20.0 ps and the scan hops to +5.0 ps, and left no endpoint below 0.
 
-On run r29 the global-route stage ended at -3.9 ps of hold at FF on its own estimate
-after its repair (-21.2 ps on r24). On the ECO stage's own timing the routed block
-read -16.0 ps (at the inputs), +3.4 ps after the stage's first pass and +4.9 ps after
-its second. That report gives +4.9 ps for
-the ``core_clk`` registers, scan hops included, +8.2 ps for the ``ctl_clk`` registers,
-+19.7 ps at the macro write pins and +5.1 ps at the inputs, and the functional paths
-were not timed apart from the scan hops. Sign-off reads +4.9 ps at FF, +9.5 ps at TT
-and +15.9 ps at SS, each on a scan hop (Larkspur-REN correlation record, section 7).
+On release run r31 the global-route stage ended at -15.6 ps of hold at FF on its own
+estimate after its repair (r29: -3.9 ps). On the ECO stage's own timing the routed
+block read -9.0 ps and +4.9 ps after the stage's first pass. Sign-off reads +5.0 ps at
+FF, +9.9 ps at TT and +17.6 ps at SS (r29: +4.9, +9.5 and +15.9 ps).
 
 ECO margins of their own were tried and not kept: 20 ps on the scan hops at split
 clock leaves and a slew margin of 10% or 15% in the ECO's electrical repair. Every

@@ -12,59 +12,62 @@ hardened flat in ASAP7 as one level, `larkspur_ren`, with about 52,000
 cells and eight SRAM macros, and it is the first block through the team's
 Tcl and make flow.
 
-![Released block, 325 x 81 um](doc/images/final.png)
+![Release 1.1 block, 325 x 81 um](doc/images/final.png)
 
-The picture shows the released block of run r29 after fill: the three
+The picture shows the block of release 1.1 (run r31) after fill: the three
 checkpoint-store macros in a row on the south side of the centre, the two
 free-list macros side by side east of them, the three history macros at
 the east edge, and the slot logic in fenced strips on both sides. The
 placed block and the placer's congestion estimate of the same placement
 are in `doc/images/3_place.png` and `3_place_congestion.png`.
 
-**Status: release 1.0 is not signed off.** Run r29, one `make signoff`
-of commit `d269916` from an empty build folder in a clean clone beside the
-checkout, gave **SIGNOFF PASS larkspur_ren: 28 passed** (lock included,
-record written), and sign-off run again on r29's build from the checkout,
-with the record compared, gave **SIGNOFF PASS larkspur_ren: 29 passed**.
-Every own check passes but one: the setup loss from the
-clock tree to the routed block (check_margin), with 8 endpoints over
-60 ps. It stands in `signoff/pending`, so `make signoff` ends in a
-failure and `signoff run --release` was not run.
+**Status: release 1.1 is not signed off.** Run r31, one `make signoff THREADS=8 RECORD=1` of commit `910cd1d` from
+an empty build folder in a clean clone beside the checkout, gave
+**SIGNOFF FAIL larkspur_ren: 27 passed; failed: routing**, on one M3
+spacing marker that the detailed route left and the ECO kept. Of the
+project's own checks, the setup loss from the clock tree to the routed
+block (check_margin) fails, with 6 endpoints over 60 ps. Commit `ec1d04b`
+adds a stage that routes the nets at such markers again before finishing;
+it has not yet been run to the end of a sign-off.
 
 ## Targets and results
 
-Every figure comes from run r29 (commit `d269916`, `make signoff
-THREADS=8 RECORD=1` in a clean clone with an empty build folder, 8 threads
-pinned to eight cores), unless the row names another source. Figures that
-rest on the typical-only SRAM models are estimates.
+Every figure comes from run r31 (`make signoff THREADS=8 RECORD=1` of
+commit `910cd1d` in a clean clone with an empty build folder, 8 threads
+pinned to eight cores), unless the row names another source. The clock
+figures of the finished block were measured on r31's build after the run,
+by the scripts that `make integration-figures` and `make clock-levels`
+call. Figures that rest on the typical-only SRAM
+models are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Renamed operations per cycle, sustained | 6.0 | 6.0 | r29 sign-off bench |
-| Redirect to first rename | at most 5 cycles | 3 cycles worst | r29 sign-off bench |
-| Placed cells, without taps and fill | about 52,000 | 48,812 synthesized, 53,868 placed, 56,875 finished | r29 |
-| Starting utilization | 52% | 52.0% at floorplan, 69.2% of the core finished as check-utilization counts it | r29 |
-| Outline | 4:1 die, at most 26,450 um² | 325.08 x 81.27 um (4.000:1, 26,419 um²) | r29 |
-| Setup at SS, 0.63 V, 100 C, 1.25 ns, 5% OCV, 35 ps uncertainty | WNS >= 0 | +42.5 ps, pass (estimate: SRAM timing is typical-only); +223.5 ps at TT, +299.8 ps at FF | r29 |
-| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +15.9, +9.5 and +4.9 ps, pass | r29 |
-| Clock-pin slew at the typical corner | at most 60 ps | 31.6 ps, pass | r29 |
-| core_clk skew at port registers | at most 62.5 ps from the mean | 20.6 ps at SS, 16.5 at TT, 15.6 at FF, pass (scan_clk in shift: 20.5 ps against 500 ps) | r29 |
-| core_clk skew across its registers | about 50 ps at SS | 37.1 ps routed, 2nd to 98th percentile (29.2 ps at the clock tree; sign-off's skew figure 53.4 ps) | r29 `clock_levels.tcl` |
-| ctl_clk mean against core_clk mean | within 10 ps | not met: 14.5 ps early at SS, 12.2 at TT, 11.2 at FF (r24: 25.4, 21.1, 18.8) | r29 |
-| Data slew and load | 320 ps, Liberty load | 0 pins over, worst 313.0 ps at SS (`_66591_/A1`), pass | r29 |
-| SLVT share of cells | at most 25% | 0.7%, pass | r29 |
-| Global-route overflow before detailed routing | 0 | 0 after the first route, 0 after the repair's second full route, pass | r29 |
-| Detailed-route markers | 0 | 0 at the route stage (6,462 s), 0 after the ECO's routes, no antenna net | r29 |
-| DRC and LVS | no class of error beyond a stock block's | 0 DRC violations (60 of 297 windows judged), LVS pass | r29 |
-| Static IR drop per rail | at most 2.5% | 0.96% on VDD, 1.14% on VSS (8.0 mV), pass (estimate) | r29 |
-| Power, workload at TT | reported | 55.0 mW, 37.8 mW of it in the macros (estimate: SRAM power from Liberty and the stated figures) | r29 |
-| Per-layer RC before routing against extraction | within 10% | C: -2.7% to +2.7% on M2 to M7, R: -0.3% to +1.3%, pass (r24: R +54.3% on M2) | r29 |
-| Setup loss of the 1,000 worst endpoints after routing | at most 60 ps | not met: 8 over 60 ps, the most 71.4 ps at `u_map_int.g_shadow[3].copy_q[236]_reg/D`, all at integer-map shadow copies of bits 236 and 254 (r24: 44 over, 100.4 ps) | r29 |
-| Scan shift through every chain | no mismatch | 16 chains, 0 mismatches, pass | r29 |
-| RTL line and branch coverage | 90% | 100% and 100% | r29 sign-off |
-| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | r29 sign-off |
-| Outputs known after reset (four-state) | no X | no X on any output | r29 `make xcheck` |
-| `make signoff` from an empty build folder, 8 threads | about 5 hours | 3 hours 46 minutes, synthesis to the last own check | r29 |
+| Renamed operations per cycle, sustained | 6.0 | 6.0 | r31 sign-off bench |
+| Redirect to first rename | at most 5 cycles | 3 cycles worst | r31 sign-off bench |
+| Placed cells, without taps and fill | about 52,000 | 48,812 synthesized, 53,862 placed and 585 spare and tie cells, 56,955 finished | r31 |
+| Spare cells for metal-only changes | about 1% of the cells, near every register | 540 in 45 clusters (1.01%), every register within 21.6 um | r31 |
+| Starting utilization | 52% | 52.0% at floorplan, 69.5% of the core finished as check-utilization counts it | r31 |
+| Outline | 4:1 die, at most 26,450 um² | 325.08 x 81.27 um (4.000:1, 26,419 um²) | r31 |
+| Setup at SS, 0.63 V, 100 C, 1.25 ns, 5% OCV, 35 ps uncertainty | WNS >= 0 | +24.0 ps, pass (estimate: SRAM timing is typical-only); +216.0 ps at TT, +280.5 ps at FF | r31 |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +17.6, +9.9 and +5.0 ps, pass | r31 |
+| Clock-pin slew at the typical corner | at most 60 ps | 34.2 ps, pass | r31 |
+| core_clk skew at port registers | at most 62.5 ps from the mean | 25.6 ps at SS, 21.3 at TT, 19.0 at FF, pass (scan_clk in shift: 25.8 ps against 500 ps) | r31 |
+| core_clk skew across its registers | about 50 ps at SS | 49.3 ps routed, 2nd to 98th percentile (29.1 ps at the clock tree; sign-off's skew figure 59.1 ps) | r31 `clock_levels.tcl` |
+| ctl_clk mean against core_clk mean | within 10 ps | not met: 24.1 ps early at SS, 20.2 at TT, 18.1 at FF (r29: 14.5, 12.2, 11.2) | r31 |
+| Data slew and load | 320 ps, Liberty load | 0 pins over, worst 315.6 ps at SS (`place26727/A`), pass | r31 |
+| SLVT share of cells | at most 25% | 0.5%, pass | r31 |
+| Global-route overflow before detailed routing | 0 | not met: 0 after the first route, 69 after the repair's second full route, 66 of it on M7 at the clock port nets (r29: 0 and 0) | r31 |
+| Detailed-route markers | 0 | not met: 1 M3 spacing marker (net26433 and VSS) left by the route stage (5,489 s, 33 rounds) and kept through both ECO passes | r31 |
+| DRC and LVS | no class of error beyond a stock block's | 0 DRC violations (60 of 297 windows judged), LVS pass | r31 |
+| Static IR drop per rail | at most 2.5% | 0.96% on VDD, 1.14% on VSS (8.0 mV), pass (estimate) | r31 |
+| Power, workload at TT | reported | 55.1 mW, 37.8 mW of it in the macros (estimate: SRAM power from Liberty and the stated figures) | r31 |
+| Per-layer RC before routing against extraction | within 10% | C: -4.1% to +2.7% on M2 to M7, R: -0.3% to +1.3%, pass | r31 |
+| Setup loss of the 1,000 worst endpoints after routing | at most 60 ps | not met: 6 over 60 ps, the most 74.6 ps at `u_map_vec.g_shadow[0].copy_q[36]_reg/D` (r29: 8 over, 71.4 ps) | r31 |
+| Scan shift through every chain | no mismatch | 16 chains, 0 mismatches, pass | r31 |
+| RTL line and branch coverage | 90% | 100% and 100% | r31 sign-off |
+| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | r31 sign-off |
+| Outputs known after reset (four-state) | no X | no X on any output | r31 `make xcheck` |
+| `make signoff` from an empty build folder, 8 threads | about 5 hours | 4 hours 7 minutes, synthesis to the last own check | r31 |
 
 ## Closed and open
 
@@ -74,20 +77,19 @@ planned 4; the reference model and the twelve-run self-checking testbench,
 passing with full line and branch coverage, which CI checks on every
 landing; the technology set-up, synthesis, constraints by mode (`func`,
 `shift`), floorplan with fenced slot logic, power grid, placement with 16
-scan chains, the clock tree and hold repair, global routing with a full
-second route after its repair, detailed routing, the ECO stage with its
-second pass, fill and GDS, the hand-off views with their read-back check;
-CI through global placement with sign-off's early run and the ECO second
-pass's decision test. In the sign-off of run r29 every check passes:
-lock, size, design, bench, coverage, mutants, equiv, rtl, structure,
-crossings, placement, macros, grid, parasitics, corners, electrical,
-slack, lvs, power, routing, exceptions, clocks, constrained, sdc, gatesim,
-ir, drc and goals, 28 in all, and record, compared in the rerun from the
-checkout (29). Of the
-project's own checks, scan shift, the four-state check, SLVT share,
-utilization, clock cells and the wire RC check pass on r29. The wire
-resistance target and the start of the detailed route at 0 overflow are
-met since run r29.
+scan chains and the spare-cell clusters, the clock tree and hold repair,
+global routing with a full second route after its repair, detailed
+routing, the ECO stage with its second pass, fill and GDS, the hand-off views with their read-back
+check; CI through global placement with sign-off's early run and the ECO
+second pass's decision test. In the sign-off of run r31 every check passes but routing: lock, size,
+design, bench, coverage, mutants, equiv, rtl, structure, crossings,
+placement, macros, grid, parasitics, corners, electrical, slack, lvs,
+power, exceptions, clocks, constrained, sdc, gatesim, ir, drc and goals,
+27 in all, with the spare cells in the block. Of the project's own checks,
+scan shift, the four-state check, SLVT share, utilization, clock cells and
+the wire RC check pass on r31. The setup margins follow the
+specification's rule from r29's losses (section 10.4), and the spare cells
+are in the block.
 
 **RTL freeze.** The RTL is frozen at commit `8150f3a`. From here on an RTL
 change needs a reason from a report, a review or a failing test, named in
@@ -95,32 +97,41 @@ its commit. The outline is fixed from the measured area at 52%
 utilization, with the die at 4:1: die 325.08 x 81.27 um (26,419 um²),
 core 320.76 x 76.95 um (24,682 um²), in `flow/larkspur_ren/outline.tcl`.
 
-Open, with the figures of run r29. The first is an own check with its row
-in `signoff/pending`, and it keeps release 1.0 from being signed off:
+Open, with the figures of run r31. The first two keep release 1.1 from being signed off; the margin loss
+has its row in `signoff/pending`.
 
-* Margin loss: 8 of the 1,000 worst endpoints lose more than 60 ps from
-  the clock tree to the finished block, 66.4 to 71.4 ps, all at the
-  integer map's shadow copies of bits 236 and 254, on paths from the
-  integer free list's head (`head_column[3]` and `[5]`). These endpoints
-  keep +120.3 to +126.9 ps of setup slack. Run r24 had 44 over
-  60 ps, the most 100.4 ps, from the integer free list's head to the map
-  through nets that detoured above the store row. The attempts were run
+* Routing: one M3 spacing marker between net26433 and VSS at
+  (175.312, 67.483) um, which the detailed route left after its 33 rounds
+  and the ECO route kept, since it keeps every wire whose pins did not
+  change. The clean-up stage of commit `ec1d04b` takes the wires off the
+  nets at each such marker and routes them again; it has not yet been run
+  to the end of a sign-off.
+* Margin loss: 6 of the 1,000 worst endpoints lose more than 60 ps from
+  the clock tree to the finished block, 60.9 to 74.6 ps: the four vector
+  map shadow copies of bit 36, the integer map's entry 10 bit 3 and
+  store0's write pin 47 (r29: 8, the most 71.4 ps). The attempts were run
   r22 (free-list macros side by side), runs r25 and r26 (a critical-net
-  share of 20% in the router), run r27 (no critical nets, lost in the
-  stage's incremental route) and runs r28 and r29 (no critical nets, and
-  a full second global route after the repair), each with its record.
-* The `ctl_clk` registers are clocked 14.5 ps (SS), 12.2 ps (TT) and
-  11.2 ps (FF) before the `core_clk` mean on the routed block, against
-  the 10 ps of the specification's skew budget (section 8.4). Port skew
-  and every crossing path pass.
-* The setup margins were not set again from r29's losses. The
-  specification, section 10.4, derives each margin from the measured loss
-  at the 90th percentile, which on r29 is 70.0 ps from placement (margin
-  80), 27.5 ps from the clock tree (margin 40) and 37.9 ps from the global
-  route (margin 10, set at run r08). By that rule the global-route margin
-  would be 40 ps. The flow was not changed after the release run.
-* The integer map's shadow copies spread into the west slot region (r17
-  placement; not measured again since).
+  share of 20% in the router), run r27 (no critical nets), runs r28 and
+  r29 (a full second global route after the repair) and run r30 (five
+  floorplans with the integer free list beside its map, none better than
+  r29's), each with its record.
+* Global-route overflow: the repair's second full route ends with 69
+  overflow, 66 of it on M7, where the two clock port nets, each with the
+  trunk rule, share one routing column from the north pins down to their
+  root cells (review row 54). The same first route without the rule
+  reaches 0; moving the pins off an M7 strap did not part the nets.
+* The spare clusters that stand within 5.4 um of a macro (13 of 45) crowd
+  the pin channels and the band north of the store row, and r31's global
+  route read -27.5 ps against r29's +46.9 ps. A trial with the clusters
+  4.32 um clear of the macros (commit `50d81f7`) routed to 0 markers in
+  4,277 s at +44.3 ps, but stretched the worst register reach to 53.6 um
+  (run r31 record, section 3). It is not in the flow.
+* The `ctl_clk` registers are clocked 24.1 ps (SS), 20.2 ps (TT) and
+  18.1 ps (FF) before the `core_clk` mean on r31's routed block (r29:
+  14.5, 12.2 and 11.2 ps; 11.1 ps at r31's clock tree), against the 10 ps
+  of the skew budget. Each `ctl_clk` trunk cell drives one load where its
+  twin drives two (specification, section 8.4). Port skew and every
+  crossing path pass.
 * Mutant 96 survives. It removes the reset of `restore_from_store` in the
   checkpoint unit. The register is loaded from cleared state at the second
   reset edge and read only while a restore runs, so with the specified
@@ -128,14 +139,24 @@ in `signoff/pending`, and it keeps release 1.0 from being signed off:
   No test within the specification exposes it.
 * The drc check judged 60 of the die's 297 windows, as sign-off samples a
   die of this size.
-* `signoff run --release` was not run; with the own check open it would
-  not pass.
+* The integer map's shadow copies spread into the west slot region (r17
+  placement; not measured again since).
+* `signoff run --release` was not run; with routing and the margin loss open it would not pass.
+
+**Release 1.1** is the design and flow of commit `910cd1d`, as built and
+recorded by run r31 from an empty build folder. It is **not signed off**. Its sign-off gave SIGNOFF FAIL with 27 checks passing (routing failed),
+and its margin-loss check fails.
+It differs from release 1.0 by the spare-cell clusters, the setup margins
+of 70, 30 and 40 ps and the logged `ctl_clk` misses; it routes with 69 global-route overflow and one marker where 1.0
+had none, and closes 18.5 ps less setup slack. The head's flow differs
+from `910cd1d` by the ECO clean-up stage alone (`flow/lib/eco_clean.tcl`,
+the Makefile and the finishing stage's input); later commits add records
+and documents.
 
 **Release 1.0** is the design and flow of commit `d269916`, as built and
-recorded by run r29 from an empty build folder, and it is **not signed
-off**: SIGNOFF PASS with 28 checks, and the margin-loss check above open.
-The head's flow equals that commit's; later commits add records and
-documents only.
+recorded by run r29, and it is not signed off either (SIGNOFF PASS with
+28 checks, margin loss open). It is rebuilt by `git checkout d269916`
+and `make signoff THREADS=8` in a clean clone with an empty build folder.
 
 ## Use
 
@@ -147,9 +168,9 @@ It runs sign-off's RTL checks (lock, design, bench, coverage, mutants), the
 four-state check, the flow through global placement with its constraint,
 macro, supply, floorplan and scan checks, and sign-off's early run on the
 placed database, and the decision test of the ECO stage's second pass
-(`tests/cases/eco_pass_test.sh`). It took 10.1 minutes with 8 threads on
-eight cores in a clean clone with an empty HOME (commit `4c0c86b`, whose
-files that CI uses equal the head's; 5 passed, 0 failed).
+(`tests/cases/eco_pass_test.sh`). It took 10.8 minutes with 8 threads on
+seven cores in a clean clone with an empty HOME (commit `ec1d04b`; 5
+passed, 0 failed).
 
     make signoff
 
@@ -158,8 +179,8 @@ views, runs the full sign-off (`signoff run signoff/larkspur_ren.toml`,
 both modes, every corner) and the project's own checks, and fails unless
 sign-off says SIGNOFF PASS and every own check passes. `RECORD=1` writes the
 run's figures to `runs/signoff.csv`. From an empty build folder on 8
-threads it takes about 4 hours, most of it in the global and detailed
-routes (run r29: 3 hours 46 minutes).
+threads it takes about 4 to 4.5 hours, most of it in the global and
+detailed routes (run r29: 3 hours 46 minutes; run r31: 4 hours 7 minutes).
 
 Other targets are `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`,
 `eco`, `finish`, `views`, `function`, `xcheck`, `early` and the own checks
