@@ -591,6 +591,12 @@ brings the ctl_clk mean later within the 60 ps slew limit, and weaker trunk cell
 split the corners (+14.2 ps at SS against -14.9 ps at FF). The clock-tree stage logs
 both misses.
 
+On release run r31 the routed ``ctl_clk`` mean was 24.1 ps (SS), 20.2 ps (TT) and
+18.1 ps (FF) before the ``core_clk`` mean, 11.1 ps at its clock tree, and the routed
+spread of all ``core_clk`` registers was 49.3 ps at SS, with the trunk at 15.5 ps and
+the tile stage at 21.9 ps (Larkspur-REN integration notes, section 2). The tables
+below keep release 1.0's figures.
+
 The insertion delays of run r29 are given in the next table, as the mean register
 arrival. The clock-tree figures use placement parasitics, and the routed figures are
 sign-off's, on the finished block's extraction with one corner at a time. The macro
@@ -676,11 +682,15 @@ the scan chains and the clock gate off the clock trees. The placement stage list
 spare with its master and place in ``reports/3_place_spares.txt``, and its cell report
 counts the spares apart from the design cells.
 
-On the global placement of release run r29 the stage placed 45 clusters, 540 spare
-cells (1.0% of 53,868 placed cells) and 45 tie cells, with a worst reach of 21.6 um and
-95% of the registers within 17.4 um. The placed setup WNS stayed at 82.6 ps. After the
-clock-tree stage the setup WNS was 45.9 ps (46.0 ps without spares) and the hold WNS at
-FF 3.9 ps, as before.
+On release run r31 the stage placed 45 clusters, 540 spare cells (1.01% of the design
+cells) and 45 tie cells, with a worst reach of 21.6 um and 95% of the registers within
+17.4 um, and no sign-off check objected to them. 13 of the clusters stood within
+5.4 um of a macro, in its pin channel or in the band north of the store row, and the
+block's global route read -27.5 ps on its first route against +46.9 ps on r29, and
+ended its second route with 69 overflow. Kept 4.32 um clear of every macro keep-out
+(commit ``50d81f7``), the clusters left the global-route stage at +35.6 ps and the
+routed block at +44.3 ps with no marker, but the registers in the store channel were
+then up to 53.6 um from a cluster, past the 25 um above (run r31 record).
 
 9 Sizes and margins
 ===================
