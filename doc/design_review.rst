@@ -646,7 +646,9 @@ and the case inside it, or the flow run, that covers the row.
      - A figure to report. On r31 the detailed route took 5,489 s over 33
        rounds and left one marker, and the store row's cut line carried
        89.2% of its tracks at global route (r29: 86.0%). With the clusters
-       clear of the macros the route took 4,277 s to 0 markers.
+       clear of the macros the route took 4,277 s to 0 markers. The marker
+       that r31's ECO kept is removed by a clean-up stage (commit
+       ``ec1d04b``), which routed 83 nets near it again in 1,794 s.
      - Runs r29 and r31.
 
 2 What held

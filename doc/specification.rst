@@ -1085,7 +1085,7 @@ route did not reach the margins. The ECO stage brought the functional paths to
 On release run r31 the global-route stage ended at -15.6 ps of hold at FF on its own
 estimate after its repair (r29: -3.9 ps). On the ECO stage's own timing the routed
 block read -9.0 ps and +4.9 ps after the stage's first pass. Sign-off reads +5.0 ps at
-FF, +9.9 ps at TT and +17.6 ps at SS (r29: +4.9, +9.5 and +15.9 ps).
+FF, +9.9 ps at TT and +17.5 ps at SS (r29: +4.9, +9.5 and +15.9 ps).
 
 ECO margins of their own were tried and not kept: 20 ps on the scan hops at split
 clock leaves and a slew margin of 10% or 15% in the ECO's electrical repair. Every

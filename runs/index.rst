@@ -44,7 +44,7 @@ r27   no critical nets, layer R    GR repair    -40.1     n/a         -7.3      
 r28   full route after GR repair   GR repair    +35.8     n/a         -3.9      0         n/a    r24 tree, 0 overflow at end
 r29   release run, make signoff    sign-off     +42.5     0.0         +4.9      0         0      56,875 cells, 8 over 60 ps
 r30   free list beside its map     GR repair    -95.3     n/a         -23.1     99        n/a    best of 5 floorplans (E), 4 threads
-r31   spares, margins 70/30/40     sign-off     +24.0     0.0         +5.0      69        0      56,955 cells, 1 marker, 6 over 60
+r31   spares, margins 70/30/40     sign-off     +24.0     0.0         +5.0      69        0      56,955 cells, 6 over 60 ps
 ====  ===========================  ===========  ========  ==========  ========  ========  =====  ===========================
 
 Records:

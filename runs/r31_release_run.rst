@@ -88,8 +88,30 @@ margin loss         fail    6 of 1,000 endpoints over 60 ps, the most 74.6 ps (r
 
 After the run, the flow gained a clean-up stage (commit ``ec1d04b``) that takes the
 wires off the nets that the ECO's marker report names, and off the nets of every cell
-within a micron of each marker, and routes them again before finishing. It has not
-been run to the end of a sign-off in this record.
+within a micron of each marker, and routes them again before finishing. The same
+``make signoff THREADS=8 RECORD=1`` on r31's build at that commit reran the clean-up,
+finishing, views, sign-off and own checks (02:14 to 03:10), since no earlier stage's
+inputs changed.
+
+::
+
+    eco_clean: 1 markers in 5_eco.odb, 83 nets routed again
+    detailed route 1,794 s (stage 1,939 s, 14.3 GB), router markers 0
+    setup WNS +24.0 ps, hold WNS at FF +5.0 ps, no slew, capacitance or fanout pin
+    SIGNOFF PASS larkspur_ren: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    check_margin: FAIL 1000 worst endpoints, largest loss 80.0 ps, 6 over
+
+Every own check gave the result of the table above, but the margin loss of the vector
+map's shadow copies of bit 36 grew by 5.4 ps, to 80.0 ps, since one of the rerouted
+nets lies on their path. Sign-off's figures moved by at most 0.1 ps (hold +17.5 ps at
+SS), and the record was written again to
+``runs/signoff.csv``.Then ``signoff run --release`` on the
+same build, with its own output folder, gave the verdict below, with the record
+compared (18 of 18 items).
+
+::
+
+    SIGNOFF PASS larkspur_ren: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The clock figures of the finished block were measured after the run on its build, by
 the scripts that ``make integration-figures`` and ``make clock-levels`` call:
@@ -103,8 +125,9 @@ the scripts that ``make integration-figures`` and ``make clock-levels`` call:
 3 Outcome
 =========
 
-The spare cells, the margins and the logged ``ctl_clk`` misses are in release 1.1,
-and no sign-off check objects to the spares. The block routes worse than r29's. The
+The spare cells, the margins, the ECO clean-up and the logged ``ctl_clk`` misses are
+in release 1.1, which gives SIGNOFF PASS with its margin-loss check failing, and no
+sign-off check objects to the spares. The block routes worse than r29's. The
 spare clusters were placed at the registers' nearest open row positions, and 13 of the
 45 stand within 5.4 um of a macro, in its pin channel or in the band just north of the
 store row, where the

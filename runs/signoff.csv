@@ -8,10 +8,10 @@ larkspur_ren,die_area_um2,26419.3
 larkspur_ren,die_aspect_ratio,4
 larkspur_ren,excepted_endpoints,0
 larkspur_ren,exceptions,2
-larkspur_ren,hold_slack_ns,0.005007
+larkspur_ren,hold_slack_ns,0.00498
 larkspur_ren,period_ns,1.25
 larkspur_ren,power_mw,55.0567
-larkspur_ren,setup_slack_ns,0.023992
+larkspur_ren,setup_slack_ns,0.02399
 larkspur_ren,synth_cells,48812
 larkspur_ren,timed_endpoints,27770
-larkspur_ren,wire_length_um,908775
+larkspur_ren,wire_length_um,908787

@@ -21,20 +21,26 @@ the east edge, and the slot logic in fenced strips on both sides. The
 placed block and the placer's congestion estimate of the same placement
 are in `doc/images/3_place.png` and `3_place_congestion.png`.
 
-**Status: release 1.1 is not signed off.** Run r31, one `make signoff THREADS=8 RECORD=1` of commit `910cd1d` from
-an empty build folder in a clean clone beside the checkout, gave
-**SIGNOFF FAIL larkspur_ren: 27 passed; failed: routing**, on one M3
-spacing marker that the detailed route left and the ECO kept. Of the
-project's own checks, the setup loss from the clock tree to the routed
-block (check_margin) fails, with 6 endpoints over 60 ps. Commit `ec1d04b`
-adds a stage that routes the nets at such markers again before finishing;
-it has not yet been run to the end of a sign-off.
+**Status: release 1.1 is not signed off.** Run r31, one `make signoff
+THREADS=8 RECORD=1` of commit `910cd1d` from an empty build folder in a
+clean clone beside the checkout, gave SIGNOFF FAIL with 27 passed, on one
+M3 spacing marker that the detailed route left and the ECO kept. Commit
+`ec1d04b` adds a stage that routes the nets at such markers again, and the
+same command on r31's build at that commit, which reran the stages from
+that one on, gave **SIGNOFF PASS larkspur_ren: 28 passed** (lock
+included, record written). Of the project's own checks, the setup loss
+from the clock tree to the routed block (check_margin) fails, with 6
+endpoints over 60 ps, so `make signoff` ends in a failure.
+`signoff run --release` on the same build then gave **SIGNOFF PASS
+larkspur_ren: 29 passed** (record 18 of 18). The release bars judge
+sign-off's own checks; the margin loss is a check of the project's.
 
 ## Targets and results
 
 Every figure comes from run r31 (`make signoff THREADS=8 RECORD=1` of
 commit `910cd1d` in a clean clone with an empty build folder, 8 threads
-pinned to eight cores), unless the row names another source. The clock
+pinned to eight cores, then the same command on its build at `ec1d04b`),
+unless the row names another source. The clock
 figures of the finished block were measured on r31's build after the run,
 by the scripts that `make integration-figures` and `make clock-levels`
 call. Figures that rest on the typical-only SRAM
@@ -49,25 +55,25 @@ models are estimates.
 | Starting utilization | 52% | 52.0% at floorplan, 69.5% of the core finished as check-utilization counts it | r31 |
 | Outline | 4:1 die, at most 26,450 um² | 325.08 x 81.27 um (4.000:1, 26,419 um²) | r31 |
 | Setup at SS, 0.63 V, 100 C, 1.25 ns, 5% OCV, 35 ps uncertainty | WNS >= 0 | +24.0 ps, pass (estimate: SRAM timing is typical-only); +216.0 ps at TT, +280.5 ps at FF | r31 |
-| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +17.6, +9.9 and +5.0 ps, pass | r31 |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +17.5, +9.9 and +5.0 ps, pass | r31 |
 | Clock-pin slew at the typical corner | at most 60 ps | 34.2 ps, pass | r31 |
-| core_clk skew at port registers | at most 62.5 ps from the mean | 25.6 ps at SS, 21.3 at TT, 19.0 at FF, pass (scan_clk in shift: 25.8 ps against 500 ps) | r31 |
+| core_clk skew at port registers | at most 62.5 ps from the mean | 25.7 ps at SS, 21.3 at TT, 19.0 at FF, pass (scan_clk in shift: 25.8 ps against 500 ps) | r31 |
 | core_clk skew across its registers | about 50 ps at SS | 49.3 ps routed, 2nd to 98th percentile (29.1 ps at the clock tree; sign-off's skew figure 59.1 ps) | r31 `clock_levels.tcl` |
 | ctl_clk mean against core_clk mean | within 10 ps | not met: 24.1 ps early at SS, 20.2 at TT, 18.1 at FF (r29: 14.5, 12.2, 11.2) | r31 |
 | Data slew and load | 320 ps, Liberty load | 0 pins over, worst 315.6 ps at SS (`place26727/A`), pass | r31 |
 | SLVT share of cells | at most 25% | 0.5%, pass | r31 |
 | Global-route overflow before detailed routing | 0 | not met: 0 after the first route, 69 after the repair's second full route, 66 of it on M7 at the clock port nets (r29: 0 and 0) | r31 |
-| Detailed-route markers | 0 | not met: 1 M3 spacing marker (net26433 and VSS) left by the route stage (5,489 s, 33 rounds) and kept through both ECO passes | r31 |
+| Detailed-route markers | 0 | 0 after the ECO clean-up, pass: the route stage (5,489 s, 33 rounds) left 1 M3 spacing marker, kept through both ECO passes, and the clean-up routed 83 nets again in 1,794 s | r31 |
 | DRC and LVS | no class of error beyond a stock block's | 0 DRC violations (60 of 297 windows judged), LVS pass | r31 |
 | Static IR drop per rail | at most 2.5% | 0.96% on VDD, 1.14% on VSS (8.0 mV), pass (estimate) | r31 |
 | Power, workload at TT | reported | 55.1 mW, 37.8 mW of it in the macros (estimate: SRAM power from Liberty and the stated figures) | r31 |
 | Per-layer RC before routing against extraction | within 10% | C: -4.1% to +2.7% on M2 to M7, R: -0.3% to +1.3%, pass | r31 |
-| Setup loss of the 1,000 worst endpoints after routing | at most 60 ps | not met: 6 over 60 ps, the most 74.6 ps at `u_map_vec.g_shadow[0].copy_q[36]_reg/D` (r29: 8 over, 71.4 ps) | r31 |
+| Setup loss of the 1,000 worst endpoints after routing | at most 60 ps | not met: 6 over 60 ps, the most 80.0 ps at `u_map_vec.g_shadow[0].copy_q[36]_reg/D` (r29: 8 over, 71.4 ps) | r31 |
 | Scan shift through every chain | no mismatch | 16 chains, 0 mismatches, pass | r31 |
 | RTL line and branch coverage | 90% | 100% and 100% | r31 sign-off |
 | Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | r31 sign-off |
 | Outputs known after reset (four-state) | no X | no X on any output | r31 `make xcheck` |
-| `make signoff` from an empty build folder, 8 threads | about 5 hours | 4 hours 7 minutes, synthesis to the last own check | r31 |
+| `make signoff` from an empty build folder, 8 threads | about 5 hours | 4 hours 7 minutes, synthesis to the last own check, and 56 minutes for the rerun from the ECO clean-up | r31 |
 
 ## Closed and open
 
@@ -79,13 +85,14 @@ landing; the technology set-up, synthesis, constraints by mode (`func`,
 `shift`), floorplan with fenced slot logic, power grid, placement with 16
 scan chains and the spare-cell clusters, the clock tree and hold repair,
 global routing with a full second route after its repair, detailed
-routing, the ECO stage with its second pass, fill and GDS, the hand-off views with their read-back
+routing, the ECO stage with its second pass and the clean-up of the
+markers that it leaves, fill and GDS, the hand-off views with their read-back
 check; CI through global placement with sign-off's early run and the ECO
-second pass's decision test. In the sign-off of run r31 every check passes but routing: lock, size,
+second pass's decision test. In the sign-off of run r31 at `ec1d04b` every check passes: lock, size,
 design, bench, coverage, mutants, equiv, rtl, structure, crossings,
 placement, macros, grid, parasitics, corners, electrical, slack, lvs,
-power, exceptions, clocks, constrained, sdc, gatesim, ir, drc and goals,
-27 in all, with the spare cells in the block. Of the project's own checks,
+power, routing, exceptions, clocks, constrained, sdc, gatesim, ir, drc
+and goals, 28 in all, with the spare cells in the block. Of the project's own checks,
 scan shift, the four-state check, SLVT share, utilization, clock cells and
 the wire RC check pass on r31. The setup margins follow the
 specification's rule from r29's losses (section 10.4), and the spare cells
@@ -97,17 +104,11 @@ its commit. The outline is fixed from the measured area at 52%
 utilization, with the die at 4:1: die 325.08 x 81.27 um (26,419 um²),
 core 320.76 x 76.95 um (24,682 um²), in `flow/larkspur_ren/outline.tcl`.
 
-Open, with the figures of run r31. The first two keep release 1.1 from being signed off; the margin loss
-has its row in `signoff/pending`.
+Open, with the figures of run r31. The first is an own check with its
+row in `signoff/pending`, and it keeps release 1.1 from being signed off:
 
-* Routing: one M3 spacing marker between net26433 and VSS at
-  (175.312, 67.483) um, which the detailed route left after its 33 rounds
-  and the ECO route kept, since it keeps every wire whose pins did not
-  change. The clean-up stage of commit `ec1d04b` takes the wires off the
-  nets at each such marker and routes them again; it has not yet been run
-  to the end of a sign-off.
 * Margin loss: 6 of the 1,000 worst endpoints lose more than 60 ps from
-  the clock tree to the finished block, 60.9 to 74.6 ps: the four vector
+  the clock tree to the finished block, 63.1 to 80.0 ps: the four vector
   map shadow copies of bit 36, the integer map's entry 10 bit 3 and
   store0's write pin 47 (r29: 8, the most 71.4 ps). The attempts were run
   r22 (free-list macros side by side), runs r25 and r26 (a critical-net
@@ -141,17 +142,18 @@ has its row in `signoff/pending`.
   die of this size.
 * The integer map's shadow copies spread into the west slot region (r17
   placement; not measured again since).
-* `signoff run --release` was not run; with routing and the margin loss open it would not pass.
 
-**Release 1.1** is the design and flow of commit `910cd1d`, as built and
-recorded by run r31 from an empty build folder. It is **not signed off**. Its sign-off gave SIGNOFF FAIL with 27 checks passing (routing failed),
-and its margin-loss check fails.
+**Release 1.1** is the design and flow of commit `ec1d04b`, as built by
+run r31: `make signoff` of `910cd1d` from an empty build folder, and the
+same command on that build at `ec1d04b`, which differs only by the ECO
+clean-up stage, so that make reran the stages from it on. From an empty
+build folder `ec1d04b` runs the same stages in one command. It is **not
+signed off**: SIGNOFF PASS with 28 checks, and the margin-loss check open.
 It differs from release 1.0 by the spare-cell clusters, the setup margins
-of 70, 30 and 40 ps and the logged `ctl_clk` misses; it routes with 69 global-route overflow and one marker where 1.0
-had none, and closes 18.5 ps less setup slack. The head's flow differs
-from `910cd1d` by the ECO clean-up stage alone (`flow/lib/eco_clean.tcl`,
-the Makefile and the finishing stage's input); later commits add records
-and documents.
+of 70, 30 and 40 ps, the ECO clean-up stage and the logged `ctl_clk`
+misses; it routes with 69 global-route overflow where 1.0 had none, and
+closes 18.5 ps less setup slack. The head's flow equals `ec1d04b`; later
+commits add records and documents only.
 
 **Release 1.0** is the design and flow of commit `d269916`, as built and
 recorded by run r29, and it is not signed off either (SIGNOFF PASS with
