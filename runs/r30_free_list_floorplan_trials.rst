@@ -117,7 +117,7 @@ ended the global-route stage at -95.3 ps against +26.2 ps, with 401 endpoints ov
 block to the slot columns on the far side. M itself ended with 67 overflow, against
 E's 57, for the reason given above. The release run r31
 keeps r29's floorplan with the new margins and the spare cells. The margin loss stays
-open with r29's figures and with these trials as its fifth attempt. The better fix at
+open, with these trials as its fifth attempt. The better fix at
 the cause needs the pop window and the head tags of each free list at the centre of
 their consumers, the map and all six slot columns, which a move of the macro alone does
 not give. No detailed route was run in this record.
