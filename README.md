@@ -170,9 +170,9 @@ It runs sign-off's RTL checks (lock, design, bench, coverage, mutants), the
 four-state check, the flow through global placement with its constraint,
 macro, supply, floorplan and scan checks, and sign-off's early run on the
 placed database, and the decision test of the ECO stage's second pass
-(`tests/cases/eco_pass_test.sh`). It took 10.8 minutes with 8 threads on
-seven cores in a clean clone with an empty HOME (commit `ec1d04b`; 5
-passed, 0 failed).
+(`tests/cases/eco_pass_test.sh`). It took 9.1 minutes with 8 threads on
+eight cores in a clean clone with an empty HOME (commit `a11d969`, whose
+files that CI uses equal the head's; 5 passed, 0 failed).
 
     make signoff
 
