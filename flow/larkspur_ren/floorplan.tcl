@@ -257,7 +257,12 @@ for {set slot 0} {$slot < 6} {incr slot} {
 # Clocks, resets and the decode handshake at the centre of the north edge,
 # the dispatch handshake and checkpoint number at the store channel's mouth
 set middle [expr {($core_west + $core_east) / 2}]
-place_edge_pins {dec_valid dec_ready core_rst core_clk ctl_clk} north [expr {$middle - 6}] [expr {$middle + 4}]
+# Both clock port nets carry the trunk rule and drop to the core's centre
+# on M7. With ctl_clk's pin on an M7 strap, its net shared core_clk's
+# column and the global route ended with 66 overflow on M7 (run r31), so
+# the five pins sit between two straps.
+set middle_gap [expr {$middle - 6}]
+place_edge_pins {dec_valid dec_ready core_rst core_clk ctl_clk} north $middle_gap [expr {$middle_gap + 8}]
 lassign $store_gap x0 x1
 place_edge_pins [concat dsp_valid dsp_ready [bits dsp_bundle 342 347]] south [expr {$x0 + 1}] [expr {$x1 - 1}]
 

@@ -102,6 +102,9 @@ set design(spare_mix)            {
 set design(spare_share)          0.01
 set design(spare_reach)          25
 
+# Clearance of the clusters from each macro's keep-out, in um
+set design(spare_clearance)      4.32
+
 # Scan chains
 set design(scan_chains)          16
 set design(scan_enable)          scan_en

@@ -64,7 +64,11 @@ foreach region [$block getRegions] {
         lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
 }
-set halo [expr {round($design(macro_halo) * $units)}]
+# Macros keep a clearance beyond their keep-out, so that no cluster
+# stands in a pin channel, where the hold buffers of the macro inputs go,
+# or in the band just north of the store row. Run r31's clusters in those
+# places left the global route with 69 overflow and -72.0 ps.
+set halo [expr {round(($design(macro_halo) + $design(spare_clearance)) * $units)}]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set box [$inst getBBox]
