@@ -83,6 +83,18 @@ proc chain_end {inst} {
     return $net
 }
 
+# A swap drops the estimated parasitics of the cell's nets, so they are
+# estimated again before the next reading
+proc hold_swap {inst master} {
+    $inst swapMaster $master
+    foreach name {A Y} {
+        set net [[$inst findITerm $name] getNet]
+        if {$net ne "NULL"} {
+            est::estimate_parasitic_net [get_nets [$net getName]]
+        }
+    }
+}
+
 # Hold cell reach and isolating cell
 set hold_reach     5.0                     ;# um from a delay cell to its pin
 set hold_isolation HB1xp67_ASAP7_75t_L     ;# least delay of the hold cells
@@ -197,6 +209,57 @@ proc repair_hold_at_pins {hold_margin setup_margin} {
         remove_buffers {*}[dict values $late]
         lappend removed {*}[dict values $late]
     }
+
+    # Each new delay cell then takes the master that leaves its pin the
+    # most setup slack while its hold slack keeps the margin.
+    # repair_timing gives every delay cell the one master that it picks
+    # for the block, HB4xp67 (50.6 ps at FF and 106.5 ps at SS on the
+    # routed block of trial 50d81f7), so a pin that lacked a few ps at FF
+    # got some 50 ps more than it needed, and lost twice that at SS:
+    # there, store0's write data pins lost up to 109.7 ps of setup slack
+    # between the clock tree and the routed block, almost all of it in
+    # such cells. Each cell drives its pin's own chain, so its master
+    # changes the slack of that pin alone.
+    set hold_masters [lmap name $::tech(hold_cells) {[ord::get_db] findMaster $name}]
+    set resized 0
+    foreach inst [$block getInsts] {
+        if {[dict exists $before [$inst getId]] || ![is_hold_cell $inst]} {
+            continue
+        }
+        set last [[chain_end $inst] getFirstOutput]
+        if {$last eq "NULL"} {
+            continue
+        }
+        set end_pin [get_pins [[$last getInst] getName]/[[$last getMTerm] getName]]
+        set current [$inst getMaster]
+        set best {}
+        foreach master $hold_masters {
+            hold_swap $inst $master
+            set hold [get_property $end_pin slack_min]
+            set setup [get_property $end_pin slack_max]
+            if {$hold eq "INF" || $hold < $hold_margin} {
+                continue
+            }
+            if {$setup eq "INF"} {
+                set setup 1e9
+            }
+            # Scan inputs have no setup check in the flow's session, and
+            # there the least hold slack wins
+            if {$best eq "" || $setup > [lindex $best 0] + 0.01
+                || ($setup > [lindex $best 0] - 0.01 && $hold < [lindex $best 1])} {
+                set best [list $setup $hold $master]
+            }
+        }
+        if {$best eq ""} {
+            hold_swap $inst $current
+        } else {
+            hold_swap $inst [lindex $best 2]
+            if {[lindex $best 2] ne $current} {
+                incr resized
+            }
+        }
+    }
+    puts "hold: $resized delay cells resized to the most setup slack that keeps the hold margin"
 
     # Every new delay cell next to the pin at the end of its chain
     set added 0
