@@ -378,6 +378,16 @@ hold-margins:
 	    || { tail -5 $(LOGS)/hold_margins.log; exit 1; }
 	@cat $(REPORTS)/hold_margins.txt
 
+# Reach from each register and clock gate to its nearest spare cluster on
+# the placed block, with the ones past the reach of specification section
+# 8.5 by module, in reports/spare_reach.txt
+.PHONY: spare-reach
+spare-reach: $(RESULTS)/3_place.odb
+	@mkdir -p $(LOGS) $(REPORTS)
+	@env CHECK_DB=$(RESULTS)/3_place.odb $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/spare_reach.tcl \
+	    > $(LOGS)/spare_reach.log 2>&1 || { tail -5 $(LOGS)/spare_reach.log; exit 1; }
+	@cat $(REPORTS)/spare_reach.txt
+
 # One first global route of the clock-tree database with other router
 # options or layer resistances, judged on its estimate against the
 # clock-tree record that check-margin writes. It repairs nothing and
