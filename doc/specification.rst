@@ -501,7 +501,9 @@ pins on the west edge, all on M4. The decode and dispatch buses (about 540 bits)
 straight north to south in the slot columns, where there is no macro, and any signal can
 still cross a macro on M5 to M7.
 
-Both clocks and ``core_rst`` enter at the centre of the north edge, above the maps.
+Both clocks and ``core_rst`` enter at the centre of the north edge, above the maps,
+with ``dec_valid`` and ``dec_ready``. The five pins stand between two M7 power straps,
+since each clock port net carries the trunk rule and drops to its root cell on M7.
 Paths between the two clock domains see the skew between their trees, so the trees are
 balanced to one insertion delay. Clock trees use no SLVT cell and no drive-1 cell, and
 delay cells are used only for hold repair.
@@ -1086,6 +1088,17 @@ On release run r31 the global-route stage ended at -15.6 ps of hold at FF on its
 estimate after its repair (r29: -3.9 ps). On the ECO stage's own timing the routed
 block read -9.0 ps and +4.9 ps after the stage's first pass. Sign-off reads +5.0 ps at
 FF, +9.9 ps at TT and +17.5 ps at SS (r29: +4.9, +9.5 and +15.9 ps).
+
+Each delay cell that a hold repair adds drives the chain of its own pin, so its master
+changes the slack of that pin alone. After each repair, every new delay cell is tried
+with each delay-cell master (HB1xp67 to HB4xp67, RVT and LVT) and keeps the one that
+leaves its pin the most setup slack while the pin's hold slack stays at or above the
+margin; at a scan input, which has no setup check in the flow, the one with the least
+hold slack above the margin. The repair itself gives every cell one master for the
+whole block: on the routed block of the trial with the spare clusters clear of the
+macros (commit ``50d81f7``), 581 of its delay cells were HB4xp67 (RVT, 50.6 ps at FF and
+106.5 ps at SS), and store0's write-data pins, whose hold at FF needed a few ps, lost
+up to 109.7 ps of setup slack to them between the clock tree and the routed block.
 
 ECO margins of their own were tried and not kept: 20 ps on the scan hops at split
 clock leaves and a slew margin of 10% or 15% in the ECO's electrical repair. Every
