@@ -105,15 +105,20 @@ set hold_isolation HB1xp67_ASAP7_75t_L     ;# least delay of the hold cells
 # repair puts them at the first driver of the path, often a register
 # output that also feeds setup-critical logic, and at the driver's end
 # of a long wire (run r12).
-proc repair_hold_at_pins {hold_margin setup_margin} {
+proc repair_hold_at_pins {hold_margin setup_margin {from {}}} {
     global hold_reach hold_isolation
     set block [ord::get_db_block]
     set units [expr {double([$block getDbUnitsPerMicron])}]
 
-    # Failing pins
+    # Failing pins, of the paths from the given ports only where some are
+    # given
+    set search [list -path_delay min -slack_max $hold_margin \
+                    -group_path_count 1000000 -endpoint_path_count 1]
+    if {[llength $from] > 0} {
+        lappend search -from $from
+    }
     set pins {}
-    foreach path [find_timing_paths -path_delay min -slack_max $hold_margin \
-                      -group_path_count 1000000 -endpoint_path_count 1] {
+    foreach path [find_timing_paths {*}$search] {
         lappend pins [$path pin]
     }
 
@@ -281,12 +286,21 @@ proc repair_hold_at_pins {hold_margin setup_margin} {
         [llength $pins] $hold_margin [llength $isolated] [llength $removed] $added $moved]
 }
 
-# Functional paths first at the full margin, then the scan hops at the
-# scan margin. The scan inputs keep their hold checks with scan_en at 0,
-# so the first pass leaves them out. Delay cells are free for this step
-# only.
+# Functional paths first at the full margin, then the scan inputs that
+# the scan_in ports feed at the full margin too, then the scan hops
+# between registers at the scan margin. The scan inputs keep their hold
+# checks with scan_en at 0, so the first pass leaves them out. Delay
+# cells are free for this step only.
+#
+# A scan_in port path is timed from an input delay at the mean clock
+# arrival, like a functional port, and not from a register a few um
+# away. At the scan margin, run r33's flow left scan_in[15] to
+# g_ingress[0].slot_q[8]_reg/SI without a delay cell, and sign-off read
+# -6.9 ps of hold on it at FF (-4.3 ps at SS), in the functional and the
+# shift mode. The functional ports' hold, repaired at the full margin,
+# came out at +5.0 ps at FF on runs r31 and r32.
 proc repair_hold {} {
-    global tech margin scan_inputs
+    global tech margin scan_inputs design
     set setup_margin [hold_setup_margin]
     unset_dont_use $tech(hold_cells)
     free_scan_enable
@@ -295,6 +309,7 @@ proc repair_hold {} {
     repair_hold_at_pins $margin(hold) $setup_margin
     unset_path_exceptions -hold -to $scan_inputs
     free_scan_enable
+    repair_hold_at_pins $margin(hold) $setup_margin [get_ports $design(scan_in)*]
     repair_hold_at_pins $margin(scan_hold) $setup_margin
     hold_scan_enable
     set_dont_use $tech(hold_cells)
