@@ -45,6 +45,8 @@ r28   full route after GR repair   GR repair    +35.8     n/a         -3.9      
 r29   release run, make signoff    sign-off     +42.5     0.0         +4.9      0         0      56,875 cells, 8 over 60 ps
 r30   free list beside its map     GR repair    -95.3     n/a         -23.1     99        n/a    best of 5 floorplans (E), 4 threads
 r31   spares, margins 70/30/40     sign-off     +24.0     0.0         +5.0      69        0      56,955 cells, 6 over 60 ps
+r32   spares clear of macros       sign-off     +68.8     0.0         +5.0      106       0      5 over 60 ps, store0 pins
+r33   delay cells sized per pin    sign-off     +38.4     0.0         -6.9      103       0      scan_in[15] hold miss
 ====  ===========================  ===========  ========  ==========  ========  ========  =====  ===========================
 
 Records:
@@ -80,3 +82,5 @@ Records:
 * r29 Release run, full global re-route
 * r30 Floorplan trials: integer free list beside its map
 * r31 Release run of release 1.1, spare cells and new margins
+* r32 Spare clusters clear of the macros, full run
+* r33 Delay cells sized per pin, full run
