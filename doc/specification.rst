@@ -1052,8 +1052,9 @@ integer free list's head, and one is a write pin of store0.
 10.5 Hold margins
 -----------------
 
-Hold is repaired to the margins of the next table at every corner, functional paths
-first and then the scan hops, with ``scan_en`` free in the second pass.
+Hold is repaired to the margins of the next table at every corner: functional paths
+first, then the scan inputs that the ``scan_in`` ports feed, then the scan hops between
+registers, with ``scan_en`` free in the second and third passes.
 
 ==========  ===========  ================================================  ================================================
 Paths       Margin (ps)  Covers                                            Derivation
@@ -1065,6 +1066,10 @@ functional  20           routed RC at FF, and flat timing at the chip      the h
 scan hops   5            a few um of wire between neighbouring flip-flops  run r08, where it cut the delay cells from 6,063
                                                                            to 3,486. The loss from the clock tree on r29 is
                                                                            2.1 ps at 90% and 13.9 ps at most.
+scan ports  20           an input delay at the mean clock arrival, as at   run r33, where the scan margin left
+                         a functional port, and not a neighbouring flop    ``scan_in[15]`` to ``g_ingress[0].slot_q[8]_reg/SI``
+                                                                           without a delay cell, and sign-off read -6.9 ps
+                                                                           at FF (-4.3 ps at SS) on it
 ==========  ===========  ================================================  ================================================
 
 The next table follows the FF hold slack of release run r31 from the clock tree to the ECO
