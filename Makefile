@@ -249,7 +249,7 @@ SIGNOFF        ?= signoff
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_OUT    ?= build/signoff
 
-.PHONY: function xcheck early ci eco-pass-test
+.PHONY: function xcheck early ci eco-pass-test verdict-test
 
 # RTL checks: lock, design, bench, coverage and mutants
 function:
@@ -264,12 +264,16 @@ early: $(RESULTS)/3_1_global_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD) --early $(RESULTS)/3_1_global_place.odb --out $(SIGNOFF_OUT)/early -j $(THREADS)
 
 # The test command of the README; make stops at the first failing step
-ci: function xcheck ci-flow early eco-pass-test
-	@echo "ci: 5 passed, 0 failed"
+ci: function xcheck ci-flow early eco-pass-test verdict-test
+	@echo "ci: 6 passed, 0 failed"
 
 # Decisions of the ECO stage's second pass, on written inputs
 eco-pass-test:
 	tests/cases/eco_pass_test.sh
+
+# The summary rule of make signoff, on written summaries
+verdict-test:
+	tests/cases/verdict_test.sh
 
 # Full sign-off of the final block, then the project's own checks on it.
 # Every step runs whatever the one before gave, and make fails unless
@@ -298,7 +302,19 @@ signoff-run:
 	    fi; \
 	done
 	@echo; cat $(SIGNOFF_OUT)/summary.txt
-	@! grep -q -v -e "^signoff: SIGNOFF PASS$$" -e ": PASS$$" $(SIGNOFF_OUT)/summary.txt
+	@$(MAKE) --no-print-directory signoff-verdict
+
+# The summary passes only if sign-off's verdict is SIGNOFF PASS and every
+# own check says PASS. Sign-off's verdict line goes on after the word PASS
+# ("SIGNOFF PASS larkspur_ren: 28 passed; ..."). The rule matched only a
+# bare "SIGNOFF PASS" before, so run r34 ended in a failure with every
+# line of its summary passing. tests/cases/verdict_test.sh holds the
+# rule to passing and failing summaries.
+.PHONY: signoff-verdict
+signoff-verdict:
+	@test -s $(SIGNOFF_OUT)/summary.txt || { echo "signoff-verdict: no summary in $(SIGNOFF_OUT)"; exit 1; }
+	@grep -q "^signoff: SIGNOFF PASS " $(SIGNOFF_OUT)/summary.txt || { echo "signoff-verdict: sign-off did not pass"; exit 1; }
+	@! grep -v -e "^signoff: SIGNOFF PASS " -e "^[a-z-]*: PASS$$" $(SIGNOFF_OUT)/summary.txt
 
 # ==========================================================================
 # Routed checks
