@@ -16,7 +16,7 @@ Rows 12 and 13 come from a second reading of the architecture, and rows 14 to 17
 a review of the changes made while the RTL was built. Rows 18 to 29 come from reading
 runs r07 to r15, rows 30 to 35 from a review of the changed floorplan and grid, and
 rows 36 to 39 from runs r18 and r19, rows 41 to 44 from run r21 and a
-review of the changed free-list floorplan, rows 45 to 47 from runs r22 and r23, rows 48 to 51 from runs r24 to r28, and rows 52 to 58 from a reading of release 1.0 and its run r29, the trials of run r30 with a review of their changed floorplan, and release run r31. The fixes are carried
+review of the changed free-list floorplan, rows 45 to 47 from runs r22 and r23, rows 48 to 51 from runs r24 to r28, and rows 52 to 58 from a reading of release 1.0 and its run r29, the trials of run r30 with a review of their changed floorplan, and release run r31, and rows 59 to 61 from runs r32 to r34. The fixes are carried
 in the Larkspur-REN design specification and the Larkspur-REN interface specification,
 cited below by section. The last column names the testbench run (its ``+test`` entry)
 and the case inside it, or the flow run, that covers the row.
@@ -597,8 +597,11 @@ and the case inside it, or the flow run, that covers the row.
        31 um from the north pins down to their root cells. Moving the pins
        off an M7 strap did not part them (114 overflow, 69 on M7). Setting
        the ``ctl_clk`` trunk cells a routing column or more apart from their
-       twins, or routing the trunk nets first, is the next step.
-     - Runs r29, r30 and r31.
+       twins, or routing the trunk nets first, is the next step. Runs r32
+       and r33 ended the second route with 106 and 103 (72 and 69 on M7).
+       Run r34 reached 0 in both routes, but its only change from r33 is
+       16 scan-in delay cells at the clock tree, so the cause stands.
+     - Runs r29, r30, r31 to r34.
    * - 55
      - ``ctl_clk`` arrives 14.5 ps (SS), 12.2 ps (TT) and 11.2 ps (FF)
        before the ``core_clk`` mean on r29, against the 10 ps budget. Each
@@ -650,6 +653,51 @@ and the case inside it, or the flow run, that covers the row.
        that r31's ECO kept is removed by a clean-up stage (commit
        ``ec1d04b``), which routed 83 nets near it again in 1,794 s.
      - Runs r29 and r31.
+   * - 59
+     - The hold repair gives every delay cell of a block one master. On the
+       routed block of the trial with the spare clusters clear of the macros
+       (commit ``50d81f7``, equal to run r32's) 581 of 1,617 delay cells
+       were HB4xp67 (RVT, 50.6 ps at FF, 106.5 ps at SS), and store0's
+       write-data pins, whose hold at FF needed a few ps, lost up to
+       109.7 ps of setup slack from the clock tree to the routed block
+       (run r32: 5 endpoints over 60 ps, the most 106.2 ps).
+     - medium
+     - After each repair every new delay cell takes the master that leaves
+       its pin the most setup slack while the pin keeps the hold margin
+       (commit ``7c58291``, design specification, section 10.5). On run r33
+       the most that any of the 1,000 worst endpoints lost was 33.5 ps.
+     - Runs r32 and r33.
+   * - 60
+     - Kept 4.32 um clear of the macro keep-outs, the spare clusters leave
+       the registers in the store channel and the band north of the store
+       row past the 25 um reach of the design specification (section 8.5):
+       on the placement of runs r32 to r35 the worst reach is 53.6 um, 95%
+       of the registers lie within 27.1 um, and 355 of 5,907 registers and
+       clock gates lie past 25 um (205 in the integer map, 99 in the
+       integer free list, 45 in the vector map, 6 in the egress logic).
+     - low
+     - Open. The clearance stays, since r31's clusters in the pin channels
+       cost its global route 74 ps against r29. A probe on the same
+       placement (not in the repository) found every register within
+       17.5 um of an open position 2.16 um clear of the keep-outs, and
+       162 registers with no open position within 25 um at 4.32 um; the
+       smaller clearance was not run through global route.
+     - ``make spare-reach`` on runs r32 and r34.
+   * - 61
+     - Run r33's sign-off failed hold on ``scan_in[15]`` to
+       ``g_ingress[0].slot_q[8]_reg/SI``, -6.9 ps at FF and -4.3 ps at SS,
+       in both modes. The path holds only the port buffer: the flow repairs
+       every scan input to the 5 ps scan margin, which rests on a
+       neighbouring register's clock, while this path starts from an input
+       delay at the mean clock arrival and ends at a register clocked
+       21.7 ps after it.
+     - high
+     - The scan inputs that the ``scan_in`` ports feed are repaired at the
+       full hold margin of 20 ps, in a pass of their own (commit
+       ``cb87610``, design specification, section 10.5). On run r34 the
+       clock tree found 16 such pins under 20 ps and added 10 delay cells,
+       and sign-off read +5.0 ps of hold at FF in both modes.
+     - Runs r33 and r34.
 
 2 What held
 ===========

@@ -11,32 +11,31 @@ Larkspur-REN integration notes
 
 Larkspur-REN is one flat hard block that sits between decode on its north edge and
 dispatch on its south edge, with retire, redirect and resolve on the east edge and the
-AXI4-Lite slave and scan on the west edge. It is handed over as release 1.1, the block
-of run r31: one ``make signoff`` of commit ``910cd1d`` on 8 threads pinned to eight
-cores, from an empty build folder in a clean clone, which took 4 h 7 min, and the same
-command on its build at commit ``ec1d04b``, which added a stage that routes again the
-nets at a marker that the ECO leaves. That sign-off gave SIGNOFF PASS with 28 checks
-passing, the lock check included, and wrote its figures to ``runs/signoff.csv``. The
-block is not signed off as a whole, because one of the project's own checks fails
-(section 9).
-Release 1.1 adds spare cells to release 1.0 (section 10) and changes the flow's setup
-margins.
+AXI4-Lite slave and scan on the west edge. It is handed over as release 1.1 (commit
+``e073bed``), the block of run r34: one ``make signoff`` of commit ``cb87610``, whose
+flow, constraint and RTL files are those of ``e073bed``, on 8 threads pinned to eight
+cores, from an empty build folder in a clean clone, which took 2 h 40 min. Its sign-off
+gave SIGNOFF PASS with 28 checks passing, the lock check included, and wrote its figures
+to ``runs/signoff.csv``; every own check of the project passed, and ``signoff run
+--release`` on the same build gave SIGNOFF PASS with 29 checks. Release 1.1 adds spare
+cells to release 1.0 (section 10), moves the five north-centre pins (this section),
+and changes the flow's setup margins and hold repair.
 
-The clock figures of section 2 and the limits of section 9 are those of run r31. The
-other figures in this document are those of release 1.0, run r29, unless the text
-names another run. Run r31 keeps r29's floorplan, pins and grid, so its outline, pin
-places and interface are the same, while its timing figures differ. Positions, insertion delays and slacks are measured on the finished
-database (``final.odb``) with the parasitics of its hand-off views by
-``scripts/integration_figures.tcl``, in one OpenROAD session for each corner.
+The outline, pins, supply straps, clock figures of section 2 and the limits of section
+9 are those of run r34. The other figures in this document are those of release 1.0,
+run r29, unless the text names another run; r34 keeps r29's floorplan and grid, and
+moves only the five north-centre pins. Positions, insertion delays and slacks are
+measured on the finished database (``final.odb``) with the parasitics of its hand-off
+views by ``scripts/integration_figures.tcl``, in one OpenROAD session for each corner.
 ``make integration-figures`` runs it and writes ``integration_figures_slow.txt``,
 ``integration_figures_typical.txt`` and ``integration_figures_fast.txt`` into
-``build/flow/larkspur_ren/reports/``. On runs r29 and r31 the script was called on the run's
+``build/flow/larkspur_ren/reports/``. On runs r29 and r34 the script was called on the run's
 build after the run, in the way that the make target calls it. The sources of the
 other figures are given in the next table. Every figure that rests on the typical-only
 SRAM models is marked as an estimate.
 
 ==========================================  ================================================
-Figures                                     Source on run r29
+Figures                                     Source on runs r29 and r34
 ==========================================  ================================================
 outline, pins and supply straps             ``integration_figures.tcl``, slow session
 insertion delays, crossing and port slacks  ``integration_figures.tcl``, one session a corner
@@ -50,7 +49,7 @@ own checks, global and detailed route       flow reports ``check_rc.txt``,
                                             and ``5_route.txt``, global route log
 ==========================================  ================================================
 
-The outline of run r29 is given in the next table, with the origin at the die's lower
+The outline of run r34, equal to r29's, is given in the next table, with the origin at the die's lower
 left corner.
 
 ====  ==============  ==========  =====
@@ -61,7 +60,7 @@ Core  320.76 x 76.95  24,682      4.168
 ====  ==============  ==========  =====
 
 The block routes its signals on M2 to M7 and its grid on M1, M2 and M5 to M9, and
-its supply pins are on M9 (section 6). The signal pins of run r29 are given in the
+its supply pins are on M9 (section 6). The signal pins of run r34 are given in the
 next table by edge. North and south pins lie on M5 with their centres at
 y = 81.174 um and y = 0.096 um, and east and west pins on M4 at x = 324.984 um and
 x = 0.096 um. Every pin shape is 0.192 um deep and 0.024 um wide, and the bits of a
@@ -71,8 +70,8 @@ bus ascend from west to east or from south to north.
 Edge   Ports                                          Pins  Layer  Position along the edge (um)
 =====  =============================================  ====  =====  ============================
 north  ``dec_bundle[95:0]`` (slots 0 to 2)            96    M5     x = 24.01 to 81.08
-north  ``dec_valid``, ``dec_ready``, ``core_rst``,    5     M5     x = 157.55, 159.56, 161.53,
-       ``core_clk``, ``ctl_clk``                                   163.55, 165.56
+north  ``dec_valid``, ``dec_ready``, ``core_rst``,    5     M5     x = 157.36, 158.94, 160.52,
+       ``core_clk``, ``ctl_clk``                                   162.16, 163.74
 north  ``dec_bundle[191:96]`` (slots 3 to 5)          96    M5     x = 240.40 to 280.91
 south  ``dsp_bundle[170:0]`` (slots 0 to 2)           171   M5     x = 23.87 to 81.18
 south  ``dsp_valid``, ``dsp_ready``                   2     M5     x = 119.10, 120.40
@@ -87,8 +86,10 @@ west   ``axi_`` ports by channel, R, AR, B, W and AW  106   M4     y = 26.51 to 
 west   ``ctl_rst``                                    1     M4     y = 77.87
 =====  =============================================  ====  =====  ============================
 
+The five north-centre pins stand between two M7 supply straps since release 1.1
+(r29: x = 157.55 to 165.56 um); every other pin is where release 1.0 put it.
 Each decode and dispatch slot lies over its own slot column. The slot positions of
-run r29 are given in the next table. The east slot region of run r29 is 42.3 um wide
+runs r29 and r34 are given in the next table. The east slot region of run r29 is 42.3 um wide
 against 59.6 um in the west (floorplan report ``2_floorplan_regions.txt``), so the pins
 of slots 3 to 5 are set closer together than those of slots 0 to 2.
 
@@ -125,7 +126,7 @@ defined at the ports and no offset between them, and it has no synchronizer. In 
 shift mode the clock unit must drive the one scan clock on both ports, again with no
 offset between them.
 
-The insertion delay of each tree of release run r31 is given in the next table, from the
+The insertion delay of each tree of release run r34 is given in the next table, from the
 finished block with the extraction of its views and one corner in each timing session.
 The mean is taken over the flip-flop clock pins, each midway between its early and
 late arrival (5% OCV), and the earliest and latest are the early and late extremes.
@@ -136,28 +137,26 @@ estimate, because the macros have only a typical model.
 Clock         Corner  Flip-flops  Mean (ps)  Earliest (ps)  Latest (ps)  Macros (ps,
                                                                          estimate)
 ============  ======  ==========  =========  =============  ===========  ============
-``core_clk``  SS      5,753       288.6      240.1          343.2        295.3
-``core_clk``  TT      5,753       217.2      180.2          262.7        222.3
-``core_clk``  FF      5,753       177.3      146.4          218.6        181.6
-``ctl_clk``   SS      48          264.5      244.8          284.1        none
-``ctl_clk``   TT      48          197.0      182.5          211.5        none
-``ctl_clk``   FF      48          159.1      147.4          170.9        none
+``core_clk``  SS      5,753       292.9      243.0          342.6        298.1
+``core_clk``  TT      5,753       221.5      182.6          260.9        225.6
+``core_clk``  FF      5,753       181.5      148.5          215.6        185.0
+``ctl_clk``   SS      48          259.5      237.6          282.4        none
+``ctl_clk``   TT      48          193.9      177.7          210.6        none
+``ctl_clk``   FF      48          157.2      144.2          170.5        none
 ============  ======  ==========  =========  =============  ===========  ============
 
-These figures were measured on r31's finished block before the ECO clean-up stage,
-which routed 83 nets near one marker again and moved sign-off's figures by at most
-0.1 ps. Sign-off's report of run r31 gives the
-same means. Inside the block the ``ctl_clk``
-registers are clocked 24.1 ps (SS), 20.2 ps (TT) and 18.1 ps (FF) before the
+Sign-off's report of run r34 gives the same means. Inside the block the ``ctl_clk``
+registers are clocked 33.4 ps (SS), 27.6 ps (TT) and 24.3 ps (FF) before the
 ``core_clk`` mean, which is more than the 10 ps of the skew budget in the Larkspur-REN
 design specification, section 8.4 (section 9). The crossing paths are timed with that
-offset. The clock pins' slew at TT is at most 34.2 ps, against the limit of 60 ps. The
-port registers of ``core_clk`` lie within 25.6 ps of the mean at SS, 21.3 ps at TT and
-19.0 ps at FF, and those of ``ctl_clk`` within 1.0 ps. On release 1.0 (run r29) the
-``ctl_clk`` registers were 14.5, 12.2 and 11.2 ps early.
+offset. The clock pins' slew at TT is at most 36.2 ps, against the limit of 60 ps. The
+port registers of ``core_clk`` lie within 24.8 ps of the mean at SS, 20.5 ps at TT and
+18.4 ps at FF, and those of ``ctl_clk`` within 4.2 ps. On release 1.0 (run r29) the
+``ctl_clk`` registers were 14.5, 12.2 and 11.2 ps early, and on run r31 24.1, 20.2 and
+18.1 ps.
 
 An offset between the two clocks at the ports adds to one side of the crossing paths
-and takes from the other. The worst crossing slacks of run r31 are given in the next
+and takes from the other. The worst crossing slacks of run r34 are given in the next
 table, in ps, with the hold slack of functional paths apart from that of the scan
 inputs, which the functional mode also times. Only paths from a register of one clock
 to a register of the other are counted here. Paths from and to the ports are in
@@ -167,14 +166,14 @@ section 3.
 From          To            Endpoints  Setup   Hold at FF,  Hold at FF,
                                        at SS   functional   scan inputs
 ============  ============  =========  ======  ===========  ===========
-``core_clk``  ``ctl_clk``   36         +371.4  +37.6        +7.4
-``ctl_clk``   ``core_clk``  409        +323.2  +24.4        +32.4
+``core_clk``  ``ctl_clk``   40         +425.1  +42.2        +13.8
+``ctl_clk``   ``core_clk``  413        +361.8  +20.7        +6.2
 ============  ============  =========  ======  ===========  ===========
 
-On the functional paths of run r31, ``ctl_clk`` could arrive up to 37.6 ps late or
-24.4 ps early at its port against ``core_clk`` before a crossing path fails hold. With
-the scan inputs, which the functional mode also times, the late side is 7.4 ps. These
-are slacks of one run and not a specified allowance.
+On the functional paths of run r34, ``ctl_clk`` could arrive up to 42.2 ps late or
+20.7 ps early at its port against ``core_clk`` before a crossing path fails hold. With
+the scan inputs, which the functional mode also times, the two sides are 13.8 ps and
+6.2 ps. These are slacks of one run and not a specified allowance.
 
 3 Interface budgets
 ===================
@@ -406,36 +405,26 @@ therefore applies only together with the block's own netlist and parasitics.
 9 Known limits
 ==============
 
-The block is not signed off. The sign-off of run r31 gave SIGNOFF PASS with 28 checks
-passing, but of the project's own checks ``check-margin`` fails, while the scan shift,
-four-state, threshold, utilization, clock-cell and wire RC checks pass. The miss is
-given in the next table.
+The block is signed off. The sign-off of run r34 gave SIGNOFF PASS with 28 checks
+passing, every own check of the project passed (scan shift, four-state, threshold,
+utilization, clock cells, wire RC and margin loss, the most 28.9 ps against 60 ps),
+and ``signoff run --release`` gave SIGNOFF PASS with 29 checks on the same build.
 
-============  ========================================================================================
-Check         Figure on run r31
-============  ========================================================================================
-check_margin  6 of the 1,000 worst endpoints lose more than 60 ps from the clock tree to the
-              finished block, the most 80.0 ps at ``u_map_vec.g_shadow[0].copy_q[36]_reg/D``
-              (four vector-map shadow copies of bit 36, one integer map entry, one store0 write
-              pin). Release 1.0 had 8 endpoints over, the most 71.4 ps.
-============  ========================================================================================
+The following are open on run r34 without failing a sign-off or own check.
 
-The following are open on run r31 without failing a sign-off check.
-
-* The global route ends with 69 overflow after its repair, 66 of it on M7 at the two
-  clock port nets, which share one routing column; release 1.0 had none. The detailed
-  route then ran its 33 rounds and left one marker, which the ECO clean-up stage
-  removed.
-* The ``ctl_clk`` registers are clocked 24.1 ps before the ``core_clk`` mean at SS
-  (section 2), against the 10 ps of the skew budget. Port skew and every crossing
-  path pass.
+* The ``ctl_clk`` registers are clocked 33.4 ps (SS), 27.6 ps (TT) and 24.3 ps (FF)
+  before the ``core_clk`` mean (section 2), against the 10 ps of the skew budget.
+  Port skew and every crossing path pass.
+* Of the 5,907 registers and clock gates, 355 lie more than 25 um from a spare
+  cluster, the worst 53.6 um (section 10).
+* The global route reached 0 overflow in both of its routes on r34; runs r31 to r33
+  ended the route after the repair with 69 to 106, most of it on M7 at the two clock
+  port nets, which share one routing column. That cause is not removed.
 * The drc check judged 60 of the die's 297 windows. It found no marker beyond a stock
   block's in those windows, and the others were not checked.
 * Mutant 96 survives. It removes the reset of ``restore_from_store`` in the checkpoint
   unit. The mutant is equivalent under the specified two-cycle core reset, since no
   output then differs, and no test within the specification exposes it.
-* ``signoff run --release`` gave SIGNOFF PASS with 29 checks on r31's build. Its bars
-  judge sign-off's own checks, and the margin loss is a check of the project's.
 
 The following approximations apply to every figure and view.
 
@@ -462,11 +451,15 @@ The following approximations apply to every figure and view.
 The block holds spare cells so that a functional fix after tape-out can be made by a
 change of the metal and via layers alone. They are placed in clusters of the twelve
 cells of the next table and one ``TIELOx1_ASAP7_75t_R``, at 1% of the design cells,
-and every register and clock gate lies within 25 um (width plus height) of a cluster's
-centre. The masters are those that the netlist itself uses most for each function, so
-a fix maps onto them without new characterization. On run r31 the placement stage put
-45 clusters, 540 spare cells and 45 tie cells in the block, with every register within
-21.6 um of a cluster and 95% within 17.4 um.
+kept 4.32 um clear of every macro keep-out. The design specification asks for every
+register and clock gate within 25 um (width plus height) of a cluster's centre. The
+masters are those that the netlist itself uses most for each function, so a fix maps
+onto them without new characterization. On run r34 the placement stage put 46
+clusters, 552 spare cells and 46 tie cells in the block. 95% of the registers and
+clock gates lie within 27.1 um of a cluster, and 355 of the 5,907 lie past 25 um, the
+worst 53.6 um, most of them in the integer map and free list at the store channel,
+where no cluster can stand clear of the macros (``make spare-reach``). A fix there
+runs its wires further, or uses a spare of the nearest cluster with a repeater.
 
 ======  =====================  =====================================================
 Count   Cell                   Use in a fix
@@ -491,5 +484,5 @@ on no clock tree. The netlist of record and the physical netlist both hold them,
 the flow report ``3_place_spares.txt`` lists each with its master, position and
 orientation. A metal-only change clears dont_touch on a cell and its tie net before it
 connects them, and a sign-off of such a change lists the spares under the frozen
-check's exceptions, since using a spare rewires it. No sign-off check of run r31
+check's exceptions, since using a spare rewires it. No sign-off check of run r34
 objects to the spares as they are.

@@ -667,7 +667,7 @@ gate       ICGx2_ASAP7_75t_L      1       clock gate
 
 The number of clusters is 1% of the design cells at placement (taps, fill and macros
 left out) over the 12 cells of a cluster, rounded. Clusters are placed outside every
-fence and macro keep-out. Each register and clock gate is first taken to its nearest
+fence, and at least 4.32 um (two rows) clear of every macro keep-out. Each register and clock gate is first taken to its nearest
 open row position, and the clusters then go farthest-first among those positions, so
 that they spread evenly over the area that holds registers. The slot fences hold
 combinational logic only, and any of their cells lies within half a fence width (at most 5.4
@@ -684,15 +684,19 @@ the scan chains and the clock gate off the clock trees. The placement stage list
 spare with its master and place in ``reports/3_place_spares.txt``, and its cell report
 counts the spares apart from the design cells.
 
-On release run r31 the stage placed 45 clusters, 540 spare cells (1.01% of the design
-cells) and 45 tie cells, with a worst reach of 21.6 um and 95% of the registers within
-17.4 um, and no sign-off check objected to them. 13 of the clusters stood within
-5.4 um of a macro, in its pin channel or in the band north of the store row, and the
-block's global route read -27.5 ps on its first route against +46.9 ps on r29, and
-ended its second route with 69 overflow. Kept 4.32 um clear of every macro keep-out
-(commit ``50d81f7``), the clusters left the global-route stage at +35.6 ps and the
-routed block at +44.3 ps with no marker, but the registers in the store channel were
-then up to 53.6 um from a cluster, past the 25 um above (run r31 record).
+On release run r31, with the clusters allowed up to the macro keep-outs, the stage
+placed 45 clusters, 540 spare cells (1.01% of the design cells) and 45 tie cells, with
+a worst reach of 21.6 um and 95% of the registers within 17.4 um. 13 of the clusters
+stood within 5.4 um of a macro, in its pin channel or in the band north of the store
+row, and the block's global route read -27.5 ps on its first route against +46.9 ps on
+r29, and ended its second route with 69 overflow. The clusters have therefore been kept
+4.32 um clear of every macro keep-out since commit ``9c7aa8d``. On release run r34
+the stage placed 46 clusters, 552 spare cells (1.01%) and 46 tie cells, and no sign-off
+check objected to them, but the reach rule above is missed: 355 of the 5,907 registers
+and clock gates lie past 25 um, the worst 53.6 um, and 95% lie within 27.1 um
+(``scripts/spare_reach.tcl``, ``make spare-reach``). Most of them are in the integer map
+and free list at the store channel, where no open position keeps the clearance (design
+review, row 60).
 
 9 Sizes and margins
 ===================
@@ -1011,7 +1015,7 @@ global route keeps the stage's own setup margin, and hold repair in the ECO stag
 keeps none. A margin covers the loss from its stage to the finished block at the 90th
 percentile of the 1,000 worst endpoints, rounded up to 10 ps. The placement, clock-tree
 and global-route margins are set from the losses of release run r29 (Larkspur-REN
-correlation record, section 7), and release run r31 measures them again.
+correlation record, section 7), and release runs r31 and r34 measure them again.
 
 ============  ===========  ===================================================  ==================================================
 Stage         Margin (ps)  Covers                                               Derivation
@@ -1027,27 +1031,33 @@ global route  40           the global-route wires against the detailed route    
                                                                                 (10 ps from run r08 until then)
 ============  ===========  ===================================================  ==================================================
 
-The losses of release run r31, which used these margins, are given in the next table,
-as the loss of setup slack from each stage to the ECO result among the block's 1,000
-worst endpoints, in ps. A negative loss is a gain.
+The losses of release runs r31 and r34, which used these margins, are given in the next
+table, as the loss of setup slack from each stage to the ECO result among the block's
+1,000 worst endpoints, in ps (``scripts/correlation.tcl``, ``make correlation``, run on
+each build after the run). A negative loss is a gain.
 
-============  ======  ============  =========  ==========  ===============
-Stage         Margin  Loss, median  Loss, 90%  Loss, most  Over the margin
-============  ======  ============  =========  ==========  ===============
-synthesis     150     481.7         519.4      632.9       876
-placement     70      13.5          63.1       181.0       84
-clock tree    30      -12.5         27.9       74.6        86
-global route  40      8.9           43.5       118.5       133
-============  ======  ============  =========  ==========  ===============
+============  ======  ============  =========  ==========  ===============  =========
+Stage         Margin  Loss, median  Loss, 90%  Loss, most  Over the margin  Run
+============  ======  ============  =========  ==========  ===============  =========
+synthesis     150     481.7         519.4      632.9       876              r31
+placement     70      13.5          63.1       181.0       84               r31
+clock tree    30      -12.5         27.9       74.6        86               r31
+global route  40      8.9           43.5       118.5       133              r31
+synthesis     150     462.9         518.5      700.4       904              r34
+placement     70      3.0           33.5       140.8       1                r34
+clock tree    30      -28.1         -1.9       29.0        0                r34
+global route  40      11.0          29.3       80.7        48               r34
+============  ======  ============  =========  ==========  ===============  =========
 
-On r31 the placement and clock-tree margins cover their 90th percentile, and the
-global-route loss at 90% is 43.5 ps against its 40 ps margin, so by the rule the
-global-route margin would be 50 ps. That stage ended at -72.0 ps on r31, after a second
-route with 69 overflow, and its losses follow that route rather than the margin
-(design review, rows 54 and 56). The ECO stage brought the block to +24.0 ps. Of the
-6 endpoints that lose more than 60 ps, four are the vector map's shadow copies of
-bit 36, from the vector free list's head, one is an integer map entry, from the
-integer free list's head, and one is a write pin of store0.
+On r31 the global-route loss at 90% was 43.5 ps against its 40 ps margin, after a second
+route with 69 overflow (design review, rows 54 and 56). On release run r34, whose global
+route ended with no overflow, every margin covers its 90th percentile with room: by the
+rule above the placement, clock-tree and global-route margins would be 40, 0 and 30 ps.
+They are kept at 70, 30 and 40 ps in release 1.1, since each margin shapes the repairs
+whose losses r34 measured, and lower margins have not been run; the rule is therefore
+not met on r34, on the safe side. The largest loss from the clock tree, 29.0 ps at
+``u_map_vec.g_entry[22].entry_q[2]_reg/D``, is within the 60 ps of the margin-loss
+check.
 
 10.5 Hold margins
 -----------------
@@ -1072,27 +1082,29 @@ scan ports  20           an input delay at the mean clock arrival, as at   run r
                                                                            at FF (-4.3 ps at SS) on it
 ==========  ===========  ================================================  ================================================
 
-The next table follows the FF hold slack of release run r31 from the clock tree to the ECO
-result, in ps, for the endpoints within 50 ps (functional) or 20 ps (scan hops) after
-the clock tree, as ``scripts/hold_margins.tcl`` (``make hold-margins``) measures it.
-The losses are from the clock tree to the ECO result.
+The next table follows the FF hold slack of release runs r31 and r34 from the clock tree
+to the ECO result, in ps, for the endpoints within 50 ps (functional) or 20 ps (scan
+hops, the scan-in ports included) after the clock tree, as ``scripts/hold_margins.tcl``
+(``make hold-margins``) measures it. The losses are from the clock tree to the ECO
+result.
 
-==========  ======  =========  ==========  ============  ======  ======  =====  =====  ====
-Paths       Margin  Endpoints  Clock tree  Global route  Route   ECO     50%    90%    Most
-==========  ======  =========  ==========  ============  ======  ======  =====  =====  ====
-functional  20      1,557      +12.7       -7.5          +4.4    +20.0   0.9    13.6   27.8
-scan hops   5       4,109      +3.9        -15.6         -4.1    +5.0    0.5    2.0    13.4
-==========  ======  =========  ==========  ============  ======  ======  =====  =====  ====
+==========  ======  =========  ==========  ============  ======  ======  =====  =====  ====  ===
+Paths       Margin  Endpoints  Clock tree  Global route  Route   ECO     50%    90%    Most  Run
+==========  ======  =========  ==========  ============  ======  ======  =====  =====  ====  ===
+functional  20      1,557      +12.7       -7.5          +4.4    +20.0   0.9    13.6   27.8  r31
+scan hops   5       4,109      +3.9        -15.6         -4.1    +5.0    0.5    2.0    13.4  r31
+functional  20      1,790      +16.6       +6.5          -1.0    +16.2   1.5    13.8   32.2  r34
+scan hops   5       4,168      +3.6        -3.8          -2.3    +5.0    0.5    2.2    12.2  r34
+==========  ======  =========  ==========  ============  ======  ======  =====  =====  ====  ===
 
 The margins cover the 90th percentile of the loss, and the largest losses are left to
 the repairs of the later stages. The global-route stage's own repair and the detailed
-route did not reach the margins. The ECO stage brought the functional paths to
-+20.0 ps and the scan hops to +5.0 ps, and left no endpoint below 0.
+route did not reach the margins. The ECO stage left no endpoint below 0 on either run.
 
 On release run r31 the global-route stage ended at -15.6 ps of hold at FF on its own
-estimate after its repair (r29: -3.9 ps). On the ECO stage's own timing the routed
-block read -9.0 ps and +4.9 ps after the stage's first pass. Sign-off reads +5.0 ps at
-FF, +9.9 ps at TT and +17.5 ps at SS (r29: +4.9, +9.5 and +15.9 ps).
+estimate after its repair (r29: -3.9 ps); on r34 at -3.8 ps. Sign-off read +5.0 ps at
+FF, +9.9 ps at TT and +17.5 ps at SS on r31, and +5.0, +9.8 and +16.5 ps on r34, in
+both modes.
 
 Each delay cell that a hold repair adds drives the chain of its own pin, so its master
 changes the slack of that pin alone. After each repair, every new delay cell is tried

@@ -47,6 +47,7 @@ r30   free list beside its map     GR repair    -95.3     n/a         -23.1     
 r31   spares, margins 70/30/40     sign-off     +24.0     0.0         +5.0      69        0      56,955 cells, 6 over 60 ps
 r32   spares clear of macros       sign-off     +68.8     0.0         +5.0      106       0      5 over 60 ps, store0 pins
 r33   delay cells sized per pin    sign-off     +38.4     0.0         -6.9      103       0      scan_in[15] hold miss
+r34   release run, scan-in margin  sign-off     +46.3     0.0         +5.0      0         0      57,935 cells, 28.9 ps most
 ====  ===========================  ===========  ========  ==========  ========  ========  =====  ===========================
 
 Records:
@@ -84,3 +85,4 @@ Records:
 * r31 Release run of release 1.1, spare cells and new margins
 * r32 Spare clusters clear of the macros, full run
 * r33 Delay cells sized per pin, full run
+* r34 Release run: scan-in ports at the full hold margin
