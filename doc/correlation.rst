@@ -31,6 +31,15 @@ wrote. The per-layer capacitance and resistance are the output of
 ``make signoff``. Paths through the macros rest on their typical-only models, so
 their slacks are estimates.
 
+The tables below keep release 1.0's figures (run r29). For release 1.1 (run r34) the
+same scripts were run on its build: its loss of setup slack by stage is in the design
+specification, section 10.4, its hold slack by stage in section 10.5, and the rest in
+the run record of r34. On r34 no endpoint among the 1,000 worst loses more than 60 ps
+from the clock tree (the most 29.0 ps in the correlation script, 28.9 ps in
+``check_margin``), and the extracted capacitance is within 2.5% and the resistance
+within 1.3% of the estimates on every layer; the other sections were not made again on
+r34.
+
 2 Wire RC by layer
 ==================
 

@@ -615,8 +615,14 @@ and the case inside it, or the flow run, that covers the row.
        later than r29's choice within the slew limit, and weaker trunk
        twins split the corners (+14.2 ps at SS, -14.9 ps at FF). The
        clock-tree stage now logs both misses. Every crossing path keeps
-       large slack.
-     - Runs r29 and r31 (-11.1 ps at the clock tree).
+       large slack. Release 1.1 (run r34) has the registers 33.4 ps (SS),
+       27.6 ps (TT) and 24.3 ps (FF) early. One more BUFx24 at the
+       ``ctl_clk`` root slows the trunk alike at both corners, where weaker
+       trunk cells split them; run r35 (commit ``3c74650``) brought the
+       registers to 6.9, 5.7 and 4.9 ps early, within the budget, but its
+       block failed the margin loss after 66 global-route overflow, so the
+       change waits for a fix of row 54's cause.
+     - Runs r29, r31, r34 and r35.
    * - 56
      - The block holds no spare cell, so a functional fix after tape-out
        would need every mask.

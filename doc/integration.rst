@@ -414,7 +414,8 @@ The following are open on run r34 without failing a sign-off or own check.
 
 * The ``ctl_clk`` registers are clocked 33.4 ps (SS), 27.6 ps (TT) and 24.3 ps (FF)
   before the ``core_clk`` mean (section 2), against the 10 ps of the skew budget.
-  Port skew and every crossing path pass.
+  Port skew and every crossing path pass. A flow change that meets the budget (run
+  r35: 6.9 ps early at SS) is not in this release.
 * Of the 5,907 registers and clock gates, 355 lie more than 25 um from a spare
   cluster, the worst 53.6 um (section 10).
 * The global route reached 0 overflow in both of its routes on r34; runs r31 to r33

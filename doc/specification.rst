@@ -590,13 +590,18 @@ ctl_clk tile input runs about 13 ps ahead of its twin, and below the tile its dr
 are already 7.4 ps slower than the core_clk ones at SS (r29 placement). No size of the
 tile, branch or leaf drivers, leaf cluster of 6 to 24 registers or branch position
 brings the ctl_clk mean later within the 60 ps slew limit, and weaker trunk cells
-split the corners (+14.2 ps at SS against -14.9 ps at FF). The clock-tree stage logs
-both misses.
+split the corners (+14.2 ps at SS against -14.9 ps at FF; on r34's clock tree, each
+trunk cell sized to its twin's load arrival gave +5.7 and -11.5 ps). The clock-tree
+stage logs both misses.
 
-On release run r31 the routed ``ctl_clk`` mean was 24.1 ps (SS), 20.2 ps (TT) and
-18.1 ps (FF) before the ``core_clk`` mean, 11.1 ps at its clock tree, and the routed
-spread of all ``core_clk`` registers was 49.3 ps at SS, with the trunk at 15.5 ps and
-the tile stage at 21.9 ps (Larkspur-REN integration notes, section 2). The tables
+On release run r34 the routed ``ctl_clk`` mean was 33.4 ps (SS), 27.6 ps (TT) and
+24.3 ps (FF) before the ``core_clk`` mean, 15.8 ps at its clock tree, and the routed
+spread of all ``core_clk`` registers was 44.9 ps at SS, with the trunk at 15.4 ps and
+the tile stage at 17.4 ps (Larkspur-REN integration notes, section 2; run r34 record).
+One more BUFx24 between the ``ctl_clk`` port and its first trunk cell slows the trunk
+alike at both corners: on run r35 (commit ``3c74650``) the routed ``ctl_clk`` mean was
+6.9 ps (SS), 5.7 ps (TT) and 4.9 ps (FF) early, within the budget. That change is not
+in release 1.1, since r35's block failed the margin loss (run r35 record). The tables
 below keep release 1.0's figures.
 
 The insertion delays of run r29 are given in the next table, as the mean register

@@ -48,6 +48,7 @@ r31   spares, margins 70/30/40     sign-off     +24.0     0.0         +5.0      
 r32   spares clear of macros       sign-off     +68.8     0.0         +5.0      106       0      5 over 60 ps, store0 pins
 r33   delay cells sized per pin    sign-off     +38.4     0.0         -6.9      103       0      scan_in[15] hold miss
 r34   release run, scan-in margin  sign-off     +46.3     0.0         +5.0      0         0      57,935 cells, 28.9 ps most
+r35   ctl_clk root cell            sign-off     +22.9     0.0         +5.0      66        0      56 over 60 ps, ctl -6.9 ps
 ====  ===========================  ===========  ========  ==========  ========  ========  =====  ===========================
 
 Records:
@@ -86,3 +87,4 @@ Records:
 * r32 Spare clusters clear of the macros, full run
 * r33 Delay cells sized per pin, full run
 * r34 Release run: scan-in ports at the full hold margin
+* r35 One more ctl_clk trunk cell at the root, full run
