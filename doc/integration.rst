@@ -21,8 +21,9 @@ to ``runs/signoff.csv``; every own check of the project passed, and ``signoff ru
 cells to release 1.0 (section 10), moves the five north-centre pins (this section),
 and changes the flow's setup margins and hold repair.
 
-The outline, pins, supply straps, clock figures of section 2 and the limits of section
-9 are those of run r34. The other figures in this document are those of release 1.0,
+The outline, pins, supply straps, the clock figures of section 2, the port slacks of
+section 3, the limits of section 9 and the spare cells of section 10 are those of run
+r34. The other figures in this document are those of release 1.0,
 run r29, unless the text names another run; r34 keeps r29's floorplan and grid, and
 moves only the five north-centre pins. Positions, insertion delays and slacks are
 measured on the finished database (``final.odb``) with the parasitics of its hand-off
@@ -182,32 +183,32 @@ A port budget is the external delay that the functional SDC sets against the clo
 mean arrival at the block's registers, so the rest of the period is the block's. Every
 input is timed with a ``BUFx4_ASAP7_75t_R`` driver and every output with a 3 fF load,
 and every minimum external delay is 0 ps. The budgets and the worst slack of each
-port group on run r29 are given in the next table, for setup at SS and hold at FF on
-the finished block with the extraction of its views.
+port group on run r34 are given in the next table, for setup at SS and hold at FF on
+the finished block with the extraction of its views (r29's in brackets).
 
-=============================  =========  =======  ======  ==========  ==========  ==========
-Ports                          Direction  Clock    Budget  Block's     Setup       Hold
-                                                   (ps)    share (ps)  slack (ps)  slack (ps)
-=============================  =========  =======  ======  ==========  ==========  ==========
-``dec_valid``, ``dec_bundle``  in         core     450     800         +70.0       +26.1
-``dec_ready``                  out        core     500     750         +168.8      +82.1
-``dsp_valid``, ``dsp_bundle``  out        core     500     750         +174.0      +35.4
-``dsp_ready``                  in         core     450     800         +543.9      +26.5
-``ret_``, ``rdr_``, ``brs_``   in         core     625     625         +82.4       +31.8
-``axi_`` inputs                in         control  1,100   1,400       +368.4      +30.1
-``axi_`` outputs               out        control  1,100   1,400       +1,039.7    +53.4
-``scan_in``                    in         core     375     875         +569.8      +11.1
-``scan_out``                   out        core     375     875         not timed   not timed
-=============================  =========  =======  ======  ==========  ==========  ==========
+=============================  =========  =======  ======  ==========  ====================  ================
+Ports                          Direction  Clock    Budget  Block's     Setup                 Hold
+                                                   (ps)    share (ps)  slack (ps)            slack (ps)
+=============================  =========  =======  ======  ==========  ====================  ================
+``dec_valid``, ``dec_bundle``  in         core     450     800         +46.3 (+70.0)         +12.8 (+26.1)
+``dec_ready``                  out        core     500     750         +207.6 (+168.8)       +91.0 (+82.1)
+``dsp_valid``, ``dsp_bundle``  out        core     500     750         +151.1 (+174.0)       +31.2 (+35.4)
+``dsp_ready``                  in         core     450     800         +495.0 (+543.9)       +51.5 (+26.5)
+``ret_``, ``rdr_``, ``brs_``   in         core     625     625         +79.4 (+82.4)         +13.6 (+31.8)
+``axi_`` inputs                in         control  1,100   1,400       +430.6 (+368.4)       +21.3 (+30.1)
+``axi_`` outputs               out        control  1,100   1,400       +1,025.7 (+1,039.7)   +57.9 (+53.4)
+``scan_in``                    in         core     375     875         +619.8 (+569.8)       +11.7 (+11.1)
+``scan_out``                   out        core     375     875         not timed             not timed
+=============================  =========  =======  ======  ==========  ====================  ================
 
-The tightest setup paths run from ``dec_bundle[88]`` to ``g_ingress[5].offset_q[1]_reg``,
-from ``rdr_ckpt[0]`` to ``u_control.error_seen[0]_reg`` and from
-``u_free_vec.available[4]_reg`` to ``dec_ready``. The smallest hold slack of a port is
-that of ``scan_in``, +11.1 ps at FF. The functional mode holds ``scan_en``
-low, so every ``scan_out`` is a constant 0 and has no timed path, and the scan ports
-carry no data in that mode. In the shift mode every port has 3,000 ps, 30% of the scan
-period. The resets are in section 4. The shift-mode port slacks were not measured on
-their own on run r29.
+The tightest setup paths of r34 run from ``dec_bundle[88]`` to
+``g_ingress[5].offset_q[1]_reg``, from ``rdr_ckpt[2]`` to
+``u_checkpoint.redirect_accepted_reg`` and from ``egress_valid_reg`` to
+``dsp_bundle[165]``. The smallest hold slack of a port is that of ``scan_in``, +11.7 ps
+at FF. The functional mode holds ``scan_en`` low, so every ``scan_out`` is a constant 0
+and has no timed path, and the scan ports carry no data in that mode. In the shift mode
+every port has 3,000 ps, 30% of the scan period. The resets are in section 4. The
+shift-mode port slacks were not measured on their own on runs r29 and r34.
 
 4 Resets
 ========
