@@ -258,7 +258,7 @@ lengths of the table.
 6 Power
 =======
 
-The supply pins of run r29 are given in the next table. Each is a 1.6 um wide M9
+The supply pins of runs r29 and r34, which are the same, are given in the next table. Each is a 1.6 um wide M9
 strap that runs from y = 2.15 um nearly to the top of the die, at a pitch of
 10.8 um, and the position is the strap's centre.
 
