@@ -601,7 +601,11 @@ and the case inside it, or the flow run, that covers the row.
        and r33 ended the second route with 106 and 103 (72 and 69 on M7).
        Run r34 reached 0 in both routes, but its only change from r33 is
        16 scan-in delay cells at the clock tree, so the cause stands.
-     - Runs r29, r30, r31 to r34.
+       Trial t36a took the rule off the two port nets alone on run r35's
+       clock tree: the second route went from 66 overflow to 0, and the
+       repaired estimate from +17.7 to +40.3 ps. Not yet in the flow; a
+       full run of it is the next step.
+     - Runs r29, r30, r31 to r35, trial t36a.
    * - 55
      - ``ctl_clk`` arrives 14.5 ps (SS), 12.2 ps (TT) and 11.2 ps (FF)
        before the ``core_clk`` mean on r29, against the 10 ps budget. Each

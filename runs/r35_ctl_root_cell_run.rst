@@ -113,3 +113,29 @@ second route's overflow moving between 0 and 106 with changes of that size, so t
 is not read as a result of the root cell. The change is not in release 1.1; it stays
 on its branch, to be taken with a fix of the global-route cause (design review,
 row 54).
+
+4 Trial beside the run
+======================
+
+Trial t36a took r35's clock-tree database, took the trunk rule (``clock_trunk``, twice
+the spacing on M6 and M7) off the two clock port nets, ``core_clk`` and ``ctl_clk``,
+from the north pins to their first cells, and ran the global-route stage on it in a
+session of its own, on 8 threads pinned to cores 0 to 7, from 12:12 to 12:44. Every
+trunk net below the first cells kept the rule.
+
+::
+
+                                   r35        t36a
+    global-route overflow            0           0
+    setup WNS at global route    +20.7 ps    +33.2 ps
+    overflow after its repair       66           0
+    setup WNS after its repair   +17.7 ps    +40.3 ps
+    hold WNS after its repair    -25.6 ps     +0.7 ps
+
+With the rule off the port nets, the second route reached 0 overflow on the same
+placement and clock tree, and the repaired block kept 22.6 ps more setup slack. This
+points at the two port nets with their doubled spacing, which share one column between
+two M7 straps from the pins down to the centre of the core (design review, row 54), as
+the cause of the overflow after the repair. The trial was not carried past the global
+route, and the change is not in the flow: a full run with the root cell and the port
+nets without the rule is the next step.

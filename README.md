@@ -121,7 +121,10 @@ check, and `signoff/pending` is empty:
   r31 to r33 ended the repair's second route with 69 to 106, most of it on
   M7 at the clock port nets (review row 54). The only change from r33 is
   16 scan-in delay cells at the clock tree, so r34's 0 is not counted as a
-  fix of that cause.
+  fix of that cause. A global-route trial on r35's clock tree with the
+  trunk rule taken off the two port nets alone reached 0 in both routes
+  (r35: 66) at +40.3 ps after the repair (r35: +17.7 ps); it has not been
+  run through the detailed route (run r35 record, section 4).
 * The setup margins (70, 30 and 40 ps for placement, the clock tree and
   global route) cover r34's losses with room: by the rule of the
   specification, section 10.4 (the 90th percentile of the loss, rounded
