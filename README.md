@@ -142,8 +142,9 @@ check, and `signoff/pending` is empty:
 
 **Release 1.1** is commit `e073bed`. Run r34 built it from commit
 `cb87610`, whose flow, constraint and RTL files are those of `e073bed`;
-`e073bed` adds only the corrected summary rule of `make signoff`, its test
-and the empty pending list. It is **signed off**: SIGNOFF PASS with 28
+the commits from `cb87610` to `e073bed` add only the corrected summary
+rule of `make signoff`, its test, the empty pending list and documents.
+It is **signed off**: SIGNOFF PASS with 28
 checks, every own check passing, and `signoff run --release` passing with
 29 checks on r34's build at `e073bed`. It differs from release 1.0 by the
 spare-cell clusters, kept 4.32 um clear of the macros, the north clock
