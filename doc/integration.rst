@@ -226,7 +226,8 @@ Reset         Pin                       Clock    Minimum length    Budget  Setup
 ``ctl_rst``   west, M4, y = 77.87 um    control  2 control cycles  1,250   +998.8      +29.4
 ============  ========================  =======  ================  ======  ==========  ==========
 
-Both resets must be applied after power-up. After ``core_rst`` the free lists write
+Both resets must be applied after power-up, in the order that the Larkspur-REN
+interface specification, section 7.2, gives. After ``core_rst`` the free lists write
 their SRAM rows, and ``dec_ready`` stays low until that ends, at most 80 core cycles
 after the last edge that samples ``core_rst`` high (66 in simulation, as the
 Larkspur-REN design specification, section 7, gives it).

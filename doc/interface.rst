@@ -204,10 +204,17 @@ operations are popped again, in the same order, by the new path. The tag
 sequence seen at dispatch is therefore fixed by the sequence of renames,
 retires and redirects, and not by their timing.
 
-A pushed tag can be popped from the fourth cycle after the edge that
-samples its ``ret_valid``. A bundle waits in the ingress register while the free list
-of a class cannot give it the tags that it needs. This is the only rule
-that depends on timing, and it can only delay a rename.
+Retire reads the history row of one retired bundle per cycle, in retire
+order, from the cycle after the edge that samples its ``ret_valid``. It
+reads none in cycle *t+2* of a redirect (section 5.2) whose checkpoint
+is read from the store. A tag pushed by a retire whose row is read in cycle *r* can be
+popped from cycle *r+3*. It can be popped from *r+4* when its position
+lies in a later row than the first position that the same retire pushes
+in that class. Up to cycle *t+5* of a redirect, a bundle can also wait
+while the free list reads back the rows at its restored head. A bundle
+waits in the ingress register while the free list of a class cannot
+give it the tags that it needs. These are the only rules that depend on
+timing, and they can only delay a rename.
 
 5 Checkpoints, redirects and resolves
 =====================================
@@ -249,8 +256,8 @@ live, the block restores that checkpoint:
 
 Decode may withdraw or change an offered bundle in the cycle in which it
 raises ``rdr_valid`` and in later cycles, without a transfer.
-``dec_ready`` can be high from cycle *t+1*, and a bundle transferred then
-waits in the ingress register until the restore ends.
+``dec_ready`` is high in cycle *t+1*, and a bundle transferred then waits
+in the ingress register until the restore ends.
 
 The redirect latency is counted from edge *t+1*, which samples
 ``rdr_valid``, to the edge that begins the cycle in which the first
@@ -267,9 +274,10 @@ cycle of its rename (section 5.2) counts as allocated too, also for the
 redirect that discards it, although its number is given out again. Older live checkpoints are read from the store.
 
 A redirect that names a checkpoint that is not live is ignored, apart
-from setting ``ERROR.RDR_NOT_LIVE``. A redirect sampled while an earlier
-redirect is being restored is accepted when its checkpoint is still live,
-and replaces the earlier restore.
+from setting ``ERROR.RDR_NOT_LIVE``. A restore is in progress in cycles
+*t+1* and *t+2*, and also in *t+3* when the checkpoint is read from the
+store. A later redirect sampled while a restore is in progress is
+accepted when its checkpoint is still live, and replaces it.
 
 5.3 Resolve
 -----------
@@ -303,7 +311,7 @@ redirect or resolve during core reset           ignored
 
 Each renamed bundle takes one of 128 history rows when it is renamed, and
 is outstanding from the cycle in which it is presented at dispatch until
-it retires. A discarded bundle gives its row back during the restore.
+it retires. A discarded bundle gives its row back by the end of the restore.
 ``ret_valid`` high for one cycle retires the oldest outstanding bundle. Its valid slots'
 old tags are pushed to the free lists of their classes, in slot order. A
 retire in or after the cycle of a redirect that trims the bundle returns
@@ -325,8 +333,9 @@ all paths between them are timed. In scan shift mode both ports carry the
 ----------
 
 Both resets are active high and synchronous, and each is registered at
-its port before it reaches its domain. Their effects and minimum lengths
-are given in the next table.
+its port before it reaches its domain. The registered ``core_rst`` is
+high at edge *n+1* when edge *n* samples ``core_rst`` high. The effects
+and minimum lengths of the resets are given in the next table.
 
 =============  ==============  ===============================================================================
 Reset          Minimum length  Effect
@@ -346,15 +355,17 @@ in the middle of a write. The rename state is not touched by
 While the registered ``ctl_rst`` is high, the core domain takes
 ``CONTROL`` at its reset value.
 
-After power-up both resets must be applied, and the counters are
-defined only once both have ended.
+After power-up both resets must be applied, with ``ctl_rst`` sampled high
+at an edge of ``ctl_clk`` no later than the last edge that samples
+``core_rst`` high. The counters are defined only once both have ended.
 
 No port accepts a transfer while the logic behind it is in reset:
 
 * ``dec_ready`` is low from the cycle after the edge that samples
   ``core_rst`` high until the free-list initialization ends, at most 80
   cycles after the last edge that samples ``core_rst`` high.
-  ``STATUS.INIT_DONE`` is high once a bundle can be renamed.
+  ``STATUS.INIT_DONE`` is high from the cycle in which ``dec_ready``
+  rises at the end of the initialization.
 * ``dsp_valid`` is low during the same interval.
 * ``ret_valid``, ``rdr_valid`` and ``brs_valid`` are ignored in the same
   interval.
@@ -363,7 +374,7 @@ No port accepts a transfer while the logic behind it is in reset:
   pending when ``ctl_rst`` is sampled high is dropped, and
   ``axi_bvalid`` and ``axi_rvalid`` are low from that edge on. A write
   that completes at the edge that samples ``ctl_rst`` high has no
-  effect on ``CONTROL`` or ``ERROR``. The logic behind
+  effect on ``CONTROL``, ``ERROR`` or the counters. The logic behind
   the AXI slave is the control domain, so ``core_rst`` alone does not
   stop the slave. A read that completes at an edge at which the
   registered ``core_rst`` is high returns zero for ``STATUS``,
@@ -395,7 +406,8 @@ The counters and ``ERROR`` see the ports through a pipeline of a few
 core cycles. A read that completes at edge *E* includes every event
 sampled at the ports at or before core edge *E-6* and none sampled
 after *E*. Whether an event sampled between the two is included is
-free. A counter read as it counts therefore returns a value between
+free. A presentation, a waiting cycle or core cycle *n* counts as an
+event sampled at edge *n+1*. A counter read as it counts therefore returns a value between
 those two bounds.
 
 8.2 Register map
@@ -422,8 +434,8 @@ Address    Name                  Access  Contents
 0x038      ``STALL_CHECKPOINT``  RO      waiting cycles with a branch and the next checkpoint live
 0x03C      ``STALL_HISTORY``     RO      waiting cycles with all 128 history rows in use
 0x040      ``STALL_RESTORE``     RO      waiting cycles during a restore
-0x044      ``REDIRECTS``         RO      redirects carried out
-0x048      ``STORE_RESTORES``    RO      redirects restored from the checkpoint store
+0x044      ``REDIRECTS``         RO      accepted redirects, replaced ones included
+0x048      ``STORE_RESTORES``    RO      accepted redirects whose checkpoint is read from the store
 0x04C      ``RETIRES``           RO      retires carried out
 =========  ====================  ======  ==============================================================
 
@@ -434,17 +446,26 @@ A waiting cycle is a core cycle in which the ingress register holds a
 bundle that is not renamed. The cycle in which an accepted redirect
 empties the ingress register is not a waiting cycle. Each stall counter counts the waiting cycles
 in which its condition holds, so a cycle can count in several of them.
+A waiting cycle is short of tags of a class when the free list of that
+class cannot give the bundle its tags (section 4.4). Up to cycle *t+5*
+of a redirect either outcome is allowed.
+
 The status fields ``FREE_TAGS``, live checkpoints and outstanding bundles
-are exact when no event has happened for 8 core cycles.
+are exact when no event has happened for 8 core cycles. A read that
+completes at edge *E* shows ``INIT_DONE`` and ``RESTORE`` as they stood
+in core cycle *E-2*. ``RESTORE`` is high while a restore is in progress
+(section 5.2).
 
 The counters are 32 bits wide, count only while ``COUNT_ENABLE`` is high
 and wrap at 2\ :sup:`32`. Writing ``COUNT_CLEAR`` as one at edge *W*
 clears every counter. Events sampled at the ports at or before *W* are
 not counted, events sampled at or after core edge *W+6* are, and
-whether those in between count is free. The same window applies to a
-change of ``COUNT_ENABLE`` written at *W*, and to the restart of
-counting at the last edge *W* at which the registered ``core_rst`` is
-high. A write of one to an ``ERROR``
+whether those in between count is free. The same window applies to the
+restart of counting at the last edge *W* at which the registered
+``core_rst`` is high. A change of ``COUNT_ENABLE`` written at *W*, and
+its return to one at the edge *W* that samples ``ctl_rst`` high, applies
+to every event sampled at or after *W+6* and to none sampled before
+*W*. Whether it applies to those in between is free. A write of one to an ``ERROR``
 bit at edge *W* clears the events sampled at or before *W*. An event
 sampled at or after core edge *W+6* leaves the bit set, and for one in
 between either outcome is allowed.

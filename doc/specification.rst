@@ -321,7 +321,8 @@ Cycle  Shadow hit                                  Store restore
 
 The free lists are restored first, and their first read address is driven from the
 store output itself, so that a bundle that needs two free-list rows still renames in
-cycle 4. A later accepted redirect replaces a restore that is still in progress.
+cycle 4. A later accepted redirect replaces a restore that is still in progress, as
+the interface specification, section 5.2, gives it.
 
 The cycle in which the first new-path bundle is renamed is the redirect latency. The
 latencies measured in simulation are given in the next table. All are within the limit
@@ -419,8 +420,9 @@ select of the free lists (``restore_free``) has no reset, and a restore that is 
 way at the first reset edge can still load the free lists' window rows at that edge.
 The second edge clears the state that they feed, and with a one-cycle reset in the
 middle of a shadow restore the testbench sees wrong destination tags. The registered
-copy must also be high across a rising edge of ``ctl_clk``, so that the AXI ready
-outputs are low at an edge of their own clock. The minimum length of
+copy must also be high across a rising edge of ``ctl_clk``, so that a read through the
+AXI slave sees the core-domain registers at their reset values at an edge of its own
+clock. The minimum length of
 ``ctl_rst`` is two control cycles. Its registered copy clears the control domain at one
 edge of ``ctl_clk``, so the second cycle is held in hand.
 

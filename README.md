@@ -43,7 +43,7 @@ that rest on the typical-only SRAM models are estimates.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Renamed operations per cycle, sustained | 6.0 | 6.0 | r34 sign-off bench |
-| Redirect to first rename | at most 5 cycles | 3 cycles worst | r34 sign-off bench |
+| Redirect to first rename | at most 5 cycles | 4 cycles worst, for a shadow hit or a store restore (3 the most on the sign-off workload) | design specification, section 5.3; r34 sign-off bench |
 | Placed cells, without taps and fill | about 52,000 | 48,812 synthesized, 54,651 placed and 598 spare and tie cells, 57,935 finished | r34 |
 | Spare cells for metal-only changes | about 1% of the cells, near every register | 552 in 46 clusters (1.01%); reach not met: 355 of 5,907 registers and gates past 25 um, the worst 53.6 um, 95% within 27.1 um | r34 `spare_reach.tcl` |
 | Starting utilization | 52% | 52.0% at floorplan, 71.0% of the core finished as check-utilization counts it | r34 |
