@@ -419,7 +419,6 @@ for {set level $levels} {$level >= 0} {incr level -1} {
     set loads $parents
 }
 [lindex [dict get $loads 0] 0 2] connect $root(core_clk)
-lappend trunk_nets $root(core_clk)
 
 # ==========================================================================
 # Control clock
@@ -463,8 +462,13 @@ for {set level $levels} {$level >= 0} {incr level -1} {
         set load [location [clock_input $inst]]
     }
 }
+# One more trunk cell at the root, beside the first, slows the ctl_clk
+# path alike at every corner: the ctl_clk registers otherwise come 24 to
+# 33 ps before the core_clk mean (run r34), against a budget of 10 ps.
+set control_root [add_cell $clock(trunk_buffer) clock_control_root {*}[$inst getLocation]]
+lappend trunk_nets [connect $control_root [list $load]]
+set load [location [clock_input $control_root]]
 [lindex $load 2] connect $root(ctl_clk)
-lappend trunk_nets $root(ctl_clk)
 
 # ==========================================================================
 # Trunk rule
@@ -472,7 +476,11 @@ lappend trunk_nets $root(ctl_clk)
 
 # Twice the spacing at the minimum width. The width table of M6 and M7
 # allows 0.032 um or 0.16 um and up, and the doubled width of 0.064 um
-# broke M6.W.3 and M7.W.3 at sign-off (run r17).
+# broke M6.W.3 and M7.W.3 at sign-off (run r17). The two port nets, from
+# the north pins to the first trunk cells, keep the default rule: they
+# share one column between two M7 straps, and with the rule the global
+# route's second route overflowed there (66 on r35, 0 without the rule on
+# the same clock tree in trial t36a).
 create_ndr -name clock_trunk -spacing [list $clock(trunk_layers) *2]
 foreach net $trunk_nets {
     $net setNonDefaultRule [$block findNonDefaultRule clock_trunk]
