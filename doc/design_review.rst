@@ -16,7 +16,8 @@ Rows 12 and 13 come from a second reading of the architecture, and rows 14 to 17
 a review of the changes made while the RTL was built. Rows 18 to 29 come from reading
 runs r07 to r15, rows 30 to 35 from a review of the changed floorplan and grid, and
 rows 36 to 39 from runs r18 and r19, rows 41 to 44 from run r21 and a
-review of the changed free-list floorplan, rows 45 to 47 from runs r22 and r23, rows 48 to 51 from runs r24 to r28, and rows 52 to 58 from a reading of release 1.0 and its run r29, the trials of run r30 with a review of their changed floorplan, and release run r31, and rows 59 to 61 from runs r32 to r34. The fixes are carried
+review of the changed free-list floorplan, rows 45 to 47 from runs r22 and r23, rows 48 to 51 from runs r24 to r28, and rows 52 to 58 from a reading of release 1.0 and its run r29, the trials of run r30 with a review of their changed floorplan, and release run r31, rows 59 to 61 from runs r32 to r34, and rows 54, 55 and 60 were brought up to
+runs r36 and r37. The fixes are carried
 in the Larkspur-REN design specification and the Larkspur-REN interface specification,
 cited below by section. The last column names the testbench run (its ``+test`` entry)
 and the case inside it, or the flow run, that covers the row.
@@ -603,9 +604,17 @@ and the case inside it, or the flow run, that covers the row.
        16 scan-in delay cells at the clock tree, so the cause stands.
        Trial t36a took the rule off the two port nets alone on run r35's
        clock tree: the second route went from 66 overflow to 0, and the
-       repaired estimate from +17.7 to +40.3 ps. Not yet in the flow; a
-       full run of it is the next step.
-     - Runs r29, r30, r31 to r35, trial t36a.
+       repaired estimate from +17.7 to +40.3 ps. The port nets have kept
+       the default rule since commit ``f0c071b``, and run r36 reached 0 in
+       both routes. On run r37's placement, with the port nets already
+       free of the rule, the second route still ended with 76 (74 on M7),
+       and 75 with three spare clusters removed (trial t37a). With the rule
+       on M6 alone it reached 0 without those clusters (trial t37b) and 79
+       with them (trial t37c), so the rule is not the whole cause. The M7
+       overflow has not been located on these placements: the congestion
+       report lists only horizontal overflow, and the trials wrote no
+       guides. Locating it is the next step.
+     - Runs r29, r30, r31 to r37, trials t36a and t37a to t37c.
    * - 55
      - ``ctl_clk`` arrives 14.5 ps (SS), 12.2 ps (TT) and 11.2 ps (FF)
        before the ``core_clk`` mean on r29, against the 10 ps budget. Each
@@ -690,9 +699,20 @@ and the case inside it, or the flow run, that covers the row.
        cost its global route 74 ps against r29. A probe on the same
        placement (not in the repository) found every register within
        17.5 um of an open position 2.16 um clear of the keep-outs, and
-       162 registers with no open position within 25 um at 4.32 um; the
-       smaller clearance was not run through global route.
-     - ``make spare-reach`` on runs r32 and r34.
+       162 registers with no open position within 25 um at 4.32 um. Run
+       r37 (commit ``0ca04e2``) took the point 2.16 um clear for a
+       register with none within 23 um at 4.32 um, chose the clusters
+       farthest-first among the registers and added clusters until every
+       register lay within 23 um: 54 clusters (1.19%), three of them in
+       the store pin channels, and a worst reach of 23.6 um at placement.
+       Its first global route read -13.9 ps against r36's +33.2 ps on the
+       same floorplan, and the run was stopped. Without the three clusters
+       the first route read +21.3 ps (trial t37a), but a change of the
+       trunk rule alone moved it to -7.9 ps without them (trial t37b) and
+       to -33.7 ps with them (trial t37c), so the loss is not pinned on the
+       clusters; the rule was reverted.
+     - ``make spare-reach`` on runs r32 and r34; run r37, trials t37a to
+       t37c.
    * - 61
      - Run r33's sign-off failed hold on ``scan_in[15]`` to
        ``g_ingress[0].slot_q[8]_reg/SI``, -6.9 ps at FF and -4.3 ps at SS,
