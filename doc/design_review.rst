@@ -623,7 +623,7 @@ and the case inside it, or the flow run, that covers the row.
        twin; below the tile, its drivers are already 7.4 ps slower than the
        ``core_clk`` ones.
      - low
-     - Open. A joint search over the tile, branch and leaf cells, leaf
+     - A joint search over the tile, branch and leaf cells, leaf
        clusters of 6 to 24 registers and the branch position found nothing
        later than r29's choice within the slew limit, and weaker trunk
        twins split the corners (+14.2 ps at SS, -14.9 ps at FF). The
@@ -633,9 +633,12 @@ and the case inside it, or the flow run, that covers the row.
        ``ctl_clk`` root slows the trunk alike at both corners, where weaker
        trunk cells split them; run r35 (commit ``3c74650``) brought the
        registers to 6.9, 5.7 and 4.9 ps early, within the budget, but its
-       block failed the margin loss after 66 global-route overflow, so the
-       change waits for a fix of row 54's cause.
-     - Runs r29, r31, r34 and r35.
+       block failed the margin loss after 66 global-route overflow. With
+       the clock port nets also off the trunk rule (commit ``f0c071b``),
+       run r36 reached 0 overflow in both routes and sign-off read the
+       registers 4.2 ps (SS), 4.5 ps (TT) and 4.7 ps (FF) late, within the
+       budget, with every own check passing. Closed in release 1.2.
+     - Runs r29, r31, r34, r35 and r36.
    * - 56
      - The block holds no spare cell, so a functional fix after tape-out
        would need every mask.

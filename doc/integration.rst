@@ -11,32 +11,35 @@ Larkspur-REN integration notes
 
 Larkspur-REN is one flat hard block that sits between decode on its north edge and
 dispatch on its south edge, with retire, redirect and resolve on the east edge and the
-AXI4-Lite slave and scan on the west edge. It is handed over as release 1.1 (commit
-``e073bed``), the block of run r34: one ``make signoff`` of commit ``cb87610``, whose
-flow, constraint and RTL files are those of ``e073bed``, on 8 threads pinned to eight
-cores, from an empty build folder in a clean clone, which took 2 h 40 min. Its sign-off
+AXI4-Lite slave and scan on the west edge. It is handed over as release 1.2 (commit
+``74e46c6``), the block of run r36: one ``make signoff`` of commit ``f0c071b``, whose
+flow, constraint and RTL files are those of ``74e46c6``, on 8 threads pinned to eight
+cores, from an empty build folder in a clean clone, which took 5 h 9 min. Its sign-off
 gave SIGNOFF PASS with 28 checks passing, the lock check included, and wrote its figures
 to ``runs/signoff.csv``; every own check of the project passed, and ``signoff run
---release`` on the same build gave SIGNOFF PASS with 29 checks. Release 1.1 adds spare
-cells to release 1.0 (section 10), moves the five north-centre pins (this section),
-and changes the flow's setup margins and hold repair.
+--release`` on the same build gave SIGNOFF PASS with 29 checks. Release 1.2 changes only the clock
+tree of release 1.1 (section 2): one more trunk cell at the ``ctl_clk`` root and the
+default routing rule on the two clock port nets. Release 1.1 had added spare cells to
+release 1.0 (section 10), moved the five north-centre pins (this section), and changed
+the flow's setup margins and hold repair.
 
 The outline, pins, supply straps, the clock figures of section 2, the port slacks of
-section 3, the limits of section 9 and the spare cells of section 10 are those of run
-r34. The other figures in this document are those of release 1.0,
-run r29, unless the text names another run; r34 keeps r29's floorplan and grid, and
-moves only the five north-centre pins. Positions, insertion delays and slacks are
+section 3 and the limits of section 9 are those of run r36, and the spare cells of
+section 10 those of run r34, whose placement r36 repeats (the flow differs from the
+clock tree on). The other figures in this document are those of release 1.0,
+run r29, unless the text names another run; r34 and r36 keep r29's floorplan and grid, and
+move only the five north-centre pins. Positions, insertion delays and slacks are
 measured on the finished database (``final.odb``) with the parasitics of its hand-off
 views by ``scripts/integration_figures.tcl``, in one OpenROAD session for each corner.
 ``make integration-figures`` runs it and writes ``integration_figures_slow.txt``,
 ``integration_figures_typical.txt`` and ``integration_figures_fast.txt`` into
-``build/flow/larkspur_ren/reports/``. On runs r29 and r34 the script was called on the run's
+``build/flow/larkspur_ren/reports/``. On runs r29, r34 and r36 the script was called on the run's
 build after the run, in the way that the make target calls it. The sources of the
 other figures are given in the next table. Every figure that rests on the typical-only
 SRAM models is marked as an estimate.
 
 ==========================================  ================================================
-Figures                                     Source on runs r29 and r34
+Figures                                     Source on runs r29, r34 and r36
 ==========================================  ================================================
 outline, pins and supply straps             ``integration_figures.tcl``, slow session
 insertion delays, crossing and port slacks  ``integration_figures.tcl``, one session a corner
@@ -50,7 +53,7 @@ own checks, global and detailed route       flow reports ``check_rc.txt``,
                                             and ``5_route.txt``, global route log
 ==========================================  ================================================
 
-The outline of run r34, equal to r29's, is given in the next table, with the origin at the die's lower
+The outline of run r36, equal to r29's and r34's, is given in the next table, with the origin at the die's lower
 left corner.
 
 ====  ==============  ==========  =====
@@ -61,7 +64,7 @@ Core  320.76 x 76.95  24,682      4.168
 ====  ==============  ==========  =====
 
 The block routes its signals on M2 to M7 and its grid on M1, M2 and M5 to M9, and
-its supply pins are on M9 (section 6). The signal pins of run r34 are given in the
+its supply pins are on M9 (section 6). The signal pins of run r36 are given in the
 next table by edge. North and south pins lie on M5 with their centres at
 y = 81.174 um and y = 0.096 um, and east and west pins on M4 at x = 324.984 um and
 x = 0.096 um. Every pin shape is 0.192 um deep and 0.024 um wide, and the bits of a
@@ -90,7 +93,7 @@ west   ``ctl_rst``                                    1     M4     y = 77.87
 The five north-centre pins stand between two M7 supply straps since release 1.1
 (r29: x = 157.55 to 165.56 um); every other pin is where release 1.0 put it.
 Each decode and dispatch slot lies over its own slot column. The slot positions of
-runs r29 and r34 are given in the next table. The east slot region of run r29 is 42.3 um wide
+runs r29, r34 and r36 are given in the next table. The east slot region of run r29 is 42.3 um wide
 against 59.6 um in the west (floorplan report ``2_floorplan_regions.txt``), so the pins
 of slots 3 to 5 are set closer together than those of slots 0 to 2.
 
@@ -127,7 +130,7 @@ defined at the ports and no offset between them, and it has no synchronizer. In 
 shift mode the clock unit must drive the one scan clock on both ports, again with no
 offset between them.
 
-The insertion delay of each tree of release run r34 is given in the next table, from the
+The insertion delay of each tree of release run r36 is given in the next table, from the
 finished block with the extraction of its views and one corner in each timing session.
 The mean is taken over the flip-flop clock pins, each midway between its early and
 late arrival (5% OCV), and the earliest and latest are the early and late extremes.
@@ -138,26 +141,25 @@ estimate, because the macros have only a typical model.
 Clock         Corner  Flip-flops  Mean (ps)  Earliest (ps)  Latest (ps)  Macros (ps,
                                                                          estimate)
 ============  ======  ==========  =========  =============  ===========  ============
-``core_clk``  SS      5,753       292.9      243.0          342.6        298.1
-``core_clk``  TT      5,753       221.5      182.6          260.9        225.6
-``core_clk``  FF      5,753       181.5      148.5          215.6        185.0
-``ctl_clk``   SS      48          259.5      237.6          282.4        none
-``ctl_clk``   TT      48          193.9      177.7          210.6        none
-``ctl_clk``   FF      48          157.2      144.2          170.5        none
+``core_clk``  SS      5,753       287.7      243.9          335.8        295.4
+``core_clk``  TT      5,753       215.9      182.3          255.7        222.1
+``core_clk``  FF      5,753       175.9      147.8          211.4        181.3
+``ctl_clk``   SS      48          291.9      268.4          315.2        none
+``ctl_clk``   TT      48          220.4      202.6          237.9        none
+``ctl_clk``   FF      48          180.6      165.9          194.8        none
 ============  ======  ==========  =========  =============  ===========  ============
 
-Sign-off's report of run r34 gives the same means. Inside the block the ``ctl_clk``
-registers are clocked 33.4 ps (SS), 27.6 ps (TT) and 24.3 ps (FF) before the
-``core_clk`` mean, which is more than the 10 ps of the skew budget in the Larkspur-REN
-design specification, section 8.4 (section 9). The crossing paths are timed with that
-offset. The clock pins' slew at TT is at most 36.2 ps, against the limit of 60 ps. The
-port registers of ``core_clk`` lie within 24.8 ps of the mean at SS, 20.5 ps at TT and
-18.4 ps at FF, and those of ``ctl_clk`` within 4.2 ps. On release 1.0 (run r29) the
-``ctl_clk`` registers were 14.5, 12.2 and 11.2 ps early, and on run r31 24.1, 20.2 and
-18.1 ps.
+Sign-off's report of run r36 gives the same means. Inside the block the ``ctl_clk``
+registers are clocked 4.2 ps (SS), 4.5 ps (TT) and 4.7 ps (FF) after the ``core_clk``
+mean, within the 10 ps of the skew budget in the Larkspur-REN design specification,
+section 8.4. The crossing paths are timed with that offset. The clock pins' slew at TT
+is at most 40.9 ps, against the limit of 60 ps. The port registers of ``core_clk`` lie
+within 19.1 ps of the mean at SS, 15.4 ps at TT and 13.7 ps at FF, and those of
+``ctl_clk`` within 3.2 ps. On release 1.1 (run r34) the ``ctl_clk`` registers were
+33.4, 27.6 and 24.3 ps early, and on release 1.0 (run r29) 14.5, 12.2 and 11.2 ps.
 
 An offset between the two clocks at the ports adds to one side of the crossing paths
-and takes from the other. The worst crossing slacks of run r34 are given in the next
+and takes from the other. The worst crossing slacks of run r36 are given in the next
 table, in ps, with the hold slack of functional paths apart from that of the scan
 inputs, which the functional mode also times. Only paths from a register of one clock
 to a register of the other are counted here. Paths from and to the ports are in
@@ -167,14 +169,14 @@ section 3.
 From          To            Endpoints  Setup   Hold at FF,  Hold at FF,
                                        at SS   functional   scan inputs
 ============  ============  =========  ======  ===========  ===========
-``core_clk``  ``ctl_clk``   40         +425.1  +42.2        +13.8
-``ctl_clk``   ``core_clk``  413        +361.8  +20.7        +6.2
+``core_clk``  ``ctl_clk``   40         +460.0  +21.1        +5.0
+``ctl_clk``   ``core_clk``  413        +332.3  +30.3        +16.9
 ============  ============  =========  ======  ===========  ===========
 
-On the functional paths of run r34, ``ctl_clk`` could arrive up to 42.2 ps late or
-20.7 ps early at its port against ``core_clk`` before a crossing path fails hold. With
-the scan inputs, which the functional mode also times, the two sides are 13.8 ps and
-6.2 ps. These are slacks of one run and not a specified allowance.
+On the functional paths of run r36, ``ctl_clk`` could arrive up to 21.1 ps late or
+30.3 ps early at its port against ``core_clk`` before a crossing path fails hold. With
+the scan inputs, which the functional mode also times, the two sides are 5.0 ps and
+16.9 ps. These are slacks of one run and not a specified allowance.
 
 3 Interface budgets
 ===================
@@ -183,32 +185,32 @@ A port budget is the external delay that the functional SDC sets against the clo
 mean arrival at the block's registers, so the rest of the period is the block's. Every
 input is timed with a ``BUFx4_ASAP7_75t_R`` driver and every output with a 3 fF load,
 and every minimum external delay is 0 ps. The budgets and the worst slack of each
-port group on run r34 are given in the next table, for setup at SS and hold at FF on
-the finished block with the extraction of its views (r29's in brackets).
+port group on run r36 are given in the next table, for setup at SS and hold at FF on
+the finished block with the extraction of its views (r34's in brackets).
 
 =============================  =========  =======  ======  ==========  ====================  ================
 Ports                          Direction  Clock    Budget  Block's     Setup                 Hold
                                                    (ps)    share (ps)  slack (ps)            slack (ps)
 =============================  =========  =======  ======  ==========  ====================  ================
-``dec_valid``, ``dec_bundle``  in         core     450     800         +46.3 (+70.0)         +12.8 (+26.1)
-``dec_ready``                  out        core     500     750         +207.6 (+168.8)       +91.0 (+82.1)
-``dsp_valid``, ``dsp_bundle``  out        core     500     750         +151.1 (+174.0)       +31.2 (+35.4)
-``dsp_ready``                  in         core     450     800         +495.0 (+543.9)       +51.5 (+26.5)
-``ret_``, ``rdr_``, ``brs_``   in         core     625     625         +79.4 (+82.4)         +13.6 (+31.8)
-``axi_`` inputs                in         control  1,100   1,400       +430.6 (+368.4)       +21.3 (+30.1)
-``axi_`` outputs               out        control  1,100   1,400       +1,025.7 (+1,039.7)   +57.9 (+53.4)
-``scan_in``                    in         core     375     875         +619.8 (+569.8)       +11.7 (+11.1)
+``dec_valid``, ``dec_bundle``  in         core     450     800         +57.7 (+46.3)         +13.1 (+12.8)
+``dec_ready``                  out        core     500     750         +215.4 (+207.6)       +94.9 (+91.0)
+``dsp_valid``, ``dsp_bundle``  out        core     500     750         +152.5 (+151.1)       +36.0 (+31.2)
+``dsp_ready``                  in         core     450     800         +537.4 (+495.0)       +25.3 (+51.5)
+``ret_``, ``rdr_``, ``brs_``   in         core     625     625         +78.2 (+79.4)         +21.5 (+13.6)
+``axi_`` inputs                in         control  1,100   1,400       +430.4 (+430.6)       +21.0 (+21.3)
+``axi_`` outputs               out        control  1,100   1,400       +1,018.4 (+1,025.7)   +56.6 (+57.9)
+``scan_in``                    in         core     375     875         +619.2 (+619.8)       +13.2 (+11.7)
 ``scan_out``                   out        core     375     875         not timed             not timed
 =============================  =========  =======  ======  ==========  ====================  ================
 
-The tightest setup paths of r34 run from ``dec_bundle[88]`` to
-``g_ingress[5].offset_q[1]_reg``, from ``rdr_ckpt[2]`` to
+The tightest setup paths of r36 run from ``dec_bundle[88]`` to
+``g_ingress[5].offset_q[1]_reg``, from ``rdr_ckpt[0]`` to
 ``u_checkpoint.redirect_accepted_reg`` and from ``egress_valid_reg`` to
-``dsp_bundle[165]``. The smallest hold slack of a port is that of ``scan_in``, +11.7 ps
-at FF. The functional mode holds ``scan_en`` low, so every ``scan_out`` is a constant 0
+``dsp_bundle[165]``. The smallest hold slack of a port is that of ``dec_bundle``,
++13.1 ps at FF, with ``scan_in`` at +13.2 ps. The functional mode holds ``scan_en`` low, so every ``scan_out`` is a constant 0
 and has no timed path, and the scan ports carry no data in that mode. In the shift mode
 every port has 3,000 ps, 30% of the scan period. The resets are in section 4. The
-shift-mode port slacks were not measured on their own on runs r29 and r34.
+shift-mode port slacks were not measured on their own on runs r29, r34 and r36.
 
 4 Resets
 ========
@@ -259,7 +261,7 @@ lengths of the table.
 6 Power
 =======
 
-The supply pins of runs r29 and r34, which are the same, are given in the next table. Each is a 1.6 um wide M9
+The supply pins of runs r29, r34 and r36, which are the same, are given in the next table. Each is a 1.6 um wide M9
 strap that runs from y = 2.15 um nearly to the top of the die, at a pitch of
 10.8 um, and the position is the strap's centre.
 
@@ -407,22 +409,20 @@ therefore applies only together with the block's own netlist and parasitics.
 9 Known limits
 ==============
 
-The block is signed off. The sign-off of run r34 gave SIGNOFF PASS with 28 checks
+The block is signed off. The sign-off of run r36 gave SIGNOFF PASS with 28 checks
 passing, every own check of the project passed (scan shift, four-state, threshold,
-utilization, clock cells, wire RC and margin loss, the most 28.9 ps against 60 ps),
+utilization, clock cells, wire RC and margin loss, the most 53.0 ps against 60 ps),
 and ``signoff run --release`` gave SIGNOFF PASS with 29 checks on the same build.
 
-The following are open on run r34 without failing a sign-off or own check.
+The following are open on run r36 without failing a sign-off or own check.
 
-* The ``ctl_clk`` registers are clocked 33.4 ps (SS), 27.6 ps (TT) and 24.3 ps (FF)
-  before the ``core_clk`` mean (section 2), against the 10 ps of the skew budget.
-  Port skew and every crossing path pass. A flow change that meets the budget (run
-  r35: 6.9 ps early at SS) is not in this release.
 * Of the 5,907 registers and clock gates, 355 lie more than 25 um from a spare
   cluster, the worst 53.6 um (section 10).
-* The global route reached 0 overflow in both of its routes on r34; runs r31 to r33
-  ended the route after the repair with 69 to 106, most of it on M7 at the two clock
-  port nets, which share one routing column. That cause is not removed.
+* The global route reached 0 overflow in both of its routes on r36; runs r31 to r33,
+  r35 and r37 ended the route after the repair with 66 to 106, most of it on M7 near
+  the two clock port nets. That cause is not found.
+* The largest margin loss, 53.0 ps at an integer-map shadow copy, leaves 7.0 ps of the
+  check's 60 ps (r34: 28.9 ps).
 * The drc check judged 60 of the die's 297 windows. It found no marker beyond a stock
   block's in those windows, and the others were not checked.
 * Mutant 96 survives. It removes the reset of ``restore_from_store`` in the checkpoint

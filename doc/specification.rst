@@ -547,9 +547,11 @@ Level  Name           Position                                           Count  
 The trunk is binary along the long axis at half the core's height, so every node of a
 level lies the same distance from its parent. The number of columns is the power of two
 nearest to the core width over 40 um, and each column is cut into an upper and a lower
-tile. Trunk nets (levels 0 to 5) carry the rule ``clock_trunk``, twice the minimum spacing at the minimum width on
+tile. Trunk nets of levels 1 to 5 carry the rule ``clock_trunk``, twice the minimum spacing at the minimum width on
 M6 and M7 (their width table allows no width between 0.032 and 0.16 um), and every clock net above the leaf level is routed on
-M6 and M7.
+M6 and M7. The two port nets (level 0), which share one routing column between two M7
+straps from the north pins down to the middle of the core, keep the default rule: with
+the rule, the global route's second route overflowed there (design review, row 54).
 
 A leaf driver is one of three kinds. A clock gate drives its own registers, one copy of
 the gate for each cluster of at most 16 of them within 32 um of width plus height,
@@ -583,8 +585,8 @@ cells are LVT and come from the technology's clock cell list or are clock gates 
 drive 2 and up.
 
 ctl_clk follows the core_clk path to the tile of its 48 registers, with one BUFx24
-beside each core_clk trunk cell of that path, and has its own tile, branch and two leaf
-drivers. Its tile buffer is sized to the arrival of its core_clk twin, and its branch
+beside each core_clk trunk cell of that path and one more beside the first, at its
+root, and has its own tile, branch and two leaf drivers. Its tile buffer is sized to the arrival of its core_clk twin, and its branch
 and leaf drivers so that its registers' mean arrival equals that of the core_clk
 registers, taken halfway between SS and FF.
 Each ctl_clk trunk cell drives one load where its core_clk twin drives two, so the
@@ -593,18 +595,18 @@ are already 7.4 ps slower than the core_clk ones at SS (r29 placement). No size 
 tile, branch or leaf drivers, leaf cluster of 6 to 24 registers or branch position
 brings the ctl_clk mean later within the 60 ps slew limit, and weaker trunk cells
 split the corners (+14.2 ps at SS against -14.9 ps at FF; on r34's clock tree, each
-trunk cell sized to its twin's load arrival gave +5.7 and -11.5 ps). The clock-tree
-stage logs both misses.
+trunk cell sized to its twin's load arrival gave +5.7 and -11.5 ps). The root cell, of
+the trunk's own master, slows the trunk alike at every corner. The clock-tree stage
+logs the ctl_clk mean against the core_clk mean at SS and FF.
 
-On release run r34 the routed ``ctl_clk`` mean was 33.4 ps (SS), 27.6 ps (TT) and
-24.3 ps (FF) before the ``core_clk`` mean, 15.8 ps at its clock tree, and the routed
-spread of all ``core_clk`` registers was 44.9 ps at SS, with the trunk at 15.4 ps and
-the tile stage at 17.4 ps (Larkspur-REN integration notes, section 2; run r34 record).
-One more BUFx24 between the ``ctl_clk`` port and its first trunk cell slows the trunk
-alike at both corners: on run r35 (commit ``3c74650``) the routed ``ctl_clk`` mean was
-6.9 ps (SS), 5.7 ps (TT) and 4.9 ps (FF) early, within the budget. That change is not
-in release 1.1, since r35's block failed the margin loss (run r35 record). The tables
-below keep release 1.0's figures.
+Without the root cell, on release run r34, the routed ``ctl_clk`` mean was 33.4 ps
+(SS), 27.6 ps (TT) and 24.3 ps (FF) before the ``core_clk`` mean, and the routed spread
+of all ``core_clk`` registers was 44.9 ps at SS, with the trunk at 15.4 ps and the tile
+stage at 17.4 ps (Larkspur-REN integration notes, section 2; run r34 record). With it,
+on run r35 (commit ``3c74650``) the routed ``ctl_clk`` mean was 6.9 ps (SS), 5.7 ps
+(TT) and 4.9 ps (FF) early, and on run r36 (commit ``f0c071b``, release 1.2), with the
+port nets also off the trunk rule, 4.2 ps (SS), 4.5 ps (TT) and 4.7 ps (FF) late, within
+the budget at every corner. The tables below keep release 1.0's figures.
 
 The insertion delays of run r29 are given in the next table, as the mean register
 arrival. The clock-tree figures use placement parasitics, and the routed figures are
@@ -703,7 +705,12 @@ check objected to them, but the reach rule above is missed: 355 of the 5,907 reg
 and clock gates lie past 25 um, the worst 53.6 um, and 95% lie within 27.1 um
 (``scripts/spare_reach.tcl``, ``make spare-reach``). Most of them are in the integer map
 and free list at the store channel, where no open position keeps the clearance (design
-review, row 60).
+review, row 60). Run r37 placed clusters 2.16 um clear of the keep-outs for the
+registers with no open position within 23 um at 4.32 um, and added clusters past the
+share until every register lay within 23 um: 54 clusters and a worst reach of 23.6 um
+at placement, with three clusters in the store pin channels. Its first global route
+read 47 ps below that of run r36 on the same floorplan, and the rule was not kept (run
+r37 record).
 
 9 Sizes and margins
 ===================

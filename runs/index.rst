@@ -49,6 +49,8 @@ r32   spares clear of macros       sign-off     +68.8     0.0         +5.0      
 r33   delay cells sized per pin    sign-off     +38.4     0.0         -6.9      103       0      scan_in[15] hold miss
 r34   release run, scan-in margin  sign-off     +46.3     0.0         +5.0      0         0      57,935 cells, 28.9 ps most
 r35   ctl_clk root cell            sign-off     +22.9     0.0         +5.0      66        0      56 over 60 ps, ctl -6.9 ps
+r36   ctl root cell, port nets     sign-off     +57.7     0.0         +4.9      0         0      57,818 cells, ctl +4.7 ps
+r37   spare reach, 2.16 um         GR repair    +31.0     n/a         -6.0      76        n/a    54 clusters, stopped at GR
 ====  ===========================  ===========  ========  ==========  ========  ========  =====  ===========================
 
 Records:
@@ -88,3 +90,5 @@ Records:
 * r33 Delay cells sized per pin, full run
 * r34 Release run: scan-in ports at the full hold margin
 * r35 One more ctl_clk trunk cell at the root, full run
+* r36 ctl_clk root cell, clock port nets without the trunk rule
+* r37 Spare clusters within the reach, stopped at global route

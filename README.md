@@ -12,62 +12,64 @@ hardened flat in ASAP7 as one level, `larkspur_ren`, with about 52,000
 cells and eight SRAM macros, and it is the first block through the team's
 Tcl and make flow.
 
-![Release 1.1 block, 325 x 81 um](doc/images/final.png)
+![Release 1.2 block, 325 x 81 um](doc/images/final.png)
 
-The picture shows the block of release 1.1 (run r34) after fill: the three
+The picture shows the block of release 1.2 (run r36) after fill: the three
 checkpoint-store macros in a row on the south side of the centre, the two
 free-list macros side by side east of them, the three history macros at
 the east edge, and the slot logic in fenced strips on both sides. The
 placed block and the placer's congestion estimate of the same placement
 are in `doc/images/3_place.png` and `3_place_congestion.png`.
 
-**Status: release 1.1 is signed off.** Run r34, one `make signoff
-THREADS=8 RECORD=1` of commit `cb87610` from an empty build folder in a
+**Status: release 1.2 is signed off.** Run r36, one `make signoff
+THREADS=8 RECORD=1` of commit `f0c071b` from an empty build folder in a
 clean clone beside the checkout, gave **SIGNOFF PASS larkspur_ren: 28
-passed** (record written), and every one of the project's own checks
-passed, the margin loss included. `signoff run --release` on the same
-build, at commit `e073bed` (release 1.1), whose flow, constraints and RTL
-equal `cb87610`'s, gave **SIGNOFF PASS larkspur_ren: 29 passed** (record 18 of 18). `make signoff` itself ended in a failure
-on r34, because its summary rule did not read sign-off's verdict line with
-its counts; `e073bed` corrects that rule and tests it.
+passed** (record written), every one of the project's own checks passed,
+and `make signoff` ended with success. `signoff run --release` on the same
+build, at commit `74e46c6` (release 1.2), whose flow, constraints and RTL
+equal `f0c071b`'s, gave **SIGNOFF PASS larkspur_ren: 29 passed** (record 18 of 18). Against release 1.1 (run r34),
+release 1.2 has one more trunk cell at the `ctl_clk` root and the default
+routing rule on the two clock port nets, which bring the `ctl_clk`
+registers within the skew budget (4.7 ps at most, against 33.4 ps) with
+11.4 ps more setup slack at SS.
 
 ## Targets and results
 
-Every figure comes from run r34 (`make signoff THREADS=8 RECORD=1` of
-commit `cb87610` in a clean clone with an empty build folder, 8 threads
-pinned to eight cores), unless the row names another source. The clock
-spread and the spare reach were measured on r34's build after the run, by
-the scripts that `make clock-levels` and `make spare-reach` call. Figures
-that rest on the typical-only SRAM models are estimates.
+Every figure comes from run r36 (`make signoff THREADS=8 RECORD=1` of
+commit `f0c071b` in a clean clone with an empty build folder, 8 threads
+pinned to eight cores), unless the row names another source. The spare
+reach was measured on r36's build after the run, by the script that `make
+spare-reach` calls; the clock spread by level was not measured on r36.
+Figures that rest on the typical-only SRAM models are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Renamed operations per cycle, sustained | 6.0 | 6.0 | r34 sign-off bench |
-| Redirect to first rename | at most 5 cycles | 4 cycles worst, for a shadow hit or a store restore (3 the most on the sign-off workload) | design specification, section 5.3; r34 sign-off bench |
-| Placed cells, without taps and fill | about 52,000 | 48,812 synthesized, 54,651 placed and 598 spare and tie cells, 57,935 finished | r34 |
-| Spare cells for metal-only changes | about 1% of the cells, near every register | 552 in 46 clusters (1.01%); reach not met: 355 of 5,907 registers and gates past 25 um, the worst 53.6 um, 95% within 27.1 um | r34 `spare_reach.tcl` |
-| Starting utilization | 52% | 52.0% at floorplan, 71.0% of the core finished as check-utilization counts it | r34 |
-| Outline | 4:1 die, at most 26,450 um² | 325.08 x 81.27 um (4.000:1, 26,419 um²) | r34 |
-| Setup at SS, 0.63 V, 100 C, 1.25 ns, 5% OCV, 35 ps uncertainty | WNS >= 0 | +46.3 ps, pass (estimate: SRAM timing is typical-only); +222.1 ps at TT, +296.3 ps at FF | r34 |
-| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +16.5, +9.8 and +5.0 ps, pass, in both modes | r34 |
-| Clock-pin slew at the typical corner | at most 60 ps | 36.2 ps, pass | r34 |
-| core_clk skew at port registers | at most 62.5 ps from the mean | 24.8 ps at SS, 20.5 at TT, 18.4 at FF, pass (scan_clk in shift: 37.3 ps against 500 ps) | r34 |
-| core_clk skew across its registers | about 50 ps at SS | 44.9 ps routed, 2nd to 98th percentile (25.8 ps at the clock tree; sign-off's skew figure 62.9 ps) | r34 `clock_levels.tcl` |
-| ctl_clk mean against core_clk mean | within 10 ps | not met: 33.4 ps early at SS, 27.6 at TT, 24.3 at FF | r34 |
-| Data slew and load | 320 ps, Liberty load | 0 pins over, worst 315.4 ps at SS (`place27435/A`), pass | r34 |
-| SLVT share of cells | at most 25% | 0.6%, pass | r34 |
-| Global-route overflow before detailed routing | 0 | 0 after the first route and 0 after the repair's second full route, pass | r34 |
-| Detailed-route markers | 0 | 0 from the route stage (3,408 s, 14 rounds), 0 after both ECO passes, pass | r34 |
-| DRC and LVS | no class of error beyond a stock block's | 0 DRC violations (60 of 297 windows judged), LVS pass | r34 |
-| Static IR drop per rail | at most 2.5% | 0.95% on VDD, 1.14% on VSS (8.0 mV), pass (estimate) | r34 |
-| Power, workload at TT | reported | 55.2 mW, 37.8 mW of it in the macros (estimate: SRAM power from Liberty and the stated figures) | r34 |
-| Per-layer RC before routing against extraction | within 10% | C: -2.2% to +2.5% on M2 to M7, R: -0.3% to +1.3%, pass | r34 |
-| Setup loss of the 1,000 worst endpoints after routing | at most 60 ps | 28.9 ps at most (`u_map_vec.g_entry[22].entry_q[2]_reg/D`), pass (r31: 6 over, 80.0 ps) | r34 |
-| Scan shift through every chain | no mismatch | 16 chains, 0 mismatches, pass | r34 |
-| RTL line and branch coverage | 90% | 100% and 100% | r34 sign-off |
-| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | r34 sign-off |
-| Outputs known after reset (four-state) | no X | no X on any output | r34 `make xcheck` |
-| `make signoff` from an empty build folder, 8 threads | about 5 hours | 2 hours 40 minutes, synthesis to the last own check | r34 |
+| Renamed operations per cycle, sustained | 6.0 | 6.0 | r36 sign-off bench |
+| Redirect to first rename | at most 5 cycles | 4 cycles worst, for a shadow hit or a store restore (3 the most on the sign-off workload) | design specification, section 5.3; r36 sign-off bench |
+| Placed cells, without taps and fill | about 52,000 | 48,812 synthesized, 54,651 placed and 598 spare and tie cells, 57,818 finished | r36 |
+| Spare cells for metal-only changes | about 1% of the cells, near every register | 552 in 46 clusters (1.01%); reach not met: 355 of 5,907 registers and gates past 25 um, the worst 53.6 um, 95% within 27.1 um | r36 `spare_reach.tcl` |
+| Starting utilization | 52% | 52.0% at floorplan, 71.0% of the core finished as check-utilization counts it | r36 |
+| Outline | 4:1 die, at most 26,450 um² | 325.08 x 81.27 um (4.000:1, 26,419 um²) | r36 |
+| Setup at SS, 0.63 V, 100 C, 1.25 ns, 5% OCV, 35 ps uncertainty | WNS >= 0 | +57.7 ps, pass (estimate: SRAM timing is typical-only); +216.3 ps at TT, +283.7 ps at FF | r36 |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +17.3, +9.3 and +4.9 ps, pass, in both modes | r36 |
+| Clock-pin slew at the typical corner | at most 60 ps | 40.9 ps, pass | r36 |
+| core_clk skew at port registers | at most 62.5 ps from the mean | 19.1 ps at SS, 15.4 at TT, 13.7 at FF, pass (scan_clk in shift: 19.1 ps against 500 ps) | r36 |
+| core_clk skew across its registers | about 50 ps at SS | 44.9 ps routed on r34, 2nd to 98th percentile; not measured on r36 (sign-off's skew figure 49.4 ps on r36, 62.9 ps on r34) | r34 `clock_levels.tcl`, r36 |
+| ctl_clk mean against core_clk mean | within 10 ps | 4.2 ps late at SS, 4.5 at TT, 4.7 at FF, pass (release 1.1: 33.4, 27.6 and 24.3 ps early) | r36 |
+| Data slew and load | 320 ps, Liberty load | 0 pins over, worst 309.2 ps at SS (`place31337/A`), pass | r36 |
+| SLVT share of cells | at most 25% | 0.6% (377 of 58,416), pass | r36 |
+| Global-route overflow before detailed routing | 0 | 0 after the first route and 0 after the repair's second full route, pass | r36 |
+| Detailed-route markers | 0 | 0 from the route stage (6,657 s, 11 rounds), 0 after the ECO's one pass, pass | r36 |
+| DRC and LVS | no class of error beyond a stock block's | 0 DRC violations (60 of 297 windows judged), LVS pass | r36 |
+| Static IR drop per rail | at most 2.5% | 0.95% on VDD, 1.14% on VSS (8.0 mV), pass (estimate) | r36 |
+| Power, workload at TT | reported | 55.2 mW, 37.8 mW of it in the macros (estimate: SRAM power from Liberty and the stated figures) | r36 |
+| Per-layer RC before routing against extraction | within 10% | C: -2.1% to +2.6% on M2 to M7, R: -0.3% to +1.3%, pass | r36 |
+| Setup loss of the 1,000 worst endpoints after routing | at most 60 ps | 53.0 ps at most (`u_map_int.g_shadow[3].copy_q[188]_reg/D`), pass (r34: 28.9 ps) | r36 |
+| Scan shift through every chain | no mismatch | 16 chains, 0 mismatches, pass | r36 |
+| RTL line and branch coverage | 90% | 100% and 100% | r36 sign-off |
+| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | r36 sign-off |
+| Outputs known after reset (four-state) | no X | no X on any output | r36 `make xcheck` |
+| `make signoff` from an empty build folder, 8 threads | about 5 hours | 5 hours 9 minutes, synthesis to the last own check, on a machine about twice as slow as r34's (2 hours 40 minutes) | r36 |
 
 ## Closed and open
 
@@ -83,15 +85,17 @@ routing, the ECO stage with its second pass and the clean-up of the
 markers that it leaves, fill and GDS, the hand-off views with their read-back
 check; CI through global placement with sign-off's early run, the ECO
 second pass's decision test and the test of `make signoff`'s summary rule.
-In the sign-off of run r34 every check passes: lock, size, design, bench,
+In the sign-off of run r36 every check passes: lock, size, design, bench,
 coverage, mutants, equiv, rtl, structure, crossings, placement, macros,
 grid, parasitics, corners, electrical, slack, lvs, power, routing,
 exceptions, clocks, constrained, sdc, gatesim, ir, drc and goals, 28 in
-all, with the spare cells in the block. Every own check passes on r34:
+all, with the spare cells in the block. Every own check passes on r36:
 scan shift, the four-state check, SLVT share, utilization, clock cells,
-wire RC and the margin loss. The margin loss, open since release 1.0, is
-closed by sizing each hold delay cell for its own pin (design review, row
-59).
+wire RC and the margin loss. The `ctl_clk` skew budget, open since the
+first routed block, is met on r36 with the root cell (design review, row
+55). The port rules of the interface specification are stated as the
+block behaves (push-to-pop timing, the `COUNT_ENABLE` window, the order
+of the resets at power-up, and the cycles of a restore).
 
 **RTL freeze.** The RTL is frozen at commit `8150f3a`. From here on an RTL
 change needs a reason from a report, a review or a failing test, named in
@@ -99,37 +103,41 @@ its commit. The outline is fixed from the measured area at 52%
 utilization, with the die at 4:1: die 325.08 x 81.27 um (26,419 um²),
 core 320.76 x 76.95 um (24,682 um²), in `flow/larkspur_ren/outline.tcl`.
 
-Open, with the figures of run r34. None of them fails a sign-off or own
+Open, with the figures of run r36. None of them fails a sign-off or own
 check, and `signoff/pending` is empty:
 
-* The `ctl_clk` registers are clocked 33.4 ps (SS), 27.6 ps (TT) and
-  24.3 ps (FF) before the `core_clk` mean on r34's routed block, against
-  the 10 ps of the skew budget (specification, section 8.4). Each
-  `ctl_clk` trunk cell drives one load where its twin drives two. Port
-  skew and every crossing path pass. Run r35 added one more BUFx24 at
-  the `ctl_clk` root (commit `3c74650`, not on the release line): its
-  registers came within 6.9 ps (SS), 5.7 ps (TT) and 4.9 ps (FF) of the
-  `core_clk` mean, but that block's second global route ended with 66
-  overflow and its margin loss failed (56 endpoints over 60 ps, the most
-  93.3 ps, at the integer map's shadow copies), so the change is not in
-  release 1.1 (run r35 record).
 * The spare reach: with the clusters kept 4.32 um clear of the macros,
   355 of the 5,907 registers and clock gates lie past the 25 um of the
   specification (section 8.5), the worst 53.6 um, most of them in the
   integer map and free list at the store channel (design review, row 60).
-* The global route reached 0 overflow in both routes on r34, where runs
-  r31 to r33 ended the repair's second route with 69 to 106, most of it on
-  M7 at the clock port nets (review row 54). The only change from r33 is
-  16 scan-in delay cells at the clock tree, so r34's 0 is not counted as a
-  fix of that cause. A global-route trial on r35's clock tree with the
-  trunk rule taken off the two port nets alone reached 0 in both routes
-  (r35: 66) at +40.3 ps after the repair (r35: +17.7 ps); it has not been
-  run through the detailed route (run r35 record, section 4).
+  Run r37 placed clusters 2.16 um clear for the registers with no point
+  within 23 um and added clusters until every register lay within 23 um
+  (54 clusters, worst 23.6 um at placement), but its first global route
+  read 47 ps below r36's and the run was stopped at the global route; the
+  trials beside it did not pin the loss on the clusters, and the rule was
+  reverted (run r37 record).
+* The cause of the global-route overflow after the repair's second
+  route is not found. Runs r31 to r33 and r35 ended that route with 66
+  to 106, most of it on M7 near the clock port nets (review row 54).
+  With the trunk rule taken off the port nets, r36 reached 0 in both
+  routes (+40.3 ps after the repair), but run r37, on a placement that
+  differs only in its spare clusters, ended with 76 (74 on M7), and
+  trials on r37's clock tree ended with 75, 0 and 79 as three clusters
+  and the rule on M7 were taken away in turn (run r37 record). The M7
+  overflow has not been located on those placements.
 * The setup margins (70, 30 and 40 ps for placement, the clock tree and
   global route) cover r34's losses with room: by the rule of the
   specification, section 10.4 (the 90th percentile of the loss, rounded
-  up to 10 ps), r34 would set 40, 0 and 30 ps. Lower margins were not run,
-  so the flow keeps the ones that r34 was built with.
+  up to 10 ps), r34 would set 40, 0 and 30 ps. Run r36's losses were not
+  measured by stage (`make correlation` was not run on it). Lower margins were not run
+  (a run of them was started beside r36 and stopped in its synthesis to
+  give its cores to run r37), so the flow keeps the ones that r34 was
+  built with.
+* The margin loss passes with less room than on release 1.1: the most
+  that an endpoint among the 1,000 worst loses from the clock tree is
+  53.0 ps on r36 (`u_map_int.g_shadow[3].copy_q[188]_reg/D`), against
+  the check's 60 ps and 28.9 ps on r34, at the integer map's shadow
+  copies (design review, rows 48 and 52).
 * Mutant 96 survives. It removes the reset of `restore_from_store` in the
   checkpoint unit. The register is loaded from cleared state at the second
   reset edge and read only while a restore runs, so with the specified
@@ -140,22 +148,27 @@ check, and `signoff/pending` is empty:
 * The integer map's shadow copies spread into the west slot region (r17
   placement; not measured again since).
 
-**Release 1.1** is commit `e073bed`. Run r34 built it from commit
-`cb87610`, whose flow, constraint and RTL files are those of `e073bed`;
-the commits from `cb87610` to `e073bed` add only the corrected summary
-rule of `make signoff`, its test, the empty pending list and documents.
-It is **signed off**: SIGNOFF PASS with 28
-checks, every own check passing, and `signoff run --release` passing with
-29 checks on r34's build at `e073bed`. It differs from release 1.0 by the
-spare-cell clusters, kept 4.32 um clear of the macros, the north clock
-pins between two M7 straps, the setup margins of 70, 30 and 40 ps, delay
-cells sized for their own pins, the scan-in ports repaired at the full
-hold margin, and the ECO clean-up stage. Against 1.0 (run r29) it closes
-3.8 ps more setup slack at SS, and its largest margin loss falls from 71.4
-to 28.9 ps. It is rebuilt by `git checkout e073bed` and `make signoff
-THREADS=8` in a clean clone with an empty build folder. The head's flow,
-constraints and RTL equal `e073bed`'s; later commits add records and
-documents only.
+**Release 1.2** is commit `74e46c6`. Run r36 built it from commit
+`f0c071b`, whose flow, constraint and RTL files are those of `74e46c6`;
+the commits between add documents, run records and r36's sign-off record,
+and merge and revert run r37's spare-cell rule. It is **signed off**:
+SIGNOFF PASS with 28 checks, every own check passing, and `signoff run
+--release` passing with 29 checks on r36's build at `74e46c6`. It differs from
+release 1.1 by the clock tree only (above). It is rebuilt by `git checkout
+74e46c6` and `make signoff THREADS=8` in a clean clone with an empty build
+folder. The head's flow, constraints and RTL equal `74e46c6`'s; later
+commits add records and documents only.
+
+**Release 1.1** is commit `e073bed`, built by run r34 from `cb87610` and
+signed off (SIGNOFF PASS with 28 checks, every own check passing, and
+`signoff run --release` passing with 29 checks). It differs from release
+1.0 by the spare-cell clusters, kept 4.32 um clear of the macros, the
+north clock pins between two M7 straps, the setup margins of 70, 30 and 40
+ps, delay cells sized for their own pins, the scan-in ports repaired at
+the full hold margin, and the ECO clean-up stage. Its `ctl_clk` registers
+are 33.4 ps early at SS, outside the skew budget. It is rebuilt by `git
+checkout e073bed` and `make signoff THREADS=8` in a clean clone with an
+empty build folder.
 
 **Release 1.0** is the design and flow of commit `d269916`, as built and
 recorded by run r29, and it is not signed off (SIGNOFF PASS with 28
@@ -173,8 +186,8 @@ four-state check, the flow through global placement with its constraint,
 macro, supply, floorplan and scan checks, and sign-off's early run on the
 placed database, the decision test of the ECO stage's second pass
 (`tests/cases/eco_pass_test.sh`) and the test of `make signoff`'s summary
-rule (`tests/cases/verdict_test.sh`). It took 12.5 minutes with 8 threads on
-eight cores in a clean clone with an empty HOME (commit `d7121db`, whose
+rule (`tests/cases/verdict_test.sh`). It took 19 minutes with 8 threads on
+seven cores in a clean clone with an empty HOME (commit `e380efb`, whose
 files that CI uses equal the head's; 6 passed, 0 failed).
 
     make signoff
@@ -184,10 +197,11 @@ views, runs the full sign-off (`signoff run signoff/larkspur_ren.toml`,
 both modes, every corner) and the project's own checks, and fails unless
 sign-off says SIGNOFF PASS and every own check passes. `RECORD=1` writes the
 run's figures to `runs/signoff.csv`. From an empty build folder on 8
-threads it takes about 2.5 to 4.5 hours, most of it in the global and
+threads it takes about 2.5 to 5 hours, most of it in the global and
 detailed routes, whose time depends on the placement and on what else
 runs on the machine (run r29: 3 hours 46 minutes; run r31: 4 hours 7
-minutes; run r34: 2 hours 40 minutes). `make signoff-verdict` judges the
+minutes; run r34: 2 hours 40 minutes; run r36: 5 hours 9 minutes, on a
+machine whose stages all ran about twice as long as r34's). `make signoff-verdict` judges the
 summary of the last run again.
 
 Other targets are `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`,
