@@ -205,7 +205,7 @@ sequence seen at dispatch is therefore fixed by the sequence of renames,
 retires and redirects, and not by their timing.
 
 Retire reads the history row of one retired bundle per cycle, in retire
-order, from the cycle after the edge that samples its ``ret_valid``. It
+order, from cycle *n+2* when its ``ret_valid`` is high in cycle *n*. It
 reads none in cycle *t+2* of a redirect (section 5.2) whose checkpoint
 is read from the store. A tag pushed by a retire whose row is read in cycle *r* can be
 popped from cycle *r+3*. It can be popped from *r+4* when its position
