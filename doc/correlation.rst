@@ -40,11 +40,14 @@ from the clock tree (the most 29.0 ps in the correlation script, 28.9 ps in
 within 1.3% of the estimates on every layer; the other sections were not made again on
 r34.
 
-For release 1.2 (run r36) only the own checks of ``make signoff`` were run: the largest
-loss from the clock tree among the 1,000 worst endpoints is 53.0 ps in
-``check_margin``, at ``u_map_int.g_shadow[3].copy_q[188]_reg/D``, and the extracted
-capacitance is within 2.6% and the resistance within 1.3% on every layer. The
-correlation script was not run on r36's build, so its loss by stage is not known.
+For release 1.2 (run r36) the own checks of ``make signoff`` give the largest loss from
+the clock tree among the 1,000 worst endpoints as 53.0 ps in ``check_margin``, at
+``u_map_int.g_shadow[3].copy_q[188]_reg/D``, and the extracted capacitance within 2.6%
+and the resistance within 1.3% on every layer. The correlation and hold scripts were
+run on r36's build after the release: its loss of setup slack by stage is in the
+design specification, section 10.4, its hold slack by stage in section 10.5, and its
+clock spread by level in section 8.4 and the run r36 record. The other sections were
+not made again on r36.
 
 2 Wire RC by layer
 ==================

@@ -606,7 +606,11 @@ stage at 17.4 ps (Larkspur-REN integration notes, section 2; run r34 record). Wi
 on run r35 (commit ``3c74650``) the routed ``ctl_clk`` mean was 6.9 ps (SS), 5.7 ps
 (TT) and 4.9 ps (FF) early, and on run r36 (commit ``f0c071b``, release 1.2), with the
 port nets also off the trunk rule, 4.2 ps (SS), 4.5 ps (TT) and 4.7 ps (FF) late, within
-the budget at every corner. The tables below keep release 1.0's figures.
+the budget at every corner. On r36 the routed spread of all ``core_clk`` registers is
+37.3 ps at SS (30.6 ps at TT, 26.7 ps at FF), with the trunk at 6.8 ps, the tile stage
+at 17.6 ps, the branch stage at 13.6 ps and the leaf stage at 12.5 ps, and 25.8 ps at
+the clock tree (run r36 record, section 4). The tables below keep release 1.0's
+figures.
 
 The insertion delays of run r29 are given in the next table, as the mean register
 arrival. The clock-tree figures use placement parasitics, and the routed figures are
@@ -1029,7 +1033,7 @@ global route keeps the stage's own setup margin, and hold repair in the ECO stag
 keeps none. A margin covers the loss from its stage to the finished block at the 90th
 percentile of the 1,000 worst endpoints, rounded up to 10 ps. The placement, clock-tree
 and global-route margins are set from the losses of release run r29 (Larkspur-REN
-correlation record, section 7), and release runs r31 and r34 measure them again.
+correlation record, section 7), and release runs r31, r34 and r36 measure them again.
 
 ============  ===========  ===================================================  ==================================================
 Stage         Margin (ps)  Covers                                               Derivation
@@ -1045,7 +1049,7 @@ global route  40           the global-route wires against the detailed route    
                                                                                 (10 ps from run r08 until then)
 ============  ===========  ===================================================  ==================================================
 
-The losses of release runs r31 and r34, which used these margins, are given in the next
+The losses of release runs r31, r34 and r36, which used these margins, are given in the next
 table, as the loss of setup slack from each stage to the ECO result among the block's
 1,000 worst endpoints, in ps (``scripts/correlation.tcl``, ``make correlation``, run on
 each build after the run). A negative loss is a gain.
@@ -1061,16 +1065,22 @@ synthesis     150     462.9         518.5      700.4       904              r34
 placement     70      3.0           33.5       140.8       1                r34
 clock tree    30      -28.1         -1.9       29.0        0                r34
 global route  40      11.0          29.3       80.7        48               r34
+synthesis     150     486.2         523.5      602.9       925              r36
+placement     70      8.7           42.4       113.5       23               r36
+clock tree    30      -19.4         12.0       53.0        41               r36
+global route  40      5.0           27.4       62.0        13               r36
 ============  ======  ============  =========  ==========  ===============  =========
 
 On r31 the global-route loss at 90% was 43.5 ps against its 40 ps margin, after a second
 route with 69 overflow (design review, rows 54 and 56). On release run r34, whose global
 route ended with no overflow, every margin covers its 90th percentile with room: by the
 rule above the placement, clock-tree and global-route margins would be 40, 0 and 30 ps.
-They are kept at 70, 30 and 40 ps in release 1.1, since each margin shapes the repairs
-whose losses r34 measured, and lower margins have not been run; the rule is therefore
-not met on r34, on the safe side. The largest loss from the clock tree, 29.0 ps at
-``u_map_vec.g_entry[22].entry_q[2]_reg/D``, is within the 60 ps of the margin-loss
+On release run r36 the rule would set 50, 20 and 30 ps. The margins are kept at 70, 30
+and 40 ps, since each margin shapes the repairs whose losses these runs measured, and
+lower margins have not been run. The rule is therefore not met on r34 or r36, on the
+safe side. The largest loss from the clock tree is 29.0 ps on r34, at
+``u_map_vec.g_entry[22].entry_q[2]_reg/D``, and 53.0 ps on r36, at
+``u_map_int.g_shadow[3].copy_q[188]_reg/D``, both within the 60 ps of the margin-loss
 check.
 
 10.5 Hold margins
@@ -1096,7 +1106,7 @@ scan ports  20           an input delay at the mean clock arrival, as at   run r
                                                                            at FF (-4.3 ps at SS) on it
 ==========  ===========  ================================================  ================================================
 
-The next table follows the FF hold slack of release runs r31 and r34 from the clock tree
+The next table follows the FF hold slack of release runs r31, r34 and r36 from the clock tree
 to the ECO result, in ps, for the endpoints within 50 ps (functional) or 20 ps (scan
 hops, the scan-in ports included) after the clock tree, as ``scripts/hold_margins.tcl``
 (``make hold-margins``) measures it. The losses are from the clock tree to the ECO
@@ -1109,16 +1119,19 @@ functional  20      1,557      +12.7       -7.5          +4.4    +20.0   0.9    
 scan hops   5       4,109      +3.9        -15.6         -4.1    +5.0    0.5    2.0    13.4  r31
 functional  20      1,790      +16.6       +6.5          -1.0    +16.2   1.5    13.8   32.2  r34
 scan hops   5       4,168      +3.6        -3.8          -2.3    +5.0    0.5    2.2    12.2  r34
+functional  20      1,787      +16.6       +16.8         +10.4   +18.9   1.3    12.3   28.7  r36
+scan hops   5       4,169      +3.6        +0.7          -10.2   +4.9    0.5    2.2    9.7   r36
 ==========  ======  =========  ==========  ============  ======  ======  =====  =====  ====  ===
 
 The margins cover the 90th percentile of the loss, and the largest losses are left to
 the repairs of the later stages. The global-route stage's own repair and the detailed
-route did not reach the margins. The ECO stage left no endpoint below 0 on either run.
+route did not reach the margins. The ECO stage left no endpoint below 0 on any of the
+three runs.
 
 On release run r31 the global-route stage ended at -15.6 ps of hold at FF on its own
-estimate after its repair (r29: -3.9 ps); on r34 at -3.8 ps. Sign-off read +5.0 ps at
-FF, +9.9 ps at TT and +17.5 ps at SS on r31, and +5.0, +9.8 and +16.5 ps on r34, in
-both modes.
+estimate after its repair (r29: -3.9 ps), on r34 at -3.8 ps and on r36 at +0.7 ps.
+Sign-off read +5.0 ps at FF, +9.9 ps at TT and +17.5 ps at SS on r31, +5.0, +9.8 and
++16.5 ps on r34, and +4.9, +9.3 and +17.3 ps on r36, in both modes.
 
 Each delay cell that a hold repair adds drives the chain of its own pin, so its master
 changes the slack of that pin alone. After each repair, every new delay cell is tried

@@ -143,3 +143,45 @@ copy, the class of design review, rows 48 and 52, within the 60 ps of the check 
 with 7.0 ps to spare. Run r37, beside this run, shows the second route's overflow
 coming back on another placement with the same clock rule (run r37 record), so r36's 0
 is not taken as a fix of that cause (design review, row 54).
+
+4 Analyses after the release
+============================
+
+On 2026-12-28, from 00:24 to 00:37, ``make correlation`` and ``make hold-margins`` and
+the four sessions of ``scripts/clock_levels.tcl`` that ``make clock-levels`` runs were
+run on r36's build, from the checkout at commit ``cc53e13`` (no flow, script,
+constraint or RTL file differs from ``f0c071b``), on 8 threads pinned to cores 0 to 7.
+They read the stage databases and wrote reports only.
+
+The loss of setup slack from each stage to the ECO result among the 1,000 worst
+endpoints, in ps, is shown in the next table (``reports/correlation.txt``).
+
+============  ======  ========  ======  =====  =====  ========
+Stage         Margin  Stage     Loss,   Loss,  Loss,  Over the
+                      WNS       median  90%    most   margin
+============  ======  ========  ======  =====  =====  ========
+synthesis     150     -3,962.3  486.2   523.5  602.9  925
+placement     70      +71.2     8.7     42.4   113.5  23
+clock tree    30      +32.1     -19.4   12.0   53.0   41
+global route  40      +40.3     5.0     27.4   62.0   13
+============  ======  ========  ======  =====  =====  ========
+
+By the rule of the design specification, section 10.4, these losses would set 50, 20
+and 30 ps for placement, the clock tree and global route. The 20 largest losses from
+the clock tree all start at ``u_free_int.head_column[4]_reg``, and 19 of them end at
+integer-map shadow copies, the path class of design review, rows 48 and 52.
+
+The FF hold slack of the endpoints within 50 ps (functional) or 20 ps (scan hops)
+after the clock tree is given below (``reports/hold_margins.txt``).
+
+::
+
+    paths       margin  followed  clock_tree  global_route  route   eco    loss 50%  90%   most
+    functional      20      1787       +16.6         +16.8  +10.4  +18.9       1.3  12.3   28.7
+    scan             5      4169        +3.6          +0.7  -10.2   +4.9       0.5   2.2    9.7
+
+The spread of the ``core_clk`` arrival across its 5,753 registers, from the 2nd to the
+98th percentile, is 25.8 ps at the clock tree (placement estimate, SS) and 37.3 ps
+(SS), 30.6 ps (TT) and 26.7 ps (FF) on the finished block with its extraction. At SS
+the routed parts are 6.8 ps (trunk), 17.6 ps (tile stage), 13.6 ps (branch stage) and
+12.5 ps (leaf stage) (``reports/clock_levels_*.txt``).

@@ -38,8 +38,9 @@ registers within the skew budget (4.7 ps at most, against 33.4 ps) with
 Every figure comes from run r36 (`make signoff THREADS=8 RECORD=1` of
 commit `f0c071b` in a clean clone with an empty build folder, 8 threads
 pinned to eight cores), unless the row names another source. The spare
-reach was measured on r36's build after the run, by the script that `make
-spare-reach` calls; the clock spread by level was not measured on r36.
+reach and the clock spread by level were measured on r36's build after
+the run, by the scripts that `make spare-reach` and `make clock-levels`
+call.
 Figures that rest on the typical-only SRAM models are estimates.
 
 | Target | Specification | Measured | Run |
@@ -54,7 +55,7 @@ Figures that rest on the typical-only SRAM models are estimates.
 | Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +17.3, +9.3 and +4.9 ps, pass, in both modes | r36 |
 | Clock-pin slew at the typical corner | at most 60 ps | 40.9 ps, pass | r36 |
 | core_clk skew at port registers | at most 62.5 ps from the mean | 19.1 ps at SS, 15.4 at TT, 13.7 at FF, pass (scan_clk in shift: 19.1 ps against 500 ps) | r36 |
-| core_clk skew across its registers | about 50 ps at SS | 44.9 ps routed on r34, 2nd to 98th percentile; not measured on r36 (sign-off's skew figure 49.4 ps on r36, 62.9 ps on r34) | r34 `clock_levels.tcl`, r36 |
+| core_clk skew across its registers | about 50 ps at SS | 37.3 ps routed at SS, 2nd to 98th percentile (30.6 ps at TT, 26.7 ps at FF; r34: 44.9 ps at SS); sign-off's skew figure 49.4 ps | r36 `clock_levels.tcl`, r36 |
 | ctl_clk mean against core_clk mean | within 10 ps | 4.2 ps late at SS, 4.5 at TT, 4.7 at FF, pass (release 1.1: 33.4, 27.6 and 24.3 ps early) | r36 |
 | Data slew and load | 320 ps, Liberty load | 0 pins over, worst 309.2 ps at SS (`place31337/A`), pass | r36 |
 | SLVT share of cells | at most 25% | 0.6% (377 of 58,416), pass | r36 |
@@ -128,11 +129,11 @@ check, and `signoff/pending` is empty:
 * The setup margins (70, 30 and 40 ps for placement, the clock tree and
   global route) cover r34's losses with room: by the rule of the
   specification, section 10.4 (the 90th percentile of the loss, rounded
-  up to 10 ps), r34 would set 40, 0 and 30 ps. Run r36's losses were not
-  measured by stage (`make correlation` was not run on it). Lower margins were not run
-  (a run of them was started beside r36 and stopped in its synthesis to
-  give its cores to run r37), so the flow keeps the ones that r34 was
-  built with.
+  up to 10 ps), r34 would set 40, 0 and 30 ps and r36 50, 20 and 30 ps
+  (`make correlation` on r36's build). Lower margins were not run (a run
+  of them was started beside r36 and stopped in its synthesis to give
+  its cores to run r37), so the flow keeps the ones that r34 was built
+  with.
 * The margin loss passes with less room than on release 1.1: the most
   that an endpoint among the 1,000 worst loses from the clock tree is
   53.0 ps on r36 (`u_map_int.g_shadow[3].copy_q[188]_reg/D`), against
