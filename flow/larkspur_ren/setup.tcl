@@ -102,8 +102,11 @@ set design(spare_mix)            {
 set design(spare_share)          0.01
 set design(spare_reach)          25
 
-# Clearance of the clusters from each macro's keep-out, in um
+# Clearance of the clusters from each macro's keep-out, in um, and the
+# smaller clearance taken for a register that has no open point at the
+# first within 2 um less than the reach
 set design(spare_clearance)      4.32
+set design(spare_clearance_near) 2.16
 
 # Scan chains
 set design(scan_chains)          16

@@ -64,62 +64,75 @@ foreach region [$block getRegions] {
         lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
 }
-# Macros keep a clearance beyond their keep-out, so that no cluster
-# stands in a pin channel, where the hold buffers of the macro inputs go,
-# or in the band just north of the store row. Run r31's clusters in those
-# places left the global route with 69 overflow and -72.0 ps.
-set halo [expr {round(($design(macro_halo) + $design(spare_clearance)) * $units)}]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        lappend blocked [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-    }
-}
+set fence_boxes $blocked
 
-# Spans {x0 x1 y} of every row wide enough for half a cluster in one
-# row, where y is the row's middle
+# Width of a cluster in one row
 set cluster_width [$tie_master getWidth]
 foreach {kind cell copies} $spare_kinds {
     incr cluster_width [expr {$copies * [[$spare_db findMaster $cell] getWidth]}]
 }
-set spans {}
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    set pieces [list [list [$box xMin] [$box xMax]]]
-    foreach cut $blocked {
-        lassign $cut x0 y0 x1 y1
-        if {$y1 <= [$box yMin] || $y0 >= [$box yMax]} {
-            continue
+
+# Spans {x0 x1 y} of every row wide enough for half a cluster in one
+# row, where y is the row's middle, with the macros kept the clearance
+# in um beyond their keep-outs, sorted by y. Macros keep a clearance so
+# that no cluster stands in a pin channel, where the hold buffers of the
+# macro inputs go, or in the band just north of the store row: run r31's
+# clusters in those places left the global route with 69 overflow and
+# -72.0 ps. At 4.32 um, the registers of the store channel had no open
+# point within the reach on runs r32 to r35 (design review, row 60), so
+# a register whose nearest point at the clearance lies past the reach
+# target below takes the nearest point at the smaller clearance, if
+# nearer.
+proc open_spans {clearance} {
+    global block design units fence_boxes cluster_width
+    set blocked $fence_boxes
+    set halo [expr {round(($design(macro_halo) + $clearance) * $units)}]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend blocked [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
         }
-        set kept {}
+    }
+    set spans {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set pieces [list [list [$box xMin] [$box xMax]]]
+        foreach cut $blocked {
+            lassign $cut x0 y0 x1 y1
+            if {$y1 <= [$box yMin] || $y0 >= [$box yMax]} {
+                continue
+            }
+            set kept {}
+            foreach piece $pieces {
+                lassign $piece left right
+                if {$x0 > $left && min($right, $x0) > $left} {
+                    lappend kept [list $left [expr {min($right, $x0)}]]
+                }
+                if {$x1 < $right && max($left, $x1) < $right} {
+                    lappend kept [list [expr {max($left, $x1)}] $right]
+                }
+            }
+            set pieces $kept
+        }
         foreach piece $pieces {
             lassign $piece left right
-            if {$x0 > $left && min($right, $x0) > $left} {
-                lappend kept [list $left [expr {min($right, $x0)}]]
-            }
-            if {$x1 < $right && max($left, $x1) < $right} {
-                lappend kept [list [expr {max($left, $x1)}] $right]
+            if {$right - $left >= $cluster_width / 2} {
+                lappend spans [list $left $right [expr {([$box yMin] + [$box yMax]) / 2}]]
             }
         }
-        set pieces $kept
     }
-    foreach piece $pieces {
-        lassign $piece left right
-        if {$right - $left >= $cluster_width / 2} {
-            lappend spans [list $left $right [expr {([$box yMin] + [$box yMax]) / 2}]]
-        }
+    if {[llength $spans] == 0} {
+        error "spares: no open row span at a clearance of $clearance um"
     }
+    return [lsort -integer -index 2 $spans]
 }
-if {[llength $spans] == 0} {
-    error "spares: no open row span"
-}
-set spans [lsort -integer -index 2 $spans]
+set spans_clear [open_spans $design(spare_clearance)]
+set spans_near  [open_spans $design(spare_clearance_near)]
 
-# The open point nearest to x y, Manhattan, searched outwards from the
-# row at y
-proc open_point {x y} {
-    global spans
+# The open point {distance x y} nearest to x y among the spans, Manhattan,
+# searched outwards from the row at y
+proc open_point {spans x y} {
     set count [llength $spans]
     set low 0
     set high $count
@@ -145,43 +158,76 @@ proc open_point {x y} {
             }
         }
     }
-    return [lrange $best 1 2]
+    return $best
 }
 
 # ==========================================================================
 # Cluster spots
 # ==========================================================================
 
-# Each register is taken to its nearest open point, and the clusters are
-# chosen farthest-first among those points: the first nearest their
-# centre, each next one at the point farthest from every cluster so far.
-# This spreads the clusters evenly over the area that holds registers,
-# whatever the macros and fences leave, and bounds the reach from any
-# register.
-set points [lmap register $registers {open_point {*}[lrange $register 0 1]}]
+# Each register is taken to its nearest open point at the clearance, or
+# at the smaller clearance when that is nearer and the first lies past
+# the reach target. The clusters are then chosen farthest-first
+# among the registers: the first at the point nearest their centre, each
+# next one at the point of the register farthest from every cluster so
+# far. This spreads the clusters evenly over the area that holds
+# registers, whatever the macros and fences leave. Past the count of the
+# share, clusters are added in the same way while a register that its
+# own point would bring within the target lies farther from every
+# cluster. The target keeps 2 um of the reach for legalization and the
+# moves of later repair.
+set target [expr {round(($design(spare_reach) - 2.0) * $units)}]
+set points {}
+set near_points 0
+foreach register $registers {
+    lassign $register x y
+    set point [open_point $spans_clear $x $y]
+    if {[lindex $point 0] > $target} {
+        set near [open_point $spans_near $x $y]
+        if {[lindex $near 0] < [lindex $point 0]} {
+            set point $near
+            incr near_points
+        }
+    }
+    lappend points $point
+}
+set share_clusters $clusters
 set sx 0.0
 set sy 0.0
-foreach point $points {
-    set sx [expr {$sx + [lindex $point 0]}]
-    set sy [expr {$sy + [lindex $point 1]}]
+foreach register $registers {
+    set sx [expr {$sx + [lindex $register 0]}]
+    set sy [expr {$sy + [lindex $register 1]}]
 }
-set spots [list [open_point [expr {round($sx / [llength $points])}] [expr {round($sy / [llength $points])}]]]
-set reach [lmap point $points {expr {1e12}}]
-while {[llength $spots] < $clusters} {
+set spots [list [lrange [open_point $spans_clear [expr {round($sx / [llength $registers])}] \
+    [expr {round($sy / [llength $registers])}]] 1 2]]
+set reach [lmap register $registers {expr {1e12}}]
+while 1 {
     lassign [lindex $spots end] cx cy
-    set far_index 0
+    set far_index -1
     set far_reach -1
     set index 0
-    foreach point $points old $reach {
-        set distance [expr {min($old, abs([lindex $point 0] - $cx) + abs([lindex $point 1] - $cy))}]
+    foreach register $registers point $points old $reach {
+        set distance [expr {min($old, abs([lindex $register 0] - $cx) + abs([lindex $register 1] - $cy))}]
         lset reach $index $distance
-        if {$distance > $far_reach} {
+        # Past the share, only a register that its own point brings
+        # within the target counts
+        if {$distance > $far_reach && ([llength $spots] < $clusters
+            || ($distance > $target && [lindex $point 0] <= $target))} {
             set far_reach $distance
             set far_index $index
         }
         incr index
     }
-    lappend spots [lindex $points $far_index]
+    if {[llength $spots] >= $clusters} {
+        if {$far_index < 0} {
+            break
+        }
+        if {[llength $spots] >= 2 * $share_clusters} {
+            error "spares: [llength $spots] clusters leave registers past the reach target"
+        }
+        incr clusters
+    }
+    lappend spots [lrange [lindex $points $far_index] 1 2]
 }
 
 # ==========================================================================
@@ -293,7 +339,9 @@ set channel [open $reports/3_place_spares.txt w]
 puts $channel "Spare cells, fixed and dont_touch, inputs tied low, outputs open"
 puts $channel ""
 puts $channel [format "%-26s %8d" "design cells" $design_cells]
-puts $channel [format "%-26s %8d" clusters $clusters]
+puts $channel [format "%-26s %8d, %d of them for the reach" clusters $clusters [expr {$clusters - $share_clusters}]]
+puts $channel [format "%-26s %8d past %.2f um at %.2f um clearance, at %.2f um" "registers taken nearer" \
+    $near_points [expr {$target / $units}] $design(spare_clearance) $design(spare_clearance_near)]
 puts $channel [format "%-26s %8d %6.2f %%" "spare cells" $spare_count [expr {100.0 * $spare_count / $design_cells}]]
 puts $channel [format "%-26s %8d" "tie cells" $clusters]
 foreach {kind cell copies} $spare_kinds {
