@@ -91,8 +91,8 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.sha | $(RESULTS)/3_1_global_place.odb
 	$(call run,3_place,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/lib/place.tcl)
 
 # Clock tree, routing and finishing, each after the stage before it
-CTS_INPUTS          := $(PNR_INPUTS) flow/lib/cts.tcl flow/lib/report.tcl flow/lib/hold.tcl $(BLOCK)/clock.tcl $(BLOCK)/margins.tcl
-GROUTE_INPUTS       := $(PNR_INPUTS) flow/lib/global_route.tcl flow/lib/report.tcl flow/lib/hold.tcl $(BLOCK)/routing.tcl $(BLOCK)/margins.tcl
+CTS_INPUTS          := $(PNR_INPUTS) flow/lib/cts.tcl flow/lib/report.tcl flow/lib/hold.tcl flow/lib/clock_columns.tcl $(BLOCK)/clock.tcl $(BLOCK)/margins.tcl
+GROUTE_INPUTS       := $(PNR_INPUTS) flow/lib/global_route.tcl flow/lib/report.tcl flow/lib/hold.tcl flow/lib/clock_columns.tcl $(BLOCK)/routing.tcl $(BLOCK)/margins.tcl
 ROUTE_INPUTS        := $(PNR_INPUTS) flow/lib/route.tcl flow/lib/report.tcl $(BLOCK)/routing.tcl
 ECO_INPUTS          := $(PNR_INPUTS) flow/lib/eco.tcl flow/lib/eco_route.tcl flow/lib/eco_route.sh flow/lib/eco_pass.sh flow/lib/routed.tcl flow/lib/report.tcl flow/lib/hold.tcl $(BLOCK)/routing.tcl $(BLOCK)/margins.tcl
 CLEAN_INPUTS        := $(PNR_INPUTS) flow/lib/eco_clean.tcl flow/lib/routed.tcl flow/lib/report.tcl $(BLOCK)/routing.tcl

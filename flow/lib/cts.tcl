@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] report.tcl]
 source [file join [file dirname [info script]] hold.tcl]
+source [file join [file dirname [info script]] clock_columns.tcl]
 source $env(BLOCK_DIR)/margins.tcl
 
 load_stage $results/3_place.odb {slow fast}
@@ -57,6 +58,7 @@ set census(hold) [cell_census $block]
 
 detailed_placement -max_displacement $design(max_displacement)
 optimize_mirroring
+clear_strap_columns
 check_placement -verbose
 estimate_parasitics -placement
 

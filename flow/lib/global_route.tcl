@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] report.tcl]
 source [file join [file dirname [info script]] hold.tcl]
+source [file join [file dirname [info script]] clock_columns.tcl]
 
 set ::clock_tree_built 1
 load_stage $results/4_cts.odb {slow fast}
@@ -66,6 +67,7 @@ repair_design
 repair_timing -setup -setup_margin $margin(routing)
 repair_hold
 detailed_placement -max_displacement $design(max_displacement)
+clear_strap_columns
 check_placement
 estimate_parasitics -global_routing
 puts [format "route: setup WNS after the repair on the first route's parasitics %.1f ps" \
