@@ -404,6 +404,15 @@ spare-reach: $(RESULTS)/3_place.odb
 	    > $(LOGS)/spare_reach.log 2>&1 || { tail -5 $(LOGS)/spare_reach.log; exit 1; }
 	@cat $(REPORTS)/spare_reach.txt
 
+# Vertical guide edges of the top clock layer in global-route columns
+# whose every track lies under a strap, by net, in reports/strap_guides.txt
+.PHONY: strap-guides
+strap-guides: $(RESULTS)/5_1_global_route.odb
+	@mkdir -p $(LOGS) $(REPORTS)
+	@env CHECK_DB=$(RESULTS)/5_1_global_route.odb $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/strap_guides.tcl \
+	    > $(LOGS)/strap_guides.log 2>&1 || { tail -5 $(LOGS)/strap_guides.log; exit 1; }
+	@cat $(REPORTS)/strap_guides.txt
+
 # One first global route of the clock-tree database with other router
 # options or layer resistances, judged on its estimate against the
 # clock-tree record that check-margin writes. It repairs nothing and
