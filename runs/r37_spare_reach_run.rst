@@ -119,3 +119,57 @@ by taking the rule off the port nets alone, and r37 shows that this was not enou
 another placement. Where on M7 the overflow of r37, t37a and t37c lies was not read:
 the flow's congestion report lists only the horizontal overflow, and none of the three
 wrote its guides. That reading comes before the next change to the rule.
+
+5 Where the overflow lies
+=========================
+
+On 2026-12-28 the guides that r37's global-route stage wrote into its database were
+read against the M7 straps (``scripts/strap_guides.tcl``, ``make strap-guides``). The
+global-route grid has 570 columns of 0.57 um, and in 20 column spans every M7 track
+lies under a strap, widened by the layer's spacing and half its width. On r37 the
+vertical M7 guide edges in those spans all belong to clock nets, on r36 none do.
+
+::
+
+                                      r36        r37
+    router's M7 overflow, second route  0         74
+    M7 guide edges under a strap, clock nets       0         87
+    M7 guide edges under a strap, other nets      21          0
+    nets                     _26332_ (21)   clock_branch_86_net (26),
+                                            clock_branch_75_net (14),
+                                            clock_tile_1_1_net (9), 7 more
+                                            tile and branch nets
+
+The clock nets above the leaves route on M6 and M7 alone (design specification,
+section 8.4), so their vertical runs have M7 and nothing else. The global router's
+first, two-dimensional pass sums the capacity of M3, M5 and M7 in a column, and lays
+a clock run into a column where M7 has no track. Each of those nets has its driver or
+a load with a clock pin in such a column: ``clock_branch_86`` at x = 284.16 um under
+the strap from 283.89 to 284.43 um, ``clock_branch_75`` and four clock gates at 251.8
+to 253.6 um at the east edge of slot fence 3, ``clock_branch_17`` and ``_18`` at
+58.36 um at the east edge of slot fence 1. The slot fence edges fall under M7 straps,
+and legalization puts tree cells that the tree builder places in a fence at its edge.
+
+Two trials routed r37's repaired placement again, each as the stage's first route in
+a session of its own on 4 threads (cores 0 to 7), and wrote no database to the flow.
+
+::
+
+                                      t38a       t38b
+    clock layers                     M6-M7      M5-M7
+    overflow                           76          0
+      of it on M7                      74          0
+    route time                      1,077 s      378 s
+    setup WNS, estimate              +31.0 ps   -11.6 ps
+    core_clk register clock pins, mean (ps)   338.7      343.2
+    core_clk, 2nd to 98th percentile (ps)   45.8       41.5
+    ctl_clk mean against core_clk (ps)   -10.4       +1.0
+    clock wire on M5 / M7 (um)    1,469 / 2,537   3,368 / 80
+
+The fresh route repeats the stage's second route exactly (t38a), so the overflow
+comes from the placement and not from routing twice in one session. With M5 open to
+the clock nets the route ends with none (t38b), but the router then takes nearly all
+the vertical clock wire from M7 to M5, whose resistance is 19.3 ohm/um against 12.5,
+the ``ctl_clk`` mean moves 11.4 ps later against ``core_clk`` on this estimate, and
+the estimate's worst path loses 42.6 ps, on a launch clock 12.5 ps later. The flow
+therefore keeps the clock layers and moves the tree cells instead (run r38).
