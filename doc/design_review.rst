@@ -610,11 +610,22 @@ and the case inside it, or the flow run, that covers the row.
        free of the rule, the second route still ended with 76 (74 on M7),
        and 75 with three spare clusters removed (trial t37a). With the rule
        on M6 alone it reached 0 without those clusters (trial t37b) and 79
-       with them (trial t37c), so the rule is not the whole cause. The M7
-       overflow has not been located on these placements: the congestion
-       report lists only horizontal overflow, and the trials wrote no
-       guides. Locating it is the next step.
-     - Runs r29, r30, r31 to r37, trials t36a and t37a to t37c.
+       with them (trial t37c), so the rule is not the whole cause. The
+       guides in r37's database locate the M7 overflow: 87 vertical M7
+       edges in global-route columns whose every track lies under a strap,
+       all on tile and branch clock nets with a driver or load pin in such
+       a column, most of them at the slot fence edges. Those nets route on
+       M6 and M7 alone, and the router's two-dimensional pass counts M3 and
+       M5 in the column too. The same route in a fresh session gave the same
+       76 (trial t38a); with M5 open to the clock nets it gave 0, but the
+       vertical clock wire moved to M5 and ``ctl_clk`` 11.4 ps later (trial
+       t38b). Since commit ``093bb6a`` the clock-tree and global-route
+       stages move the tree cells clear of the strap columns (design
+       specification, section 8.4). On run r38, at r37's placement, 215 of
+       752 tree cells were moved and 10 stayed, and the second route ended
+       with 11 overflow, 7 of it on M7 on three branch nets.
+     - Runs r29, r30, r31 to r38, trials t36a, t37a to t37c, t38a and
+       t38b; ``make strap-guides``.
    * - 55
      - ``ctl_clk`` arrives 14.5 ps (SS), 12.2 ps (TT) and 11.2 ps (FF)
        before the ``core_clk`` mean on r29, against the 10 ps budget. Each

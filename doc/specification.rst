@@ -553,6 +553,20 @@ M6 and M7. The two port nets (level 0), which share one routing column between t
 straps from the north pins down to the middle of the core, keep the default rule: with
 the rule, the global route's second route overflowed there (design review, row 54).
 
+Since M7 is the only vertical layer of those nets, a tree cell with a clock pin in a
+global-route column whose every M7 track lies under a strap leaves its net no room for
+its vertical run. The slot fence edges fall under M7 straps, and legalization puts a
+tree cell that lands in a fence at its edge. After the hold repair the clock-tree
+stage therefore moves every trunk, tile, branch and leaf driver and every clock gate
+copy with a clock pin within 0.6 um of an M7 strap sideways, by whole sites, into free
+sites outside the fences, and legalizes again, for up to three rounds. The global-route
+stage does the same after its repair. On run r38 215 of the 752 tree cells were moved
+and 10 stayed: four wide clock gates in the 4.32 um gap between slot fences 3 and 4,
+and six gate copies of the map shadow copies in the north band, which legalization put
+back. The second global route of r38 left 7 vertical M7 edges under straps, on three
+branch nets, one of which drives a gate copy that stayed, where run r37's left 87 on
+ten tile and branch nets.
+
 A leaf driver is one of three kinds. A clock gate drives its own registers, one copy of
 the gate for each cluster of at most 16 of them within 32 um of width plus height,
 placed at the cluster's centre. Until run r21 the gate clusters were those of the leaf
@@ -678,14 +692,19 @@ flop       SDFHx1_ASAP7_75t_L     1       register
 gate       ICGx2_ASAP7_75t_L      1       clock gate
 =========  =====================  ======  ==========================================
 
-The number of clusters is 1% of the design cells at placement (taps, fill and macros
-left out) over the 12 cells of a cluster, rounded. Clusters are placed outside every
-fence, and at least 4.32 um (two rows) clear of every macro keep-out. Each register and clock gate is first taken to its nearest
-open row position, and the clusters then go farthest-first among those positions, so
-that they spread evenly over the area that holds registers. The slot fences hold
-combinational logic only, and any of their cells lies within half a fence width (at most 5.4
-um) of a cluster at the fence's edge. Every register and clock gate must lie within 25
-um (width plus height) of a cluster's centre.
+The number of clusters is at least 1% of the design cells at placement (taps, fill and
+macros left out) over the 12 cells of a cluster, rounded. Clusters are placed outside
+every fence, and at least 4.32 um (two rows) clear of every macro keep-out. Each
+register and clock gate is first taken to its nearest open row position at that
+clearance. Where that position lies more than 23 um away (the 25 um reach less 2 um
+for legalization and later repair), the nearest position 2.16 um clear of the keep-outs
+is taken instead, if it is nearer. The clusters then go farthest-first among the
+registers' positions, so that they spread evenly over the area that holds registers,
+and past the 1% share clusters are added in the same way while a register that its
+own position would bring within 23 um lies farther from every cluster. The slot fences
+hold combinational logic only, and any of their cells lies within half a fence width
+(at most 5.4 um) of a cluster at the fence's edge. Every register and clock gate must
+lie within 25 um (width plus height) of a cluster's centre.
 
 Every input of a cluster is on the net ``spare_NN_low`` of its own tie cell, and every
 output is open, so each cell is static: the clock gate holds GCLK low and the flop never
@@ -709,12 +728,13 @@ check objected to them, but the reach rule above is missed: 355 of the 5,907 reg
 and clock gates lie past 25 um, the worst 53.6 um, and 95% lie within 27.1 um
 (``scripts/spare_reach.tcl``, ``make spare-reach``). Most of them are in the integer map
 and free list at the store channel, where no open position keeps the clearance (design
-review, row 60). Run r37 placed clusters 2.16 um clear of the keep-outs for the
-registers with no open position within 23 um at 4.32 um, and added clusters past the
-share until every register lay within 23 um: 54 clusters and a worst reach of 23.6 um
-at placement, with three clusters in the store pin channels. Its first global route
-read 47 ps below that of run r36 on the same floorplan, and the rule was not kept (run
-r37 record).
+review, row 60). With the rule above, runs r37 and r38 placed 54 clusters, 648 spare
+cells (1.19% of the design cells) and 54 tie cells, 8 clusters past the share, with 176
+registers taken to a position 2.16 um clear. Three clusters stand in the store pin
+channels, and every register and clock gate lies within 23.6 um of a cluster, 95% of
+them within 18.4 um (``reports/3_place_spares.txt``). Run r37 was stopped at its global
+route for 76 overflow on M7, which lay on clock nets with pins under M7 straps (section
+8.4) and not at the clusters (run r37 record).
 
 9 Sizes and margins
 ===================

@@ -33,6 +33,16 @@ routing rule on the two clock port nets, which bring the `ctl_clk`
 registers within the skew budget (4.7 ps at most, against 33.4 ps) with
 11.4 ps more setup slack at SS.
 
+**The head's flow is not yet signed off.** Since commit `093bb6a` it adds
+two changes to release 1.2's: the spare-cell rule that brings every
+register within the 25 um reach, and tree cells moved clear of the M7
+strap columns, which removes the cause of the global route's M7 overflow
+(design review, rows 54 and 60). Run r38 (`make signoff THREADS=14
+RECORD=1` of `093bb6a`) placed every register within 23.6 um of a spare
+cluster, ended its global route with 11 overflow (r37: 76) and its
+detailed route with 0 markers; its state at the end of its record is
+the latest known (run r38 record).
+
 ## Targets and results
 
 Every figure comes from run r36 (`make signoff THREADS=8 RECORD=1` of
@@ -48,7 +58,7 @@ Figures that rest on the typical-only SRAM models are estimates.
 | Renamed operations per cycle, sustained | 6.0 | 6.0 | r36 sign-off bench |
 | Redirect to first rename | at most 5 cycles | 4 cycles worst, for a shadow hit or a store restore (3 the most on the sign-off workload) | design specification, section 5.3; r36 sign-off bench |
 | Placed cells, without taps and fill | about 52,000 | 48,812 synthesized, 54,651 placed and 598 spare and tie cells, 57,818 finished | r36 |
-| Spare cells for metal-only changes | about 1% of the cells, near every register | 552 in 46 clusters (1.01%); reach not met: 355 of 5,907 registers and gates past 25 um, the worst 53.6 um, 95% within 27.1 um | r36 `spare_reach.tcl` |
+| Spare cells for metal-only changes | about 1% of the cells, near every register | 552 in 46 clusters (1.01%); reach not met: 355 of 5,907 registers and gates past 25 um, the worst 53.6 um, 95% within 27.1 um. Head's flow: 648 in 54 clusters (1.19%), every register within 23.6 um, 95% within 18.4 um, at placement | r36 `spare_reach.tcl`; r38 placement report |
 | Starting utilization | 52% | 52.0% at floorplan, 71.0% of the core finished as check-utilization counts it | r36 |
 | Outline | 4:1 die, at most 26,450 um² | 325.08 x 81.27 um (4.000:1, 26,419 um²) | r36 |
 | Setup at SS, 0.63 V, 100 C, 1.25 ns, 5% OCV, 35 ps uncertainty | WNS >= 0 | +57.7 ps, pass (estimate: SRAM timing is typical-only); +216.3 ps at TT, +283.7 ps at FF | r36 |
@@ -59,7 +69,7 @@ Figures that rest on the typical-only SRAM models are estimates.
 | ctl_clk mean against core_clk mean | within 10 ps | 4.2 ps late at SS, 4.5 at TT, 4.7 at FF, pass (release 1.1: 33.4, 27.6 and 24.3 ps early) | r36 |
 | Data slew and load | 320 ps, Liberty load | 0 pins over, worst 309.2 ps at SS (`place31337/A`), pass | r36 |
 | SLVT share of cells | at most 25% | 0.6% (377 of 58,416), pass | r36 |
-| Global-route overflow before detailed routing | 0 | 0 after the first route and 0 after the repair's second full route, pass | r36 |
+| Global-route overflow before detailed routing | 0 | 0 after the first route and 0 after the repair's second full route, pass. Head's flow: 11 and 11 (7 on M7), not met | r36; r38 |
 | Detailed-route markers | 0 | 0 from the route stage (6,657 s, 11 rounds), 0 after the ECO's one pass, pass | r36 |
 | DRC and LVS | no class of error beyond a stock block's | 0 DRC violations (60 of 297 windows judged), LVS pass | r36 |
 | Static IR drop per rail | at most 2.5% | 0.95% on VDD, 1.14% on VSS (8.0 mV), pass (estimate) | r36 |
@@ -107,25 +117,29 @@ core 320.76 x 76.95 um (24,682 um²), in `flow/larkspur_ren/outline.tcl`.
 Open, with the figures of run r36. None of them fails a sign-off or own
 check, and `signoff/pending` is empty:
 
-* The spare reach: with the clusters kept 4.32 um clear of the macros,
-  355 of the 5,907 registers and clock gates lie past the 25 um of the
-  specification (section 8.5), the worst 53.6 um, most of them in the
-  integer map and free list at the store channel (design review, row 60).
-  Run r37 placed clusters 2.16 um clear for the registers with no point
-  within 23 um and added clusters until every register lay within 23 um
-  (54 clusters, worst 23.6 um at placement), but its first global route
-  read 47 ps below r36's and the run was stopped at the global route; the
-  trials beside it did not pin the loss on the clusters, and the rule was
-  reverted (run r37 record).
-* The cause of the global-route overflow after the repair's second
-  route is not found. Runs r31 to r33 and r35 ended that route with 66
-  to 106, most of it on M7 near the clock port nets (review row 54).
-  With the trunk rule taken off the port nets, r36 reached 0 in both
-  routes (+40.3 ps after the repair), but run r37, on a placement that
-  differs only in its spare clusters, ended with 76 (74 on M7), and
-  trials on r37's clock tree ended with 75, 0 and 79 as three clusters
-  and the rule on M7 were taken away in turn (run r37 record). The M7
-  overflow has not been located on those placements.
+* The spare reach on the release: with the clusters kept 4.32 um clear
+  of the macros, 355 of the 5,907 registers and clock gates of release
+  1.2 lie past the 25 um of the specification (section 8.5), the worst
+  53.6 um, most of them in the integer map and free list at the store
+  channel (design review, row 60). The head's flow places clusters 2.16
+  um clear for the registers with no point within 23 um and adds
+  clusters until every register lies within 23 um: on run r38, 54
+  clusters and a worst reach of 23.6 um. No signed-off block has it yet.
+* The global-route overflow after the repair's second route. Its cause
+  is found (run r37 record, section 5): the clock nets above the leaves
+  route on M6 and M7 alone, and tree cells with a clock pin under an M7
+  strap gave their nets vertical runs where M7 has no track (87 guide
+  edges on r37's route, 0 on r36's). The head's flow moves those cells
+  clear of the strap columns. On run r38, 10 of 752 tree cells stayed
+  (wide clock gates between slot fences 3 and 4, and gate copies in the
+  north band), and the second route ended with 11 overflow, 7 of it on
+  M7 on three branch nets, where r37's ended with 76. Detailed routing
+  went on from it and ended with 0 markers.
+* On run r38 the global router took `clock_tile_3_1_net` round a longer
+  vertical path (188.7 um of M7 guides against 86.1 um on r36), and the
+  routed slew at its branch drivers' inputs reached 80.4 ps at SS before
+  the ECO (57.1 ps at most on r36). The register clock pins read 47.9 ps
+  at TT on the routed block, against the 60 ps limit.
 * The setup margins (70, 30 and 40 ps for placement, the clock tree and
   global route) cover r34's losses with room: by the rule of the
   specification, section 10.4 (the 90th percentile of the loss, rounded
@@ -157,8 +171,9 @@ SIGNOFF PASS with 28 checks, every own check passing, and `signoff run
 --release` passing with 29 checks on r36's build at `74e46c6`. It differs from
 release 1.1 by the clock tree only (above). It is rebuilt by `git checkout
 74e46c6` and `make signoff THREADS=8` in a clean clone with an empty build
-folder. The head's flow, constraints and RTL equal `74e46c6`'s; later
-commits add records and documents only.
+folder. The head's constraints and RTL equal `74e46c6`'s. Its flow
+differs in the placement stage's spare rule and in the clock-tree and
+global-route stages' move of tree cells (above), and is not signed off.
 
 **Release 1.1** is commit `e073bed`, built by run r34 from `cb87610` and
 signed off (SIGNOFF PASS with 28 checks, every own check passing, and
@@ -187,9 +202,10 @@ four-state check, the flow through global placement with its constraint,
 macro, supply, floorplan and scan checks, and sign-off's early run on the
 placed database, the decision test of the ECO stage's second pass
 (`tests/cases/eco_pass_test.sh`) and the test of `make signoff`'s summary
-rule (`tests/cases/verdict_test.sh`). It took 19 minutes with 8 threads on
-seven cores in a clean clone with an empty HOME (commit `e380efb`, whose
-files that CI uses equal the head's; 6 passed, 0 failed).
+rule (`tests/cases/verdict_test.sh`). It took 17 minutes with 8 threads on
+seven cores in a clean clone with an empty HOME (commit `cc53e13`; 6
+passed, 0 failed). On commit `20d2538`, whose files that CI uses equal the
+head's, it passed as well, on one core beside run r38 (38 minutes).
 
     make signoff
 
@@ -212,11 +228,12 @@ Other targets are `make synth`, `floorplan`, `place`, `cts`, `global-route`, `ro
 analyses behind the documents: `correlation` (slack by stage and the
 margins used), `integration-figures` (the integration notes' pins,
 insertion delays and port slacks), `clock-levels` (the tree's spread by
-level), `hold-margins` (hold slack at FF by stage) and `global-route-trial` (one global route of the clock-tree
+level), `hold-margins` (hold slack at FF by stage), `strap-guides` (clock
+guides in the columns under M7 straps) and `global-route-trial` (one global route of the clock-tree
 database with other router settings, judged on its estimate). `THREADS`
-sets the thread count (default 8, the count of every recorded run). Keep
-it fixed: it is part of every stage's content stamp, so another count
-rebuilds from synthesis. Stages rerun when the content of their inputs
+sets the thread count (default 8, the count of every recorded run up to
+r37; run r38 used 14). Keep it fixed: it is part of every stage's content
+stamp, so another count rebuilds from synthesis. Stages rerun when the content of their inputs
 changes. Build results go to `build/`.
 
 ## Tools
