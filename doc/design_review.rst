@@ -724,9 +724,13 @@ and the case inside it, or the flow run, that covers the row.
        the first route read +21.3 ps (trial t37a), but a change of the
        trunk rule alone moved it to -7.9 ps without them (trial t37b) and
        to -33.7 ps with them (trial t37c), so the loss is not pinned on the
-       clusters; the rule was reverted.
-     - ``make spare-reach`` on runs r32 and r34; run r37, trials t37a to
-       t37c.
+       clusters; the rule was reverted. Run r37's overflow was then found on
+       clock nets with pins under M7 straps (row 54), and the rule is back
+       in the flow since commit ``78d0cdb``. Run r38 placed the same 54
+       clusters, every register within 23.6 um, and routed with 0 markers;
+       no signed-off block has the rule yet.
+     - ``make spare-reach`` on runs r32 and r34; runs r37 and r38, trials
+       t37a to t37c.
    * - 61
      - Run r33's sign-off failed hold on ``scan_in[15]`` to
        ``g_ingress[0].slot_q[8]_reg/SI``, -6.9 ps at FF and -4.3 ps at SS,

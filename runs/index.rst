@@ -51,6 +51,7 @@ r34   release run, scan-in margin  sign-off     +46.3     0.0         +5.0      
 r35   ctl_clk root cell            sign-off     +22.9     0.0         +5.0      66        0      56 over 60 ps, ctl -6.9 ps
 r36   ctl root cell, port nets     sign-off     +57.7     0.0         +4.9      0         0      57,818 cells, ctl +4.7 ps
 r37   spare reach, 2.16 um         GR repair    +31.0     n/a         -6.0      76        n/a    54 clusters, stopped at GR
+r38   tree cells off M7 straps     routed       +35.3     0.0         -6.2      11        0      r37 placement, 14 threads
 ====  ===========================  ===========  ========  ==========  ========  ========  =====  ===========================
 
 Records:
@@ -92,3 +93,4 @@ Records:
 * r35 One more ctl_clk trunk cell at the root, full run
 * r36 ctl_clk root cell, clock port nets without the trunk rule
 * r37 Spare clusters within the reach, stopped at global route
+* r38 Clock tree cells clear of the M7 strap columns, spare clusters in reach
