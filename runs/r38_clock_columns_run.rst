@@ -80,3 +80,24 @@ The clock-pin slews rose on the loads of ``clock_tile_3_1_net``, whose driver an
 branch loads stand where they stood in r36. Its global-route guides hold 188.7 um on M7
 against 86.1 um in r36, so the router took it round a longer vertical path.
 
+The ECO stage needed both passes. The route of the first pass stopped once on DRT-1231
+(a pin without an access point) and went on after releasing 30 nets at that pin.
+
+::
+
+    figure                          pass 1     pass 2
+    setup WNS at SS                 +33.0 ps   +32.6 ps
+    hold WNS at FF                   +2.1 ps    +4.6 ps
+    max slew pins                      21          1
+    router markers                      0          0
+    cells added                   522 (501 hold)  240 (226 hold)
+    stage time                      2,892 s    2,132 s
+
+The slew pin that pass 2 leaves is ``place33985/A``, 474.4 ps at SS against the 320 ps
+limit. Its net, ``detour_net38789``, runs from ``detour38793`` (BUFx6f) at (80.9, 28.2)
+um, west of ``u_store_sram0``, to ``place33985`` at (198.7, 29.3) um, east of
+``u_store_sram2``: 118 um straight across the store row, where no cell can stand, and
+about 300 um along its guides. The ECO's detour rule buffered it at its driver in each
+pass, which leaves the wire as long as it was. Sign-off's electrical check judges this
+pin.
+
