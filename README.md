@@ -140,6 +140,11 @@ check, and `signoff/pending` is empty:
   routed slew at its branch drivers' inputs reached 80.4 ps at SS before
   the ECO (57.1 ps at most on r36). The register clock pins read 47.9 ps
   at TT on the routed block, against the 60 ps limit.
+* The ECO stage of run r38 leaves one slew pin after its two passes:
+  `place33985/A` at 474.4 ps at SS against 320 ps, at the end of a 118 um
+  net across the store row that the ECO's detour rule buffered only at
+  its driver, where no cell can stand between the two ends (run r38
+  record).
 * The setup margins (70, 30 and 40 ps for placement, the clock tree and
   global route) cover r34's losses with room: by the rule of the
   specification, section 10.4 (the 90th percentile of the loss, rounded
