@@ -623,7 +623,8 @@ and the case inside it, or the flow run, that covers the row.
        stages move the tree cells clear of the strap columns (design
        specification, section 8.4). On run r38, at r37's placement, 215 of
        752 tree cells were moved and 10 stayed, and the second route ended
-       with 11 overflow, 7 of it on M7 on three branch nets.
+       with 11 overflow, 7 of it on M7 on three branch nets. Moving the ten
+       into a neighbouring row is the next step.
      - Runs r29, r30, r31 to r38, trials t36a, t37a to t37c, t38a and
        t38b; ``make strap-guides``.
    * - 55
@@ -727,8 +728,9 @@ and the case inside it, or the flow run, that covers the row.
        clusters; the rule was reverted. Run r37's overflow was then found on
        clock nets with pins under M7 straps (row 54), and the rule is back
        in the flow since commit ``78d0cdb``. Run r38 placed the same 54
-       clusters, every register within 23.6 um, and routed with 0 markers;
-       no signed-off block has the rule yet.
+       clusters, every register within 23.6 um, and routed with 0 markers,
+       but its sign-off failed on one slew pin that its ECO left, so no
+       signed-off block has the rule yet.
      - ``make spare-reach`` on runs r32 and r34; runs r37 and r38, trials
        t37a to t37c.
    * - 61

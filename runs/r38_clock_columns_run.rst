@@ -101,3 +101,48 @@ about 300 um along its guides. The ECO's detour rule buffered it at its driver i
 pass, which leaves the wire as long as it was. Sign-off's electrical check judges this
 pin.
 
+The clean-up stage found 0 markers (207 s), and the finish and views stages took 153 s
+and 323 s. The finished block has 58,346 cells, 702 spare and tie cells and 85,357
+fill and decap cells. Sign-off ran from 05:42 to 06:02 and gave the verdict below.
+
+::
+
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 1 pins over; worst place33985/A 0.4744 ns (at most 0.32)
+            (the same pin at TT and FF, and in the shift mode)
+    SIGNOFF FAIL larkspur_ren (not signed off): 27 passed; failed: electrical;
+            not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every other check passed. The figures read from sign-off's report are given below,
+beside r36's.
+
+::
+
+                                    r36                     r38
+    setup WNS        +57.7 / +216.3 / +283.7 ps   +32.6 / +229.1 / +305.4 ps (SS/TT/FF)
+    hold WNS         +17.3 / +9.3 / +4.9 ps       +17.6 / +9.7 / +4.6 ps
+    clock-pin slew   40.9 ps at TT                34.4 ps at TT
+    port skew        19.1 ps at SS                31.9 ps
+    clock skew       49.4 ps                      56.5 ps
+    IR drop          1.14 %                       1.14 % (estimate)
+    power            55.17 mW                     55.36 mW (estimate)
+    wire             925,768 um                   942,988 um
+
+The run wrote its figures to the clone's ``runs/signoff.csv``. They were not copied to
+the project's, which keeps release 1.2's record. ``make signoff`` went on to the own
+checks after the verdict, and the session ended before they and the run's last step
+finished. Those results are not recorded here.
+
+3 Outcome
+=========
+
+The move of the tree cells takes the M7 overflow of r37's placement from 74 to 7, and
+the spare reach of section 8.5 is met at placement. The block routed with 0 markers,
+and every check but one passed. It is not signed off, for one slew pin that the ECO
+stage's detour rule cannot mend: a buffer at the driver of a net that crosses the
+store row leaves the 118 um crossing unbuffered. The next steps are a repeater for such
+a net in a channel between the store macros, or a stronger driver, in the ECO stage,
+and a move of the ten tree cells that stayed in a strap column into a neighbouring row.
+The build folder of r38 is kept, so that the ECO stage can be run again on its routed
+block at 14 threads.
+

@@ -40,8 +40,10 @@ strap columns, which removes the cause of the global route's M7 overflow
 (design review, rows 54 and 60). Run r38 (`make signoff THREADS=14
 RECORD=1` of `093bb6a`) placed every register within 23.6 um of a spare
 cluster, ended its global route with 11 overflow (r37: 76) and its
-detailed route with 0 markers; its state at the end of its record is
-the latest known (run r38 record).
+detailed route with 0 markers, and gave **SIGNOFF FAIL larkspur_ren: 27
+passed; failed: electrical**, for one slew pin that its ECO left
+(`place33985/A`, 474.4 ps at SS against 320 ps). Setup was +32.6 ps and
+hold +4.6 ps at FF (run r38 record).
 
 ## Targets and results
 
