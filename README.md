@@ -116,8 +116,10 @@ its commit. The outline is fixed from the measured area at 52%
 utilization, with the die at 4:1: die 325.08 x 81.27 um (26,419 um²),
 core 320.76 x 76.95 um (24,682 um²), in `flow/larkspur_ren/outline.tcl`.
 
-Open, with the figures of run r36. None of them fails a sign-off or own
-check, and `signoff/pending` is empty:
+Open, with the figures of run r36 for release 1.2 and of run r38 for the
+head's flow. None of them fails a sign-off or own check of release 1.2,
+and `signoff/pending` is empty. On the head's flow, run r38 fails
+sign-off's electrical check on the one slew pin listed below:
 
 * The spare reach on the release: with the clusters kept 4.32 um clear
   of the macros, 355 of the 5,907 registers and clock gates of release
