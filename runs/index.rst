@@ -51,7 +51,7 @@ r34   release run, scan-in margin  sign-off     +46.3     0.0         +5.0      
 r35   ctl_clk root cell            sign-off     +22.9     0.0         +5.0      66        0      56 over 60 ps, ctl -6.9 ps
 r36   ctl root cell, port nets     sign-off     +57.7     0.0         +4.9      0         0      57,818 cells, ctl +4.7 ps
 r37   spare reach, 2.16 um         GR repair    +31.0     n/a         -6.0      76        n/a    54 clusters, stopped at GR
-r38   tree cells off M7 straps     sign-off     +32.6     0.0         +4.6      11        0      fails electrical, 1 slew pin
+r38   tree cells off M7 straps     sign-off     +32.6     0.0         +4.6      11        0      1 slew pin, 69.0 ps loss
 ====  ===========================  ===========  ========  ==========  ========  ========  =====  ===========================
 
 Records:

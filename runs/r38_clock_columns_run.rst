@@ -130,16 +130,25 @@ beside r36's.
 
 The run wrote its figures to the clone's ``runs/signoff.csv``. They were not copied to
 the project's, which keeps release 1.2's record. ``make signoff`` went on to the own
-checks after the verdict, and the session ended before they and the run's last step
-finished. Those results are not recorded here.
+checks, which ended at 06:08, 6 hours 43 minutes after the start, and then failed on
+the verdict.
+
+::
+
+    scan-shift PASS, xcheck PASS, check-vt PASS, check-utilization PASS,
+    check-clock-cells PASS
+    check_rc: C within 3.3 %, R within 1.3 % on M2 to M7, PASS
+    check_margin: FAIL 1000 worst endpoints, largest loss 69.0 ps at
+        u_map_vec.g_entry[5].entry_q[2]_reg/D (limit 60 ps), 1 over
 
 3 Outcome
 =========
 
 The move of the tree cells takes the M7 overflow of r37's placement from 74 to 7, and
 the spare reach of section 8.5 is met at placement. The block routed with 0 markers,
-and every check but one passed. It is not signed off, for one slew pin that the ECO
-stage's detour rule cannot mend: a buffer at the driver of a net that crosses the
+and every sign-off check but one passed. It is not signed off, and one endpoint loses
+69.0 ps from the clock tree, over the 60 ps of the margin-loss check. Its one slew pin
+is one that the ECO stage's detour rule cannot mend: a buffer at the driver of a net that crosses the
 store row leaves the 118 um crossing unbuffered. The next steps are a repeater for such
 a net in a channel between the store macros, or a stronger driver, in the ECO stage,
 and a move of the ten tree cells that stayed in a strap column into a neighbouring row.

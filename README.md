@@ -43,7 +43,9 @@ cluster, ended its global route with 11 overflow (r37: 76) and its
 detailed route with 0 markers, and gave **SIGNOFF FAIL larkspur_ren: 27
 passed; failed: electrical**, for one slew pin that its ECO left
 (`place33985/A`, 474.4 ps at SS against 320 ps). Setup was +32.6 ps and
-hold +4.6 ps at FF (run r38 record).
+hold +4.6 ps at FF. Of the own checks, the margin loss failed (69.0 ps at
+`u_map_vec.g_entry[5].entry_q[2]_reg/D`, limit 60 ps) and the others
+passed (run r38 record).
 
 ## Targets and results
 
