@@ -218,18 +218,93 @@ proc split_clock_leaves {block limit} {
 # Detoured nets
 # ==========================================================================
 
-# A net over the slew limit on its routed wires gets a buffer at its
-# driver that takes over all its loads. repair_design estimates every net
-# that it checks from its pins, so it does not see a net whose pins lie
-# close but whose route detoured: in run r22 the scan flop
+# A net over the slew limit on its routed wires gets a buffer that takes
+# over all its loads. repair_design estimates every net that it checks
+# from its pins, so it does not see a net whose pins lie close but whose
+# route detoured: in run r22 the scan flop
 # u_map_vec.g_entry[2].entry_q[8]_reg drove net _00169_, whose five pins
 # lie within 9 um, through 28.1 fF of routed wire, at up to 394.6 ps, and
-# two repair passes left it. Clock nets are left to the leaf split.
-set detour_buffer BUFx6f_ASAP7_75t_L
+# two repair passes left it. Such a net gets its buffer at the driver.
+# Clock nets are left to the leaf split.
+#
+# A net whose every load lies farther than the repeater reach from its
+# driver gets the buffer halfway instead, at the nearest row point
+# outside the macros and the exclusive fences, so that its wire is cut
+# in two. A buffer at the driver leaves such a wire as long as it was:
+# in run r38, detour_net38789 ran 118 um across the store row from a
+# buffer at its driver to place33985, whose pin stayed at 474.4 ps after
+# both passes.
+set detour_buffer  BUFx6f_ASAP7_75t_L
+set repeater_reach 40.0
+
+# The row point nearest x y in database units, Manhattan, with room for
+# a cell of the given width
+proc open_point {block x y width} {
+    global design
+    set halo [expr {round($design(macro_halo) * [$block getDbUnitsPerMicron])}]
+    set blocked {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend blocked [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+        }
+    }
+    foreach region [$block getRegions] {
+        if {[$region getRegionType] eq "EXCLUSIVE"} {
+            foreach box [$region getBoundaries] {
+                lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+
+    set best {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set row_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$best ne "" && abs($row_y - $y) >= [lindex $best 0]} {
+            continue
+        }
+        set free [list [list [$box xMin] [$box xMax]]]
+        foreach cut $blocked {
+            lassign $cut x0 y0 x1 y1
+            if {$y1 <= [$box yMin] || $y0 >= [$box yMax]} {
+                continue
+            }
+            set left_over {}
+            foreach span $free {
+                lassign $span left right
+                if {$x0 > $left} {
+                    lappend left_over [list $left [expr {min($right, $x0)}]]
+                }
+                if {$x1 < $right} {
+                    lappend left_over [list [expr {max($left, $x1)}] $right]
+                }
+            }
+            set free $left_over
+        }
+        foreach span $free {
+            lassign $span left right
+            if {$right - $left < $width} {
+                continue
+            }
+            set px [expr {min(max($x, $left), $right - $width)}]
+            set distance [expr {abs($px - $x) + abs($row_y - $y)}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance $px $row_y]
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "eco: no open row point near ($x, $y)"
+    }
+    return [lrange $best 1 2]
+}
 
 proc buffer_detoured_nets {} {
-    global detour_buffer
+    global detour_buffer repeater_reach
     set block [ord::get_db_block]
+    set width [[[ord::get_db] findMaster $detour_buffer] getWidth]
     set units [expr {double([$block getDbUnitsPerMicron])}]
     tee -quiet -variable text [list report_check_types -max_slew -violators]
     set nets [dict create]
@@ -251,18 +326,38 @@ proc buffer_detoured_nets {} {
             puts "eco: detoured net $name left alone: no cell drives it, or it reaches a port"
             continue
         }
+        lassign [$driver getAvgXY] - x y
         set loads {}
+        set nearest {}
+        set load_x 0.0
+        set load_y 0.0
         foreach iterm [$net getITerms] {
             if {[$iterm isInputSignal]} {
                 lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                lassign [$iterm getAvgXY] - lx ly
+                set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+                if {$nearest eq "" || $distance < $nearest} {
+                    set nearest $distance
+                }
+                set load_x [expr {$load_x + $lx}]
+                set load_y [expr {$load_y + $ly}]
             }
         }
-        lassign [$driver getAvgXY] - x y
+
+        # Halfway to the loads' centre, or at the driver
+        if {$nearest ne "" && $nearest > $repeater_reach * $units} {
+            set middle_x [expr {round(($x + $load_x / [llength $loads]) / 2)}]
+            set middle_y [expr {round(($y + $load_y / [llength $loads]) / 2)}]
+            lassign [open_point $block $middle_x $middle_y $width] x y
+            set place "halfway at ([format %.2f [expr {$x / $units}]], [format %.2f [expr {$y / $units}]]) um"
+        } else {
+            set place "at its driver [[$driver getInst] getName]"
+        }
         insert_buffer -buffer_cell $detour_buffer -load_pins $loads \
             -location [list [expr {$x / $units}] [expr {$y / $units}]] \
             -buffer_name detour -net_name detour_net
         incr added
-        puts "eco: detoured net $name, [llength $loads] loads, buffered at its driver [[$driver getInst] getName]"
+        puts "eco: detoured net $name, [llength $loads] loads, buffered $place"
     }
     return $added
 }
