@@ -87,7 +87,10 @@ and the case inside it, or the flow run, that covers the row.
        position (design specification, section 5.4).
      - ``+test=checkpoints``, case "retire of the branch bundle": ``ret_valid`` for the
        branch's bundle in the redirect cycle and one and two cycles later, by shadow
-       and by store
+       and by store. Case "retire with nothing outstanding": two more ``ret_valid``
+       right after the branch's bundle retires in the redirect cycle or up to three
+       cycles later, by shadow and by store. They must set ``ERROR.RET_EMPTY`` and
+       leave ``RETIRES`` and the outstanding count unchanged
    * - 7
      - A ready output computed from flip-flops was high at the edge at which its reset
        took effect, so a transfer was accepted and lost.

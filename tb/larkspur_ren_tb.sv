@@ -1694,8 +1694,10 @@ module larkspur_ren_tb;
   // Test: checkpoint limits and event races
   // ========================================================================
   // Cycles count from the redirect cycle. The older bundle, if any, is retired
-  // first, so the branch bundle is the oldest when it retires.
-  task automatic retire_trimmed_case(bit store, bit older, int older_cycle, int branch_cycle, int branch_at);
+  // first, so the branch bundle is the oldest when it retires. Retires after the
+  // branch bundle's own find nothing outstanding.
+  task automatic retire_trimmed_case(bit store, bit older, int older_cycle, int branch_cycle, int branch_at,
+                                     int empty_retires = 0);
     int             checkpoint;
     retire_all();
     resolve_all();
@@ -1706,10 +1708,10 @@ module larkspur_ren_tb;
       stream.push_back(stimulus.counted_bundle(1, 1, i % SLOTS));
     drain();
     checkpoint = model.live_by_age(0);
-    for (int c = (older && older_cycle < 0) ? older_cycle : 0; c <= branch_cycle; c++) begin
+    for (int c = (older && older_cycle < 0) ? older_cycle : 0; c <= branch_cycle + empty_retires; c++) begin
       request_redirect            = (c == 0);
       request_redirect_checkpoint = checkpoint;
-      request_retire              = (c == branch_cycle) || (older && c == older_cycle);
+      request_retire              = (c >= branch_cycle) || (older && c == older_cycle);
       step();
     end
     stream.push_back(stimulus.counted_bundle(3, 3, -1));
@@ -1795,6 +1797,20 @@ module larkspur_ren_tb;
         retire_trimmed_case(store, 0, 0, branch_cycle, branch_cycle);
         for (int older_cycle = -2; older_cycle < branch_cycle; older_cycle++)
           retire_trimmed_case(store, 1, older_cycle, branch_cycle, (branch_cycle - older_cycle + store) % 5);
+      end
+
+    // retire with nothing outstanding during a restore
+    for (int store = 0; store < 2; store++)
+      for (int branch_cycle = 0; branch_cycle < 4; branch_cycle++) begin
+        count = store_restores;
+        retire_trimmed_case(store, 0, 0, branch_cycle, (branch_cycle + 2) % SLOTS, 2);
+        if (store_restores != count + store)
+          fail("bench: the redirect was not restored from the store or shadow as intended");
+        wait_quiet();
+        axi_read(ADDRESS_ERROR, data);
+        axi_read(ADDRESS_STATUS, data);
+        axi_read(ADDRESS_RETIRES, data);
+        clear_errors();
       end
 
     // retire frees a live checkpoint
