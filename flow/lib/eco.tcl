@@ -183,11 +183,17 @@ proc split_clock_leaves {block limit} {
             set far [lrange $loads 0 [expr {$half - 1}]]
         }
 
-        # Copy of the driver at the far half's centre
+        # Copy of the driver at the far half's centre. A leaf split in the
+        # first pass can be split again in the second, so the name takes
+        # a number when the first pass's copy holds it.
         set inst [$source getInst]
         set master [$inst getMaster]
-        set copy [odb::dbInst_create $block $master "[$inst getName]_split"]
-        set copy_net [odb::dbNet_create $block "[$inst getName]_split_net"]
+        set copy_name [$inst getName]_split
+        for {set k 2} {[$block findInst $copy_name] ne "NULL" || [$block findNet ${copy_name}_net] ne "NULL"} {incr k} {
+            set copy_name [$inst getName]_split$k
+        }
+        set copy [odb::dbInst_create $block $master $copy_name]
+        set copy_net [odb::dbNet_create $block ${copy_name}_net]
         $copy_net setSigType CLOCK
         foreach iterm [$inst getITerms] {
             set input_net [$iterm getNet]
@@ -227,13 +233,13 @@ proc split_clock_leaves {block limit} {
 # two repair passes left it. Such a net gets its buffer at the driver.
 # Clock nets are left to the leaf split.
 #
-# A net whose every load lies farther than the repeater reach from its
-# driver gets the buffer halfway instead, at the nearest row point
-# outside the macros and the exclusive fences, so that its wire is cut
-# in two. A buffer at the driver leaves such a wire as long as it was:
-# in run r38, detour_net38789 ran 118 um across the store row from a
-# buffer at its driver to place33985, whose pin stayed at 474.4 ps after
-# both passes.
+# The loads that lie farther than the repeater reach from the driver
+# get the buffer halfway instead, at the nearest row point outside the
+# macros and the exclusive fences, so that their wire is cut in two, and
+# the near loads stay on the driver. A buffer at the driver leaves such
+# a wire as long as it was: in run r38, detour_net38789 ran 118 um across
+# the store row from a buffer at its driver to place33985, whose pin
+# stayed at 474.4 ps after both passes.
 set detour_buffer  BUFx6f_ASAP7_75t_L
 set repeater_reach 40.0
 
@@ -327,37 +333,46 @@ proc buffer_detoured_nets {} {
             continue
         }
         lassign [$driver getAvgXY] - x y
-        set loads {}
-        set nearest {}
-        set load_x 0.0
-        set load_y 0.0
+        set near {}
+        set far {}
+        set far_x 0.0
+        set far_y 0.0
         foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-                lassign [$iterm getAvgXY] - lx ly
-                set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-                if {$nearest eq "" || $distance < $nearest} {
-                    set nearest $distance
-                }
-                set load_x [expr {$load_x + $lx}]
-                set load_y [expr {$load_y + $ly}]
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            lassign [$iterm getAvgXY] - lx ly
+            if {abs($lx - $x) + abs($ly - $y) > $repeater_reach * $units} {
+                lappend far $pin
+                set far_x [expr {$far_x + $lx}]
+                set far_y [expr {$far_y + $ly}]
+            } else {
+                lappend near $pin
             }
         }
 
-        # Halfway to the loads' centre, or at the driver
-        if {$nearest ne "" && $nearest > $repeater_reach * $units} {
-            set middle_x [expr {round(($x + $load_x / [llength $loads]) / 2)}]
-            set middle_y [expr {round(($y + $load_y / [llength $loads]) / 2)}]
+        # Far loads to a repeater halfway to their centre, or every load
+        # to a buffer at the driver
+        if {[llength $near] + [llength $far] == 0} {
+            puts "eco: detoured net $name left alone: it has no load"
+            continue
+        }
+        if {[llength $far] > 0} {
+            set middle_x [expr {round(($x + $far_x / [llength $far]) / 2)}]
+            set middle_y [expr {round(($y + $far_y / [llength $far]) / 2)}]
             lassign [open_point $block $middle_x $middle_y $width] x y
+            set loads $far
             set place "halfway at ([format %.2f [expr {$x / $units}]], [format %.2f [expr {$y / $units}]]) um"
         } else {
+            set loads $near
             set place "at its driver [[$driver getInst] getName]"
         }
         insert_buffer -buffer_cell $detour_buffer -load_pins $loads \
             -location [list [expr {$x / $units}] [expr {$y / $units}]] \
             -buffer_name detour -net_name detour_net
         incr added
-        puts "eco: detoured net $name, [llength $loads] loads, buffered $place"
+        puts "eco: detoured net $name, [llength $loads] of [expr {[llength $near] + [llength $far]}] loads, buffered $place"
     }
     return $added
 }
