@@ -3,7 +3,9 @@
 # ==========================================================================
 
 DESIGN    := larkspur_ren
-THREADS   ?= 8
+# The thread count of the run in runs/signoff.csv. Placement and routing
+# repeat exactly only at a fixed count, so another count gives another block.
+THREADS   ?= 14
 
 BUILD     ?= build/flow
 TECH      := $(BUILD)/tech
