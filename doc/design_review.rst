@@ -492,8 +492,13 @@ and the case inside it, or the flow run, that covers the row.
        19 slew pins to 6, setup +20.7 ps, hold +4.1 ps). A net over the slew
        limit on its routed wires gets a buffer at its driver (commits
        ``6268b03`` and ``0cd01d9``; r22: 37 slew pins routed, 8 after the
-       first pass, 0 after the second; r23: 58, 1 and 0).
-     - Runs r22 and r23, ECO stage.
+       first pass, 0 after the second; r23: 58, 1 and 0). Its loads that lie
+       past 40 um from the driver get a repeater halfway instead, at the
+       nearest open row point, since a buffer at the driver left r38's net
+       across the store row at 474.4 ps (commits ``c13ac92`` and
+       ``e3752cd``; r39: 71 slew pins routed, 16 after the first pass, 0
+       after the second).
+     - Runs r22, r23 and r39, ECO stage.
    * - 48
      - Every one of the 44 endpoints that lose more than 60 ps from the
        clock tree to the finished block (r23, r24) starts at

@@ -94,3 +94,4 @@ Records:
 * r36 ctl_clk root cell, clock port nets without the trunk rule
 * r37 Spare clusters within the reach, stopped at global route
 * r38 Clock tree cells clear of the M7 strap columns, spare clusters in reach
+* r39 Halfway repeaters for detoured nets in the ECO

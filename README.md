@@ -12,9 +12,9 @@ hardened flat in ASAP7 as one level, `larkspur_ren`, with about 52,000
 cells and eight SRAM macros, and it is the first block through the team's
 Tcl and make flow.
 
-![Release 1.2 block, 325 x 81 um](doc/images/final.png)
+![Run r39 block, 325 x 81 um](doc/images/final.png)
 
-The picture shows the block of release 1.2 (run r36) after fill: the three
+The picture shows the block of run r39 (the head's flow) after fill: the three
 checkpoint-store macros in a row on the south side of the centre, the two
 free-list macros side by side east of them, the three history macros at
 the east edge, and the slot logic in fenced strips on both sides. The
@@ -33,19 +33,22 @@ routing rule on the two clock port nets, which bring the `ctl_clk`
 registers within the skew budget (4.7 ps at most, against 33.4 ps) with
 11.4 ps more setup slack at SS.
 
-**The head's flow is not yet signed off.** Since commit `093bb6a` it adds
-two changes to release 1.2's: the spare-cell rule that brings every
-register within the 25 um reach, and tree cells moved clear of the M7
-strap columns, which removes the cause of the global route's M7 overflow
-(design review, rows 54 and 60). Run r38 (`make signoff THREADS=14
-RECORD=1` of `093bb6a`) placed every register within 23.6 um of a spare
-cluster, ended its global route with 11 overflow (r37: 76) and its
-detailed route with 0 markers, and gave **SIGNOFF FAIL larkspur_ren: 27
-passed; failed: electrical**, for one slew pin that its ECO left
-(`place33985/A`, 474.4 ps at SS against 320 ps). Setup was +32.6 ps and
-hold +4.6 ps at FF. Of the own checks, the margin loss failed (69.0 ps at
-`u_map_vec.g_entry[5].entry_q[2]_reg/D`, limit 60 ps) and the others
-passed (run r38 record).
+**The head's flow passes sign-off, and `make signoff` fails on one own
+check.** It adds three changes to release 1.2's flow: the spare-cell rule
+that brings every register within the 25 um reach, tree cells moved clear
+of the M7 strap columns, which removes the cause of the global route's M7
+overflow (design review, rows 54 and 60), and ECO repeaters halfway along
+detoured nets whose loads lie far from their driver (row 47). Run r39
+(`make signoff THREADS=14 RECORD=1`, whose block is the one that commit
+`e3752cd` builds) placed every register within 23.6 um of a spare
+cluster, ended its global route with 11 overflow and its detailed route
+with 0 markers, and gave **SIGNOFF PASS larkspur_ren: 28 passed** (record
+written to `runs/signoff.csv`). Setup was +28.0 ps at SS, hold +5.0 ps at
+FF, and the worst data slew 319.9 ps at SS against 320 ps. Of the own
+checks, the margin loss failed (5 endpoints over 60 ps, 87.0 ps at most
+at `u_store_sram0.sram/wd_in[192]`) and the others passed, so `make
+signoff` ends with a failure (run r39 record). No release has been cut
+from the head.
 
 ## Targets and results
 
@@ -106,9 +109,12 @@ grid, parasitics, corners, electrical, slack, lvs, power, routing,
 exceptions, clocks, constrained, sdc, gatesim, ir, drc and goals, 28 in
 all, with the spare cells in the block. Every own check passes on r36:
 scan shift, the four-state check, SLVT share, utilization, clock cells,
-wire RC and the margin loss. The `ctl_clk` skew budget, open since the
+wire RC and the margin loss. In the sign-off of run r39, of the head's
+flow, the same 28 checks pass, electrical included, with the testbench's
+checkpoint run covering a retire with nothing outstanding during a
+restore (design review, row 6). The `ctl_clk` skew budget, open since the
 first routed block, is met on r36 with the root cell (design review, row
-55). The port rules of the interface specification are stated as the
+55) and on r39 (0.7 ps at most). The port rules of the interface specification are stated as the
 block behaves (push-to-pop timing, the `COUNT_ENABLE` window, the order
 of the resets at power-up, and the cycles of a restore).
 
@@ -118,10 +124,22 @@ its commit. The outline is fixed from the measured area at 52%
 utilization, with the die at 4:1: die 325.08 x 81.27 um (26,419 um²),
 core 320.76 x 76.95 um (24,682 um²), in `flow/larkspur_ren/outline.tcl`.
 
-Open, with the figures of run r36 for release 1.2 and of run r38 for the
-head's flow. None of them fails a sign-off or own check of release 1.2,
-and `signoff/pending` is empty. On the head's flow, run r38 fails
-sign-off's electrical check on the one slew pin listed below:
+Open, with the figures of run r36 for release 1.2 and of runs r38 and
+r39 for the head's flow. None of them fails a sign-off or own check of
+release 1.2, and `signoff/pending` is empty, since every sign-off check
+passes on r39. On the head's flow, `make signoff` fails on the project's
+margin-loss check, listed first:
+
+* The margin loss on the head's flow: on run r39, 5 of the 1,000 worst
+  endpoints lose more than the check's 60 ps from the clock tree to the
+  finished block, `u_store_sram0.sram/wd_in[192]` 87.0 ps,
+  `wd_in[136]` 70.8 ps, `wd_in[159]` 63.7 ps, `wd_in[210]` 63.5 ps and
+  `u_map_vec.g_entry[5].entry_q[2]_reg/D` 70.2 ps (r38: the last alone,
+  69.0 ps). The four store write pins end in ECO hold buffers at the
+  pins, fed through about 20 fF from buffers some 38 um west. The cause
+  of the larger loss is not found (run r39 record, section 4).
+* The worst data slew on run r39 is 319.9 ps at SS (`_87330_/A1`),
+  0.1 ps inside the 320 ps limit.
 
 * The spare reach on the release: with the clusters kept 4.32 um clear
   of the macros, 355 of the 5,907 registers and clock gates of release
@@ -146,11 +164,6 @@ sign-off's electrical check on the one slew pin listed below:
   routed slew at its branch drivers' inputs reached 80.4 ps at SS before
   the ECO (57.1 ps at most on r36). The register clock pins read 47.9 ps
   at TT on the routed block, against the 60 ps limit.
-* The ECO stage of run r38 leaves one slew pin after its two passes:
-  `place33985/A` at 474.4 ps at SS against 320 ps, at the end of a 118 um
-  net across the store row that the ECO's detour rule buffered only at
-  its driver, where no cell can stand between the two ends (run r38
-  record).
 * The setup margins (70, 30 and 40 ps for placement, the clock tree and
   global route) cover r34's losses with room: by the rule of the
   specification, section 10.4 (the 90th percentile of the loss, rounded
@@ -183,8 +196,10 @@ SIGNOFF PASS with 28 checks, every own check passing, and `signoff run
 release 1.1 by the clock tree only (above). It is rebuilt by `git checkout
 74e46c6` and `make signoff THREADS=8` in a clean clone with an empty build
 folder. The head's constraints and RTL equal `74e46c6`'s. Its flow
-differs in the placement stage's spare rule and in the clock-tree and
-global-route stages' move of tree cells (above), and is not signed off.
+differs in the placement stage's spare rule, in the clock-tree and
+global-route stages' move of tree cells and in the ECO's halfway
+repeaters (above). It passes sign-off on run r39 and fails the own
+margin-loss check.
 
 **Release 1.1** is commit `e073bed`, built by run r34 from `cb87610` and
 signed off (SIGNOFF PASS with 28 checks, every own check passing, and
@@ -242,9 +257,12 @@ insertion delays and port slacks), `clock-levels` (the tree's spread by
 level), `hold-margins` (hold slack at FF by stage), `strap-guides` (clock
 guides in the columns under M7 straps) and `global-route-trial` (one global route of the clock-tree
 database with other router settings, judged on its estimate). `THREADS`
-sets the thread count (default 8, the count of every recorded run up to
-r37; run r38 used 14). Keep it fixed: it is part of every stage's content
-stamp, so another count rebuilds from synthesis. Stages rerun when the content of their inputs
+sets the thread count (default 14, the count of run r39, whose figures
+`runs/signoff.csv` holds; every recorded run up to r37 used 8). The
+block repeats exactly only at a fixed count, so sign-off's record check
+compares a run at another count against figures of another block. The
+count is part of every stage's content stamp, so another count rebuilds
+from synthesis. Stages rerun when the content of their inputs
 changes. Build results go to `build/`.
 
 ## Tools
