@@ -90,7 +90,15 @@ power are typical-only, so the slacks and the power are estimates.
     wire             942,988 um                   943,908 um
 
 The worst data slew passes by 0.1 ps. The run's figures were copied from the clone's
-``runs/signoff.csv`` to the project's.
+``runs/signoff.csv`` to the project's. Sign-off was then run again on r39's block from the
+project's checkout at commit ``b5a8d65``, without ``--record``, from 18:55 to 19:12, and
+compared the record.
+
+::
+
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS larkspur_ren: 29 passed; not applicable: frozen, antenna,
+            rebuilt, levels, faults
 
 4 Own checks
 ============

@@ -43,7 +43,9 @@ detoured nets whose loads lie far from their driver (row 47). Run r39
 `e3752cd` builds) placed every register within 23.6 um of a spare
 cluster, ended its global route with 11 overflow and its detailed route
 with 0 markers, and gave **SIGNOFF PASS larkspur_ren: 28 passed** (record
-written to `runs/signoff.csv`). Setup was +28.0 ps at SS, hold +5.0 ps at
+written to `runs/signoff.csv`). A second sign-off of r39's block from
+the checkout at commit `b5a8d65`, which compares the record, gave
+**SIGNOFF PASS larkspur_ren: 29 passed** (record 18 of 18). Setup was +28.0 ps at SS, hold +5.0 ps at
 FF, and the worst data slew 319.9 ps at SS against 320 ps. Of the own
 checks, the margin loss failed (5 endpoints over 60 ps, 87.0 ps at most
 at `u_store_sram0.sram/wd_in[192]`) and the others passed, so `make
@@ -228,10 +230,10 @@ four-state check, the flow through global placement with its constraint,
 macro, supply, floorplan and scan checks, and sign-off's early run on the
 placed database, the decision test of the ECO stage's second pass
 (`tests/cases/eco_pass_test.sh`) and the test of `make signoff`'s summary
-rule (`tests/cases/verdict_test.sh`). It took 17 minutes with 8 threads on
-seven cores in a clean clone with an empty HOME (commit `cc53e13`; 6
-passed, 0 failed). On commit `20d2538`, whose files that CI uses equal the
-head's, it passed as well, on one core beside run r38 (38 minutes).
+rule (`tests/cases/verdict_test.sh`). It took 10 minutes 21 seconds with
+8 threads on eight cores in a clean clone with an empty HOME (commit
+`410285f`, whose files that CI uses equal the head's; 6 passed, 0
+failed).
 
     make signoff
 
