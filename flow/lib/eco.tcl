@@ -378,6 +378,213 @@ proc buffer_detoured_nets {} {
 }
 
 # ==========================================================================
+# Weak drivers of long routed wires
+# ==========================================================================
+
+# A gate whose routed output slew passes 200 ps at SS, on a path within
+# 200 ps of failing setup, takes the next drive of its cell in the same
+# threshold voltage. The placement estimate sees such a net from its
+# pins, and its route can run twice as far. In run r39, _77978_ (AO21x1)
+# drove u_map_vec.g_entry[5].entry_q[2]_reg 30 um away through 16.1 fF
+# of routed wire, against 8.7 fF estimated after the clock tree, at
+# 252.8 ps of slew, and that register lost 70.2 ps of setup slack from
+# the clock tree to the finished block. Registers and clock gates keep
+# their drive, since theirs loads the clock tree. The slack bound takes
+# in the 1,000 worst endpoints of r39's finished block, which reach
+# 144.9 ps.
+set strong_slew  200.0
+set strong_slack 200.0
+
+# Base name, drive and threshold-voltage suffix of a kit cell, or an
+# empty list: AO21x1_ASAP7_75t_R gives AO21 1.0 ASAP7_75t_R, and
+# HB1xp67_ASAP7_75t_L gives HB1 0.67 ASAP7_75t_L
+proc cell_drive {name} {
+    if {![regexp {^(.+)x(p?[0-9]+(?:p[0-9]+)?)f?_(ASAP7_75t_[A-Z]+)$} $name -> base drive flavour]} {
+        return {}
+    }
+    set drive [string map {p .} $drive]
+    if {[string index $drive 0] eq "."} {
+        set drive 0$drive
+    }
+    return [list $base $drive $flavour]
+}
+
+# Signal pin names of a master, sorted
+proc signal_pins {master} {
+    set names {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+            lappend names [$mterm getName]
+        }
+    }
+    return [lsort $names]
+}
+
+# The usable master of the same cell and flavour with the least drive
+# above the given one, or NULL
+proc next_drive {master} {
+    global tech
+    set own [cell_drive [$master getName]]
+    if {$own eq ""} {
+        return NULL
+    }
+    lassign $own base drive flavour
+    set pins [signal_pins $master]
+    set best NULL
+    set best_drive 0
+    foreach lib [[ord::get_db] getLibs] {
+        foreach candidate [$lib getMasters] {
+            set name [$candidate getName]
+            if {$name in $tech(dont_use) || $name in $tech(hold_cells)} {
+                continue
+            }
+            set other [cell_drive $name]
+            if {$other eq "" || [lindex $other 0] ne $base || [lindex $other 2] ne $flavour ||
+                [lindex $other 1] <= $drive || [signal_pins $candidate] ne $pins} {
+                continue
+            }
+            if {$best eq "NULL" || [lindex $other 1] < $best_drive} {
+                set best $candidate
+                set best_drive [lindex $other 1]
+            }
+        }
+    }
+    return $best
+}
+
+proc strengthen_weak_drivers {} {
+    global strong_slew strong_slack
+    set block [ord::get_db_block]
+    set chosen {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$inst isDoNotTouch] ||
+            [regexp {^(S?DFF|SDF|DHL|DLL|ICG)} [$master getName]]} {
+            continue
+        }
+        set output [$inst getFirstOutput]
+        if {$output eq "NULL" || [$output getNet] eq "NULL" ||
+            [[$output getNet] getSigType] in {CLOCK POWER GROUND}} {
+            continue
+        }
+        set pin [get_pins [$inst getName]/[[$output getMTerm] getName]]
+        set slew  [get_property $pin slew_max]
+        set slack [get_property $pin slack_max]
+        if {$slack eq "INF" || $slew <= $strong_slew || $slack >= $strong_slack} {
+            continue
+        }
+        lappend chosen [list $inst $slew $slack]
+    }
+    set swapped 0
+    foreach entry $chosen {
+        lassign $entry inst slew slack
+        set old [[$inst getMaster] getName]
+        set master [next_drive [$inst getMaster]]
+        if {$master eq "NULL"} {
+            puts [format "eco: weak driver %s (%s) kept, no larger drive, slew %.1f ps, slack %.1f ps" \
+                [$inst getName] $old $slew $slack]
+            continue
+        }
+        $inst swapMaster $master
+        incr swapped
+        puts [format "eco: weak driver %s %s to %s, slew %.1f ps, slack %.1f ps" \
+            [$inst getName] $old [$master getName] $slew $slack]
+    }
+    return $swapped
+}
+
+# ==========================================================================
+# Delay cells of the hold repair
+# ==========================================================================
+
+# Each delay cell that this repair added takes the master, among the hold
+# cells and a plain BUFx2 in two flavours, that leaves its pin the most
+# setup slack while the pin keeps the hold margin. The hold repair puts
+# an HB1xp67 at every failing pin that shares its driver or lies beyond
+# the hold reach from it, whatever the pin lacks, and on a routed block
+# most pins lack a few ps. In run r39, store0's write data pins lacked
+# 1.1 to 8.3 ps of the 20 ps margin at FF after the route. Each got an
+# HB1xp67, which the legalizer put outside the macro halo with 7.2 fF of
+# wire to the pin: wd_in[192] went from 18.9 to 82.0 ps of hold at FF,
+# and from 237.6 to 112.3 ps of setup at SS, 87.0 ps below its slack
+# after the clock tree. This step runs on the legalized cells, with their
+# wires estimated. A cell whose pin has no setup check (a scan hop) keeps
+# its master.
+set light_delay_cells {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+
+proc lighten_delay_cells {block earlier} {
+    global margin tech light_delay_cells
+    set masters [lmap name [concat $light_delay_cells $tech(hold_cells)] {[ord::get_db] findMaster $name}]
+
+    # The pin at the end of each new cell's chain, before any master changes
+    set ends {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $earlier [$inst getName]] || ![is_hold_cell $inst]} {
+            continue
+        }
+        set load [single_load [chain_end $inst]]
+        if {$load ne ""} {
+            lappend ends [list $inst [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]]
+        }
+    }
+
+    set changed 0
+    foreach entry $ends {
+        lassign $entry inst end_pin
+        set current [$inst getMaster]
+        if {[get_property $end_pin slack_max] eq "INF"} {
+            continue
+        }
+        set best {}
+        foreach master $masters {
+            hold_swap $inst $master
+            set hold  [get_property $end_pin slack_min]
+            set setup [get_property $end_pin slack_max]
+            if {$hold eq "INF" || $setup eq "INF" || $hold < $margin(hold)} {
+                continue
+            }
+            if {$best eq "" || $setup > [lindex $best 0] + 0.01} {
+                set best [list $setup $hold $master]
+            }
+        }
+        if {$best eq "" || [lindex $best 2] eq $current} {
+            hold_swap $inst $current
+            continue
+        }
+        hold_swap $inst [lindex $best 2]
+        incr changed
+        puts [format "eco: delay cell %s %s to %s, setup %.1f ps, hold %.1f ps at its pin" \
+            [$inst getName] [$current getName] [[lindex $best 2] getName] [lindex $best 0] [lindex $best 1]]
+    }
+    return $changed
+}
+
+# Only new and resized cells are legalized. The others are locked, so
+# that the repair's timing on the old wires still holds.
+proc legalize_new_cells {block cells} {
+    global design
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells $name]} {
+            continue
+        }
+        lassign [dict get $cells $name] master location
+        if {[[[ord::get_db] findMaster $master] getWidth] == [[$inst getMaster] getWidth] &&
+            $location eq [$inst getLocation]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement -max_displacement $design(max_displacement)
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    return [llength $locked]
+}
+
+# ==========================================================================
 # Routed parasitics
 # ==========================================================================
 
@@ -430,6 +637,14 @@ set step [placements $block]
 set detours [buffer_detoured_nets]
 set repaired(detour) [changes $block $step detour $log]
 
+# Weak drivers of long routed wires, on the extraction as read. A master
+# changed in the database leaves the timer's parasitics in a state in
+# which insert_buffer stops with EST-0104, so this comes after the
+# detoured nets.
+set step [placements $block]
+set strengthened [strengthen_weak_drivers]
+set repaired(strong) [changes $block $step strong $log]
+
 # Sign-off holds clock pins to 60 ps at TT, which is about 55 ps at SS.
 # The new leaves are estimated until they are routed.
 set step [placements $block]
@@ -457,28 +672,17 @@ set step [placements $block]
 repair_hold
 set repaired(hold) [changes $block $step hold $log]
 set census(hold) [cell_census $block]
-close $log
 
-# Only new and resized cells are legalized. The others are locked, so
-# that the repair's timing on the old wires still holds.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells $name]} {
-        continue
-    }
-    lassign [dict get $cells $name] master location
-    if {[[[ord::get_db] findMaster $master] getWidth] == [[$inst getMaster] getWidth] &&
-        $location eq [$inst getLocation]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement -max_displacement $design(max_displacement)
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+# The new cells are legalized, the delay cells of the hold repair take
+# their lightest master on their legal wires, and the cells are
+# legalized again for the new widths
+legalize_new_cells $block $cells
+set light [placements $block]
+set lightened [lighten_delay_cells $block $step]
+set repaired(light) [changes $block $light light $log]
+set census(light) [cell_census $block]
+close $log
+set locked_count [legalize_new_cells $block $cells]
 global_connect
 
 # Only the nets whose pins changed lose their wires, and the detailed
@@ -503,7 +707,7 @@ foreach net [$block getNets] {
         incr destroyed
     }
 }
-puts "eco: [dict size $changed] nets changed, $destroyed wires taken off, [llength $locked] cells locked"
+puts "eco: [dict size $changed] nets changed, $destroyed wires taken off, $locked_count cells locked"
 set repair_seconds [expr {[clock seconds] - $repair_start}]
 
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_eco_congestion.rpt
@@ -522,6 +726,6 @@ foreach name {start repaired census restored repair_seconds} {
     }
 }
 puts $channel [list set changed_nets [dict size $changed]]
-puts $channel [list set locked_cells [llength $locked]]
+puts $channel [list set locked_cells $locked_count]
 close $channel
 report_run eco

@@ -150,12 +150,14 @@ dict for {name value} $start {
 }
 puts $channel ""
 foreach {step label} {
-    clock  "clock leaves split"
     swap   "swaps on the routed block"
     detour "detoured nets buffered"
+    strong "weak drivers strengthened"
+    clock  "clock leaves split"
     design "repair_design"
     reswap "swaps after repair_design"
     hold   "repair_hold"
+    light  "delay cells made lighter"
 } {
     lassign $repaired($step) added swapped
     puts $channel [format "%-32s %6d added %6d new masters" $label $added $swapped]
@@ -178,7 +180,7 @@ foreach group $groups {
 
 set channel [open $reports/5_eco_cells.txt w]
 census_table $channel [list routed $census(routed) swap $census(swap) design $census(design) \
-    reswap $census(reswap) hold $census(hold)]
+    reswap $census(reswap) hold $census(hold) light $census(light)]
 close $channel
 
 puts [exec head -40 $reports/5_eco_timing.txt]
