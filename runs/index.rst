@@ -52,6 +52,8 @@ r35   ctl_clk root cell            sign-off     +22.9     0.0         +5.0      
 r36   ctl root cell, port nets     sign-off     +57.7     0.0         +4.9      0         0      57,818 cells, ctl +4.7 ps
 r37   spare reach, 2.16 um         GR repair    +31.0     n/a         -6.0      76        n/a    54 clusters, stopped at GR
 r38   tree cells off M7 straps     sign-off     +32.6     0.0         +4.6      11        0      1 slew pin, 69.0 ps loss
+r39   halfway detour repeaters     sign-off     +28.0     0.0         +5.0      11        0      0 slew pins, 87.0 ps loss
+r40   weak drivers, delay cells    sign-off     +34.9     0.0         +1.4      11        0      18 slew pins, 57.9 ps loss
 ====  ===========================  ===========  ========  ==========  ========  ========  =====  ===========================
 
 Records:
@@ -95,3 +97,4 @@ Records:
 * r37 Spare clusters within the reach, stopped at global route
 * r38 Clock tree cells clear of the M7 strap columns, spare clusters in reach
 * r39 Halfway repeaters for detoured nets in the ECO
+* r40 Weak drivers and lighter delay cells in the ECO, margin loss

@@ -12,9 +12,9 @@ hardened flat in ASAP7 as one level, `larkspur_ren`, with about 52,000
 cells and eight SRAM macros, and it is the first block through the team's
 Tcl and make flow.
 
-![Run r39 block, 325 x 81 um](doc/images/final.png)
+![Run r40 block, 325 x 81 um](doc/images/final.png)
 
-The picture shows the block of run r39 (the head's flow) after fill: the three
+The picture shows the block of run r40 (the head's flow) after fill: the three
 checkpoint-store macros in a row on the south side of the centre, the two
 free-list macros side by side east of them, the three history macros at
 the east edge, and the slot logic in fenced strips on both sides. The
@@ -33,24 +33,27 @@ routing rule on the two clock port nets, which bring the `ctl_clk`
 registers within the skew budget (4.7 ps at most, against 33.4 ps) with
 11.4 ps more setup slack at SS.
 
-**The head's flow passes sign-off, and `make signoff` fails on one own
-check.** It adds three changes to release 1.2's flow: the spare-cell rule
-that brings every register within the 25 um reach, tree cells moved clear
-of the M7 strap columns, which removes the cause of the global route's M7
-overflow (design review, rows 54 and 60), and ECO repeaters halfway along
-detoured nets whose loads lie far from their driver (row 47). Run r39
-(`make signoff THREADS=14 RECORD=1`, whose block is the one that commit
-`e3752cd` builds) placed every register within 23.6 um of a spare
-cluster, ended its global route with 11 overflow and its detailed route
-with 0 markers, and gave **SIGNOFF PASS larkspur_ren: 28 passed** (record
-written to `runs/signoff.csv`). A second sign-off of r39's block from
-the checkout at commit `b5a8d65`, which compares the record, gave
-**SIGNOFF PASS larkspur_ren: 29 passed** (record 18 of 18). Setup was +28.0 ps at SS, hold +5.0 ps at
-FF, and the worst data slew 319.9 ps at SS against 320 ps. Of the own
-checks, the margin loss failed (5 endpoints over 60 ps, 87.0 ps at most
-at `u_store_sram0.sram/wd_in[192]`) and the others passed, so `make
-signoff` ends with a failure (run r39 record). No release has been cut
-from the head.
+**The head's flow does not sign off.** It adds four changes to release
+1.2's flow: the spare-cell rule that brings every register within the 25
+um reach, tree cells moved clear of the M7 strap columns, which removes
+the cause of the global route's M7 overflow (design review, rows 54 and
+60), ECO repeaters halfway along detoured nets whose loads lie far from
+their driver (row 47), and two ECO steps for the margin loss: weak
+drivers of long routed wires take the next drive, and the hold repair's
+delay cells take the master that leaves their pin the most setup slack
+with the hold margin kept. Run r40 (`make signoff THREADS=14 RECORD=1` of
+commit `ce01107` in a clean clone with an empty build folder) placed every
+register within 23.6 um of a spare cluster, ended its global route with 11
+overflow and its detailed route with 0 markers. Its ECO's second pass
+repaired the first pass's 18 slew pins but missed hold at FF by 3.1 ps, so
+the first pass's block was kept, and sign-off gave **SIGNOFF FAIL
+larkspur_ren (not signed off): 27 passed; failed: electrical** (18 slew
+pins at SS, the worst `detour38272/A` at 540.0 ps; record written to
+`runs/signoff.csv`). Setup was +34.9 ps at SS and hold +1.4 ps at FF.
+Every own check passed, the margin loss with 57.9 ps at most at
+`u_store_sram0.sram/wd_in[192]` against 60 ps (87.0 ps on run r39), so
+`make signoff` ends with a failure on sign-off's verdict (run r40 record).
+No release has been cut from the head.
 
 ## Targets and results
 
@@ -76,20 +79,20 @@ Figures that rest on the typical-only SRAM models are estimates.
 | core_clk skew at port registers | at most 62.5 ps from the mean | 19.1 ps at SS, 15.4 at TT, 13.7 at FF, pass (scan_clk in shift: 19.1 ps against 500 ps) | r36 |
 | core_clk skew across its registers | about 50 ps at SS | 37.3 ps routed at SS, 2nd to 98th percentile (30.6 ps at TT, 26.7 ps at FF; r34: 44.9 ps at SS); sign-off's skew figure 49.4 ps | r36 `clock_levels.tcl`, r36 |
 | ctl_clk mean against core_clk mean | within 10 ps | 4.2 ps late at SS, 4.5 at TT, 4.7 at FF, pass (release 1.1: 33.4, 27.6 and 24.3 ps early) | r36 |
-| Data slew and load | 320 ps, Liberty load | 0 pins over, worst 309.2 ps at SS (`place31337/A`), pass | r36 |
+| Data slew and load | 320 ps, Liberty load | 0 pins over, worst 309.2 ps at SS (`place31337/A`), pass. Head's flow: 18 pins over at SS, worst 540.0 ps (`detour38272/A`), not met | r36; r40 |
 | SLVT share of cells | at most 25% | 0.6% (377 of 58,416), pass | r36 |
-| Global-route overflow before detailed routing | 0 | 0 after the first route and 0 after the repair's second full route, pass. Head's flow: 11 and 11 (7 on M7), not met | r36; r38 |
+| Global-route overflow before detailed routing | 0 | 0 after the first route and 0 after the repair's second full route, pass. Head's flow: 11 and 11 (7 on M7), not met | r36; r38, r40 |
 | Detailed-route markers | 0 | 0 from the route stage (6,657 s, 11 rounds), 0 after the ECO's one pass, pass | r36 |
 | DRC and LVS | no class of error beyond a stock block's | 0 DRC violations (60 of 297 windows judged), LVS pass | r36 |
 | Static IR drop per rail | at most 2.5% | 0.95% on VDD, 1.14% on VSS (8.0 mV), pass (estimate) | r36 |
 | Power, workload at TT | reported | 55.2 mW, 37.8 mW of it in the macros (estimate: SRAM power from Liberty and the stated figures) | r36 |
 | Per-layer RC before routing against extraction | within 10% | C: -2.1% to +2.6% on M2 to M7, R: -0.3% to +1.3%, pass | r36 |
-| Setup loss of the 1,000 worst endpoints after routing | at most 60 ps | 53.0 ps at most (`u_map_int.g_shadow[3].copy_q[188]_reg/D`), pass (r34: 28.9 ps) | r36 |
+| Setup loss of the 1,000 worst endpoints after routing | at most 60 ps | 53.0 ps at most (`u_map_int.g_shadow[3].copy_q[188]_reg/D`), pass (r34: 28.9 ps). Head's flow: 57.9 ps at most (`u_store_sram0.sram/wd_in[192]`), pass (r39: 87.0 ps) | r36; r40 |
 | Scan shift through every chain | no mismatch | 16 chains, 0 mismatches, pass | r36 |
 | RTL line and branch coverage | 90% | 100% and 100% | r36 sign-off |
 | Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | r36 sign-off |
 | Outputs known after reset (four-state) | no X | no X on any output | r36 `make xcheck` |
-| `make signoff` from an empty build folder, 8 threads | about 5 hours | 5 hours 9 minutes, synthesis to the last own check, on a machine about twice as slow as r34's (2 hours 40 minutes) | r36 |
+| `make signoff` from an empty build folder, 8 threads | about 5 hours | 5 hours 9 minutes, synthesis to the last own check, on a machine about twice as slow as r34's (2 hours 40 minutes). Head's flow: 5 hours 5 minutes at 14 threads to the last own check, on a machine about 1.6 to 2 times slower than r39's | r36; r40 |
 
 ## Closed and open
 
@@ -111,8 +114,8 @@ grid, parasitics, corners, electrical, slack, lvs, power, routing,
 exceptions, clocks, constrained, sdc, gatesim, ir, drc and goals, 28 in
 all, with the spare cells in the block. Every own check passes on r36:
 scan shift, the four-state check, SLVT share, utilization, clock cells,
-wire RC and the margin loss. In the sign-off of run r39, of the head's
-flow, the same 28 checks pass, electrical included, with the testbench's
+wire RC and the margin loss. In the sign-off of run r39, of the flow at
+commit `e3752cd`, the same 28 checks pass, electrical included, with the testbench's
 checkpoint run covering a retire with nothing outstanding during a
 restore (design review, row 6). The `ctl_clk` skew budget, open since the
 first routed block, is met on r36 with the root cell (design review, row
@@ -127,21 +130,25 @@ utilization, with the die at 4:1: die 325.08 x 81.27 um (26,419 um²),
 core 320.76 x 76.95 um (24,682 um²), in `flow/larkspur_ren/outline.tcl`.
 
 Open, with the figures of run r36 for release 1.2 and of runs r38 and
-r39 for the head's flow. None of them fails a sign-off or own check of
-release 1.2, and `signoff/pending` is empty, since every sign-off check
-passes on r39. On the head's flow, `make signoff` fails on the project's
-margin-loss check, listed first:
+r40 for the head's flow. None of them fails a sign-off or own check of
+release 1.2, and `signoff/pending` is empty, since no limit misstates the
+requirements. On the head's flow, `make signoff` fails on sign-off's
+electrical check, listed first:
 
-* The margin loss on the head's flow: on run r39, 5 of the 1,000 worst
-  endpoints lose more than the check's 60 ps from the clock tree to the
-  finished block, `u_store_sram0.sram/wd_in[192]` 87.0 ps,
-  `wd_in[136]` 70.8 ps, `wd_in[159]` 63.7 ps, `wd_in[210]` 63.5 ps and
-  `u_map_vec.g_entry[5].entry_q[2]_reg/D` 70.2 ps (r38: the last alone,
-  69.0 ps). The four store write pins end in ECO hold buffers at the
-  pins, fed through about 20 fF from buffers some 38 um west. The cause
-  of the larger loss is not found (run r39 record, section 4).
-* The worst data slew on run r39 is 319.9 ps at SS (`_87330_/A1`),
-  0.1 ps inside the 320 ps limit.
+* The slew on the head's flow: run r40's finished block has 18 pins over
+  320 ps at SS, the worst `detour38272/A` at 540.0 ps, all from the ECO's
+  first pass (run r40 record, section 3). The second pass repaired every
+  one, but ended with 2 core_clk endpoints short of hold at FF (-3.1 ps,
+  -4.7 ps in all), and the pass rule keeps a pass only if no miss grows,
+  so the first pass's block was kept. On run r39, whose ECO had no
+  delay-cell step, the second pass was kept with +5.0 ps of hold. The
+  delay-cell step takes every new delay cell to the lightest master that
+  keeps 20 ps of hold on estimated wires, at pins with plenty of setup
+  slack as well; its limit to pins that need the setup, or a larger hold
+  margin for the lighter cells, is the next change. It is not run yet.
+* The margin loss on the head's flow passes with 2.1 ps of room: 57.9 ps
+  at `u_store_sram0.sram/wd_in[192]` on run r40, against the 60 ps
+  limit (87.0 ps on r39).
 
 * The spare reach on the release: with the clusters kept 4.32 um clear
   of the macros, 355 of the 5,907 registers and clock gates of release
@@ -199,9 +206,10 @@ release 1.1 by the clock tree only (above). It is rebuilt by `git checkout
 74e46c6` and `make signoff THREADS=8` in a clean clone with an empty build
 folder. The head's constraints and RTL equal `74e46c6`'s. Its flow
 differs in the placement stage's spare rule, in the clock-tree and
-global-route stages' move of tree cells and in the ECO's halfway
-repeaters (above). It passes sign-off on run r39 and fails the own
-margin-loss check.
+global-route stages' move of tree cells, in the ECO's halfway
+repeaters and in the ECO's weak-driver and delay-cell steps (above). It
+fails sign-off's electrical check on run r40, and every own check passes
+on that run.
 
 **Release 1.1** is commit `e073bed`, built by run r34 from `cb87610` and
 signed off (SIGNOFF PASS with 28 checks, every own check passing, and
@@ -230,10 +238,11 @@ four-state check, the flow through global placement with its constraint,
 macro, supply, floorplan and scan checks, and sign-off's early run on the
 placed database, the decision test of the ECO stage's second pass
 (`tests/cases/eco_pass_test.sh`) and the test of `make signoff`'s summary
-rule (`tests/cases/verdict_test.sh`). It took 10 minutes 21 seconds with
-8 threads on eight cores in a clean clone with an empty HOME (commit
-`410285f`, whose files that CI uses equal the head's; 6 passed, 0
-failed).
+rule (`tests/cases/verdict_test.sh`). It took 21 minutes 55 seconds with
+8 threads on eight cores in a clean clone with an empty HOME, on a machine
+about 1.6 times slower than the one that ran it in 10 minutes 21 seconds
+before (commit `ce01107`, whose files that CI uses equal the head's; 6
+passed, 0 failed).
 
     make signoff
 
@@ -259,7 +268,7 @@ insertion delays and port slacks), `clock-levels` (the tree's spread by
 level), `hold-margins` (hold slack at FF by stage), `strap-guides` (clock
 guides in the columns under M7 straps) and `global-route-trial` (one global route of the clock-tree
 database with other router settings, judged on its estimate). `THREADS`
-sets the thread count (default 14, the count of run r39, whose figures
+sets the thread count (default 14, the count of run r40, whose figures
 `runs/signoff.csv` holds; every recorded run up to r37 used 8). The
 block repeats exactly only at a fixed count, so sign-off's record check
 compares a run at another count against figures of another block. The
